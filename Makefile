@@ -1,0 +1,37 @@
+# ============================================================================
+# Makefile  --  Stork-LLC build, test and sign-off entry points
+# ============================================================================
+
+SHELL := /bin/bash
+
+.PHONY: help test ci bench lint model lock clean
+
+help:
+	@echo "make test      CI checks (lock, design, bench, bank placement, early sign-off, floorplan rules)"
+	@echo "make bench     testbench runs through signoff on the RTL"
+	@echo "make lint      Verilator lint of the RTL"
+	@echo "make model     protocol model checks (rumur; outside CI)"
+
+# ---------------------------------------------------------------- checks
+test ci:
+	bash scripts/ci_checks.sh
+
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/ssp_top.toml --only lock,design,bench
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
+	  $$(python3 flow/scripts/rtl_files.py . ssp_top) models/*.v --top-module ssp_top
+
+model:
+	bash model/run.sh
+
+# ---------------------------------------------------------------- flow
+include flow/flow.mk
+include flow/top.mk
+
+clean:
+	rm -rf build/*
