@@ -10,6 +10,7 @@
     "rtl/ssp_first_set.sv",
     "rtl/ssp_lbuf_ram.sv",
     "rtl/ssp_line_buffer.sv",
+    "rtl/ssp_order_ring.sv",
     "rtl/ssp_pending_table.sv",
     "rtl/ssp_plru.sv",
     "rtl/ssp_snoop_pool.sv",

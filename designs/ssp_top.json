@@ -22,6 +22,7 @@
     "rtl/ssp_lbuf_ram.sv",
     "rtl/ssp_line_buffer.sv",
     "rtl/ssp_llc_port.sv",
+    "rtl/ssp_order_ring.sv",
     "rtl/ssp_pending_table.sv",
     "rtl/ssp_plru.sv",
     "rtl/ssp_reset_sync.sv",

@@ -17,7 +17,8 @@ module ssp_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int PTR_W   = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] store [DEPTH];
   logic [PTR_W-1:0] read_ptr;
@@ -29,7 +30,7 @@ module ssp_fifo #(
   assign do_push = push && !full;
   assign do_pop  = pop && !empty;
   assign empty   = (count == '0);
-  assign full    = (count == DEPTH[$clog2(DEPTH+1)-1:0]);
+  assign full    = (count == COUNT_W'(DEPTH));
   assign head    = store[read_ptr];
 
   // pointers and occupancy
@@ -45,7 +46,7 @@ module ssp_fifo #(
       if (do_pop) begin
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + (do_push ? 1'b1 : 1'b0) - (do_pop ? 1'b1 : 1'b0);
+      count <= count + COUNT_W'(do_push) - COUNT_W'(do_pop);
     end
   end
 

@@ -1,0 +1,64 @@
+// ============================================================================
+// fakeram7_256x34.v  --  Behavioural model, 256x34 single-port RAM
+// ============================================================================
+
+module fakeram7_256x34 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [33:0] wd_in,
+  output reg  [33:0] rd_out
+);
+
+  reg [33:0] mem [0:255];
+
+  // ---------------------------------------------------------------- parity error injection
+  // The bench names an instance by part of its path. Escape characters and
+  // spaces are dropped and '/' is read as '.', so one match string serves the
+  // RTL hierarchy and a netlist with flattened or escaped names.
+  function automatic string plain_path(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") begin
+        result = {result, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit path_contains(input string path, input string part);
+    if (part.len() == 0 || part.len() > path.len()) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------- port
+  always @(posedge clk) begin : port
+    reg [33:0] word;
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        word = mem[addr_in];
+        if (ssp_tb_pkg::vstate_corrupt_addr == int'(addr_in) &&
+            ssp_tb_pkg::vstate_corrupt_bit >= 0 && ssp_tb_pkg::vstate_corrupt_bit < 34 &&
+            path_contains(plain_path($sformatf("%m")), plain_path(ssp_tb_pkg::vstate_corrupt_match))) begin
+          word[ssp_tb_pkg::vstate_corrupt_bit] = ~word[ssp_tb_pkg::vstate_corrupt_bit];
+          ssp_tb_pkg::vstate_corrupt_match <= "";
+        end
+        rd_out <= word;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,267 @@
+// ============================================================================
+// ssp_llc_port.sv  --  LLC array port arbitration and data ordering
+// ============================================================================
+
+module ssp_llc_port
+  import ssp_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // bank side
+  input  logic [BANKS-1:0]                 bank_req_valid,
+  output logic [BANKS-1:0]                 bank_req_ready,
+  input  logic [BANKS-1:0][LLC_REQ_W-1:0]  bank_req,
+  input  logic [BANKS-1:0]                 bank_wr_valid,
+  output logic [BANKS-1:0]                 bank_wr_ready,
+  input  logic [BANKS-1:0][FLIT_W-1:0]     bank_wr_data,
+  output logic [BANKS-1:0]                 bank_rd_valid,
+  input  logic [BANKS-1:0]                 bank_rd_ready,
+  output logic [FLIT_W-1:0]                bank_rd_data,
+
+  // array side
+  output logic                             llc_req_valid,
+  input  logic                             llc_req_ready,
+  output logic [LLC_REQ_W-1:0]             llc_req,
+  output logic                             llc_wr_valid,
+  input  logic                             llc_wr_ready,
+  output logic [FLIT_W-1:0]                llc_wr_data,
+  input  logic                             llc_rd_valid,
+  output logic                             llc_rd_ready,
+  input  logic [FLIT_W-1:0]                llc_rd_data,
+
+  output logic [BANKS-1:0]                 read_now,
+  output logic [BANKS-1:0]                 read_next,
+  output logic                             evt_unexpected_read
+);
+
+  localparam int READS_OPEN  = 16;
+  localparam int WRITES_OPEN = 4;
+
+  logic [1:0]              req_pointer;
+  logic [BANKS-1:0][1:0]   bank_opcode;
+  logic [BANKS-1:0]        req_eligible;
+  logic [BANKS-1:0]        req_grant;
+  logic [1:0]              grant_bank;
+  logic                    grant_read;
+  logic                    grant_write;
+  logic                    req_push;
+  logic [LLC_REQ_W+1:0]    req_head;
+  logic                    req_empty;
+  logic                    req_full;
+  logic                    req_handshake;
+
+  logic                    order_pop;
+  logic [1:0]              order_head;
+  logic                    order_empty;
+  logic                    order_full;
+
+  logic                    owner_push;
+  logic                    owner_pop;
+  logic [1:0]              owner_head;
+  logic                    owner_empty;
+  logic [2:0]              writes_open;
+
+  logic                    wr_push;
+  logic                    wr_flit;
+  logic                    wr_empty;
+  logic                    wr_full;
+
+  logic                    rd_take;
+  logic                    rd_push;
+  logic                    rd_flit;
+  logic [FLIT_W+1:0]       rd_head;
+  logic                    rd_empty;
+  logic                    rd_full;
+  logic                    rd_pop;
+
+  // ---------------------------------------------------------------- request arbitration
+  // Round robin over the banks. A read needs room in the return order FIFO,
+  // a Write needs one of the open-write places for its data.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_opcode
+    assign bank_opcode[bank] = bank_req[bank][LQ_OP_LO +: 2];
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_opcode[bank] == LLC_READ) begin
+        req_eligible[bank] = bank_req_valid[bank] && !order_full;
+      end else begin
+        req_eligible[bank] = bank_req_valid[bank] && (writes_open < 3'(WRITES_OPEN));
+      end
+    end
+  end
+
+  always_comb begin
+    req_grant = '0;
+    for (int offset = 0; offset < BANKS; offset++) begin
+      if (req_eligible[2'(req_pointer + 2'(offset))] && (req_grant == '0)) begin
+        req_grant[2'(req_pointer + 2'(offset))] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    grant_bank = 2'd0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (req_grant[bank]) begin
+        grant_bank = bank[1:0];
+      end
+    end
+  end
+
+  assign req_push       = (req_grant != '0) && !req_full;
+  assign bank_req_ready = req_full ? '0 : req_grant;
+  assign grant_read     = req_push && (bank_opcode[grant_bank] == LLC_READ);
+  assign grant_write    = req_push && !grant_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_pointer <= 2'd0;
+    end else if (req_push) begin
+      req_pointer <= grant_bank + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------- request port
+  // FIFO occupancy counts are not needed here.
+  // verilator lint_off PINCONNECTEMPTY
+  ssp_fifo #(
+    .WIDTH (LLC_REQ_W + 2),
+    .DEPTH (2)
+  ) u_request_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (req_push),
+    .push_data ({grant_bank, bank_req[grant_bank]}),
+    .pop       (req_handshake),
+    .head      (req_head),
+    .empty     (req_empty),
+    .full      (req_full),
+    .count     ()
+  );
+
+  assign llc_req_valid = rst_n && !req_empty;
+  assign llc_req       = req_head[LLC_REQ_W-1:0];
+  assign req_handshake = llc_req_valid && llc_req_ready;
+
+  // ---------------------------------------------------------------- read return order
+  // Read flits come back in read request order, two per read.
+  ssp_fifo #(
+    .WIDTH (2),
+    .DEPTH (READS_OPEN)
+  ) u_order_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (grant_read),
+    .push_data (grant_bank),
+    .pop       (order_pop),
+    .head      (order_head),
+    .empty     (order_empty),
+    .full      (order_full),
+    .count     ()
+  );
+
+  // ---------------------------------------------------------------- Write data owner order
+  // The owner is recorded at the request handshake, so a Write's data never
+  // leaves ahead of its request.
+  assign owner_push = req_handshake && (req_head[LQ_OP_LO +: 2] != LLC_READ);
+
+  ssp_fifo #(
+    .WIDTH (2),
+    .DEPTH (WRITES_OPEN)
+  ) u_owner_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (owner_push),
+    .push_data (req_head[LLC_REQ_W +: 2]),
+    .pop       (owner_pop),
+    .head      (owner_head),
+    .empty     (owner_empty),
+    .full      (),
+    .count     ()
+  );
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_wr_ready[bank] = !owner_empty && !wr_full && (owner_head == bank[1:0]);
+    end
+  end
+
+  assign wr_push   = !owner_empty && !wr_full && bank_wr_valid[owner_head];
+  assign owner_pop = wr_push && wr_flit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_flit     <= 1'b0;
+      writes_open <= 3'd0;
+    end else begin
+      if (wr_push) begin
+        wr_flit <= ~wr_flit;
+      end
+      writes_open <= writes_open + (grant_write ? 3'd1 : 3'd0) - (owner_pop ? 3'd1 : 3'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------- Write data port
+  ssp_fifo #(
+    .WIDTH (FLIT_W),
+    .DEPTH (2)
+  ) u_write_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (wr_push),
+    .push_data (bank_wr_data[owner_head]),
+    .pop       (llc_wr_valid && llc_wr_ready),
+    .head      (llc_wr_data),
+    .empty     (wr_empty),
+    .full      (wr_full),
+    .count     ()
+  );
+
+  assign llc_wr_valid = rst_n && !wr_empty;
+
+  // ---------------------------------------------------------------- read data port
+  assign llc_rd_ready = rst_n && !rd_full;
+  assign rd_take      = llc_rd_valid && llc_rd_ready;
+  assign rd_push      = rd_take && !order_empty;
+  assign order_pop    = rd_push && rd_flit;
+
+  // A flit with no read outstanding is dropped and counted.
+  assign evt_unexpected_read = rd_take && order_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_flit <= 1'b0;
+    end else if (rd_push) begin
+      rd_flit <= ~rd_flit;
+    end
+  end
+
+  ssp_fifo #(
+    .WIDTH (FLIT_W + 2),
+    .DEPTH (2)
+  ) u_read_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (rd_push),
+    .push_data ({order_head, llc_rd_data}),
+    .pop       (rd_pop),
+    .head      (rd_head),
+    .empty     (rd_empty),
+    .full      (rd_full),
+    .count     ()
+  );
+
+  assign bank_rd_data = rd_head[FLIT_W-1:0];
+  assign rd_pop       = !rd_empty && bank_rd_ready[rd_head[FLIT_W +: 2]];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_rd_valid[bank] = !rd_empty && (rd_head[FLIT_W +: 2] == bank[1:0]);
+      read_now[bank]      = bank_rd_valid[bank];
+      read_next[bank]     = !order_empty && (order_head == bank[1:0]);
+    end
+  end
+
+endmodule

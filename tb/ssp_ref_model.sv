@@ -1,0 +1,824 @@
+// ============================================================================
+// ssp_ref_model.sv  --  Transaction-level reference model and scoreboard
+// ============================================================================
+
+package ssp_ref_model;
+
+  // ---------------------------------------------------------------- sizes and codes
+  localparam int CW         = 0;
+  localparam int CCW        = 1;
+
+  localparam int RING_REQ   = 0;
+  localparam int RING_SNP   = 1;
+  localparam int RING_ACK   = 2;
+  localparam int RING_DAT   = 3;
+
+  localparam int OP_READ    = 0;
+  localparam int OP_WRITE   = 1;
+
+  localparam int KIND_ACCEPT = 0;
+  localparam int KIND_RETRY  = 1;
+  localparam int KIND_DONE   = 2;
+  localparam int KIND_FILL   = 3;
+
+  localparam int ACK_BOUND  = 8;
+
+  typedef logic [271:0] slot_t;
+  typedef logic [33:0]  line_t;
+  typedef logic [511:0] block_t;
+
+  // ---------------------------------------------------------------- error reporting
+  int error_count = 0;
+  int cycle_now   = 0;
+
+  function automatic void bench_error(string text);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle_now, text);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- slot fields
+  function automatic bit slot_valid(slot_t slot);
+    return slot[0];
+  endfunction
+
+  function automatic int slot_dest(slot_t slot);
+    return int'(slot[3:1]);
+  endfunction
+
+  function automatic bit slot_tagged(slot_t slot);
+    return slot[4];
+  endfunction
+
+  function automatic int slot_owner(slot_t slot);
+    return int'(slot[7:5]);
+  endfunction
+
+  function automatic slot_t with_tag(slot_t slot, bit mark, int owner);
+    slot_t result;
+    result = slot;
+    result[4] = mark;
+    result[7:5] = 3'(owner);
+    return result;
+  endfunction
+
+  function automatic slot_t make_request(int dest, int opcode, int source, int tid, line_t line);
+    slot_t slot;
+    slot = '0;
+    slot[0] = 1'b1;
+    slot[3:1] = 3'(dest);
+    slot[9:8] = 2'(opcode);
+    slot[12:10] = 3'(source);
+    slot[16:13] = 4'(tid);
+    slot[50:17] = line;
+    return slot;
+  endfunction
+
+  function automatic slot_t make_snoop(int dest, line_t line, int target, int kind, bit bounced);
+    slot_t slot;
+    slot = '0;
+    slot[0] = 1'b1;
+    slot[3:1] = 3'(dest);
+    slot[41:8] = line;
+    slot[44:42] = 3'(target);
+    slot[46:45] = 2'(kind);
+    slot[47] = bounced;
+    return slot;
+  endfunction
+
+  function automatic slot_t make_ack(int dest, int kind, int tid);
+    slot_t slot;
+    slot = '0;
+    slot[0] = 1'b1;
+    slot[3:1] = 3'(dest);
+    slot[9:8] = 2'(kind);
+    slot[13:10] = 4'(tid);
+    return slot;
+  endfunction
+
+  function automatic slot_t make_data(int dest, int flit, int tid, int source, logic [255:0] data);
+    slot_t slot;
+    slot = '0;
+    slot[0] = 1'b1;
+    slot[3:1] = 3'(dest);
+    slot[8] = 1'(flit);
+    slot[12:9] = 4'(tid);
+    slot[15:13] = 3'(source);
+    slot[271:16] = data;
+    return slot;
+  endfunction
+
+  // ---------------------------------------------------------------- address map
+  // XOR fold of the line address in 2-bit groups
+  function automatic int bank_of(line_t line);
+    logic [1:0] fold;
+    fold = 2'b00;
+    for (int group = 0; group < 17; group++) begin
+      fold = fold ^ line[2*group +: 2];
+    end
+    return int'(fold);
+  endfunction
+
+  function automatic int set_of(line_t line);
+    return int'(line[8:0]);
+  endfunction
+
+  function automatic int set_key(line_t line);
+    return bank_of(line) * 512 + set_of(line);
+  endfunction
+
+  // Lines of one bank and set, distinct in the bits above the set
+  function automatic line_t line_in_set(int bank, int set, int index);
+    line_t line;
+    int    count;
+    count = 0;
+    for (int upper = 1; upper < 100000; upper++) begin
+      line = {25'(upper * 7 + 3), 9'(set)};
+      if (bank_of(line) == bank) begin
+        if (count == index) begin
+          return line;
+        end
+        count++;
+      end
+    end
+    return '0;
+  endfunction
+
+  // ---------------------------------------------------------------- data patterns
+  function automatic block_t initial_block(line_t line);
+    block_t block;
+    for (int word = 0; word < 16; word++) begin
+      block[32*word +: 32] = 32'(line) ^ (32'h9E37_79B9 * (word + 1)) ^ {line[33:32], 30'h0};
+    end
+    return block;
+  endfunction
+
+  function automatic block_t write_block(line_t line, int serial);
+    block_t block;
+    for (int word = 0; word < 16; word++) begin
+      block[32*word +: 32] = (32'(serial) << 8) ^ 32'(line) ^ (32'h85EB_CA6B * (word + 3));
+    end
+    return block;
+  endfunction
+
+  // ---------------------------------------------------------------- transaction
+  class ssp_txn;
+    int     serial;
+    int     source;
+    int     tid;
+    int     opcode;
+    line_t  line;
+    block_t write_data;
+    block_t read_expect;
+    int     direction;
+    bit     hold_data;
+    bit     auto_resend;
+    int     expect_kind;
+    int     issue_cycle;
+    int     arrival_cycle;
+    int     ack_cycle;
+    int     ack_kind;
+    int     llc_req_cycle;
+    int     retire_cycle;
+    int     done_cycle;
+    int     flits_out;
+    int     flits_in;
+    int     way;
+    bit     data_sent;
+    bit     complete;
+    int     resends;
+    int     accepts;
+    bit     may_vanish;
+    bit     core_waiting;
+    bit     core_accepted;
+    int     core_flits;
+    bit     resend_on_retry;
+
+    function new(int serial_number, int source_stop, int tid_number, int op, line_t address);
+      serial        = serial_number;
+      source        = source_stop;
+      tid           = tid_number;
+      opcode        = op;
+      line          = address;
+      write_data    = write_block(address, serial_number);
+      read_expect   = '0;
+      direction     = CW;
+      hold_data     = 0;
+      auto_resend   = 1;
+      expect_kind   = -1;
+      resends       = 0;
+      accepts       = 0;
+      may_vanish    = 0;
+      core_waiting  = 0;
+      resend_on_retry = 0;
+      restart(0);
+    endfunction
+
+    function void restart(int cycle);
+      issue_cycle   = cycle;
+      arrival_cycle = -1;
+      ack_cycle     = -1;
+      ack_kind      = -1;
+      llc_req_cycle = -1;
+      retire_cycle  = -1;
+      done_cycle    = -1;
+      flits_out     = 0;
+      flits_in      = 0;
+      way           = -1;
+      data_sent     = 0;
+      complete      = 0;
+      core_accepted = 0;
+      core_flits    = 0;
+    endfunction
+
+    function string name();
+      return $sformatf("%s line %h from stop %0d tid %0d (#%0d)",
+                       (opcode == OP_WRITE) ? "Write" : ((opcode == OP_READ) ? "Read" : "Reserved"),
+                       line, source, tid, serial);
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------- bounced snoop
+  class ssp_snoop;
+    line_t  line;
+    int     target;
+    int     kind;
+    int     arrival_cycle;
+    bit     queued_behind;
+    bit     queue_was_empty;
+    ssp_txn blocker;
+
+    function new(line_t address, int target_stop, int snoop_kind, int cycle);
+      line          = address;
+      target        = target_stop;
+      kind          = snoop_kind;
+      arrival_cycle = cycle;
+      queued_behind = 0;
+      queue_was_empty = 1;
+      blocker       = null;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------- register file
+  class ssp_register_model;
+    logic [31:0] control;
+    logic [31:0] starve;
+    logic [31:0] sensor_ctrl;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      control     = 32'h0000_0000;
+      starve      = 32'h0000_0010;
+      sensor_ctrl = 32'h0000_0000;
+    endfunction
+
+    function bit mapped(int address);
+      case (address)
+        12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
+        12'h020, 12'h024, 12'h028, 12'h02C, 12'h030: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function bit is_counter(int address);
+      return address >= 12'h020 && address <= 12'h030;
+    endfunction
+
+    function logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe, logic [31:0] mask);
+      logic [31:0] value;
+      value = old_value;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (strobe[lane]) begin
+          value[8*lane +: 8] = data[8*lane +: 8];
+        end
+      end
+      return value & mask;
+    endfunction
+
+    function void write(int address, logic [31:0] data, logic [3:0] strobe);
+      case (address)
+        12'h004: control     = merge(control, data, strobe, 32'h0000_0071);
+        12'h008: starve      = merge(starve, data, strobe, 32'h0000_00FF);
+        12'h00C: sensor_ctrl = merge(sensor_ctrl, data, strobe, 32'h0000_00F1);
+        default: ;
+      endcase
+    endfunction
+
+    // Expected read value for the registers the model holds; -1 in has_value
+    // means the bench compares that register elsewhere
+    function bit expect_value(int address, output logic [31:0] value);
+      case (address)
+        12'h000: value = 32'h5353_5001;
+        12'h004: value = control;
+        12'h008: value = starve;
+        12'h00C: value = sensor_ctrl;
+        default: begin
+          value = 32'h0;
+          return mapped(address) ? 0 : 1;
+        end
+      endcase
+      return 1;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------- scoreboard
+  class ssp_scoreboard;
+    int     home;
+    block_t memory [line_t];
+    ssp_txn current [int];
+    ssp_txn at_slice [int];
+    ssp_txn active [line_t][$];
+    ssp_snoop snoops [line_t][$];
+    logic [15:0] busy_ways [int];
+    int          unclaimed_opcode [line_t][$];
+    int          unclaimed_way [line_t][$];
+    int          unclaimed_cycle [line_t][$];
+    bit          trace;
+
+    // observed counts since the counters were last cleared
+    int accepts;
+    int retries;
+    int protocol_events;
+    int reservations;
+    int parity_expected;
+
+    // figures
+    int ack_latency_max;
+    int replay_bound;
+    int late_acks;
+    longint read_out_delay;
+    int read_out_count;
+
+    function new(int home_stop);
+      home = home_stop;
+      replay_bound = 40;
+      trace = 0;
+      ack_latency_max = 0;
+      late_acks = 0;
+      read_out_delay = 0;
+      read_out_count = 0;
+      clear_counts();
+    endfunction
+
+    function void clear_counts();
+      accepts = 0;
+      retries = 0;
+      protocol_events = 0;
+      reservations = 0;
+      parity_expected = 0;
+    endfunction
+
+    function int key_of(int source, int tid);
+      return source * 16 + tid;
+    endfunction
+
+    function block_t read_memory(line_t line);
+      if (memory.exists(line)) begin
+        return memory[line];
+      end
+      return initial_block(line);
+    endfunction
+
+    // every agent shares the core reset, so work in flight is lost
+    function void core_reset();
+      current.delete();
+      at_slice.delete();
+      active.delete();
+      snoops.delete();
+      busy_ways.delete();
+      unclaimed_opcode.delete();
+      unclaimed_way.delete();
+      unclaimed_cycle.delete();
+    endfunction
+
+    function void register_txn(ssp_txn txn);
+      current[key_of(txn.source, txn.tid)] = txn;
+    endfunction
+
+    function void release_txn(ssp_txn txn);
+      int key;
+      key = key_of(txn.source, txn.tid);
+      if (current.exists(key) && current[key] == txn) begin
+        current.delete(key);
+      end
+      remove_active(txn);
+    endfunction
+
+    // ---------------------------------------------------------------- requests
+    function void request_arrival(slot_t slot, int direction, int cycle);
+      int     source;
+      int     tid;
+      int     key;
+      ssp_txn txn;
+      source = int'(slot[12:10]);
+      tid    = int'(slot[16:13]);
+      key    = key_of(source, tid);
+      if (at_slice.exists(key)) begin
+        bench_error($sformatf("request from stop %0d tid %0d while one is unanswered", source, tid));
+        return;
+      end
+      if (!current.exists(key)) begin
+        bench_error($sformatf("request from stop %0d tid %0d with no bench transaction", source, tid));
+        return;
+      end
+      txn = current[key];
+      if (txn.line != slot[50:17] || txn.opcode != int'(slot[9:8])) begin
+        bench_error($sformatf("request fields differ from %s", txn.name()));
+      end
+      txn.arrival_cycle = cycle;
+      txn.direction = direction;
+      if (trace) $display("TRACE %0d arrive %s dir %0d", cycle, txn.name(), direction);
+      at_slice[key] = txn;
+      if (txn.opcode > OP_WRITE) begin
+        protocol_events++;
+      end
+    endfunction
+
+    function bit line_blocked(ssp_txn txn, output ssp_txn other);
+      if (active.exists(txn.line)) begin
+        foreach (active[txn.line][index]) begin
+          other = active[txn.line][index];
+          if (other != txn && other.ack_kind == KIND_ACCEPT) begin
+            if (other.retire_cycle < 0 || other.retire_cycle > txn.arrival_cycle + 6) begin
+              return 1;
+            end
+          end
+        end
+      end
+      other = null;
+      return 0;
+    endfunction
+
+    function void add_active(ssp_txn txn);
+      if (active.exists(txn.line)) begin
+        foreach (active[txn.line][index]) begin
+          if (active[txn.line][index] == txn) begin
+            return;
+          end
+        end
+      end
+      active[txn.line].push_back(txn);
+    endfunction
+
+    function void remove_active(ssp_txn txn);
+      if (active.exists(txn.line)) begin
+        foreach (active[txn.line][index]) begin
+          if (active[txn.line][index] == txn) begin
+            active[txn.line].delete(index);
+            break;
+          end
+        end
+        if (active[txn.line].size() == 0) begin
+          active.delete(txn.line);
+        end
+      end
+    endfunction
+
+    function void acknowledge(int dest, int kind, int tid, int cycle);
+      int     key;
+      int     latency;
+      ssp_txn txn;
+      ssp_txn other;
+      key = key_of(dest, tid);
+
+      if (kind == KIND_DONE) begin
+        if (!current.exists(key)) begin
+          bench_error($sformatf("Done to stop %0d tid %0d with no transaction", dest, tid));
+          return;
+        end
+        txn = current[key];
+        if (txn.opcode != OP_WRITE || txn.ack_kind != KIND_ACCEPT || txn.retire_cycle < 0 || txn.done_cycle >= 0) begin
+          bench_error($sformatf("Done for %s before its retire or twice", txn.name()));
+          return;
+        end
+        txn.done_cycle = cycle;
+        txn.complete = 1;
+        return;
+      end
+
+      if (kind != KIND_ACCEPT && kind != KIND_RETRY) begin
+        bench_error($sformatf("acknowledge of reserved kind %0d to stop %0d", kind, dest));
+        return;
+      end
+      if (!at_slice.exists(key)) begin
+        bench_error($sformatf("%s to stop %0d tid %0d with no request waiting",
+                              (kind == KIND_ACCEPT) ? "Accept" : "Retry", dest, tid));
+        return;
+      end
+      txn = at_slice[key];
+      at_slice.delete(key);
+      if (trace) $display("TRACE %0d %s %s", cycle, (kind == KIND_ACCEPT) ? "accept" : "retry", txn.name());
+      txn.ack_cycle = cycle;
+      txn.ack_kind = kind;
+      latency = cycle - txn.arrival_cycle;
+      if (latency > ack_latency_max) begin
+        ack_latency_max = latency;
+      end
+      if (txn.expect_kind >= 0 && txn.expect_kind != kind) begin
+        bench_error($sformatf("%s got %s, expected %s", txn.name(),
+                              (kind == KIND_ACCEPT) ? "Accept" : "Retry",
+                              (txn.expect_kind == KIND_ACCEPT) ? "Accept" : "Retry"));
+      end
+
+      if (kind == KIND_RETRY) begin
+        retries++;
+        if (txn.llc_req_cycle >= 0) begin
+          bench_error($sformatf("%s retried after its LLC request", txn.name()));
+        end
+        return;
+      end
+
+      accepts++;
+      txn.accepts++;
+      if (txn.opcode > OP_WRITE) begin
+        bench_error($sformatf("%s accepted with a reserved opcode", txn.name()));
+      end
+      if (line_blocked(txn, other)) begin
+        bench_error($sformatf("%s accepted while %s is pending", txn.name(), other.name()));
+      end
+      if (txn.opcode == OP_READ && txn.llc_req_cycle < 0) begin
+        txn.read_expect = read_memory(txn.line);
+      end
+      add_active(txn);
+      claim_unclaimed(txn);
+    endfunction
+
+    // ---------------------------------------------------------------- data
+    function void read_flit(slot_t slot, int cycle);
+      int     dest;
+      int     tid;
+      int     flit;
+      int     key;
+      ssp_txn txn;
+      dest = slot_dest(slot);
+      flit = int'(slot[8]);
+      tid  = int'(slot[12:9]);
+      key  = key_of(dest, tid);
+      if (int'(slot[15:13]) != home) begin
+        bench_error($sformatf("read data to stop %0d with source %0d", dest, slot[15:13]));
+      end
+      if (!current.exists(key)) begin
+        bench_error($sformatf("read data to stop %0d tid %0d with no transaction", dest, tid));
+        return;
+      end
+      txn = current[key];
+      if (txn.opcode != OP_READ || txn.llc_req_cycle < 0 || txn.flits_out >= 2) begin
+        bench_error($sformatf("unexpected read data flit %0d for %s", flit, txn.name()));
+        return;
+      end
+      if (flit != txn.flits_out) begin
+        bench_error($sformatf("read flit %0d out of order for %s", flit, txn.name()));
+      end
+      if (slot[271:16] != txn.read_expect[256*flit +: 256]) begin
+        bench_error($sformatf("read data flit %0d wrong for %s", flit, txn.name()));
+      end
+      txn.flits_out++;
+      if (txn.flits_out == 2) begin
+        txn.complete = 1;
+        txn.done_cycle = cycle;
+        if (txn.retire_cycle >= 0) begin
+          read_out_delay += cycle - txn.retire_cycle;
+          read_out_count++;
+        end
+      end
+    endfunction
+
+    function void write_flit_in(slot_t slot);
+      int     source;
+      int     tid;
+      int     key;
+      ssp_txn txn;
+      source = int'(slot[15:13]);
+      tid    = int'(slot[12:9]);
+      key    = key_of(source, tid);
+      if (!current.exists(key)) begin
+        protocol_events++;
+        return;
+      end
+      txn = current[key];
+      if (txn.opcode != OP_WRITE || txn.ack_kind != KIND_ACCEPT || txn.flits_in >= 2) begin
+        protocol_events++;
+        return;
+      end
+      txn.flits_in++;
+    endfunction
+
+    // ---------------------------------------------------------------- LLC port
+    // An LLC read request can leave before the acknowledge of its request is
+    // seen, while other requests for the line wait for their Retry. Such a
+    // request is held unclaimed until the Accept names its transaction.
+    function void llc_request(int opcode, line_t line, int way, int cycle);
+      ssp_txn candidates [$];
+      ssp_txn accepted [$];
+      int     key;
+      foreach (current[index]) begin
+        ssp_txn txn;
+        txn = current[index];
+        if (txn.line == line && txn.opcode == opcode && txn.arrival_cycle >= 0 &&
+            txn.ack_kind != KIND_RETRY && txn.llc_req_cycle < 0) begin
+          candidates.push_back(txn);
+          if (txn.ack_kind == KIND_ACCEPT) begin
+            accepted.push_back(txn);
+          end
+        end
+      end
+
+      key = set_key(line);
+      if (!busy_ways.exists(key)) begin
+        busy_ways[key] = '0;
+      end
+      if (busy_ways[key][way]) begin
+        bench_error($sformatf("victim way %0d of bank %0d set %0d chosen for line %h while in flight",
+                              way, bank_of(line), set_of(line), line));
+      end
+      busy_ways[key][way] = 1'b1;
+
+      if (accepted.size() == 1) begin
+        claim_llc(accepted[0], way, cycle);
+      end else if (candidates.size() == 1) begin
+        claim_llc(candidates[0], way, cycle);
+      end else if (candidates.size() == 0) begin
+        bench_error($sformatf("LLC %s request for line %h with no transaction",
+                              (opcode == OP_WRITE) ? "write" : "read", line));
+      end else begin
+        unclaimed_opcode[line].push_back(opcode);
+        unclaimed_way[line].push_back(way);
+        unclaimed_cycle[line].push_back(cycle);
+      end
+    endfunction
+
+    function void claim_llc(ssp_txn txn, int way, int cycle);
+      txn.llc_req_cycle = cycle;
+      txn.way = way;
+      if (txn.opcode == OP_READ) begin
+        txn.read_expect = read_memory(txn.line);
+      end
+      if (txn.opcode == OP_WRITE && txn.flits_in < 2) begin
+        bench_error($sformatf("LLC write request for %s before both data flits arrived", txn.name()));
+      end
+      if (trace) $display("TRACE %0d llc %s way %0d", cycle, txn.name(), way);
+    endfunction
+
+    function void claim_unclaimed(ssp_txn txn);
+      if (unclaimed_opcode.exists(txn.line)) begin
+        foreach (unclaimed_opcode[txn.line][index]) begin
+          if (unclaimed_opcode[txn.line][index] == txn.opcode) begin
+            claim_llc(txn, unclaimed_way[txn.line][index], unclaimed_cycle[txn.line][index]);
+            unclaimed_opcode[txn.line].delete(index);
+            unclaimed_way[txn.line].delete(index);
+            unclaimed_cycle[txn.line].delete(index);
+            break;
+          end
+        end
+        if (unclaimed_opcode[txn.line].size() == 0) begin
+          unclaimed_opcode.delete(txn.line);
+          unclaimed_way.delete(txn.line);
+          unclaimed_cycle.delete(txn.line);
+        end
+      end
+    endfunction
+
+    function void free_way(ssp_txn txn);
+      int key;
+      key = set_key(txn.line);
+      if (busy_ways.exists(key) && txn.way >= 0) begin
+        busy_ways[key][txn.way] = 1'b0;
+      end
+    endfunction
+
+    function void llc_write_done(line_t line, block_t data, int cycle);
+      ssp_txn txn;
+      txn = null;
+      foreach (current[key]) begin
+        if (current[key].line == line && current[key].opcode == OP_WRITE &&
+            current[key].llc_req_cycle >= 0 && current[key].retire_cycle < 0) begin
+          txn = current[key];
+        end
+      end
+      if (txn == null) begin
+        bench_error($sformatf("LLC write data for line %h with no transaction", line));
+        return;
+      end
+      if (data != txn.write_data) begin
+        bench_error($sformatf("LLC write data wrong for %s", txn.name()));
+      end
+      txn.retire_cycle = cycle;
+      memory[line] = data;
+      free_way(txn);
+    endfunction
+
+    function void llc_read_done(line_t line, int cycle);
+      foreach (current[key]) begin
+        if (current[key].line == line && current[key].opcode == OP_READ &&
+            current[key].llc_req_cycle >= 0 && current[key].retire_cycle < 0) begin
+          current[key].retire_cycle = cycle + 1;
+          free_way(current[key]);
+          return;
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------- snoops
+    function void snoop_bounce(slot_t slot, int cycle);
+      ssp_snoop snoop;
+      line_t    line;
+      line  = slot[41:8];
+      snoop = new(line, int'(slot[44:42]), int'(slot[46:45]), cycle);
+      snoop.queue_was_empty = !snoops.exists(line) || snoops[line].size() == 0;
+      if (active.exists(line)) begin
+        foreach (active[line][index]) begin
+          ssp_txn txn;
+          txn = active[line][index];
+          if (txn.ack_kind == KIND_ACCEPT && txn.arrival_cycle + 8 <= cycle &&
+              (txn.retire_cycle < 0 || txn.retire_cycle > cycle + 2)) begin
+            snoop.blocker = txn;
+          end
+        end
+      end
+      snoops[line].push_back(snoop);
+    endfunction
+
+    function void snoop_replay(slot_t slot, int cycle);
+      line_t    line;
+      int       target;
+      int       kind;
+      int       found;
+      ssp_snoop snoop;
+      line   = slot[41:8];
+      target = int'(slot[44:42]);
+      kind   = int'(slot[46:45]);
+      if (slot[47]) begin
+        bench_error($sformatf("replayed snoop for line %h left with the bounced flag set", line));
+      end
+      if (slot_dest(slot) != target) begin
+        bench_error($sformatf("replayed snoop for line %h sent to %0d, target %0d", line, slot_dest(slot), target));
+      end
+      if (!snoops.exists(line) || snoops[line].size() == 0) begin
+        bench_error($sformatf("snoop replay for line %h with none bounced", line));
+        return;
+      end
+
+      // same-cycle arrivals from both directions may replay in either order
+      found = -1;
+      foreach (snoops[line][index]) begin
+        if (snoops[line][index].arrival_cycle != snoops[line][0].arrival_cycle) begin
+          break;
+        end
+        if (snoops[line][index].target == target && snoops[line][index].kind == kind) begin
+          found = index;
+          break;
+        end
+      end
+      if (found < 0) begin
+        bench_error($sformatf("snoop replay for line %h to stop %0d out of arrival order", line, target));
+        return;
+      end
+      snoop = snoops[line][found];
+      snoops[line].delete(found);
+      if (snoops[line].size() == 0) begin
+        snoops.delete(line);
+      end
+
+      if (snoop.blocker != null) begin
+        if (snoop.blocker.retire_cycle < 0 || cycle <= snoop.blocker.retire_cycle) begin
+          bench_error($sformatf("snoop for line %h replayed before %s retired", line, snoop.blocker.name()));
+        end
+      end else if (snoop.queue_was_empty && cycle - snoop.arrival_cycle > replay_bound) begin
+        bench_error($sformatf("snoop for line %h not pending took %0d cycles to replay",
+                              line, cycle - snoop.arrival_cycle));
+      end
+    endfunction
+
+    function int snoops_waiting();
+      int total;
+      total = 0;
+      foreach (snoops[line]) begin
+        total += snoops[line].size();
+      end
+      return total;
+    endfunction
+
+    // ---------------------------------------------------------------- end of test
+    function void final_check();
+      foreach (at_slice[key]) begin
+        if (!at_slice[key].may_vanish) bench_error($sformatf("%s never acknowledged", at_slice[key].name()));
+      end
+      foreach (current[key]) begin
+        if (current[key].arrival_cycle >= 0 && current[key].ack_kind == KIND_ACCEPT && !current[key].complete) begin
+          bench_error($sformatf("%s accepted but never completed", current[key].name()));
+        end
+      end
+      foreach (snoops[line]) begin
+        bench_error($sformatf("%0d bounced snoops for line %h never replayed", snoops[line].size(), line));
+      end
+      foreach (unclaimed_opcode[line]) begin
+        bench_error($sformatf("LLC request for line %h matched no accepted transaction", line));
+      end
+    endfunction
+  endclass
+
+endpackage

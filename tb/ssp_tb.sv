@@ -1,0 +1,1242 @@
+// ============================================================================
+// ssp_tb.sv  --  Self-checking top-level testbench of the home slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ssp_tb;
+
+  import ssp_ref_model::*;
+  import ssp_ring_agent::*;
+
+  localparam int HOME        = 5;
+  localparam int MAX_CYCLES  = 40000;
+
+  // ==========================================================================
+  // Clock and ports
+  // ==========================================================================
+  real          period_ns;
+  logic         clk;
+  logic         rst_n;
+  logic         rst_axi_n;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_phase;
+
+  logic         scan_en;
+  logic         scan_mode;
+  logic [27:0]  scan_in;
+  logic [27:0]  scan_out;
+
+  logic         llc_req_valid;
+  logic         llc_req_ready;
+  logic [39:0]  llc_req;
+  logic         llc_wr_valid;
+  logic         llc_wr_ready;
+  logic [255:0] llc_wr_data;
+  logic         llc_rd_valid;
+  logic         llc_rd_ready;
+  logic [255:0] llc_rd_data;
+
+  logic [71:0]  ring_w_i_req;
+  logic [47:0]  ring_w_i_snp;
+  logic [15:0]  ring_w_i_ack;
+  logic [271:0] ring_w_i_dat;
+  logic [71:0]  ring_e_i_req;
+  logic [47:0]  ring_e_i_snp;
+  logic [15:0]  ring_e_i_ack;
+  logic [271:0] ring_e_i_dat;
+  logic [71:0]  ring_w_o_req;
+  logic [47:0]  ring_w_o_snp;
+  logic [15:0]  ring_w_o_ack;
+  logic [271:0] ring_w_o_dat;
+  logic [71:0]  ring_e_o_req;
+  logic [47:0]  ring_e_o_snp;
+  logic [15:0]  ring_e_o_ack;
+  logic [271:0] ring_e_o_dat;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  ssp_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rst_axi_n     (rst_axi_n),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_phase     (axi_phase),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .llc_req_valid (llc_req_valid),
+    .llc_req_ready (llc_req_ready),
+    .llc_req       (llc_req),
+    .llc_wr_valid  (llc_wr_valid),
+    .llc_wr_ready  (llc_wr_ready),
+    .llc_wr_data   (llc_wr_data),
+    .llc_rd_valid  (llc_rd_valid),
+    .llc_rd_ready  (llc_rd_ready),
+    .llc_rd_data   (llc_rd_data),
+    .ring_w_i_req  (ring_w_i_req),
+    .ring_w_i_snp  (ring_w_i_snp),
+    .ring_w_i_ack  (ring_w_i_ack),
+    .ring_w_i_dat  (ring_w_i_dat),
+    .ring_e_i_req  (ring_e_i_req),
+    .ring_e_i_snp  (ring_e_i_snp),
+    .ring_e_i_ack  (ring_e_i_ack),
+    .ring_e_i_dat  (ring_e_i_dat),
+    .ring_w_o_req  (ring_w_o_req),
+    .ring_w_o_snp  (ring_w_o_snp),
+    .ring_w_o_ack  (ring_w_o_ack),
+    .ring_w_o_dat  (ring_w_o_dat),
+    .ring_e_o_req  (ring_e_o_req),
+    .ring_e_o_snp  (ring_e_o_snp),
+    .ring_e_o_ack  (ring_e_o_ack),
+    .ring_e_o_dat  (ring_e_o_dat)
+  );
+
+  // ==========================================================================
+  // Environment step on every rising edge, drive on the falling edge
+  // ==========================================================================
+  ssp_ring_env env;
+  string       test_name;
+  bit          phase_seen;
+  logic        phase_last;
+  int          both_reset_rise;
+  int          axi_reset_age = 0;
+
+  initial begin
+    env = new(HOME);
+    env.board.trace = $test$plusargs("trace");
+    if (!$value$plusargs("trace_key=%d", env.trace_key)) begin
+      env.trace_key = -1;
+    end
+    phase_seen = 0;
+    both_reset_rise = 1 << 30;
+  end
+
+  always @(posedge clk) begin
+    // core reset edges as the bench sees them
+    if (!rst_n && !env.in_reset) begin
+      env.reset_fall = env.cycle + 1;
+    end
+    if (rst_n && env.in_reset) begin
+      env.reset_rise = env.cycle + 1;
+    end
+    env.in_reset = !rst_n;
+
+    env.dut_out[CW][RING_REQ]  = slot_t'(ring_e_o_req);
+    env.dut_out[CW][RING_SNP]  = slot_t'(ring_e_o_snp);
+    env.dut_out[CW][RING_ACK]  = slot_t'(ring_e_o_ack);
+    env.dut_out[CW][RING_DAT]  = slot_t'(ring_e_o_dat);
+    env.dut_out[CCW][RING_REQ] = slot_t'(ring_w_o_req);
+    env.dut_out[CCW][RING_SNP] = slot_t'(ring_w_o_snp);
+    env.dut_out[CCW][RING_ACK] = slot_t'(ring_w_o_ack);
+    env.dut_out[CCW][RING_DAT] = slot_t'(ring_w_o_dat);
+    env.step();
+    env.llc.step(env.cycle, !rst_n, env.cycle - env.reset_fall >= 2,
+                 llc_req_valid, llc_req, llc_wr_valid, llc_wr_data, llc_rd_ready);
+
+    // the dividers run through either reset alone
+    if (env.cycle > both_reset_rise + 8) begin
+      if (phase_seen && axi_phase == phase_last) begin
+        bench_error("axi_phase stopped alternating");
+      end
+    end
+    phase_seen = 1;
+    phase_last = axi_phase;
+
+    // the AXI port takes nothing while its register block is in reset
+    if (!rst_axi_n && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      if (axi_reset_age >= 4) begin
+        bench_error("AXI port active during rst_axi_n");
+      end
+    end
+    axi_reset_age = rst_axi_n ? 0 : axi_reset_age + 1;
+
+    if (env.cycle > MAX_CYCLES) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, MAX_CYCLES);
+      $finish;
+    end
+  end
+
+  always @(negedge clk) begin
+    ring_w_i_req  <= env.dut_in[CW][RING_REQ][71:0];
+    ring_w_i_snp  <= env.dut_in[CW][RING_SNP][47:0];
+    ring_w_i_ack  <= env.dut_in[CW][RING_ACK][15:0];
+    ring_w_i_dat  <= env.dut_in[CW][RING_DAT][271:0];
+    ring_e_i_req  <= env.dut_in[CCW][RING_REQ][71:0];
+    ring_e_i_snp  <= env.dut_in[CCW][RING_SNP][47:0];
+    ring_e_i_ack  <= env.dut_in[CCW][RING_ACK][15:0];
+    ring_e_i_dat  <= env.dut_in[CCW][RING_DAT][271:0];
+    llc_req_ready <= env.llc.req_ready;
+    llc_wr_ready  <= env.llc.wr_ready;
+    llc_rd_valid  <= env.llc.rd_valid;
+    llc_rd_data   <= env.llc.rd_data;
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master, aligned to aclk through axi_phase
+  // ==========================================================================
+  // Returns at the falling clk edge before a rising aclk edge, where the
+  // handshake signals are stable for that edge.
+  task automatic aclk_wait();
+    forever begin
+      @(negedge clk);
+      if (axi_phase) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_write(input int address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    address_done = 0;
+    data_done = 0;
+    @(negedge clk);
+    axi_awvalid = 1'b1;
+    axi_awaddr  = 12'(address);
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = strobe;
+    axi_bready  = 1'b1;
+    while (!(address_done && data_done)) begin
+      aclk_wait();
+      address_done = address_done || axi_awready;
+      data_done = data_done || axi_wready;
+      @(negedge clk);
+      if (address_done) axi_awvalid = 1'b0;
+      if (data_done) axi_wvalid = 1'b0;
+    end
+    do begin
+      aclk_wait();
+    end while (!axi_bvalid);
+    response = axi_bresp;
+    @(negedge clk);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input int address, output logic [31:0] data, output logic [1:0] response);
+    @(negedge clk);
+    axi_arvalid = 1'b1;
+    axi_araddr  = 12'(address);
+    axi_rready  = 1'b1;
+    do begin
+      aclk_wait();
+    end while (!axi_arready);
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    do begin
+      aclk_wait();
+    end while (!axi_rvalid);
+    data = axi_rdata;
+    response = axi_rresp;
+    @(negedge clk);
+    axi_rready = 1'b0;
+  endtask
+
+  // register access checked against the register model
+  ssp_register_model registers = new();
+
+  task automatic reg_write(input int address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    registers.write(address, data, strobe);
+    if (response != (registers.mapped(address) ? 2'b00 : 2'b10)) begin
+      bench_error($sformatf("write of 0x%03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != (registers.mapped(address) ? 2'b00 : 2'b10)) begin
+      bench_error($sformatf("read of 0x%03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_check(input int address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    reg_read(address, data);
+    if (registers.expect_value(address, expected) && data !== expected) begin
+      bench_error($sformatf("register 0x%03h reads %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic reg_expect(input int address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      bench_error($sformatf("register 0x%03h reads %h, expected %h", address, data, expected & mask));
+    end
+  endtask
+
+  // CONTROL changes the slot decision, so the checker accepts either
+  // behaviour until the write has been answered
+  task automatic set_control(input bit enable);
+    env.enable_state = 2;
+    reg_write(12'h004, {25'h0, 3'(HOME), 3'h0, enable});
+    repeat (2) @(posedge clk);
+    env.enable_state = enable ? 1 : 0;
+  endtask
+
+  task automatic clear_counters();
+    for (int address = 12'h020; address <= 12'h030; address += 4) begin
+      reg_write(address, 32'h0);
+    end
+    env.board.clear_counts();
+  endtask
+
+  task automatic check_counters();
+    reg_expect(12'h020, env.board.accepts);
+    reg_expect(12'h024, env.board.retries);
+    reg_expect(12'h028, env.board.parity_expected);
+    reg_expect(12'h02C, env.board.protocol_events);
+    reg_expect(12'h030, env.board.reservations);
+  endtask
+
+  // ==========================================================================
+  // Sequencing functions
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_axi_n = 1'b1;
+    both_reset_rise = env.cycle;
+    cycles(4);
+  endtask
+
+  // victim-state clear of every bank after the core reset
+  task automatic wait_clear();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(12'h014, status);
+      polls++;
+      cycles(16);
+    end while (status[3:0] != 4'h0 && polls < 40);
+    if (status[3:0] != 4'h0) begin
+      bench_error("victim-state clear never ended");
+    end
+  endtask
+
+  task automatic start_slice();
+    power_up();
+    reg_check(12'h000);
+    set_control(1);
+    wait_clear();
+  endtask
+
+  task automatic drain(input int limit = 6000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 24 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (env.busy_count() == 0 && env.rings_empty() && env.llc.idle()) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (quiet < 24) begin
+      bench_error($sformatf("traffic did not drain in %0d cycles (%0d items open)", limit, env.busy_count()));
+      foreach (env.board.current[key]) begin
+        if (env.board.current[key].arrival_cycle >= 0) begin
+          $display("  open: %s ack %0d llc %0d retire %0d flits in %0d out %0d", env.board.current[key].name(),
+                   env.board.current[key].ack_kind, env.board.current[key].llc_req_cycle,
+                   env.board.current[key].retire_cycle, env.board.current[key].flits_in,
+                   env.board.current[key].flits_out);
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_ack(input ssp_txn txn, input int limit = 400);
+    int waited;
+    waited = 0;
+    while (txn.ack_cycle < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (txn.ack_cycle < 0) begin
+      bench_error($sformatf("%s got no acknowledge in %0d cycles", txn.name(), limit));
+    end
+  endtask
+
+  task automatic wait_complete(input ssp_txn txn, input int limit = 800);
+    int waited;
+    waited = 0;
+    while (!txn.complete && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!txn.complete) begin
+      bench_error($sformatf("%s did not complete in %0d cycles", txn.name(), limit));
+    end
+  endtask
+
+  function automatic ssp_txn must_issue(int stop, int opcode, line_t line, bit hold = 0,
+                                        bit direct = 0, int direction = -1);
+    ssp_txn txn;
+    txn = env.issue(stop, opcode, line, hold, direct, direction);
+    if (txn == null) begin
+      bench_error($sformatf("bench: stop %0d has no request credit", stop));
+    end
+    return txn;
+  endfunction
+
+  // next stop other than the home, round robin
+  int next_core = 0;
+  function automatic int pick_core();
+    for (int tries = 0; tries < 16; tries++) begin
+      next_core = (next_core + 1) % 8;
+      if (next_core != HOME && env.can_issue(next_core)) begin
+        return next_core;
+      end
+    end
+    bench_error("bench: no stop has a request credit");
+    return (HOME + 1) % 8;
+  endfunction
+
+  function automatic line_t line_of_bank(int bank, int index);
+    line_t line;
+    int    count;
+    count = 0;
+    for (int value = 1; value < 1000000; value++) begin
+      line = 34'(value) * 34'h0_0001_3579;
+      if (bank_of(line) == bank) begin
+        if (count == index) begin
+          return line;
+        end
+        count++;
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic real rate(int count, int window);
+    return real'(count) / real'(window);
+  endfunction
+
+  task automatic finish_test();
+    drain();
+    env.board.final_check();
+    env.check_tags_clear();
+    check_counters();
+    if (test_name != "axi" && env.board.protocol_events != 0) begin
+      bench_error($sformatf("%0d protocol errors in a run that obeys the environment rules", env.board.protocol_events));
+    end
+    if (env.data_laps > 0) begin
+      $display("NOTE %0d data flits for this stop found the eject buffer full and went round again", env.data_laps);
+    end
+    if (env.same_slot_reuse > 0) begin
+      $display("NOTE %0d ejected slots were reused for an injection in the same cycle", env.same_slot_reuse);
+    end
+    $display("NOTE requests %0d accepts %0d late acknowledges %0d marks %0d fillers %0d",
+             env.total_requests, env.total_accepts, env.board.late_acks, env.total_marks, env.total_fillers);
+    if (error_count > 0) begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    int  warmup;
+    int  window;
+    int  accepts_start;
+    int  flits_in_start;
+    int  flits_out_start;
+    real full_start;
+    real full_end;
+    real idle_start;
+    real idle_end;
+
+    warmup = 600;
+    window = 3000;
+    start_slice();
+    env.llc.latency = 6;
+    env.generate_rate = 1.0;
+    env.generate_write_percent = 50;
+    env.generate_on = 1;
+    cycles(warmup);
+
+    full_start = $realtime;
+    accepts_start = env.total_accepts;
+    flits_in_start = env.total_flits_in;
+    flits_out_start = env.total_flits_out;
+    cycles(window);
+    full_end = $realtime;
+    $display("FIGURE req_per_cycle %0.4f", rate(env.total_accepts - accepts_start, window));
+    $display("FIGURE flit_in_per_cycle %0.4f", rate(env.total_flits_in - flits_in_start, window));
+    $display("FIGURE flit_out_per_cycle %0.4f", rate(env.total_flits_out - flits_out_start, window));
+
+    env.generate_on = 0;
+    drain();
+    $display("FIGURE ack_latency_max %0d", env.board.ack_latency_max);
+    $display("FIGURE full_start_ns %0.3f", full_start);
+    $display("FIGURE full_end_ns %0.3f", full_end);
+    cycles(100);
+    idle_start = $realtime;
+    cycles(600);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    $display("FIGURE cycles %0d", env.cycle);
+    $display("NOTE generated %0d requests, %0d cycles short of credit, LLC reads outstanding %0d at most, %0d on average, %0d read stalls",
+             env.generated, env.generate_blocked, env.llc.outstanding_max, env.llc.outstanding_sum / env.cycle, env.llc.read_stalls);
+    $display("NOTE request to Accept at the core %0d cycles on average, Read %0d and Write %0d cycles from last issue to completion",
+             env.round_trip_sum / (env.round_trip_count + 1), env.lifetime_sum[OP_READ] / (env.lifetime_count[OP_READ] + 1),
+             env.lifetime_sum[OP_WRITE] / (env.lifetime_count[OP_WRITE] + 1));
+    $display("NOTE second read flit on the ring %0d cycles after the array returned it, on average",
+             env.board.read_out_delay / (env.board.read_out_count + 1));
+  endtask
+
+  // ---------------------------------------------------------------- conflicts
+  task automatic test_conflicts();
+    ssp_txn writer;
+    ssp_txn reader;
+    ssp_txn first;
+    ssp_txn second;
+    line_t  line;
+
+    start_slice();
+    env.strict_latency = 1;
+
+    // follower retried while the line is pending, resend accepted after retire
+    line = line_of_bank(2, 0);
+    writer = must_issue(6, OP_WRITE, line, 1);
+    writer.expect_kind = KIND_ACCEPT;
+    wait_ack(writer);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      reader = (attempt == 0) ? must_issue(2, OP_READ, line) : reader;
+      if (attempt > 0) begin
+        env.resend(reader);
+      end
+      reader.auto_resend = 0;
+      reader.expect_kind = KIND_RETRY;
+      wait_ack(reader);
+      cycles(10);
+    end
+    env.release_data(writer);
+    wait_complete(writer);
+    reader.expect_kind = KIND_ACCEPT;
+    env.resend(reader);
+    wait_complete(reader);
+
+    // same line from two cores in one cycle on both inputs: one accepted
+    for (int round = 0; round < 4; round++) begin
+      line = line_of_bank(round, 5);
+      first = must_issue(3, (round % 2) ? OP_WRITE : OP_READ, line, 0, 1, CW);
+      second = must_issue(7, OP_READ, line, 0, 1, CCW);
+      first.auto_resend = 0;
+      second.auto_resend = 0;
+      wait_ack(first);
+      wait_ack(second);
+      if ((first.ack_kind == KIND_ACCEPT) == (second.ack_kind == KIND_ACCEPT)) begin
+        bench_error($sformatf("same line in one cycle: %s and %s not exactly one accepted", first.name(), second.name()));
+      end
+      if (first.ack_kind == KIND_RETRY) begin
+        wait_complete(second);
+        first.expect_kind = KIND_ACCEPT;
+        env.resend(first);
+        wait_complete(first);
+      end else begin
+        wait_complete(first);
+        second.expect_kind = KIND_ACCEPT;
+        env.resend(second);
+        wait_complete(second);
+      end
+    end
+
+    // same line in consecutive cycles on one input: follower retried
+    for (int gap = 1; gap <= 3; gap++) begin
+      line = line_of_bank(gap, 9);
+      first = must_issue(2, OP_READ, line, 0, 1, CW);
+      cycles(gap - 1);
+      second = must_issue(1, OP_WRITE, line, 0, 1, (gap == 2) ? CCW : CW);
+      first.expect_kind = KIND_ACCEPT;
+      second.expect_kind = KIND_RETRY;
+      second.auto_resend = 1;
+      wait_ack(second);
+      second.expect_kind = -1;
+      wait_complete(first);
+      wait_complete(second, 2000);
+    end
+
+    // many cores on a few hot lines, with resends
+    for (int burst = 0; burst < 60; burst++) begin
+      int stop;
+      stop = pick_core();
+      void'(must_issue(stop, (burst % 3 == 0) ? OP_WRITE : OP_READ, line_of_bank(burst % 4, burst % 3)));
+      cycles(1 + burst % 3);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- snoops
+  task automatic test_snoops();
+    ssp_txn writer;
+    ssp_txn racer;
+    ssp_txn probe;
+    line_t  line;
+    int     stops [6] = '{1, 2, 3, 4, 6, 7};
+
+    start_slice();
+    env.strict_latency = 1;
+
+    // not pending: replayed at once
+    for (int index = 0; index < 4; index++) begin
+      void'(env.bounce_snoop(stops[index], line_of_bank(index, 20), index));
+      cycles(3);
+    end
+    cycles(60);
+
+    // twelve bounced snoops queue behind a Write, replay after its retire in order
+    line = line_of_bank(1, 21);
+    writer = must_issue(0, OP_WRITE, line, 1);
+    writer.expect_kind = KIND_ACCEPT;
+    wait_ack(writer);
+    for (int round = 0; round < 2; round++) begin
+      foreach (stops[index]) begin
+        void'(env.bounce_snoop(stops[index], line, (index + round) % 4));
+        cycles(2);
+      end
+    end
+    cycles(60);
+    if (env.board.snoops_waiting() != 12) begin
+      bench_error($sformatf("%0d snoops waiting behind a pending Write, expected 12", env.board.snoops_waiting()));
+    end
+
+    // a request and a snoop racing the retire: the request is retried while
+    // the queue drains and the snoop joins the queue
+    env.release_data(writer);
+    while (writer.retire_cycle < 0) begin
+      @(posedge clk);
+    end
+    racer = must_issue(2, OP_READ, line, 0, 1, CW);
+    void'(env.bounce_snoop(0, line, 3, 1));
+    racer.expect_kind = KIND_RETRY;
+    racer.auto_resend = 0;
+    wait_ack(racer);
+    racer.expect_kind = -1;
+    racer.auto_resend = 1;
+    env.resend(racer);
+    wait_complete(racer, 2000);
+    cycles(40);
+
+    // snoops to idle banks, then requests after growing idle gaps
+    for (int bank = 0; bank < 4; bank++) begin
+      cycles(80);
+      void'(env.bounce_snoop(stops[bank], line_of_bank(bank, 30), bank, 1));
+    end
+    cycles(60);
+    for (int gap = 0; gap < 12; gap++) begin
+      probe = must_issue(pick_core(), (gap % 2) ? OP_WRITE : OP_READ, line_of_bank(gap % 4, 40 + gap), 0, 1, gap % 2);
+      wait_complete(probe);
+      cycles(gap);
+      void'(env.bounce_snoop(stops[gap % 6], line_of_bank(gap % 4, 60 + gap), 1, 1));
+      cycles(gap);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resources
+  task automatic test_resources();
+    ssp_txn held [$];
+    ssp_txn extra;
+    int     stop;
+
+    start_slice();
+    env.strict_latency = 1;
+
+    // sixteen pending entries in one set, the seventeenth retried
+    for (int index = 0; index < 16; index++) begin
+      held.push_back(must_issue(pick_core(), OP_WRITE, line_in_set(3, 9'h0A5, index), 1));
+      held[index].expect_kind = KIND_ACCEPT;
+      wait_ack(held[index]);
+    end
+    extra = must_issue(pick_core(), OP_READ, line_in_set(3, 9'h0A5, 16));
+    extra.expect_kind = KIND_RETRY;
+    extra.auto_resend = 0;
+    wait_ack(extra);
+    env.release_data(held[0]);
+    wait_complete(held[0]);
+    extra.expect_kind = KIND_ACCEPT;
+    env.resend(extra);
+    wait_complete(extra);
+    foreach (held[index]) begin
+      env.release_data(held[index]);
+    end
+    drain();
+    held.delete();
+
+    // pending table full (every buffer slot in use as well)
+    for (int index = 0; index < 32; index++) begin
+      held.push_back(must_issue(pick_core(), OP_WRITE, line_of_bank(0, 100 + index), 1));
+      held[index].expect_kind = KIND_ACCEPT;
+      wait_ack(held[index]);
+    end
+    for (int index = 0; index < 3; index++) begin
+      extra = must_issue(pick_core(), index == 1 ? OP_WRITE : OP_READ, line_of_bank(0, 200 + index));
+      extra.expect_kind = KIND_RETRY;
+      extra.auto_resend = 0;
+      wait_ack(extra);
+      if (index < 2) begin
+        env.core_done(extra);
+      end
+    end
+
+    // other banks are unaffected
+    for (int bank = 1; bank < 4; bank++) begin
+      ssp_txn other;
+      other = must_issue(pick_core(), OP_READ, line_of_bank(bank, 300));
+      other.expect_kind = KIND_ACCEPT;
+      wait_complete(other);
+    end
+    env.release_data(held[5]);
+    wait_complete(held[5]);
+    extra.expect_kind = KIND_ACCEPT;
+    env.resend(extra);
+    wait_complete(extra);
+    foreach (held[index]) begin
+      env.release_data(held[index]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- pairs
+  task automatic test_pairs();
+    ssp_txn burst [$];
+    int     bank_cw;
+    int     bank_ccw;
+    int     serial_line;
+
+    start_slice();
+    env.strict_latency = 1;
+    serial_line = 0;
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        burst.delete();
+        for (int slot_cycle = 0; slot_cycle < 8; slot_cycle++) begin
+          case (pattern)
+            0: begin bank_cw = slot_cycle % 4; bank_ccw = (slot_cycle + 1) % 4; end
+            1: begin bank_cw = slot_cycle % 4; bank_ccw = slot_cycle % 4; end
+            2: begin bank_cw = 2; bank_ccw = 2; end
+            default: begin bank_cw = (slot_cycle / 2) % 4; bank_ccw = (slot_cycle / 2) % 4; end
+          endcase
+          burst.push_back(must_issue(pick_core(), (slot_cycle % 3 == 1) ? OP_WRITE : OP_READ,
+                                     line_of_bank(bank_cw, 1000 + serial_line), 0, 1, CW));
+          burst.push_back(must_issue(pick_core(), (slot_cycle % 3 == 2) ? OP_WRITE : OP_READ,
+                                     line_of_bank(bank_ccw, 1001 + serial_line), 0, 1, CCW));
+          serial_line += 2;
+          if (pattern < 2) begin
+            burst[burst.size() - 1].expect_kind = KIND_ACCEPT;
+            burst[burst.size() - 2].expect_kind = KIND_ACCEPT;
+          end
+        end
+        foreach (burst[index]) begin
+          wait_ack(burst[index]);
+        end
+        for (int index = 0; index + 1 < burst.size(); index += 2) begin
+          if (burst[index].arrival_cycle != burst[index + 1].arrival_cycle ||
+              (index > 0 && burst[index].arrival_cycle != burst[index - 2].arrival_cycle + 1)) begin
+            bench_error("bench: paired requests did not arrive in consecutive cycles");
+            break;
+          end
+        end
+        drain();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- ack_busy
+  task automatic flood(input int direction, input int ring, input int percent);
+    int from;
+    from = env.upstream(HOME, direction);
+    env.flood_dest[direction][ring][from] = (direction == CW) ? (HOME + 1) % 8 : (HOME + 7) % 8;
+    env.flood_percent[direction][ring][from] = percent;
+  endtask
+
+  task automatic test_ack_busy();
+    start_slice();
+    env.llc.latency = 4;
+    env.generate_write_percent = 50;
+    env.generate_rate = 0.6;
+    for (int phase = 0; phase < 5; phase++) begin
+      case (phase)
+        0: flood(CW, RING_ACK, 100);
+        1: begin flood(CW, RING_ACK, 0); flood(CCW, RING_ACK, 100); end
+        2: begin flood(CW, RING_ACK, 50); flood(CCW, RING_ACK, 50); end
+        3: begin flood(CW, RING_ACK, 90); flood(CCW, RING_ACK, 70); end
+        default: begin flood(CW, RING_ACK, 100); flood(CCW, RING_ACK, 100); end
+      endcase
+      env.generate_on = 1;
+      cycles(phase == 4 ? 60 : 400);
+      env.generate_on = 0;
+      if (phase == 4) begin
+        cycles(40);
+      end
+      flood(CW, RING_ACK, 0);
+      flood(CCW, RING_ACK, 0);
+      drain();
+    end
+  endtask
+
+  // ---------------------------------------------------------------- starvation
+  task automatic test_starvation();
+    int far_cw;
+    int far_ccw;
+    int rings [3] = '{RING_SNP, RING_ACK, RING_DAT};
+
+    start_slice();
+    env.board.replay_bound = 100000;
+    far_cw = (HOME + 5) % 8;
+    far_ccw = (HOME + 3) % 8;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        reg_write(12'h008, 32'h0000_0003);
+      end
+
+      // flooders three stops upstream fill every free slot through the slice
+      foreach (rings[index]) begin
+        env.flood_dest[CW][rings[index]][far_cw] = (HOME + 3) % 8;
+        env.flood_percent[CW][rings[index]][far_cw] = 100;
+        env.flood_dest[CCW][rings[index]][far_ccw] = (HOME + 5) % 8;
+        env.flood_percent[CCW][rings[index]][far_ccw] = 100;
+        for (int count = 0; count < 3; count++) begin
+          env.queue[CW][rings[index]][(HOME + 2) % 8].push_back(env.make_filler(rings[index], (HOME + 2) % 8, (HOME + 4) % 8));
+          env.queue[CCW][rings[index]][(HOME + 6) % 8].push_back(env.make_filler(rings[index], (HOME + 6) % 8, (HOME + 4) % 8));
+        end
+      end
+      cycles(40);
+
+      // the slice must inject acknowledges, read data and snoop replays
+      void'(must_issue(6, OP_READ, line_of_bank(0, 500 + round)));
+      void'(must_issue(7, OP_READ, line_of_bank(1, 510 + round)));
+      void'(must_issue(4, OP_READ, line_of_bank(2, 520 + round)));
+      void'(must_issue(3, OP_WRITE, line_of_bank(3, 530 + round)));
+      void'(must_issue(2, OP_READ, line_of_bank(0, 540 + round)));
+      void'(env.bounce_snoop(6, line_of_bank(1, 550 + round), 2));
+      void'(env.bounce_snoop(7, line_of_bank(2, 560 + round), 1));
+      void'(env.bounce_snoop(3, line_of_bank(3, 570 + round), 0));
+      void'(env.bounce_snoop(4, line_of_bank(0, 580 + round), 3));
+      while (env.busy_count() > 0 && env.cycle < MAX_CYCLES - 4000) begin
+        cycles(10);
+      end
+      foreach (rings[index]) begin
+        env.flood_percent[CW][rings[index]][far_cw] = 0;
+        env.flood_percent[CCW][rings[index]][far_ccw] = 0;
+      end
+      drain();
+    end
+    for (int direction = 0; direction < 2; direction++) begin
+      if (env.marks[direction][RING_SNP] == 0 || env.marks[direction][RING_DAT] == 0) begin
+        bench_error($sformatf("the slice marked no %s snoop or data reservation", direction == CW ? "cw" : "ccw"));
+      end
+    end
+    if (env.marks[CW][RING_ACK] + env.marks[CCW][RING_ACK] == 0) begin
+      bench_error("the slice marked no acknowledge reservation");
+    end
+    if (env.model_marks == 0) begin
+      bench_error("bench: no other stop reserved a slot");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- disable
+  task automatic test_disable();
+    start_slice();
+    env.generate_write_percent = 50;
+    env.generate_rate = 0.4;
+    env.generate_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      cycles(200);
+      set_control(0);
+      cycles(120 + 40 * round);
+      set_control(1);
+    end
+    cycles(200);
+    env.generate_on = 0;
+  endtask
+
+  // ---------------------------------------------------------------- axi
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    int          unmapped [6] = '{12'h018, 12'h01C, 12'h034, 12'h040, 12'h100, 12'hFFC};
+    int          mapped [11] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
+                                 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
+    ssp_txn      odd;
+
+    power_up();
+
+    // reset values
+    foreach (mapped[index]) begin
+      if (mapped[index] == 12'h014) begin
+        reg_expect(12'h014, 32'h0000_010F);
+      end else if (mapped[index] == 12'h010) begin
+        reg_expect(12'h010, 32'h0);
+      end else if (mapped[index] >= 12'h020) begin
+        reg_expect(mapped[index], 32'h0);
+      end else begin
+        reg_check(mapped[index]);
+      end
+    end
+
+    // unmapped offsets
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_check(unmapped[index]);
+    end
+
+    // read-write fields, reserved bits and byte strobes
+    reg_write(12'h008, 32'hFFFF_FFFF);
+    reg_check(12'h008);
+    reg_write(12'h008, 32'h0000_5A00, 4'b0010);
+    reg_check(12'h008);
+    reg_write(12'h008, 32'h0000_0033, 4'b0001);
+    reg_check(12'h008);
+    reg_write(12'h008, 32'h0000_0044, 4'b1110);
+    reg_check(12'h008);
+    reg_write(12'h00C, 32'hFFFF_FFFF);
+    reg_check(12'h00C);
+    reg_write(12'h00C, 32'h0000_0000, 4'b0000);
+    reg_check(12'h00C);
+    reg_write(12'h00C, 32'h0000_0050);
+    reg_check(12'h00C);
+    reg_write(12'h004, 32'hFFFF_FFF0);
+    reg_check(12'h004);
+    reg_write(12'h004, 32'h0000_0000);
+    reg_check(12'h004);
+
+    // read-only registers ignore writes
+    reg_write(12'h000, 32'h0);
+    reg_check(12'h000);
+    reg_write(12'h010, 32'hFFFF_FFFF);
+    reg_expect(12'h010, 32'h0);
+
+    // write and read of one register in one aclk cycle
+    for (int trial = 0; trial < 3; trial++) begin
+      reg_read(12'h008, old_value);
+      data = 32'h0000_0021 + trial * 7;
+      @(negedge clk);
+      while (!axi_phase) @(negedge clk);
+      @(negedge clk);
+      fork
+        axi_write(12'h008, data, 4'hF, write_response);
+        axi_read(12'h008, old_value, read_response);
+      join
+      if (old_value !== registers.starve) begin
+        bench_error($sformatf("read beside a write returned %h, expected the old value %h", old_value, registers.starve));
+      end
+      registers.write(12'h008, data, 4'hF);
+      reg_check(12'h008);
+    end
+    reg_write(12'h008, 32'h0000_0010);
+
+    // counters: accepts, retries and protocol errors
+    set_control(1);
+    wait_clear();
+    reg_expect(12'h014, 32'h0000_0100);
+    for (int index = 0; index < 20; index++) begin
+      void'(must_issue(pick_core(), index % 2 ? OP_WRITE : OP_READ, line_of_bank(index % 4, index % 5)));
+      cycles(3);
+    end
+    odd = must_issue(6, 2, line_of_bank(1, 77));
+    odd.auto_resend = 0;
+    odd.expect_kind = KIND_RETRY;
+    env.queue[CCW][RING_ACK][6].push_back(make_ack(HOME, KIND_ACCEPT, 3));
+    env.queue[CW][RING_DAT][2].push_back(make_data(HOME, 0, 9, 2, {8{32'hDEAD_BEEF}}));
+    drain();
+    check_counters();
+    if (env.board.protocol_events != 3 || env.board.accepts == 0 || env.board.retries == 0) begin
+      bench_error($sformatf("bench: counter test saw %0d protocol errors, %0d accepts, %0d retries",
+                            env.board.protocol_events, env.board.accepts, env.board.retries));
+    end
+    for (int address = 12'h020; address <= 12'h030; address += 4) begin
+      reg_write(address, 32'h0, (address == 12'h020) ? 4'b0000 : 4'b0110);
+      reg_expect(address, 32'h0);
+    end
+    env.board.clear_counts();
+  endtask
+
+  // ---------------------------------------------------------------- sensor
+  task automatic sensor_expect(input logic [9:0] code);
+    logic [31:0] data;
+    cycles(8 * 5);
+    reg_read(12'h010, data);
+    if (data !== {22'h0, code}) begin
+      bench_error($sformatf("SENSOR_CODE reads %h, expected %h", data, code));
+    end
+  endtask
+
+  // the sensor model offsets its code by TRIM read as a signed step
+  function automatic logic [9:0] sensor_code(logic [9:0] temperature, logic [3:0] trim);
+    int value;
+    value = int'(temperature) + int'($signed(trim));
+    return (value < 0) ? 10'd0 : ((value > 1023) ? 10'd1023 : 10'(value));
+  endfunction
+
+  task automatic test_sensor();
+    logic [9:0] codes [5] = '{10'h2A5, 10'h001, 10'h3FF, 10'h155, 10'h000};
+    logic [3:0] trims [5] = '{4'h0, 4'h8, 4'h7, 4'hB, 4'h3};
+    start_slice();
+    ssp_tb_pkg::tsensor_temp_code = 10'h123;
+    sensor_expect(10'h000);
+    foreach (codes[index]) begin
+      reg_write(12'h00C, {24'h0, trims[index], 3'h0, 1'b1});
+      reg_check(12'h00C);
+      ssp_tb_pkg::tsensor_temp_code = codes[index];
+      sensor_expect(sensor_code(codes[index], trims[index]));
+    end
+    reg_write(12'h00C, 32'h0000_00F0);
+    sensor_expect(10'h000);
+    reg_write(12'h00C, 32'h0000_0001);
+    sensor_expect(codes[4]);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic test_resets();
+    ssp_txn      probes [3];
+    logic [31:0] data;
+    int          write_seen;
+
+    start_slice();
+    reg_write(12'h00C, 32'h0000_0031);
+    ssp_tb_pkg::tsensor_temp_code = 10'h2C7;
+    env.generate_write_percent = 50;
+    env.generate_rate = 0.7;
+    env.generate_on = 1;
+    cycles(300);
+
+    // core reset alone, with LLC reads owed and a write half sent
+    env.llc.hold_reads = 1;
+    env.llc.stop_after_first = 1;
+    write_seen = 0;
+    while (!(env.llc.read_line.size() > 0 && env.llc.write_flits == 1) && write_seen < 400) begin
+      @(posedge clk);
+      write_seen++;
+    end
+    if (write_seen >= 400) begin
+      bench_error("bench: no LLC write half sent before the core reset");
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    env.generate_on = 0;
+    cycles(4);
+    reg_check(12'h000);
+    reg_check(12'h004);
+    cycles(20);
+    env.llc.hold_reads = 0;
+    env.llc.stop_after_first = 0;
+
+    // requests at edges 2, 3 and 4 after the release: the first meets a stop
+    // still in reset and is lost, the others are retried by the clear
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int index = 0; index < 3; index++) begin
+      probes[index] = must_issue(index + 1, OP_READ, line_of_bank(index, 700), 0, 1, CW);
+      probes[index].auto_resend = 0;
+      probes[index].may_vanish = 1;
+      @(negedge clk);
+    end
+    cycles(40);
+    for (int index = 0; index < 3; index++) begin
+      if (index == 0 && probes[index].ack_cycle >= 0) begin
+        bench_error($sformatf("%s taken while the stop was in reset", probes[index].name()));
+      end
+      if (index > 0 && probes[index].ack_kind != KIND_RETRY) begin
+        bench_error($sformatf("%s after the reset not retried during the clear", probes[index].name()));
+      end
+      env.core_done(probes[index]);
+      if (probes[index].ack_cycle < 0) begin
+        env.unanswered[index + 1]--;
+        env.board.at_slice.delete(env.board.key_of(index + 1, probes[index].tid));
+      end
+    end
+    wait_clear();
+    sensor_expect(sensor_code(10'h2C7, 4'h3));
+    drain();
+    clear_counters();
+    env.generate_on = 1;
+    cycles(300);
+
+    // register reset alone: the stop reads enable 0 and passes every slot
+    @(negedge clk);
+    env.enable_state = 2;
+    rst_axi_n = 1'b0;
+    registers.reset();
+    cycles(24);
+    env.enable_state = 0;
+    cycles(20);
+    env.enable_state = 2;
+    @(negedge clk);
+    rst_axi_n = 1'b1;
+    reg_write(12'h004, {25'h0, 3'(HOME), 3'h0, 1'b1});
+    cycles(2);
+    env.enable_state = 1;
+    reg_check(12'h008);
+    reg_check(12'h00C);
+    cycles(200);
+    env.generate_on = 0;
+    drain();
+    clear_counters();
+    for (int index = 0; index < 30; index++) begin
+      void'(must_issue(pick_core(), index % 2 ? OP_WRITE : OP_READ, line_of_bank(index % 4, 800 + index)));
+      cycles(2);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- parity
+  task automatic corrupt_and_allocate(input int bank, input int set, input int flip_bit);
+    ssp_txn held [$];
+    ssp_txn extra [$];
+    int     first_way;
+
+    env.llc.hold_reads = 1;
+    for (int index = 0; index < 4; index++) begin
+      held.push_back(must_issue(pick_core(), OP_READ, line_in_set(bank, set, index)));
+      held[index].expect_kind = KIND_ACCEPT;
+      wait_ack(held[index]);
+      cycles(6);
+    end
+    first_way = held[0].way;
+    if (first_way < 0) begin
+      bench_error("bench: held read has no LLC request");
+      first_way = 0;
+    end
+    ssp_tb_pkg::vstate_corrupt_addr = set >> 1;
+    ssp_tb_pkg::vstate_corrupt_bit = (flip_bit < 0) ? 15 + first_way : flip_bit;
+    ssp_tb_pkg::vstate_corrupt_match = $sformatf("u_bank%0d.u_vstate_%s", bank, (set % 2) ? "odd" : "even");
+    env.board.parity_expected++;
+    for (int index = 4; index < 8; index++) begin
+      extra.push_back(must_issue(pick_core(), OP_READ, line_in_set(bank, set, index)));
+      extra[index - 4].expect_kind = KIND_ACCEPT;
+      wait_ack(extra[index - 4]);
+      cycles(6);
+    end
+    if (ssp_tb_pkg::vstate_corrupt_match != "") begin
+      bench_error("victim-state word was never read after the corruption was armed");
+      ssp_tb_pkg::vstate_corrupt_match = "";
+    end
+    env.llc.hold_reads = 0;
+    drain();
+  endtask
+
+  task automatic test_parity();
+    start_slice();
+    env.strict_latency = 1;
+    corrupt_and_allocate(1, 9'h0A7, -1);
+    corrupt_and_allocate(2, 9'h110, 3);
+    corrupt_and_allocate(0, 9'h033, 32);
+    for (int index = 0; index < 40; index++) begin
+      void'(must_issue(pick_core(), index % 2 ? OP_WRITE : OP_READ, line_in_set(1, 9'h0A7, 10 + index % 12)));
+      cycles(2);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run one test
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    @(posedge clk);
+    case (test_name)
+      "workload":   test_workload();
+      "conflicts":  test_conflicts();
+      "snoops":     test_snoops();
+      "resources":  test_resources();
+      "pairs":      test_pairs();
+      "ack_busy":   test_ack_busy();
+      "starvation": test_starvation();
+      "disable":    test_disable();
+      "axi":        test_axi();
+      "sensor":     test_sensor();
+      "resets":     test_resets();
+      "parity":     test_parity();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_test();
+  end
+
+endmodule
