@@ -5,7 +5,7 @@
 module ssp_bank
   import ssp_pkg::*;
 #(
-  parameter int PT_DEPTH = 32
+  parameter int PT_DEPTH = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -11,6 +11,7 @@ module ssp_tb;
 
   localparam int HOME        = 5;
   localparam int MAX_CYCLES  = 40000;
+  localparam int TABLE_DEPTH = 24;
 
   // ==========================================================================
   // Clock and ports
@@ -743,8 +744,8 @@ module ssp_tb;
     drain();
     held.delete();
 
-    // pending table full (every buffer slot in use as well)
-    for (int index = 0; index < 32; index++) begin
+    // pending table full; with 24 entries and 32 buffer slots the slots never run out first
+    for (int index = 0; index < TABLE_DEPTH; index++) begin
       held.push_back(must_issue(pick_core(), OP_WRITE, line_of_bank(0, 100 + index), 1));
       held[index].expect_kind = KIND_ACCEPT;
       wait_ack(held[index]);
