@@ -31,6 +31,7 @@ out    ring_w_o_req, _snp, _ack, _dat          counter-clockwise slots to the we
 Every ring carries one slot a cycle and has no back-pressure. An input is captured by a
 ring-in register at every rising clk edge, and an output is driven by an
 inject-or-pass register. The payload of an empty slot is held and carries no meaning.
+After reset it is unknown until the first valid slot passes the stop.
 
 1.2 LLC array
 -------------
@@ -158,10 +159,12 @@ Bits      Field        Meaning
 ========= ============ ==============================================================
 
 Read data from the home carry dest = requester, src = this stop and the request's tid,
-and flit 0 of a Read is injected before flit 1.
-Write data from a core carry dest = home, src = the core's stop and the tid of its
-Write. A replayed snoop carries dest = target and bounced = 0, with line, type and target
-unchanged.
+and flit 0 of a Read is injected before flit 1. Write data from a core carry dest =
+home, src = the core's stop and the tid of its Write. A flit that finds its eject
+buffer full goes round again, so the two flits of a Read may reach the core in either
+order, and the two flits of a Write may reach the home in either order. Each flit
+carries its flit number. A replayed snoop carries dest = target and bounced = 0, with
+line, type and target unchanged.
 
 3 LLC array port
 ================
@@ -178,12 +181,16 @@ Bits      Field        Meaning
 [3:0]     way          victim way chosen by the bank
 ========= ============ ==============================================================
 
-The slice keeps the following order.
+The slice keeps the following rules.
 
 * Every Write request is followed by its two flits on llc_wr, flit 0 first, each only
   after the request's transfer. Flits follow the order of the Write requests.
 * At most 16 Read requests are outstanding (request taken, second flit not yet
   returned).
+* Requests of different banks are granted round robin (specification, section 2.5).
+* llc_rd_ready is 1 whenever the port's read queue has room, whatever llc_rd_valid
+  holds. A read flit that arrives with no Read outstanding is taken, dropped and
+  counted as a protocol error.
 * The slice issues no request for a line while an earlier request of that line is
   outstanding at the array, because each bank holds one transaction per line.
 
@@ -202,17 +209,24 @@ The array must meet the following obligations.
 4.1 Access
 ----------
 
-A write is taken when address and data are both valid, and awready and wready rise
-together for one aclk cycle. Its response follows on B. One write and one read may be
-outstanding. Address bits [1:0] are ignored, and axi_wstrb enables each byte. A read or
-write of an unmapped offset returns SLVERR, and the read returns 0 and the write changes
-nothing. Every other access returns OKAY. A write to a read-only register changes
-nothing, except that it clears an event counter. Reserved bits read 0 and ignore
-writes.
+The port decodes word addresses (bits [11:2] of axi_awaddr and axi_araddr) and ignores
+bits [1:0]. A write is taken when address and data are both valid. awready and wready
+then rise together for one aclk cycle, one aclk cycle after both valids are seen, and
+the response follows on B. arready rises one aclk cycle after arvalid. One write and
+one read may be outstanding, each until its B or R transfer. Every AXI output comes
+from an aclk flop.
 
-A written value takes effect in the core before its write response is given. A write
-and a read of one register that are taken in the same aclk cycle return the value
-before the write.
+An access to an unmapped offset (0x018, 0x01C and every offset above 0x030) returns
+SLVERR, the read returns 0 and the write changes nothing. Every other access returns
+OKAY. Only byte 0 carries fields, and a write to CONTROL, STARVE or SENSOR_CTRL with
+axi_wstrb[0] = 0 changes nothing. A write to ID, SENSOR_CODE or STATUS changes nothing,
+and a write of any data and strobes to an event counter clears it. Reserved bits read 0
+and ignore writes.
+
+A written value takes effect in the core before its write response can be taken, and
+in the ring stop one clk cycle after the register changes. A write and a read of one
+register that are taken at the same aclk edge return the value before the write, so a
+counter is read before it is cleared.
 
 4.2 Register map
 ----------------
@@ -237,8 +251,11 @@ Offset  Name             Access Reset         Contents
 
 RC registers are read-only event counters that any write clears, whatever its data and
 strobes. Each is 32 bits wide, counts every event of a clk cycle (several at once where
-they coincide) and saturates at all ones. Whether an event in the aclk cycle of a clear
-is counted is free.
+they coincide) and saturates at all ones. An event passes one clk register in the top
+before it is counted, and an event of the ring stop reaches the top two cycles after it
+occurs. A clear takes effect at the first clk edge after the aclk edge that takes the
+write. Events that have reached the counter by that edge are cleared with it, and later
+events are counted. rst_n leaves the counters unchanged.
 
 4.3 Fields
 ----------
@@ -251,20 +268,29 @@ Register        Bits    Field         Meaning
 CONTROL         [0]     enable        1 enables the stop. When 0 the stop passes every
                                       slot unchanged and ejects, injects and marks
                                       nothing.
-CONTROL         [6:4]   stop_id       this stop's number on the ring
+CONTROL         [6:4]   stop_id       this stop's number on the ring, changed only
+                                      while enable is 0 and the ring is idle
 STARVE          [7:0]   count         starvation count before a reservation
 SENSOR_CTRL     [0]     enable        drives the sensor's EN
 SENSOR_CTRL     [7:4]   trim          drives the sensor's TRIM
 SENSOR_CODE     [9:0]   code          code captured at the last sclk edge, 0 while the
-                                      sensor interface is in reset
-STATUS          [3:0]   clearing      bit n is 1 while bank n clears its victim state
-STATUS          [8]     ack_empty     1 while the stop's acknowledge queue is empty
+                                      sensor is disabled and after rst_n
+STATUS          [3:0]   clearing      bit n is 1 while bank n is in reset or clears
+                                      its victim state
+STATUS          [8]     ack_empty     ack_queue_empty of the ring stop
 =============== ======= ============= ================================================
 
-The protocol errors counted are an acknowledge addressed to this stop, a data flit with
-no transaction-table entry, a request with a reserved opcode, a snoop that found its
-eject buffer full, and an overflow of the acknowledge queue. None occurs while the
-environment obeys section 5.
+STATUS reads the live state. PROTOCOL_ERRORS counts the events given in the following
+list. None occurs while the environment obeys section 5.
+
+* An acknowledge addressed to this stop.
+* A snoop that finds its eject buffer full, each time it passes the stop.
+* A lane acknowledge dropped for lack of room in the acknowledge queue.
+* A request with a reserved opcode, once per arrival.
+* A write data flit with no open transaction-table entry, or with a flit number that
+  has already been delivered.
+* An LLC read flit with no Read outstanding.
+* An overflow of the top's decision queue.
 
 5 Environment rules
 ===================
@@ -276,7 +302,9 @@ array must obey.
 2. A stop has at most 2 bounced snoops at this home that have not yet been replayed to
    it. The credit returns when the replayed snoop arrives.
 3. A stop uses each tid for one transaction at a time at this home. The tid is free
-   again after Retry, after the second data flit of a Read, or after Done of a Write.
+   again after Retry, once the core has both the Accept and the two data flits of a
+   Read, or after Done of a Write. The data of a Read may reach the core before its Accept, because
+   acknowledges and data travel on different rings.
 4. A core sends the two data flits of a Write only after it has received Accept, and
    after Retry it resends only the request.
 5. A core bounces a snoop to the line's home when it has a transaction for that line
@@ -284,8 +312,12 @@ array must obey.
 6. A core always takes the acknowledges and read data addressed to it.
 7. A stop never injects into a slot tagged by another stop, marks only untagged slots,
    and clears its own tags as in the specification, section 2.2.
-8. Every agent on the ring shares one core reset.
-9. The LLC array obeys section 3.
+8. Every agent on the ring shares one core reset and presents slots from the third clk
+   edge after rst_n rises (section 7).
+9. Software changes CONTROL.stop_id only while the stop is disabled and its ring is
+   idle. After rst_axi_n alone it writes the stop's own number and then sets
+   CONTROL.enable.
+10. The LLC array obeys section 3.
 
 6 Conflicts and ordering
 ========================
@@ -301,34 +333,40 @@ Same line from two cores
    once the line has retired and its snoop queue is empty.
 
 Same bank from both request lanes in one cycle
-   With no held request, the lane with priority enters the bank and the other is held
-   one cycle. Both are decided, and their acknowledges leave in cycles 7 and 8. With a
-   request already held for that bank, the held one enters, the lane with priority is
-   held, and the other is retried at once (a dispatch retry, counted in RETRIES).
-   Priority alternates between the lanes in every cycle in which both hold a request,
-   and the clockwise lane has it first after reset.
+   With no held request for that bank, the lane with priority enters the bank and the
+   other is held one cycle. Both are decided, and their acknowledges leave in cycles 7
+   and 8. With a request already held for that bank, the held one enters, the lane with
+   priority is held, and the other is retried at once (a dispatch retry, counted in
+   RETRIES). A lane request for another bank that has a held request is held itself.
+   One priority flag serves every bank. It alternates in every cycle in which both
+   lanes hold a request, and the clockwise lane has it first after reset. The full
+   dispatch table is given in the specification, section 2.3.
 
 Same set
-   A request is retried when 16 valid entries of its set are pending, counting the
-   request decided in the cycle before and entries that drain their snoop queues.
+   A request is retried when 16 or more entries of its set have not retired, counting
+   the request accepted in the cycle before. Retired entries that still replay snoops
+   are not counted.
 
 Bounced snoop against retire
-   A bounced snoop whose line has a valid entry, pending or draining, joins the
-   entry's queue and is replayed after every earlier bounced snoop of that line. A
-   snoop whose line has no valid entry is replayed at once. Either way replays of one
-   line leave the bank in the order in which its bounced snoops arrived at the bank. A
-   bounced snoop and a request for the same line that reach the bank in the same cycle
-   meet in a free order, so the snoop is replayed at once or waits for the new
-   transaction.
+   A bounced snoop whose line has a valid entry, pending or still replaying, joins the
+   entry's queue and is replayed after every earlier bounced snoop of that line. A snoop
+   whose line has no valid entry is replayed at once. Either way replays of one line
+   leave the bank in the order in which its bounced snoops arrived at the bank. A
+   bounced snoop and a request for the same line that arrive at the slice close
+   together meet in a free order, so the snoop is replayed at once or waits for the new
+   transaction. Inside the bank the order is fixed. A snoop is matched one cycle after
+   the bank takes it, and it is replayed at once if its line is allocated in or after
+   that cycle.
 
 Buffer slots exhausted
-   With all 32 buffer slots of a bank allocated, every request to that bank is retried.
-   A Read frees its slot when its second flit is handed to the ring stop, and a Write
-   when the array takes its second flit.
+   At PT_DEPTH 24 the pending table fills before the 32 buffer slots of a bank, so this
+   case cannot occur. At depths above 32, every request to a bank whose slots are all
+   allocated is retried. A Read frees its slot when the top takes its second flit, and a
+   Write when the array takes its second flit.
 
 Pending table full
-   With PT_DEPTH valid entries in a bank, draining ones included, every request to it
-   is retried.
+   With PT_DEPTH valid entries in a bank, retired entries that still replay snoops
+   included, every request to it is retried.
 
 Victim-state clear
    Every request to a bank that clears its victim state is retried. Bounced snoops to
@@ -337,20 +375,30 @@ Victim-state clear
 Write and read of one register
    The read returns the value before the write (section 4.1).
 
+Counter clear and event
+   The clear takes effect at a fixed clk edge (section 4.2).
+
 Two acknowledges in one cycle
-   Both leave in one cycle when both acknowledge slots are free, the older on its
-   shorter-path ring. Two acknowledges to one core may therefore arrive in either
-   order, except that Done always follows the Accept of its Write.
+   Both leave in one cycle when both acknowledge slots are free. The older takes its
+   shorter-path ring and the other takes the ring left over, which may be the long way
+   round. Two acknowledges to one core may therefore arrive in either order, except that
+   Done always follows the Accept of its Write. The data of a Read may reach the core
+   before its Accept.
 
 Data eject buffer full
    A data flit for this stop that finds its direction's eject buffer full passes on and
    returns after a lap. The two flits of a Write may therefore arrive in either order,
-   and flits of different Writes interleave.
+   and flits of different Writes interleave. The same holds for the flits of a Read at
+   its core.
+
+Eject and inject on one slot
+   A slot that this stop ejects counts as empty in the same cycle, and the stop may
+   inject into it at once.
 
 Two directions eject in one cycle
    Requests from both directions are ejected in the same cycle. Snoops and data from
-   both directions are merged oldest first, and the order of two that were ejected in
-   the same cycle is free.
+   both directions are merged in arrival order, and of two that were ejected in the
+   same cycle the clockwise one goes first.
 
 Reservations between stops
    Each stop marks only untagged slots and has at most one reservation outstanding per
@@ -359,14 +407,15 @@ Reservations between stops
    its own tag.
 
 Unexpected messages
-   An acknowledge addressed to this stop is dropped. A data flit with no
-   transaction-table entry is dropped. A request with a reserved opcode is retried.
-   Each is counted in PROTOCOL_ERRORS. A snoop addressed to this stop is taken as a
-   bounced snoop whatever its bounced flag.
+   An acknowledge addressed to this stop is dropped. A write data flit with no open
+   transaction-table entry, or with a flit number already delivered, is dropped. A
+   request with a reserved opcode is retried. An LLC read flit with no Read outstanding
+   is dropped. Each is counted in PROTOCOL_ERRORS. A snoop addressed to this stop is
+   taken as a bounced snoop whatever its bounced flag.
 
 LLC requests of several banks
-   The order among banks on llc_req is free. Write flits follow their requests' order
-   and read flits return to the banks in the order of the Read requests.
+   The banks are granted round robin. Write flits follow their requests' order, and
+   read flits return to the banks in the order of the Read requests.
 
 7 Resets
 ========
@@ -377,21 +426,26 @@ ports during a reset of each domain alone is given in the following table.
 =========== =================================================== =============================
 Reset       Ports during the reset                              Unaffected
 =========== =================================================== =============================
-rst_n       ring outputs carry empty untagged slots and ring    AXI port, registers,
-            inputs are ignored. llc_req_valid, llc_wr_valid     axi_phase, aclk and sclk
-            and llc_rd_ready are 0.
-rst_axi_n   awready, wready, arready, bvalid and rvalid are 0.  ring and LLC ports,
-            Registers hold their reset values, so the stop is   axi_phase, aclk and sclk
-            disabled and passes every slot.
+rst_n       ring outputs carry empty untagged slots and ring    AXI port, registers and
+            inputs are ignored. llc_req_valid, llc_wr_valid     counters, axi_phase, aclk
+            and llc_rd_ready fall with rst_n and stay 0.        and sclk
+            SENSOR_CODE reads 0 afterwards.
+rst_axi_n   awready, wready, arready, bvalid and rvalid fall    ring and LLC ports,
+            with rst_axi_n and stay 0, and a pending response   axi_phase, aclk and sclk
+            is dropped. Registers and counters hold their
+            reset values, so the stop is disabled with
+            stop_id 0 and passes every slot.
 =========== =================================================== =============================
 
 A reset is asserted asynchronously and released through a two-stage synchronizer. The
-first rising clk edge after rst_n rises counts as edge 1. The core logic leaves reset at
-edge 2, and a slot or LLC transfer present at edge 3 is taken. The AXI port takes a
-transfer presented at the third rising aclk edge after rst_axi_n rises. Work in
-progress when a reset begins is lost, and the array discards its own with rst_n. The
-minimum width of rst_n and the victim-state clear that follows it are given in the
-specification, section 6.2.
+first rising clk edge after rst_n rises counts as edge 1, and the core logic leaves
+reset at edge 2. A slot presented at edge 2 may be lost, so agents that share the core
+reset present slots from edge 3. llc_req_valid, llc_wr_valid and llc_rd_ready stay 0
+until edge 2, and an LLC transfer at edge 3 is taken. The AXI outputs stay 0 until the
+second rising aclk edge after rst_axi_n rises, and a transfer presented from the third
+aclk edge is taken. Work in progress when a reset begins is lost, and the array discards
+its own with rst_n. The minimum width of rst_n and the victim-state clear that follows
+it are given in the specification, section 6.2.
 
 8 Partition ports
 =================
@@ -405,6 +459,8 @@ and field positions are defined in the package ssp_pkg. The request word (43 bit
 {type[38:37], target[36:34], line[33:0]}. Every valid and ready pair transfers at a
 rising clk edge at which both are 1, with the rules of section 3. Every partition port
 is driven by a register or ends in logic that reaches a register within the partition.
+In reset every valid and ready output of a partition is 0, and data outputs are not
+reset. In RTL every scan_out is 0 and scan_in has no load until the chains are stitched.
 The time budgets are given in the specification, section 12.
 
 8.2 ssp_ring_stop
@@ -420,7 +476,8 @@ in     clk, rst_n                                  clock, synchronized core rese
 in     scan_en, scan_mode, scan_in[7:0]            scan
 out    scan_out[7:0]                               scan
 in     cfg_enable, cfg_stop_id[2:0],               CONTROL.enable, CONTROL.stop_id,
-       cfg_starve_count[7:0]                       STARVE.count
+       cfg_starve_count[7:0]                       STARVE.count, copied every cycle into
+                                                   registers without reset
 out    lane_cw_valid, lane_cw_req[42:0],           clockwise request lane register (edge 2)
        lane_cw_bank[1:0]                           with its bank index
 out    lane_ccw_valid, lane_ccw_req[42:0],         counter-clockwise request lane register
@@ -429,28 +486,37 @@ in     ack_lane0_valid, ack_lane0_dest[2:0],       acknowledge lane 0 from the t
        ack_lane0_kind[1:0], ack_lane0_tid[3:0]     the older when both are valid
 in     ack_lane1_valid, ack_lane1_dest[2:0],       acknowledge lane 1 from the top (edge 6)
        ack_lane1_kind[1:0], ack_lane1_tid[3:0]
-out    ack_queue_empty                             registered, acknowledge queue empty
+out    ack_queue_empty                             acknowledge queue empty after this
+                                                   cycle, registered, reset to 1
 in     dat_inj_valid, dat_inj_dest[2:0],           read data flit to inject, src = stop_id
        dat_inj_tid[3:0], dat_inj_flit,
        dat_inj_data[255:0]
-out    dat_inj_ready                               flit taken
+out    dat_inj_ready                               flit taken, follows the inject queue of
+                                                   the flit's direction, 0 while disabled
 out    dat_ej_valid, dat_ej_src[2:0],              write data flit ejected, both directions
-       dat_ej_tid[3:0], dat_ej_flit,               merged
-       dat_ej_data[255:0]
+       dat_ej_tid[3:0], dat_ej_flit,               merged in arrival order (clockwise first
+       dat_ej_data[255:0]                          in one cycle), from the buffer heads
 in     dat_ej_ready                                flit taken
 in     snp_inj_valid, snp_inj[38:0]                replayed snoop, dest = target
-out    snp_inj_ready                               snoop taken
-out    snp_ej_valid, snp_ej[38:0]                  bounced snoop, both directions merged,
-                                                   oldest first
+out    snp_inj_ready                               snoop taken, follows the inject queue of
+                                                   the snoop's direction, 0 while disabled
+out    snp_ej_valid, snp_ej[38:0]                  bounced snoop, both directions merged as
+                                                   for data
 in     snp_ej_ready                                snoop taken
-out    evt_protocol_error[1:0]                     protocol errors in this cycle (0 to 2)
-out    evt_reservation[1:0]                        reservations marked in this cycle
+out    evt_protocol_error[1:0]                     count (0 to 3) of protocol errors,
+                                                   delivered two cycles after the events
+out    evt_reservation[1:0]                        count (0 to 3) of reservations marked,
+                                                   delivered two cycles after the events
 =====  =========================================== =========================================
+
+Events beyond three in one cycle carry into later cycles through a backlog of 15
+events, so no event is lost while the backlog has room. Under the environment rules of
+section 5 it never fills.
 
 8.3 ssp_bank
 ------------
 
-The bank (parameter PT_DEPTH = 32, instances u_bank0 to u_bank3) has the ports given in
+The bank (parameter PT_DEPTH = 24, instances u_bank0 to u_bank3) has the ports given in
 the following table. Bank n receives the requests and snoops whose bank index is n.
 
 =====  =========================================== =========================================
@@ -461,30 +527,46 @@ in     scan_en, scan_mode, scan_in[3:0]            scan
 out    scan_out[3:0]                               scan
 in     wake                                        opens the root clock gate
 in     req_valid, req[42:0]                        request into the input register (edge 3)
-out    dec_valid, dec_accept, dec_write,           decision register (edge 5), with the
-       dec_src[2:0], dec_tid[3:0], dec_slot[4:0]   buffer slot of an accepted Write
-out    done_valid, done_src[2:0], done_tid[3:0]    a Write has retired
+out    dec_valid, dec_accept, dec_write,           decision register (edge 5). dec_slot is
+       dec_src[2:0], dec_tid[3:0], dec_slot[4:0]   the allocated slot when dec_accept is 1.
+                                                   dec_write is 1 for a Write and 0 when
+                                                   dec_valid is 0.
+out    done_valid, done_src[2:0], done_tid[3:0]    a Write has retired, from the Done queue
+                                                   (8 places, retire order)
 in     done_ready                                  Done taken
 in     snp_in_valid, snp_in[38:0]                  bounced snoop
-out    snp_in_ready                                snoop taken
-out    snp_out_valid, snp_out[38:0]                snoop replay
+out    snp_in_ready                                registered, 1 when a pool place is free
+                                                   after the current edge
+out    snp_out_valid, snp_out[38:0]                replay register, the bounced word
+                                                   unchanged, held until taken
 in     snp_out_ready                               replay taken
 in     dat_in_valid, dat_in_slot[4:0],             write data flit for a buffer slot
        dat_in_flit, dat_in_data[255:0]
-out    dat_in_ready                                flit taken
-out    dat_out_valid, dat_out_dest[2:0],           read data flit for the ring
-       dat_out_tid[3:0], dat_out_flit,
+out    dat_in_ready                                flit taken, 0 only while the two-place
+                                                   write data queue is full
+out    dat_out_valid, dat_out_dest[2:0],           read data flit for the ring, in array
+       dat_out_tid[3:0], dat_out_flit,             read order, flit 0 then flit 1
        dat_out_data[255:0]
 in     dat_out_ready                               flit taken
-out    llc_req_valid, llc_req[39:0]                LLC request of this bank
+out    llc_req_valid, llc_req[39:0]                LLC request register of this bank, held
+                                                   until taken
 in     llc_req_ready                               request taken
 out    llc_wr_valid, llc_wr_data[255:0]            LLC write flit of this bank
 in     llc_wr_ready                                flit taken
 in     llc_rd_valid, llc_rd_data[255:0]            LLC read flit for this bank
-out    llc_rd_ready                                flit taken
-out    clearing                                    victim-state clear in progress
-out    evt_accept, evt_retry, evt_parity_error     one-cycle event pulses
+out    llc_rd_ready                                1 whenever the bank is out of reset
+out    clearing                                    1 during reset and the victim-state
+                                                   clear that follows
+out    evt_accept, evt_retry, evt_parity_error     one-cycle event pulses. evt_accept and
+                                                   evt_retry come with dec_valid, and
+                                                   evt_parity_error at edge 7 for each bad
+                                                   read.
 =====  =========================================== =========================================
+
+A write data flit for a slot whose Write waits for data is written from the cycle after
+dec_valid of its Accept, and a repeated flit number overwrites the earlier flit. A flit
+for a slot that waits for no data, and an LLC read flit with no read owed, are taken and
+dropped without a count, because the top already filters both.
 
 The top routes each LLC read flit to the bank whose Read is oldest, from a return-order
 queue of 16 entries, and sends write flits to the array in the order of the Write

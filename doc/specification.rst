@@ -12,26 +12,34 @@ line, fronts the LLC array, and replays snoops that cores have bounced back to i
 built in ASAP7 for an 800 MHz core clock and contains an integrated thermal sensor.
 
 The block has three levels. The ring stop and the bank are hardened partitions, and
-the bank is hardened once and placed four times. The levels and their planned sizes are
-given in the following table.
+the bank is hardened once and placed four times. The levels, their planned sizes and
+the sizes of the first synthesis are given in the following table.
 
-============== ====================== ========= ===============================================
-Level          Instances              Cells     Contents
-============== ====================== ========= ===============================================
-ssp_top        one                    10,000    hash and dispatch, acknowledge merge, write data
-                                                routing, LLC port, registers, clocking, sensor
-                                                interface, u_tsensor
-ssp_ring_stop  u_ring_stop            21,000    slot pipelines, inject queues, eject buffers,
-                                                reservations
-ssp_bank       u_bank0 to u_bank3     21,000    pending table, snoop pool, line buffer,
-                                      each      victim state, LLC sequencing
-============== ====================== ========= ===============================================
+============== ====================== ========= ========= =====================================
+Level          Instances              Plan      First     Contents
+                                      cells     mapping
+============== ====================== ========= ========= =====================================
+ssp_top        one                    10,000    20,500    hash and dispatch, acknowledge
+                                                          merge, write data routing, LLC
+                                                          port, registers, clocking, sensor
+                                                          interface, u_tsensor
+ssp_ring_stop  u_ring_stop            21,000    30,200    slot pipelines, inject queues,
+                                                          eject buffers, reservations
+ssp_bank       u_bank0 to u_bank3     21,000    27,500    pending table, snoop pool, line
+                                      each      each      buffer, victim state, LLC
+                                                          sequencing
+============== ====================== ========= ========= =====================================
 
-The slice holds about 115,000 placed cells and 24 SRAM macros. The pending-table depth
-PT_DEPTH (parameter of ssp_bank) moves the size most. It is 32, and it may be set from
-24 to 48 after the first synthesis so that the placed total comes nearest the plan. The
-line buffer keeps 32 lines per bank whatever the depth, so buffer slots are a pool of
-their own.
+The first-mapping figures are cell counts of the first generic ASAP7 mapping of the
+RTL, not placed counts. The top's figure covers its own logic. They put the slice at
+about 161,000 cells and 24 SRAM macros, against a plan of 115,000 cells.
+
+The pending-table depth PT_DEPTH (parameter of ssp_bank) moves the size most. A bank
+maps to about 31,800 cells at 32 entries and 27,500 at 24, so the slice is above the
+plan at every legal depth (24 to 48). PT_DEPTH is therefore 24, the depth that comes
+nearest. The line buffer keeps 32 lines per bank whatever the depth, so buffer slots
+are a pool of their own. With 24 entries and 32 slots the slot pool cannot run out
+before the table, and the retry for a missing slot matters only at depths above 32.
 
 Ports, slot formats, registers and the rules that the environment must obey are given
 in the interface specification. Its section numbers are cited below as "interface,
@@ -49,58 +57,109 @@ clockwise, and this slice's stop number is CONTROL.stop_id. Clockwise traffic en
 the west edge and leaves at the east edge, and counter-clockwise traffic does the
 opposite.
 
-Each ring and direction has a two-register slot pipeline. The ring-in register captures
-the input port, the slot decision follows, and the inject-or-pass register drives the
-output port. The decision therefore takes one cycle and a slot crosses the stop in two.
-Valid bits and reservation tags are clocked every cycle. Destination and payload bits
-are loaded only when the outgoing slot is valid, so an empty slot keeps its tag and its
-payload is held.
+Each ring and direction has a two-register slot pipeline. The ring-in register loads
+every bit of the input port at every edge, the slot decision follows, and the
+inject-or-pass register drives the output port. The decision therefore takes one cycle
+and a slot crosses the stop in two. The two compares that the decision needs first
+(a valid slot addressed to this stop, a slot tagged by this stop) are made from the
+input port into flags registered beside the ring-in register, so the decision starts
+from flops.
 
-Every slot is decided by the first of the following rules that applies.
+In the inject-or-pass register the valid bit and the reservation tag are loaded every
+cycle. Destination and payload are loaded only when the outgoing slot is valid, through
+a multiplexer that recirculates the register, so an empty slot keeps its tag and its
+payload is held. No clock gate is used for this, because port registers stand behind
+no gate of their own. Header bits reset to 0 and payload bits have no reset, so the
+payload is unknown in a four-state simulation until the first valid slot passes.
+
+The stop copies CONTROL and STARVE into local registers every cycle. The copies have no
+reset, so they follow the register block through a core reset, and a change takes
+effect in the stop one clk cycle after it reaches the register.
+
+Every slot is decided by the following rules, in order. Rules 1 and 2, where they
+apply, end the decision.
 
 1. A stop in reset drives an empty slot with no tag, whatever CONTROL.enable holds.
-2. A disabled stop (CONTROL.enable = 0) passes the slot unchanged. It ejects, injects
-   and marks nothing.
+2. A disabled stop (CONTROL.enable = 0) passes the slot unchanged (valid, tag,
+   destination and payload). It ejects, injects, marks and claims nothing.
 3. A valid slot whose destination is this stop is ejected. A request always goes to the
    request lane of its direction. A snoop goes to the snoop eject buffer of its
-   direction (8 entries). Data go to the data eject buffer of its direction (4 entries)
-   when it has room and otherwise pass on for another lap. An acknowledge is ejected,
-   dropped and counted as a protocol error, because the home expects none. The ejected
-   slot leaves empty and keeps its tag unless rule 5 clears it.
+   direction (8 entries) whatever its bounced flag, which is dropped. Data go to the data
+   eject buffer of its direction (4 entries) when it has room and otherwise pass on for
+   another lap. An acknowledge is ejected, dropped and counted as a protocol error,
+   because the home expects none.
 4. An empty slot whose tag is clear or is this stop's own may take the head of the
-   matching inject queue (snoop, acknowledge and data rings only, because the home never
-   injects requests).
-5. The reservation rules of section 2.2 mark or clear the tag.
+   matching inject queue (snoop, acknowledge and data rings). A slot ejected under rule
+   3 counts as empty in the same cycle, so the stop can refill it at once, which full
+   data throughput needs.
+5. The reservation rules of section 2.2 mark or clear the tag. An ejected slot keeps its
+   tag unless they clear it.
 
-A snoop that cannot be ejected for lack of room passes on and is counted as a protocol
-error. The credit rules make this impossible. Requests are never blocked, and both
-directions eject in the same cycle.
+Eject room is judged at the start of the cycle, so a buffer popped in the same cycle
+does not make room. A snoop that finds its eject buffer full passes on and is counted as
+a protocol error each time it passes the stop. The credit rules make this impossible.
+Data that pass on for lack of room are not counted. Requests are never blocked, and
+both directions eject in the same cycle. The home never injects requests, never
+reserves a request slot and passes tags on request slots unchanged. The ring stop does
+not check the opcode of a request.
 
-The stop injects in the direction of the shorter path to the destination. The clockwise
+Replayed snoops and read data flits wait in inject queues of 4 entries for each ring and
+direction. A word is steered into a queue when it is pushed, in the direction of the
+shorter path to its destination, from the stop's copy of stop_id. The clockwise
 distance is (dest - stop_id) mod 8 and the counter-clockwise distance is (stop_id -
-dest) mod 8. A tie (four hops) goes clockwise. Acknowledges are the exception and are
-described in section 2.6.
+dest) mod 8. A tie (four hops) goes clockwise. The ready of each inject port follows the
+queue of the word's own direction, so a busy ring does not hold back the other one, and
+it is low while the stop is disabled. Both flits of a Read have one destination, so
+they share a queue and leave in order. A data slot carries src = stop_id as it stands in
+the cycle of injection. Acknowledges are steered at the inject stage instead, as
+described in section 2.7.
+
+The eject buffers of both directions are merged into one snoop stream and one data
+stream to the top, in arrival order. A queue of one bit per eject records the order, a
+clockwise eject is entered first when both directions eject in one cycle, and one word a
+cycle leaves.
+
+A disabled stop keeps the words in its inject queues and takes no new ones. Its
+acknowledge lanes still enter the acknowledge queue, its eject buffers keep draining to
+the top, its starvation counters are cleared and its outstanding reservations are kept.
 
 2.2 Reservations
 ----------------
 
 Each of the snoop, acknowledge and data rings has, in each direction, a starvation
-counter. It counts the cycles in which its queue head waited (queue not empty, nothing
-injected), and it restarts from zero when the stop injects. When the count exceeds
-STARVE.count and the stop has no reservation outstanding on that ring and direction,
-the stop marks the next passing slot whose tag is clear (rsv_valid = 1, rsv_owner =
-stop_id). A slot that carries a tag is never marked, so no reservation is overwritten.
+counter. It counts the consecutive cycles in which that ring and direction had demand
+and the stop injected nothing there. Demand on a snoop or data ring is a non-empty
+inject queue of that direction. Demand on an acknowledge ring is a non-empty
+acknowledge queue whose head prefers that direction, and acknowledges in the lanes are
+not demand. The counter (9 bits, saturating) is cleared when the stop injects, when the
+demand ends, while the stop is disabled and during reset. The ring is starved when the
+count exceeds STARVE.count, so with STARVE.count = N a mark follows N + 1 waiting cycles
+(17 at the reset value).
+
+A starved stop with no reservation outstanding on that ring and direction marks the
+slot in its ring-in register when that slot carries no tag and the stop does not inject
+into it. The outgoing slot gets rsv_valid = 1 and rsv_owner = stop_id, with its valid
+bit and message unchanged. The marked slot is full in practice, because an empty
+untagged slot would have been taken. Each marking is counted in RESERVATIONS. A slot
+that carries a tag is never marked, so no reservation is overwritten, and a stop has at
+most one reservation outstanding per ring and direction.
 
 The tagged slot travels round the ring. Other stops never inject into it, and the
 owner acts on it when it returns, as follows.
 
-* The slot is empty and the queue is not. The owner injects and clears the tag.
-* The slot is empty and the queue is empty too. The owner clears the tag.
-* The slot is full (its message has not been ejected yet). The tag stays and the
-  reservation remains outstanding for another lap.
+* The slot is empty, or the owner ejects its message. The owner clears the tag and the
+  reservation ends. If the owner has demand on that ring, it injects into the slot in
+  the same cycle.
+* The slot is full with a message for another stop. The tag stays and the reservation
+  remains outstanding for another lap.
 
-A stop has at most one reservation outstanding per ring and direction. Each marking is
-counted in the RESERVATIONS register.
+A slot that arrives with this stop's tag while the stop has no reservation outstanding
+is handled in the same way.
+
+A tag does not follow a change of its owner's number. A tag of a former stop_id is
+never cleared, and the stop's own outstanding reservation never ends, so that ring and
+direction cannot reserve again until rst_n. CONTROL.stop_id may therefore be changed
+only while the stop is disabled and its ring is idle.
 
 2.3 Requests and serialization
 ------------------------------
@@ -108,37 +167,50 @@ counted in the RESERVATIONS register.
 A request that is ejected enters the request lane register of its direction together
 with its bank index. The bank index is an XOR fold of the 34-bit line address in 2-bit
 groups (line[1:0] ^ line[3:2] ^ ... ^ line[33:32]). Each bank takes one request a cycle
-and never back-pressures. The top dispatches to every bank in the following order of
-candidates.
+and never back-pressures. Each bank has a hold register in the top, and at most one hold
+register is occupied at any time. One priority flag serves all banks. It alternates
+between the clockwise and the counter-clockwise lane in every cycle in which both lanes
+hold a request, and the clockwise lane has priority first after reset. The top
+dispatches every cycle as given in the following table.
 
-1. The request held in that bank's hold register since the previous cycle. It always
-   enters.
-2. The lane requests for that bank, with priority alternating between the clockwise and
-   the counter-clockwise lane in every cycle in which both lanes hold a request. A lane
-   request enters if the bank is free this cycle. Otherwise it moves to the bank's hold
-   register, which is always free at that edge because the held request leaves. A lane
-   request that finds the hold register taken is retried at once by the top (a dispatch
-   retry).
+=============================== ===========================================================
+Request                         Outcome
+=============================== ===========================================================
+held request of bank b          enters b
+priority lane, bank b           enters b, or b's hold register if b has a held request
+other lane, the same bank b     b's hold register, or a dispatch retry if b has a held
+                                request
+other lane, another bank c      enters c, or c's hold register if c has a held request
+=============================== ===========================================================
+
+A dispatch retry is acknowledged like a bank decision (section 2.7) and counted in
+RETRIES. A request with a reserved opcode is dispatched like any other, retried by its
+bank, and counted once in PROTOCOL_ERRORS at dispatch.
 
 Each bank holds one transaction per line. Its pending table of PT_DEPTH entries is
-ordered by address and compared in full with every request, by line and by set. The
-request is also compared with the one in the decision stage, which the bank decided one
-cycle earlier. A request is retried for the first of the following reasons that
-applies, and is otherwise accepted.
+ordered by address and compared in full with every request, by line and by set. A
+decision uses the table as it stands in the cycle after edge 3 together with the
+request accepted one cycle earlier. An entry or slot released in the cycle after edge 4
+serves only later requests. A request is retried when any of the following holds, and
+is otherwise accepted. The conditions have no priority, and the bank reports no reason.
 
-* The line is pending: a valid entry holds it, including an entry that is still
-  draining its snoop queue, or the request decided in the cycle before holds it.
+* The line is pending. A valid entry holds it, including an entry that has retired and
+  still replays snoops, or the request accepted in the cycle before holds it.
 * No pending entry is free.
-* No line-buffer slot is free.
-* 16 entries of the request's set are already pending, counting the request decided in
-  the cycle before.
-* The victim state is being cleared after reset (section 8.3).
-* The opcode is reserved (also counted as a protocol error).
-* The victim-state write-back buffer of the set's macro is full.
+* No line-buffer slot is free (possible only at depths above 32).
+* The request's set holds 16 or more entries that have not retired, counting the
+  request accepted in the cycle before. Retired entries that only replay snoops hold no
+  way and are not counted.
+* The victim state is being cleared after reset (section 8.4).
+* The opcode is reserved.
+* The victim-state write-back buffer of the set's macro has no room (section 8.3).
 
-On Accept the bank allocates a pending entry (line, source stop, tid, opcode), a buffer
-slot and a victim way, and sends Accept. On Retry it allocates nothing. The requester
-resends a retried request later, with the same or another tid.
+On Accept the bank allocates the lowest-numbered free pending entry (line, source stop,
+tid, opcode) and the lowest-numbered free buffer slot, and at edge 8 a victim way
+(section 8.3). The entry and the slot that the request one stage ahead may take are
+skipped, and they serve as the fallback if that request is retried. A retried request
+leaves no state in the bank. The requester resends it later, with the same or another
+tid.
 
 2.4 Transactions and retire events
 ----------------------------------
@@ -148,76 +220,136 @@ accesses to each line and fronts the LLC array, and it never waits for a snoop a
 A transaction therefore retires on a data event alone, as follows.
 
 Read (line L, from stop S, tid T)
-   After Accept the bank issues an LLC read request (opcode Read, line, victim way).
-   The array returns two 256-bit flits, which are written to the buffer slot. The bank
-   then sends flit 0 and flit 1 to S with tid T. The Read retires when its second flit
-   has been handed to the ring stop, and its slot is freed then.
+   The Read is ready for its LLC read request (opcode Read, line, victim way) once its
+   way is chosen at edge 8. The array returns two 256-bit flits, which fill the buffer
+   slot of the oldest Read that the array owes the bank. The bank sends the flits of its
+   Reads in array read order, flit 0 then flit 1, to S with tid T. The Read retires when
+   the top takes its second flit from the bank for the ring stop.
 
 Write (line L, from stop S, tid T)
    The core sends its two data flits only after it has received Accept, each tagged
-   with its source stop, tid and flit number. The flits of one Write may arrive in
-   either order. When both are in the buffer slot, the bank issues an LLC write request
-   (opcode Write, line, victim way) and then the two flits. The Write retires when the
-   array takes the second flit. The bank then sends Done (tid T) to S and frees the
-   slot.
+   with its source stop, tid and flit number. The flits may arrive in either order, and
+   a repeated flit number overwrites the earlier flit. The Write is ready when its way is
+   chosen and both flits are in the buffer slot. The bank then issues an LLC write
+   request (opcode Write, line, victim way) and, after its transfer, the two flits,
+   flit 0 first. The Write retires when the array takes the second flit. Its Done (tid
+   T, to S) then enters the bank's Done queue of 8 places in retire order. A Write starts
+   to send its flits only when a Done place is reserved for it, so a stalled Done output
+   stalls Writes and never loses a Done.
 
-Write data are routed by the top's transaction table, which has one entry per source
-stop and tid. The entry holds the bank and the buffer slot. It is written when a Write
-is accepted and cleared when both flits have been delivered to the bank. A data flit
-with no valid entry is dropped and counted as a protocol error.
+The buffer slot is freed at retire. The entry stays valid until its snoop queue is empty
+and no snoop is being matched against it, and it is freed one cycle after retire at the
+earliest.
 
-2.5 Bounced snoops and replay
+Write data are routed by the top's transaction table of 128 entries, one per source
+stop and tid. An entry holds the bank, the buffer slot and the flits already delivered.
+It is written from the acknowledge lane register, one edge after the Write's Accept
+enters a lane, and so no later than the Accept reaches the ring output. A flit hits
+when its entry is valid and its flit number has not been delivered yet. The entry closes
+when the second flit is handed to the bank stage. A flit that misses (no entry, or a
+flit number already delivered) is dropped and counted as a protocol error. A new Accept
+for an open entry overwrites it.
+
+An ejected write flit reaches its bank two cycles after it leaves the ring stop, over
+one 256-bit bus shared by the four banks. The bank takes core flits into a two-place
+queue, so array read data that hold the line buffer's write port do not stall the ring
+stop's single data eject stream. Read data are taken from the four banks one flit a
+cycle, round robin, and pass one stage register on the way to the ring stop. Flits of
+different Reads may interleave, and each bank's flits keep their order.
+
+2.5 LLC array requests
+----------------------
+
+Inside a bank, Reads wait for the array in the order in which their ways were chosen,
+and Writes in the order in which they became ready, the lowest entry first among Writes
+that become ready in one cycle. When both wait, the bank alternates a read and a write.
+A Read never waits for write data. The bank's request output is a register that holds
+until the top takes it.
+
+The top's LLC port grants the banks round robin, starting after the bank granted last.
+A Read is granted only while the return-order queue of 16 Reads has room, and a Read
+counts from its grant until its second flit is taken at the port. A Write is granted
+only while fewer than 4 Writes are open, from grant until its second flit enters the
+write queue. Requests, write flits and read flits each pass a 2-entry queue at the port.
+The owner of write data is recorded when the array takes the Write request, and the
+owner's two flits are taken from its bank before the next owner's. Each read flit goes
+to the bank at the head of the return order. A read flit that arrives with no Read
+outstanding is dropped and counted as a protocol error.
+
+2.6 Bounced snoops and replay
 -----------------------------
 
 A core that receives a snoop for a line with a transaction outstanding at its home
 bounces the snoop to the home (bounced flag 1, target = the bouncing stop). The ring
-stop ejects it and merges both directions into one stream, oldest first. The top
-hashes it to its bank like a request.
+stop ejects it into the merged snoop stream (section 2.1), and the top passes it through
+one stage register to the bank of its line, hashed like a request.
 
-If the line's entry is valid, the snoop joins that entry's queue in arrival order. The
-queues share a pool of 16 snoop entries per bank. If the line has no valid entry, the
-snoop is replayed at once. A replay sends the snoop to its target with the bounced flag
-cleared and the line, type and target unchanged.
+Each bank keeps bounced snoops in a pool of 16. A snoop is matched one cycle after the
+bank takes it, against every valid entry, retired entries that still replay included.
+If its line's entry is valid in that cycle, the snoop joins that entry's queue in
+arrival order. Otherwise it goes straight to the replay queue, so a snoop whose line is
+allocated in or after that cycle is replayed at once. A replay sends the snoop to its
+target with the bounced flag cleared and the line, type and target unchanged.
 
-When a line retires, its queued snoops are replayed in order. The entry stays valid for
-matching until its queue is empty, so a new request to the line is retried and a later
-bounced snoop joins the queue behind the earlier ones. Replays of one line therefore
-leave the bank in the order in which its bounced snoops arrived.
+After a line retires, its queued snoops move to the replay queue one a cycle, the lowest
+retired entry first. A snoop that goes straight to replay in the same cycle goes first.
+Replays leave the bank in replay-queue order, and the top collects them from the banks
+round robin through one stage register. The entry stays valid for matching until its
+queue is empty, so a new request to the line is retried and a later bounced snoop joins
+the queue behind the earlier ones. Replays of one line therefore leave the bank in the
+order in which its bounced snoops arrived.
 
-2.6 Acknowledges
+2.7 Acknowledges
 ----------------
 
 Each request gets exactly one Accept or Retry, and each accepted Write gets one Done.
-Every cycle, the top moves at most two acknowledges into its two acknowledge lane
-registers, oldest first. Bank decisions and dispatch retries go first, ordered by the
-age of their requests. Done goes only into a lane that no request acknowledge needs in
-that cycle, and only while the ring stop reports its acknowledge queue empty
-(ack_queue_empty), so Done traffic can never fill the queue. Lane 0 holds the older
-acknowledge when both lanes are valid. Decisions that find no lane wait in a small queue
-in the top, older first. At most three decisions arise in one cycle and at most two on
-average.
+The top expects each bank decision exactly three cycles after the request's dispatch
+cycle. A dispatch retry travels in the same record, so it reaches the lanes when a bank
+decision would have. Every cycle, the top moves at most two acknowledges into its two
+acknowledge lane registers, and lane 0 holds the older when both are valid. Request
+acknowledges go first, in the following age order: decisions waiting in the top's queue,
+the held request's decision, then the two requests of one dispatch cycle, priority lane
+first. Decisions that find no lane wait in a queue of 4 entries. At most three
+decisions arise in one cycle and two on average, so at most two wait. An overflow is
+counted as a protocol error.
+
+Done acknowledges wait in a queue of 4 in the top, which takes one from a bank each
+cycle, round robin. At most one Done a cycle enters a lane, lane 0 when no request
+acknowledge is placed and lane 1 when one is. It enters only while the ring stop reports
+its acknowledge queue empty (ack_queue_empty), so Done traffic can never fill that
+queue.
 
 Either lane may inject into either acknowledge ring. The ring stop chooses at the
-inject stage from both registered lanes and its acknowledge queue (32 entries, two
-pushes and two pops a cycle). The candidates in age order are the queue, then lane 0,
-then lane 1. The free slots are the clockwise and counter-clockwise acknowledge slots in
-the ring-in registers that are empty and carry no tag or this stop's tag. The oldest
-candidate takes its shorter-path ring if that slot is free and the other one otherwise,
-and the next candidate takes what is left. Lane acknowledges that are not placed enter
-the queue. An overflow of the queue is counted as a protocol error, and the credit rules
-make it impossible.
+inject stage from its acknowledge queue (32 entries, two pushes and two pops a cycle)
+and both lanes. The candidates in age order are queue entry 0, queue entry 1, lane 0
+and lane 1, and only the two oldest valid candidates are considered. An acknowledge slot
+is free when the stop is enabled and the slot in the ring-in register is empty or
+ejected in that cycle and carries no tag or this stop's tag. The oldest candidate takes
+its shorter-path ring if that slot is free and the other ring otherwise. The second
+candidate takes the ring left over, whatever its own preference, if the first was
+placed and that slot is free. A second acknowledge can therefore go the long way round,
+up to 7 hops.
 
-2.7 Credits
+Lane acknowledges that are not placed are pushed into the queue, lane 0 first. Room is
+judged from the occupancy at the start of the cycle, without credit for that cycle's
+pops. A lane acknowledge that finds no room is dropped, the newer first, and counted as
+a protocol error. ack_queue_empty is a register on the free-running clk, reset to 1 and
+loaded with the occupancy after the cycle's pushes and pops. It shows the queue as it
+stands at the start of the cycle in which the top sees it, so at most two Done
+acknowledges can enter behind a flag that has just fallen.
+
+2.8 Credits
 -----------
 
 The slice sizes its queues on the credits that every other stop obeys (interface,
 section 5). A stop has at most four requests at this home without an acknowledge, so
-at most 28 request acknowledges are owed and the acknowledge queue of 32 always has
-room. A stop has at most two bounced snoops at this home that have not yet been replayed
-to it, so at most 14 bounced snoops are in the slice. Every snoop eject buffer (8) and
-every bank's snoop pool (16) therefore has room, and every bounced snoop is ejected on
-its first pass. A snoop that went round the ring could be overtaken by a later snoop of
-its line, which these sizes rule out.
+at most 28 request acknowledges are owed. With the two Done acknowledges that can pass a
+falling ack_queue_empty, the acknowledge queue holds at most 30 of its 32 entries. A
+stop has at most two bounced snoops at this home that have not yet been replayed to it,
+so at most 14 bounced snoops are in the slice. Every snoop eject buffer (8) and every
+bank's snoop pool (16) therefore has room, and every bounced snoop is ejected on its
+first pass. A snoop that went round the ring could be overtaken by a later snoop of its
+line, which these sizes rule out.
 
 3 Pipeline and acknowledge bound
 ================================
@@ -241,18 +373,24 @@ Edge    Level       Register
 7       ring stop   inject-or-pass register, which drives ring_*_o_ack
 ======= =========== ===================================================================
 
-The acknowledge leaves on an output port in cycle 7, or in cycle 8 for a held request.
-The bound is 8 cycles from the request's arrival to its acknowledge on an output port.
-A decision finds no lane only when a held request is decided together with two others.
-The held request is older and takes a lane first, and the decision that waits one cycle
-in the top's queue still leaves in cycle 8. No stage on this path may take a flight
+The acknowledge leaves on an output port in cycle 7. The held request of a same-bank
+pair leaves in cycle 8, and so does a decision that waits one cycle in the top's queue.
+A decision waits only when a held request is decided together with two others, and the
+held request is older and takes a lane first. No stage on this path may take a flight
 register, so the floorplan keeps every stage within one cycle (section 10).
 
-The bound holds whenever an acknowledge slot is free. An acknowledge that leaves later
+The bound is 8 cycles from the request's arrival to its acknowledge on an output port,
+and it holds whenever an acknowledge slot is free. An acknowledge that leaves later
 than cycle 8 is delayed by one cycle for each cycle, from cycle 7 after its request's
 arrival, in which both acknowledge outputs leave the stop occupied (valid, or empty with
 another stop's tag). The testbench measures the worst case over every request as
 ack_latency_max and asserts this rule.
+
+One case is open (section 14). With requests on both ring inputs in every cycle and
+same-bank pairs repeating, the two lanes are just enough for the decisions, so a
+decision that waits in the top's queue is never caught up. A held request can then leave
+in cycle 9 while an acknowledge slot is free. The sustained workload, at one request a
+cycle, does not reach this case.
 
 4 Throughput
 ============
@@ -266,13 +404,34 @@ per cycle on each LLC data port. The testbench reports the accepted requests per
 the read flits put on the ring per cycle (flit_out_per_cycle) over a steady-state
 window. Each must reach 0.99.
 
+The ring stop carries data in one eject stream and one inject stream of one flit a
+cycle each. Each bank moves one flit a cycle through each port of its line buffer
+(section 8.1).
+
 The rate holds while the outstanding lines fit in the tables. Each bank takes a quarter
 of the requests, so by Little's law a transaction may stay pending for at most
-PT_DEPTH / 0.25 = 128 cycles (32 entries) on average before the table fills. The
-32-slot line buffer gives the same figure. This time covers the LLC latency, the data
-flits' trip on the ring, and for a Write the acknowledge's trip to the core and the
-data's return. The acknowledge rings carry up to two acknowledges a cycle against a
-mean of 1.5 at full load (one per request and one Done per Write).
+PT_DEPTH / 0.25 = 96 cycles (24 entries) on average before the table fills. The 32-slot
+line buffer would allow 128. This time covers the LLC latency, the data flits' trip on
+the ring, and for a Write the acknowledge's trip to the core and the data's return. The
+acknowledge rings carry up to two acknowledges a cycle against a mean of 1.5 at full
+load (one per request and one Done per Write).
+
+The sustained workload (testbench run test=workload under signoff run --only bench)
+gives the following figures on the current RTL.
+
+==================== ============== ========
+Figure               Measured       Goal
+==================== ============== ========
+req_per_cycle        0.92           0.99
+flit_in_per_cycle    0.91 to 0.93   0.99
+flit_out_per_cycle   0.93 to 0.94   0.99
+ack_latency_max      8              8
+==================== ============== ========
+
+The three rates miss their goal, and this is an open item (section 14). The data eject
+and inject streams run at full utilization, so a cycle that either loses is never made
+up. Stalls from conflicts for the line buffer's write port and from data slots that
+arrive busy leave both streams a few percent short.
 
 5 Protocol decisions
 ====================
@@ -285,7 +444,7 @@ rule in section 2.
 
 1. The home never waits for a snoop answer. If a retire waited for snoop answers, a
    snoop bounced back and queued behind its own line would wait for itself.
-2. A Read retires when its second flit is handed to the ring stop, and a Write when the
+2. A Read retires when the top takes its second flit from the bank, and a Write when the
    array takes its second flit. The array performs requests in order, so a later Read of
    the line sees the Write.
 3. Data flits of a Write are sent only after Accept and carry source, tid and flit
@@ -293,12 +452,13 @@ rule in section 2.
    could be taken for the data of a later Write with the same tid.
 4. A line's entry stays valid until its snoop queue is empty. A request accepted at
    retire, or a bounced snoop replayed at once, would overtake snoops still queued.
-5. The match compares the request with the one decided in the cycle before, and the set
+5. The match compares the request with the one accepted in the cycle before, and the set
    count includes it. Without that, two requests for one line in consecutive cycles are
    both accepted.
 6. The victim is chosen among the ways that no pending entry of the set holds, from a
-   victim word read with a bypass of any pending write-back to the same set. A word
-   read without the bypass lacks the way allocated one cycle before.
+   victim word read with a bypass of any pending write-back to the same set, and with
+   the choice of the previous request forwarded when its set is the same. A word read
+   without them lacks the way allocated one or two cycles before.
 7. Snoop credits and buffer sizes let every bounced snoop be ejected on its first pass.
    A snoop that goes round can be overtaken by a later one of the same line, and a
    snoop ring full of snoops that cannot be ejected deadlocks.
@@ -326,6 +486,7 @@ An unexpected message in a state is an error     messages          open
 No deadlock                                      messages, bank    open
 ================================================ ================= ===========
 
+
 6 Clocks and resets
 ===================
 
@@ -344,19 +505,31 @@ aclk    clock gate on clk, every 2nd cycle    2.5 ns       clk
 sclk    clock gate on clk, every 8th cycle    10 ns        clk
 ======= ===================================== ============ ============
 
-The AXI4-Lite port runs on aclk. Its master aligns to the output axi_phase, which is
-registered on clk and high in the clk cycle that ends on a rising edge of aclk. The
-sensor and its interface run on sclk.
+One 3-bit counter, 0 after its reset, drives both gates. The aclk gate is enabled while
+the count is odd and the sclk gate while it is 7, both decoded from flops. The first
+aclk edge is the second clk edge after the counter's reset ends, and the first sclk edge
+the eighth. The AXI4-Lite port runs on aclk. Its master aligns to the output axi_phase,
+a flop equal to the counter's bit 0, which is high in the clk cycle that ends on a rising
+edge of aclk. The sensor and its interface run on sclk.
 
 Each bank has a clock gate at its root. Its enable is the OR of the bank's reset, the
-victim-state clear, a wake from the top, and the bank's own registered work flag. The
-top raises wake in every cycle in which it presents a transfer to the bank (request,
-held request, snoop, data flit, LLC read flit) and in the cycle before, and holds it for
-three cycles after. The work flag covers every pipeline stage, pending entry, snoop pool
-entry, victim write-back and LLC queue. The ring stop's root gate covers only its queues
-and eject buffers. It is open while reset is asserted and whenever a queue or buffer
-holds an entry or a push is presented. The slot path and the lane registers have no
-gate.
+victim-state clear, a wake from the top, and the bank's own work flag. The work flag is
+a register set by any valid pipeline stage, pending entry, snoop, queued LLC request,
+read owed by the array, buffered write-back, output queue or Done, so the gate stays
+open for one cycle after the last activity. The top raises wake in every cycle in which
+it presents a transfer to the bank (request, held request, snoop, data flit, LLC read
+flit) and in the cycle before, and holds it for three cycles after. It knows a
+transfer one cycle ahead from a request for this stop in the ring-in register whose
+hash is the bank, from the bank's hold register being loaded, from a bounced snoop for
+the bank at the snoop eject, from a write flit with a table hit for the bank, and from
+the bank at the head of the LLC return order.
+
+The ring stop's root gate covers its inject queues, eject buffers with their order
+queues, and the acknowledge queue. It is open while reset is asserted, while a queue or
+buffer holds an entry, while an acknowledge lane or an inject port is valid, and while
+a ring-in register holds a valid snoop or data slot for this stop. The slot registers,
+lane registers, configuration copies, starvation counters, reservation flags, event
+counters and ack_queue_empty have no gate.
 
 Port registers at every level stand behind no clock gate or branch of their own. They
 must be clocked within 62.5 ps (5% of the period) of the mean clock arrival of their
@@ -367,28 +540,45 @@ each partition's insertion delay against its own registers.
 ----------
 
 The inputs rst_n (core) and rst_axi_n (registers) are asynchronous and active low. Each
-goes through a two-stage reset synchronizer (asynchronous assertion, synchronous
-release). Functional flops reset synchronously. The dividers and axi_phase have a third
-synchronizer, on the AND of both resets, so they are reset only while both resets are
-asserted. Either reset alone therefore leaves aclk, sclk and axi_phase running.
+domain has its own two-stage reset synchronizer (asynchronous assertion, synchronous
+release, bypassed by scan_mode) on the clock of the logic that it resets, as given in
+the following table.
 
-A reset of each domain alone acts as follows.
+========== ======= ================================ ====================================
+Domain     Clock   Asserted while                   Logic reset
+========== ======= ================================ ====================================
+core       clk     rst_n is low                     ring stop, banks, top core logic
+divider    clk     rst_n and rst_axi_n are both     clock divider, axi_phase
+                   low
+axi        aclk    rst_axi_n is low                 register block, event counters
+sensor     sclk    rst_n is low                     sensor interface
+========== ======= ================================ ====================================
+
+Functional flops reset synchronously. The divided domains synchronize on their own
+clocks, so their flops see at least one edge in reset after the divider starts at
+power-up. Either reset alone leaves aclk, sclk and axi_phase running. A reset of each
+domain alone acts as follows.
 
 rst_n alone
    The ring stop, the banks, the top's core logic and the sensor interface are reset.
    The stop drives empty untagged slots and ejects and injects nothing, so messages that
    meet the stop in reset are lost. Every agent on the ring must therefore share one
    core reset. The LLC port accepts and issues nothing, and the array's port logic
-   resets with rst_n and drops the work outstanding. The registers keep their values.
-   After the reset each bank clears its victim state (section 8.3) and retries every
-   request meanwhile. rst_n must be held for at least 16 clk cycles, so that the sclk
-   domain sees it.
+   resets with rst_n and drops the work outstanding. The registers and the event
+   counters keep their values, and the stop's copies of CONTROL and STARVE follow them,
+   so the stop resumes with its programmed values. SENSOR_CODE reads 0 after the reset.
+   Each bank then clears its victim state (section 8.4) and retries every request
+   meanwhile. rst_n must be held for at least 16 clk cycles, so that the sclk domain
+   sees it.
 
 rst_axi_n alone
-   The register block alone is reset. The AXI port accepts nothing until the reset
-   ends. The core sees the reset values from the next aclk edge, which disables the stop
-   (CONTROL.enable = 0) until software enables it again. Transactions in the banks go on,
-   and their acknowledges and data wait in the stop's queues.
+   The register block and the five event counters are reset, and events are not counted
+   while the reset lasts. The AXI port accepts nothing until the reset ends, and a write
+   or read response that is pending is dropped. The core sees the reset values from the
+   next aclk edge, so the stop is disabled, its number is 0, STARVE.count is 16 and the
+   sensor is disabled. Software must write the stop's own number into CONTROL.stop_id
+   and then enable the stop again. Transactions in the banks complete, and their
+   acknowledges and data wait in the stop's queues.
 
 The port behaviour during and after each reset is given in the interface specification
 (interface, section 7).
@@ -408,8 +598,8 @@ shift    1          1         100 MHz      rst_n and rst_axi_n held high
 Scan is full and mux-D. Every functional flop has a scan twin because functional flops
 reset synchronously. In shift mode scan_en opens every clock gate through its test
 enable, so all flops shift on clk, and scan_mode takes each reset synchronizer's output
-from its pin. Each partition declares its scan ports in RTL and stitches its own chains
-by placement. No chain ends on the first stage of a synchronizer. The top-level chains
+from its pin. Every level declares its scan ports in RTL, with scan_out tied to 0 and
+scan_in unloaded, and its chains are stitched by placement in the flow. No chain ends on the first stage of a synchronizer. The top-level chains
 map to the levels as given in the following table.
 
 ============================ ============= =========
@@ -422,6 +612,7 @@ scan_in and scan_out bits    Level         Chains
 [23:20]                      u_bank2       4
 [27:24]                      u_bank3       4
 ============================ ============= =========
+
 
 8 Memories
 ==========
@@ -438,6 +629,11 @@ write clocks, both on the bank's clock). The four macros stand side by side to f
 bits, one flit per address, at address {slot[4:0], flit}. Read data are valid after the
 read clock edge that sampled the read enable. Each macro is used through the wrapper
 ssp_lbuf_ram, whose macro instance is u_mem. The bank instances are u_lbuf0 to u_lbuf3.
+
+Each port moves one flit a cycle. The write port takes array read data first and core
+write data from the bank's two-place queue otherwise. The read port serves read data
+for the ring and write data for the array, alternately when both wait. Each of these
+outputs has a two-place queue, so either can stream one flit a cycle alone.
 
 8.2 Victim state
 ----------------
@@ -458,21 +654,61 @@ Bits       Field        Meaning
 [33]       p2           even parity over [30:23]
 ========== ============ ================================================================
 
-The zero word has valid parity. The pending table is the authority on in-flight ways.
-At allocation the word is read, with a bypass of any pending write-back to the same
-set, and the victim is the pseudo-LRU choice among the ways that no pending entry of the
-set holds. The word is written back with the updated pseudo-LRU bits and with in-flight
-set to the ways of the set's pending entries plus the new way. Because a set has at most
-16 pending entries, a free way always exists.
+The zero word has valid parity. The pseudo-LRU tree has node 0 at its root, and node n
+has the children 2n + 1 (lower ways) and 2n + 2. A node bit of 0 sends the search to the
+lower half. The choice follows the bits but never enters a subtree whose ways are all
+held, and it sets the bits on its path to point away from the chosen way. Only
+allocation updates the tree, and the zero word chooses way 0 first.
 
-8.3 Parity repair and clear
+The pending table is the authority on in-flight ways. The ways held by a set are those
+of its valid entries that have not retired and whose way is chosen. The in-flight field
+read from the macro is never used. The word is written back with the updated tree and
+with in-flight set to the held ways plus the new way. Because a set has at most 16 such
+entries, the new one included, a free way always exists.
+
+8.3 Victim-state port schedule
+------------------------------
+
+Each macro serves one access a cycle, in the following order of priority.
+
+1. The clear after reset (section 8.4).
+2. The read for the request accepted at edge 5, sampled at edge 6.
+3. The write of the oldest word in that macro's write-back buffer.
+
+The read word arrives in the cycle after edge 6 and passes two stages, as given in the
+following table.
+
+====== ===========================================================================
+Edge   Action
+====== ===========================================================================
+6      the macro samples the read address
+7      the newest buffered write-back of the same set replaces the read word
+       (bypass), parity is checked, and the set's held ways are taken from the
+       pending table
+8      the result of the previous request is forwarded if its set is the same, the
+       pseudo-LRU choice is made, the way is written into the entry and the new
+       word into the write-back buffer
+====== ===========================================================================
+
+Each macro has a write-back buffer of 4 words. A request is retried when, for the macro
+of its set, the buffered words and the accepted requests for that macro in the decision
+register and in both stages come to 4 or more. Writes that may drain before the word
+lands are not credited.
+
+8.4 Parity repair and clear
 ---------------------------
 
-A word read with a parity error is counted in PARITY_ERRORS and rebuilt with its
-pseudo-LRU bits cleared and its in-flight bits taken from the pending table. The victim
-is chosen from the rebuilt word, so a parity error never yields a way in flight. After
-the bank's reset both macros are written with zero words, in parallel, in 256 cycles.
-STATUS shows the clear for each bank, and the bank retries every request until it ends.
+Parity is generated at every write and checked at every read. Each read with a parity
+error gives one evt_parity_error pulse at edge 7 and one count in PARITY_ERRORS, also
+when a buffered write-back replaces the word. A bad word that is used is rebuilt with
+its pseudo-LRU bits cleared. Its in-flight bits come from the pending table as for every
+word, so a parity error never yields a way in flight. The rebuilt word returns to the
+macro through the normal write-back, which is the repair.
+
+After the bank's reset both macros are written with zero words, addresses 0 to 255 in
+parallel, in 256 cycles. The bank's clearing output is high during reset and for those
+256 cycles, STATUS shows it for each bank, and the bank retries every request until the
+clear ends.
 
 9 Thermal sensor
 ================
@@ -490,15 +726,22 @@ CODE[9:0]  output      valid 1.8 ns after CLK rise, 0 while EN is low
 VDD, VSS   supply      core supply, pins on M8, strapped to the M8 and M9 grid
 ========== =========== ===========================================================
 
-The sensor draws 1 mW. Its layout view obstructs M1 to M6 and has its signal pins on
-M7. The project writes its LEF, its Liberty views (slow, typical and fast) and its
-behavioural model.
+The sensor draws 1 mW. The project writes its LEF, its Liberty views and its
+behavioural model. The LEF is a 16 x 16 um block that obstructs M1 to M6, with 16
+signal pins on M7 at its north edge and VDD and VSS straps on M8 across its full width.
+The slow, typical and fast Liberty views carry the same constraints, CODE delay and
+power (as leakage) and differ only in their operating conditions. The model drives CODE
+at every CLK rise, 0 while EN is low and otherwise the temperature code set by the
+testbench (ssp_tb_pkg::tsensor_temp_code) plus TRIM taken as a signed offset (-8 to +7),
+limited to 0 to 1023.
 
-The sensor interface drives EN and TRIM from sclk registers loaded from SENSOR_CTRL, and
-captures CODE on sclk into SENSOR_CODE. A capture samples the code launched by the
-previous sclk edge, so CODE has 8.2 ns of margin. A change of SENSOR_CTRL reaches
-SENSOR_CODE within four sclk periods. The sensor's reading depends on its supply, which
-is why its supply pins have their own IR limit (section 11).
+The sensor interface drives EN and TRIM from sclk registers loaded from SENSOR_CTRL at
+every sclk edge, and it captures CODE into SENSOR_CODE at every sclk edge. A capture
+samples the code launched by the previous sclk edge, so CODE has 8.2 ns of margin.
+Because the sensor drives 0 while EN is low, SENSOR_CODE reads 0 once the sensor is
+disabled. A write to SENSOR_CTRL reaches SENSOR_CODE within three sclk periods of the
+aclk edge that takes it. The sensor's reading depends on its supply, which is why its
+supply pins have their own IR limit (section 11).
 
 10 Floorplan
 ============
@@ -546,37 +789,49 @@ end at least 13 um (half the sensor plus the keep-out) short of 40% of the die w
 10.2 Size derivation
 --------------------
 
-The sizes follow from the planned cell counts, a mean cell area, the starting
-utilizations (53% in the banks, 50% in the ring stop) and the macros. The planned
-figures are given in the following table. The first synthesis sets the final figures,
-which replace these estimates.
+The sizes follow from the cell counts, a mean cell area, the starting utilizations (53%
+in the banks, 50% in the ring stop) and the macros. The planned figures and the
+standard-cell areas that the first generic mapping (section 1) gives at the same mean
+cell area are given in the following table.
 
-=========================================== ================ ============================
-Quantity                                    Plan             Derivation
-=========================================== ================ ============================
-mean cell area, about 30% scan flops        0.14 um2         estimate
-bank standard-cell area                     5,550 um2        21,000 x 0.14 / 0.53
-bank macros                                 1,690 um2        4 x 8.36 x 28 + 2 x 8.93 x 42
-bank macro pin channels (4 um)              780 um2          4 um along each pin edge
-bank outline                                89 x 90 um       8,020 um2 at 90 um height
-ring stop standard-cell area                5,880 um2        21,000 x 0.14 / 0.50
-ring stop outline                           65 x 90 um       height set by the ring pins
-top standard-cell area (own logic)          1,400 um2        10,000 x 0.14, placed sparse
-edge strip width                            4 um             ring port buffers
-west column (strip, bank, channel)          103 um           4 + 89 + 10
-die width                                   290 um           (103 + 13) / 0.40
-die height                                  195 um           2 x 90 + 10 + 2 x 2.5 margin
-centre column                               84 um            290 - 2 x 103
-top columns beside the ring stop            9.5 um each      (84 - 65) / 2
-sensor centre                               (116, 68.3) um   0.40 x 290, 0.35 x 195
-sensor keep-out                             x 103 to 129,    16 um + 2 x 5 um
+=========================================== ============== ============= ==========================
+Quantity                                    Plan           First         Derivation
+                                                           mapping
+=========================================== ============== ============= ==========================
+mean cell area, about 30% scan flops        0.14 um2       0.14 um2      estimate
+bank cells                                  21,000         27,500        section 1
+bank standard-cell area                     5,550 um2      7,260 um2     cells x 0.14 / 0.53
+bank macros                                 1,690 um2      1,690 um2     4 x 8.36 x 28 + 2 x 8.93
+                                                                         x 42
+bank macro pin channels (4 um)              780 um2        780 um2       4 um along each pin edge
+bank outline                                89 x 90 um                   8,020 um2 at 90 um height
+ring stop cells                             21,000         30,200        section 1
+ring stop standard-cell area                5,880 um2      8,460 um2     cells x 0.14 / 0.50
+ring stop outline                           65 x 90 um                   height set by the ring
+                                                                         pins
+top cells (own logic)                       10,000         20,500        section 1
+top standard-cell area (own logic)          1,400 um2      2,870 um2     cells x 0.14, placed
+                                                                         sparse
+edge strip width                            4 um                         ring port buffers
+west column (strip, bank, channel)          103 um                       4 + 89 + 10
+die width                                   290 um                       (103 + 13) / 0.40
+die height                                  195 um                       2 x 90 + 10 + 2 x 2.5
+                                                                         margin
+centre column                               84 um                        290 - 2 x 103
+top columns beside the ring stop            9.5 um each                  (84 - 65) / 2
+sensor centre                               (116, 68.3) um               0.40 x 290, 0.35 x 195
+sensor keep-out                             x 103 to 129,                16 um + 2 x 5 um
                                             y 55.3 to 81.3
-ring stop span                              y 83 to 173      above the keep-out
-=========================================== ================ ============================
+ring stop span                              y 83 to 173                  above the keep-out
+=========================================== ============== ============= ==========================
 
 The die width is set by the sensor rule and the bank column, and the height by two
 banks. The top's own logic fits in the centre column at low density, which leaves room
-for the dispatch and data steering wires between the banks and the ring stop.
+for the dispatch and data steering wires between the banks and the ring stop. The
+first mapping is 31% above the plan in a bank, 44% in the ring stop and twice the plan
+in the top, so every outline and the die grow beyond the planned figures. The
+floorplan scripts size each level from its synthesized area, and their outlines replace
+the planned ones in this table.
 
 11 Power grid and IR drop
 =========================
@@ -730,3 +985,21 @@ project's own scripts cover what the command does not measure, as listed below.
 
 A target that is not yet met stands in signoff/pending with its figure. The design is
 signed off when one full run gives SIGNOFF PASS at every level and these scripts pass.
+
+14 Open points
+==============
+
+The points that the current design leaves open are given in the following table.
+
+========================================= ========== ===============================================
+Point                                     Section    State
+========================================= ========== ===============================================
+acknowledge of a held request in cycle 9  3          open, occurs only with requests on both
+with an acknowledge slot free                        inputs in every cycle and repeated same-bank
+                                                     pairs, no testbench run reaches it yet
+sustained rates below 0.99                4          open, 0.92 requests and 0.91 to 0.94 flits
+                                                     a cycle
+slice size above the plan                 1, 10.2    about 161,000 cells at PT_DEPTH 24 in the
+                                                     first generic mapping, against 115,000
+results of the protocol models            5.1        to be recorded
+========================================= ========== ===============================================
