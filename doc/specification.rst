@@ -107,9 +107,9 @@ Replayed snoops and read data flits wait in inject queues of 4 entries for each 
 direction. A word is steered into a queue when it is pushed, in the direction of the
 shorter path to its destination, from the stop's copy of stop_id. The clockwise
 distance is (dest - stop_id) mod 8 and the counter-clockwise distance is (stop_id -
-dest) mod 8. A tie (four hops) goes clockwise. The ready of each inject port follows the
-queue of the word's own direction, so a busy ring does not hold back the other one, and
-it is low while the stop is disabled. Both flits of a Read have one destination, so
+dest) mod 8. A tie (four hops) goes clockwise. The ready of each inject port is high
+only while both queues of that ring have room, so that it never waits on the decoded
+destination, and it is low while the stop is disabled. Both flits of a Read have one destination, so
 they share a queue and leave in order. A data slot carries src = stop_id as it stands in
 the cycle of injection. Acknowledges are steered at the inject stage instead, as
 described in section 2.7.

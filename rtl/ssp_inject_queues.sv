@@ -41,11 +41,10 @@ module ssp_inject_queues #(
     .clockwise (clockwise)
   );
 
-  // Ready follows the queue of the flit's own direction, so that a busy ring
-  // does not hold back the other. It stays low while the stop is disabled,
-  // because the stop number may then be in change and would steer a flit away
-  // from the others of its stream.
-  assign in_ready = enable && (clockwise ? !full_cw : !full_ccw);
+  // Ready is taken from both queues so that it never waits on the destination.
+  // It stays low while the stop is disabled, because the stop number may then
+  // be in change and would steer a flit away from the others of its stream.
+  assign in_ready = enable && !full_cw && !full_ccw;
 
   ssp_fifo #(
     .WIDTH (WIDTH),

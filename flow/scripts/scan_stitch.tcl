@@ -1,0 +1,149 @@
+# ============================================================================
+# scan_stitch.tcl  --  Scan chains stitched by placement
+# ============================================================================
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set band [expr {[$block micronsToDbu 5.4]}]
+
+# ---------------------------------------------------------------- port nets
+# Port buffers stand between the ports and the logic after global
+# placement: a chain starts on the input buffer's output and ends on the
+# output buffer's input.
+proc inner_input {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+proc inner_output {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          return $input
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# ---------------------------------------------------------------- order
+# The flops are cut into one strip per chain, perpendicular to the edge
+# that holds the scan outputs. Each strip is swept in columns of 5.4 um
+# from its far end towards that edge, up and down in turn, so every chain
+# ends next to its scan_out pin.
+set die [$block getDieArea]
+set pin_box [[lindex [[$block findBTerm scan_out\[0\]] getBPins] 0] getBBox]
+set distances [list \
+  west [expr {[$pin_box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$pin_box xMax]}] \
+  south [expr {[$pin_box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$pin_box yMax]}]]
+set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+set across [expr {$edge in {west east} ? 1 : 0}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set along [expr {$across ? $y : $x}]
+  set depth [expr {$across ? $x : $y}]
+  if {$edge in {west south}} {
+    set depth [expr {-$depth}]
+  }
+  lappend flops [list $along $depth $inst]
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+  error "scan: $total flops for $chain_count chains"
+}
+set flops [lsort -integer -index 0 $flops]
+
+set strips {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set swept {}
+  foreach entry [lrange $flops $first $last] {
+    lassign $entry along depth inst
+    set column [expr {-$depth / $band}]
+    set key [expr {$column % 2 ? -$along : $along}]
+    lappend swept [list $column $key $inst]
+  }
+  set swept [lsort -integer -index 1 $swept]
+  set swept [lsort -integer -decreasing -index 0 $swept]
+  lappend strips [lmap entry $swept {lindex $entry 2}]
+}
+
+# ---------------------------------------------------------------- stitch
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $strips $chain]
+  set previous [inner_input scan_in\[$chain\]]
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members] flops"
+  set stage 0
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+
+    # Each SDFH inverts, so stage k holds the scan input inverted k+1 times.
+    puts $report "  [$inst getName] [expr {$stage % 2 ? "true" : "inverted"}]"
+    incr stage
+  }
+
+  # An odd chain gets an inverter at its end, so scan_out repeats scan_in.
+  if {$stage % 2} {
+    set inverter [odb::dbInst_create $block $inverter_master scan_end_$chain]
+    lassign [$inst getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_end_$chain]
+    [$inverter findITerm Y] connect $previous
+  }
+
+  set ending [inner_output scan_out\[$chain\]]
+  if {[string match *dbITerm* $ending]} {
+    set old [$ending getNet]
+    $ending disconnect
+    $ending connect $previous
+  } else {
+    # No buffer: the port itself moves to the chain's last net.
+    set old $ending
+    set port [$block findBTerm scan_out\[$chain\]]
+    $port disconnect
+    $port connect $previous
+  }
+
+  # Remove the tie cell that held the port low in RTL.
+  foreach iterm [$old getITerms] {
+    set tie [$iterm getInst]
+    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+      break
+    }
+  }
+}
+close $report
+puts "scan: $total flops in $chain_count chains, see [file tail $::env(RESULTS_DIR)]/scan_chains.txt"

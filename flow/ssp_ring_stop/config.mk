@@ -1,0 +1,22 @@
+# ============================================================================
+# config.mk  --  ORFS configuration of the ring stop partition
+# ============================================================================
+
+export DESIGN_NAME     = ssp_ring_stop
+include $(dir $(lastword $(MAKEFILE_LIST)))../partition.mk
+
+# ---------------------------------------------------------------- floorplan
+# Die from flow/floorplan/die_size.py on the first synthesis.
+export DIE_AREA        = 0 0 70.416 138.240
+export CORE_AREA       = 1.08 1.08 69.336 137.160
+export FLOORPLAN_PLAN  = $(FLOW_DIR)/floorplan/ssp_ring_stop.py
+
+# ---------------------------------------------------------------- power grid
+export PDN_TCL         = $(FLOW_DIR)/scripts/pdn_ring_stop.tcl
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY   = 0.60
+export SCAN_CHAINS     = 8
+
+# ---------------------------------------------------------------- routing
+export MAX_ROUTING_LAYER = M6
