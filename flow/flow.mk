@@ -37,9 +37,11 @@ bank-place: bank-floorplan
 	$(call orfs,ssp_bank,place)
 	$(call orfs,ssp_bank,run RUN_SCRIPT=$(FLOW_DIR)/scripts/placed_report.tcl)
 
+BANK_CHECK_CONFIG ?= $(FLOW_DIR)/ssp_bank/config.mk
+
 bank-check:
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py ssp_bank \
-	  $(call results,ssp_bank)/3_place.odb $(FLOW_DIR)/ssp_bank/config.mk
+	  $(call results,ssp_bank)/3_place.odb $(BANK_CHECK_CONFIG)
 
 bank-early:
 	signoff run signoff/ssp_bank.toml --early $(call results,ssp_bank)/3_place.odb

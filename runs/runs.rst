@@ -1,0 +1,30 @@
+====================
+Stork-LLC Run Record
+====================
+
+1 Runs
+======
+
+The following table lists every run that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with ideal
+clocks before the clock tree. Hold is at the fast corner. Overflow and DRC count are
+given once the level has been routed. Area is standard-cell area without macros.
+
+===== ================= ============= ========= ========== ========= ========== ===== ============
+Run   Level             Stage         WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC   Area (um2)
+===== ================= ============= ========= ========== ========= ========== ===== ============
+r001  all               synthesis     n/a       n/a        n/a       n/a        n/a   see record
+r002  ssp_top (RTL)     bench         n/a       n/a        n/a       n/a        n/a   n/a
+r003  ssp_bank          placement     -100.5    -39.75     +0.1      not routed n/a   4587
+r003  ssp_ring_stop     placement     -77.2     -18.78     -0.3      not routed n/a   4770
+===== ================= ============= ========= ========== ========= ========== ===== ============
+
+2 Records
+=========
+
+Each record below gives the tool's own lines, the diagnosis, the fix and the figures
+before and after.
+
+- r001 First Synthesis and Table Depth
+- r002 Sustained Workload Throughput
+- r003 Partition Placement, First Pass
