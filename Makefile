@@ -27,6 +27,7 @@ lint:
 	  $$(python3 flow/scripts/rtl_files.py . ssp_top) models/*.v --top-module ssp_top
 
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/run.sh
 
 # ---------------------------------------------------------------- flow

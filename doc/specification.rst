@@ -466,24 +466,25 @@ rule in section 2.
 5.1 Model-checked properties
 ----------------------------
 
-The following table lists the properties that the models check. Results, state counts
-and run times are recorded in the protocol model record, and each counterexample found
-becomes a testbench run.
+The following table lists the properties that the models check, with the result of the
+last run of both models (rumur, all five runs without error). State counts, run times
+and what the models leave out are recorded in the protocol model record. Liveness and
+deadlock are checked only at the smallest sizes of that record.
 
 ================================================ ================= ===========
 Property                                         Model             Result
 ================================================ ================= ===========
-At most one transaction per line at the home     messages, bank    open
-No Accept while the line is pending              bank              open
-A Read returns the last completed Write's data   messages          open
-Replays of a line leave in bounced order         messages, bank    open
-Every request gets exactly one Accept or Retry   messages          open
-Every accepted transaction retires               messages          open
-Every bounced snoop is replayed                  messages, bank    open
-No victim is a way held by the set's entries     bank              open
-An allocation sees every earlier write-back      bank              open
-An unexpected message in a state is an error     messages          open
-No deadlock                                      messages, bank    open
+At most one transaction per line at the home     messages, bank    no error
+No Accept while the line is pending              bank              no error
+A Read returns the last completed Write's data   messages          no error
+Replays of a line leave in bounced order         messages, bank    no error
+Every request gets exactly one Accept or Retry   messages          no error
+Every accepted transaction retires               messages          no error
+Every bounced snoop is replayed                  messages, bank    no error
+No victim is a way held by the set's entries     bank              no error
+An allocation sees every earlier write-back      bank              no error
+An unexpected message in a state is an error     messages          no error
+No deadlock                                      messages, bank    no error
 ================================================ ================= ===========
 
 
@@ -1001,5 +1002,5 @@ sustained rates below 0.99                4          open, 0.92 requests and 0.9
                                                      a cycle
 slice size above the plan                 1, 10.2    about 161,000 cells at PT_DEPTH 24 in the
                                                      first generic mapping, against 115,000
-results of the protocol models            5.1        to be recorded
+results of the protocol models            5.1        recorded
 ========================================= ========== ===============================================
