@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# ============================================================================
+# top_blocks.py  --  Partition and sensor placement, keep-outs, blockages
+# ============================================================================
+# Run as: openroad -python -exit top_blocks.py PLAN.json SYNTH.odb OUT.tcl
+
+import json
+import sys
+
+import odb
+
+SENSOR_ROUTE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+
+
+def instances_of(block, master_name):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
+    return sorted(found, key=lambda inst: inst.getName())
+
+
+def bank_index(inst):
+    digits = "".join(ch for ch in inst.getName() if ch.isdigit())
+    if not digits:
+        sys.exit("top_blocks: bank instance %s has no index" % inst.getName())
+    return int(digits[-1])
+
+
+def main():
+    plan_path, odb_path, out_path = sys.argv[1:4]
+    plan = json.load(open(plan_path))
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    banks = instances_of(block, "ssp_bank")
+    rings = instances_of(block, "ssp_ring_stop")
+    sensors = instances_of(block, "ssp_tsensor")
+    if len(banks) != 4 or len(rings) != 1 or len(sensors) != 1:
+        sys.exit("top_blocks: expected 4 banks, 1 ring stop, 1 sensor; found %d, %d, %d"
+                 % (len(banks), len(rings), len(sensors)))
+
+    placed = [(inst, plan["blocks"]["bank%d" % bank_index(inst)]) for inst in banks]
+    placed.append((rings[0], plan["blocks"]["ring_stop"]))
+    placed.append((sensors[0], plan["blocks"]["sensor"]))
+
+    lines = ["# Written by flow/floorplan/top_blocks.py from %s" % plan_path, ""]
+
+    # ------------------------------------------------------------ blocks
+    # The sensor goes first and its rows are cut while it is the only placed
+    # block, so that no row, and so no tap cell, is left in its wider keep-out.
+    keep = plan["keep_out"]
+    sensor_inst, sensor_place = placed[-1]
+    lines.append("# sensor and its row cut")
+    lines.append("place_macro -macro_name {%s} -location {%.3f %.3f} -orientation %s"
+                 % (sensor_inst.getName(), sensor_place["x"], sensor_place["y"], sensor_place["orient"]))
+    lines.append("cut_rows -halo_width_x %.1f -halo_width_y %.1f" % (keep, keep))
+    lines.append("")
+    lines.append("# partitions")
+    for inst, where in placed[:-1]:
+        lines.append("place_macro -macro_name {%s} -location {%.3f %.3f} -orientation %s"
+                     % (inst.getName(), where["x"], where["y"], where["orient"]))
+    lines.append("")
+
+    # ------------------------------------------------------------ sensor keep-out
+    sensor = plan["blocks"]["sensor"]
+    width, height = plan["sizes"]["sensor"]
+    x1, y1 = sensor["x"], sensor["y"]
+    x2, y2 = x1 + width, y1 + height
+    lines.append("# standard-cell keep-out around the sensor")
+    lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % (x1 - keep, y1 - keep, x2 + keep, y2 + keep))
+    lines.append("")
+
+    # The sensor's own obstruction covers M1-M6; the blockage repeats it so that the
+    # rule holds whatever view is read.
+    lines.append("# routing blockage over the sensor")
+    lines.append("set block [ord::get_db_block]")
+    lines.append("set tech [ord::get_db_tech]")
+    inner = [round(v * dbu) for v in (x1, y1, x2, y2)]
+    for layer in SENSOR_ROUTE_LAYERS:
+        lines.append("odb::dbObstruction_create $block [$tech findLayer %s] %d %d %d %d" % ((layer,) + tuple(inner)))
+    lines.append("")
+
+    with open(out_path, "w") as out:
+        out.write("\n".join(lines))
+    for inst, where in placed:
+        print("top_blocks: %-12s %-14s at (%.3f, %.3f) %s"
+              % (inst.getName(), inst.getMaster().getName(), where["x"], where["y"], where["orient"]))
+
+
+if __name__ == "__main__":
+    main()

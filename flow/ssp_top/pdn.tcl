@@ -1,0 +1,49 @@
+# ============================================================================
+# pdn.tcl  --  Top power grid, partitions joined, M8/M9 bump mesh
+# ============================================================================
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# ---------------------------------------------------------------- core grid
+define_pdn_grid -name {top} -voltage_domains {CORE}
+
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {4.32} -offset {1.50}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.80} -offset {2.00}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.128} -pitch {10.80} -offset {2.00}
+
+# M8 and M9 carry only the bump current. Each net has a strap every 8 um, so
+# every 16 um bump pad lands on two straps of its net wherever it sits.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.60} -spacing {2.40} -pitch {8.00} -offset {2.00}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.60} -spacing {2.40} -pitch {8.00} -offset {2.00}
+
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+add_pdn_connect -grid {top} -layers {M7 M8}
+
+# Stock vias break V6 and V8 spacing at these widths: space the cuts.
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---------------------------------------------------------------- partitions
+# Bank supply pins are its M5 straps, reached from the top's M6 straps.
+define_pdn_grid -macro -cells {ssp_bank} -name {bank} -voltage_domains {CORE} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid {bank} -layers {M5 M6}
+
+# Ring stop supply pins are its M6 straps, reached from the top's M7 straps.
+define_pdn_grid -macro -cells {ssp_ring_stop} -name {ring_stop} -voltage_domains {CORE} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid {ring_stop} -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ---------------------------------------------------------------- sensor
+# Sensor supply pins are M8 straps of both nets across its width. The core's
+# M8 straps are kept off it, and the M9 mesh above joins its pins directly.
+define_pdn_grid -macro -cells {ssp_tsensor} -name {sensor} -voltage_domains {CORE} \
+  -halo {5.0 5.0 5.0 5.0} -obstructions {M8}
+add_pdn_connect -grid {sensor} -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -1,0 +1,101 @@
+# ============================================================================
+# ssp_top.toml  --  Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/ssp_top.limits.toml"
+design   = "designs/ssp_top.json"
+patience = 3
+
+[files]
+synth = "build/ssp_top/results/asap7/ssp_top/base/1_2_yosys.v"
+odb   = "build/ssp_top/results/asap7/ssp_top/base/6_final.odb"
+gds   = "build/ssp_top/results/asap7/ssp_top/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/ssp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/ssp_top.sdc"]
+
+# ---------------------------------------------------------------- hardened partitions
+[[macro]]
+name = "ssp_bank"
+lef  = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank.lef"
+gds  = "build/ssp_bank/results/asap7/ssp_bank/base/6_final.gds"
+lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_fast.lib" }
+
+[[macro]]
+name = "ssp_ring_stop"
+lef  = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop.lef"
+gds  = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/6_final.gds"
+lib  = { slow = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop_slow.lib", typical = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop_typ.lib", fast = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop_fast.lib" }
+
+# ---------------------------------------------------------------- sensor (black box)
+[[macro]]
+name  = "ssp_tsensor"
+lef   = "views/ssp_tsensor.lef"
+lib   = { slow = "views/ssp_tsensor_ss.lib", typical = "views/ssp_tsensor_tt.lib", fast = "views/ssp_tsensor_ff.lib" }
+model = ["models/ssp_tsensor.v"]
+
+# ---------------------------------------------------------------- SRAMs inside the banks
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chained by placement after synthesis"
+
+# ---------------------------------------------------------------- power
+# Feed points on the M9 straps under each supply bump (6 x 4 bumps, 50 um
+# pitch, VDD and VSS alternating), as flow/floorplan/top_bumps.py writes them
+# from the power grid of the floorplan. They move with the die size.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 31.080, 33.270], ["M9", 39.080, 33.270], ["M9", 31.080, 133.270], ["M9", 39.080, 133.270],
+  ["M9", 87.080, 83.270], ["M9", 95.080, 83.270], ["M9", 87.080, 183.270], ["M9", 95.080, 183.270],
+  ["M9", 135.080, 33.270], ["M9", 143.080, 33.270], ["M9", 135.080, 133.270], ["M9", 143.080, 133.270],
+  ["M9", 183.080, 83.270], ["M9", 191.080, 83.270], ["M9", 183.080, 183.270], ["M9", 191.080, 183.270],
+  ["M9", 231.080, 33.270], ["M9", 239.080, 33.270], ["M9", 231.080, 133.270], ["M9", 239.080, 133.270],
+  ["M9", 287.080, 83.270], ["M9", 295.080, 83.270], ["M9", 287.080, 183.270], ["M9", 295.080, 183.270],
+]
+sources.VSS = [
+  ["M9", 35.080, 83.270], ["M9", 43.080, 83.270], ["M9", 35.080, 183.270], ["M9", 43.080, 183.270],
+  ["M9", 83.080, 33.270], ["M9", 91.080, 33.270], ["M9", 83.080, 133.270], ["M9", 91.080, 133.270],
+  ["M9", 131.080, 83.270], ["M9", 139.080, 83.270], ["M9", 131.080, 183.270], ["M9", 139.080, 183.270],
+  ["M9", 187.080, 33.270], ["M9", 195.080, 33.270], ["M9", 187.080, 133.270], ["M9", 195.080, 133.270],
+  ["M9", 235.080, 83.270], ["M9", 243.080, 83.270], ["M9", 235.080, 183.270], ["M9", 243.080, 183.270],
+  ["M9", 283.080, 33.270], ["M9", 291.080, 33.270], ["M9", 283.080, 133.270], ["M9", 291.080, 133.270],
+]
+
+# ---------------------------------------------------------------- shift-mode port budgets
+# The functional ports keep their func-mode budgets while the scan clock runs at
+# 100 MHz, so every port has a delay and a bound in both modes.
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "llc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
