@@ -23,8 +23,10 @@ bench:
 	signoff run signoff/ssp_top.toml --only lock,design,bench
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
-	  $$(python3 flow/scripts/rtl_files.py . ssp_top) models/*.v --top-module ssp_top
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  scripts/lint.vlt tb/ssp_tb_pkg.sv $$(python3 flow/scripts/rtl_files.py . ssp_top) models/fakeregfile_64x64.v models/fakeram7_256x34.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  --top-module ssp_top
 
 model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)

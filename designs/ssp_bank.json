@@ -8,6 +8,7 @@
     "rtl/ssp_clock_gate.sv",
     "rtl/ssp_fifo.sv",
     "rtl/ssp_first_set.sv",
+    "rtl/ssp_head_fifo.sv",
     "rtl/ssp_lbuf_ram.sv",
     "rtl/ssp_line_buffer.sv",
     "rtl/ssp_order_ring.sv",

@@ -6,7 +6,6 @@
     "rtl/ssp_clock_gate.sv",
     "rtl/ssp_eject_merge.sv",
     "rtl/ssp_event_count.sv",
-    "rtl/ssp_fifo.sv",
     "rtl/ssp_inject_queues.sv",
     "rtl/ssp_ring_stop.sv",
     "rtl/ssp_route_choice.sv",
@@ -39,7 +38,9 @@
       "rtl/ssp_data_route.sv",
       "rtl/ssp_dispatch.sv",
       "rtl/ssp_event_counters.sv",
+      "rtl/ssp_fifo.sv",
       "rtl/ssp_first_set.sv",
+      "rtl/ssp_head_fifo.sv",
       "rtl/ssp_lbuf_ram.sv",
       "rtl/ssp_line_buffer.sv",
       "rtl/ssp_llc_port.sv",

@@ -18,6 +18,7 @@
     "rtl/ssp_event_counters.sv",
     "rtl/ssp_fifo.sv",
     "rtl/ssp_first_set.sv",
+    "rtl/ssp_head_fifo.sv",
     "rtl/ssp_inject_queues.sv",
     "rtl/ssp_lbuf_ram.sv",
     "rtl/ssp_line_buffer.sv",

@@ -491,15 +491,15 @@ out    ack_queue_empty                             acknowledge queue empty after
 in     dat_inj_valid, dat_inj_dest[2:0],           read data flit to inject, src = stop_id
        dat_inj_tid[3:0], dat_inj_flit,
        dat_inj_data[255:0]
-out    dat_inj_ready                               flit taken, follows the inject queue of
-                                                   the flit's direction, 0 while disabled
+out    dat_inj_ready                               flit taken, registered, 1 while both
+                                                   data queues have room, 0 while disabled
 out    dat_ej_valid, dat_ej_src[2:0],              write data flit ejected, both directions
        dat_ej_tid[3:0], dat_ej_flit,               merged in arrival order (clockwise first
-       dat_ej_data[255:0]                          in one cycle), from the buffer heads
+       dat_ej_data[255:0]                          in one cycle), from an output register
 in     dat_ej_ready                                flit taken
 in     snp_inj_valid, snp_inj[38:0]                replayed snoop, dest = target
-out    snp_inj_ready                               snoop taken, follows the inject queue of
-                                                   the snoop's direction, 0 while disabled
+out    snp_inj_ready                               snoop taken, registered, 1 while both
+                                                   snoop queues have room, 0 while disabled
 out    snp_ej_valid, snp_ej[38:0]                  bounced snoop, both directions merged as
                                                    for data
 in     snp_ej_ready                                snoop taken

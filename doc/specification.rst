@@ -232,7 +232,8 @@ Write (line L, from stop S, tid T)
    a repeated flit number overwrites the earlier flit. The Write is ready when its way is
    chosen and both flits are in the buffer slot. The bank then issues an LLC write
    request (opcode Write, line, victim way) and, after its transfer, the two flits,
-   flit 0 first. The Write retires when the array takes the second flit. Its Done (tid
+   flit 0 first. The Write retires when the top's LLC port takes the second flit into
+   its write queue, from which the array takes the flits in request order. Its Done (tid
    T, to S) then enters the bank's Done queue of 8 places in retire order. A Write starts
    to send its flits only when a Done place is reserved for it, so a stalled Done output
    stalls Writes and never loses a Done.
@@ -445,8 +446,9 @@ rule in section 2.
 1. The home never waits for a snoop answer. If a retire waited for snoop answers, a
    snoop bounced back and queued behind its own line would wait for itself.
 2. A Read retires when the top takes its second flit from the bank, and a Write when the
-   array takes its second flit. The array performs requests in order, so a later Read of
-   the line sees the Write.
+   top's LLC port takes its second flit. The array performs requests in order and a read
+   waits for every earlier write's data, so a later Read of the line sees the Write even
+   when the Done reaches the core before the array has the data.
 3. Data flits of a Write are sent only after Accept and carry source, tid and flit
    number. Flits sent with the request would have no buffer slot after a Retry, and
    could be taken for the data of a later Write with the same tid.
@@ -510,27 +512,30 @@ One 3-bit counter, 0 after its reset, drives both gates. The aclk gate is enable
 the count is odd and the sclk gate while it is 7, both decoded from flops. The first
 aclk edge is the second clk edge after the counter's reset ends, and the first sclk edge
 the eighth. The AXI4-Lite port runs on aclk. Its master aligns to the output axi_phase,
-a flop equal to the counter's bit 0, which is high in the clk cycle that ends on a rising
-edge of aclk. The sensor and its interface run on sclk.
+which is high in the clk cycle that ends on a rising edge of aclk. It comes from a flop
+of its own that holds the complement of the counter's bit 0 and drives the pin from its
+inverting output, so synthesis can neither merge it with the counter nor add logic
+after it. The sensor and its interface run on sclk.
 
 Each bank has a clock gate at its root. Its enable is the OR of the bank's reset, the
 victim-state clear, a wake from the top, and the bank's own work flag. The work flag is
 a register set by any valid pipeline stage, pending entry, snoop, queued LLC request,
 read owed by the array, buffered write-back, output queue or Done, so the gate stays
-open for one cycle after the last activity. The top raises wake in every cycle in which
-it presents a transfer to the bank (request, held request, snoop, data flit, LLC read
-flit) and in the cycle before, and holds it for three cycles after. It knows a
-transfer one cycle ahead from a request for this stop in the ring-in register whose
-hash is the bank, from the bank's hold register being loaded, from a bounced snoop for
-the bank at the snoop eject, from a write flit with a table hit for the bank, and from
-the bank at the head of the LLC return order.
+open for one cycle after the last activity. The top raises wake in the cycle that ends
+with every transfer edge into the bank, so the gate passes that edge, and holds it for
+three cycles after. A request raises it while the ring stop's lane register holds it
+(lane valid and lane bank), whatever its dispatch outcome, and the held request, a
+snoop, a data flit and an LLC read flit raise it in the cycle in which the top presents
+them. Only the lane terms arrive late in the cycle, so they join the wake at its last
+gate.
 
 The ring stop's root gate covers its inject queues, eject buffers with their order
 queues, and the acknowledge queue. It is open while reset is asserted, while a queue or
 buffer holds an entry, while an acknowledge lane or an inject port is valid, and while
 a ring-in register holds a valid snoop or data slot for this stop. The slot registers,
-lane registers, configuration copies, starvation counters, reservation flags, event
-counters and ack_queue_empty have no gate.
+lane registers, eject output registers with their room counts, configuration copies,
+starvation counters, reservation flags, event counters and ack_queue_empty have no
+gate.
 
 Port registers at every level stand behind no clock gate or branch of their own. They
 must be clocked within 62.5 ps (5% of the period) of the mean clock arrival of their
@@ -633,8 +638,11 @@ ssp_lbuf_ram, whose macro instance is u_mem. The bank instances are u_lbuf0 to u
 
 Each port moves one flit a cycle. The write port takes array read data first and core
 write data from the bank's two-place queue otherwise. The read port serves read data
-for the ring and write data for the array, alternately when both wait. Each of these
-outputs has a two-place queue, so either can stream one flit a cycle alone.
+for the ring and write data for the array. Each of these outputs has a three-place
+queue whose head is a register. A read starts when its queue has room, counting the
+read in flight but not the ready of the same cycle, so the ready from the top only
+loads the head. When both outputs wait, one that already holds two flits yields the
+port, and otherwise they alternate. Either output can stream one flit a cycle alone.
 
 8.2 Victim state
 ----------------
@@ -777,8 +785,12 @@ The bank is laid out with its ports on its west edge and its six macros in an L 
 its north and east edges, pins facing its logic. Pin channels are counted in the bank's
 area. The orientations MY, R0, R180 and MX then put every bank's port edge towards the
 centre column. The ring stop has its ring pins spread over the full height of its west
-and east edges and its lane, inject and eject ports on its north and south edges. M7
-runs north to south, so the ring crosses the banks on M6 alone. 816 wires on a 64 nm
+and east edges and its lane, inject and eject ports on its north and south edges. It
+routes on M1 to M5 and its grid ends in M5, so M6 stays free over it and the top's
+east-west nets can cross the centre column. The first top placement, with the ring
+stop blocking M1 to M6, left the top's east-west nets no horizontal layer across the
+centre and overflowed there. M7 runs north to south, so the ring crosses the banks on
+M6 alone. 816 wires on a 64 nm
 M6 pitch need 52 um, which is about two thirds of the M6 tracks over 90 um of edge once
 the power straps are counted.
 
@@ -837,8 +849,8 @@ the planned ones in this table.
 11 Power grid and IR drop
 =========================
 
-The bank's grid ends in M5 straps, which are its supply pins. The ring stop's grid
-ends in M6. The top joins both from M6 and M7 and carries an M8 and M9 mesh fed by
+The bank's grid ends in M5 straps, which are its supply pins, and so does the ring
+stop's. The top joins both from M6 and M7 and carries an M8 and M9 mesh fed by
 flip-chip bumps on a 50 um pitch, VDD and VSS alternating. The sensor's VDD and VSS pins
 on M8 are strapped to the M8 and M9 mesh.
 
@@ -880,56 +892,40 @@ axi_phase       clk     1.1 ns     120 ps     register beside its pin
 scan ports      clk     1.1 ns     8.87 ns    shift mode, 10 ns period
 =============== ======= ========== ========== ============================================
 
-12.2 Paths between the levels
------------------------------
+12.2 Partition port budgets
+---------------------------
 
-The budgets inside the levels follow from the edge table of section 3. All figures are
-in picoseconds of the 1,220 ps left after uncertainty. A partition port
-that is driven by a port register, or that drives one, keeps 200 ps inside the
-partition (clock to output and an output buffer, or an input buffer and setup at the
-slow corner). Handshake ports, whose valid, ready or data pass through logic inside the
-partition, keep 450 ps, which leaves 320 ps for the top. No path runs combinationally
-from an input port of a partition to an output port. The resulting paths are given in
-the following table.
+The budgets inside the levels follow from the edge table of section 3. Every delay
+counts from the mean clock arrival at the partition's registers, with a period of
+1,250 ps and 30 ps of setup uncertainty. A port driven by a port register leaves at
+1,030 ps, which keeps 220 ps inside for clock to output and an output buffer. The ring
+ports get the slice's 550 ps plus the top's share between the die edge and the ring
+stop, a strip buffer (35 ps) and about 130 um of M6 over a bank with one repeater
+(85 ps). The budgets of the partition constraints are given in the following table as
+delays outside the partition.
 
-==================================== ============ ========== ============ =========
-Path                                 Source       Top        Sink         Total
-==================================== ============ ========== ============ =========
-ring input to ring-in register       550 outside  300        370          1,220
-inject-or-pass register to output    370          300        550 outside  1,220
-edge 2 to 3, lane to bank input      200          820        200          1,220
-edge 5 to 6, decision to lane        200          1,020      in the top   1,220
-edge 6 to 7, lane to inject stage    in the top   200        1,020        1,220
-handshake between partition and top  450          320        450          1,220
-wake to the bank's root gate         in the top   600        620          1,220
-==================================== ============ ========== ============ =========
+=============== ===================================================== ========= ==========
+Level           Ports                                                 Input     Output
+=============== ===================================================== ========= ==========
+ssp_ring_stop   ring_w_i_*, ring_e_i_*, ring_w_o_*, ring_e_o_*        670 ps    670 ps
+ssp_ring_stop   lane_*, ack_queue_empty, evt_* (registers)            (none)    1,030 ps
+ssp_ring_stop   ack_lane0_*, ack_lane1_*, cfg_*, rst_n, scan_*        250 ps    (none)
+ssp_ring_stop   dat_inj_*, snp_inj_* words and their readies          600 ps    700 ps
+ssp_ring_stop   dat_ej_*, snp_ej_* words and their readies            700 ps    800 ps
+ssp_bank        req_valid, req (lane 220 ps, dispatch 580 ps)         800 ps    (none)
+ssp_bank        wake                                                  400 ps    (none)
+ssp_bank        snp_in_*, dat_in_*, llc_rd_* words                    600 ps    700 ps
+ssp_bank        readies from the top (dat_out, llc_wr, done, snp_out) 700 ps    (none)
+ssp_bank        dec_*, clearing, evt_*, done_*, snp_out_*, dat_out_*,  (none)    1,030 ps
+                llc_req_*, llc_wr_* (registers)
+ssp_bank        rst_n, scan_*                                         250 ps    (none)
+=============== ===================================================== ========= ==========
 
-The top's 300 ps on the ring paths covers the edge strip's buffer and about 110 um of
-M6 over a bank with its repeaters. The dispatch path gets the cycle less clock to
-output at the ring stop and the input buffer and setup at the bank. The bank's root
-gate is clocked ahead of its registers by the bank's insertion delay, so the 620 ps of
-the wake path inside the bank includes that delay.
-
-12.3 Partition port constraints
--------------------------------
-
-The constraints of each partition follow from section 12.2. They are given in the
-following table as delays outside the partition, measured from the mean clock arrival.
-
-=============== ================================================ ========== ==========
-Level           Ports                                            Input      Output
-=============== ================================================ ========== ==========
-ssp_ring_stop   ring_w_i_*, ring_e_i_*, ring_w_o_*, ring_e_o_*   850 ps     850 ps
-ssp_ring_stop   lane_*, ack_queue_empty, evt_*                   (none)     1,020 ps
-ssp_ring_stop   ack_lane0_*, ack_lane1_*                         200 ps     (none)
-ssp_ring_stop   dat_inj_*, dat_ej_*, snp_inj_*, snp_ej_*, cfg_*  770 ps     770 ps
-ssp_bank        req_valid, req                                   1,020 ps   (none)
-ssp_bank        dec_*, clearing, evt_*                           (none)     1,020 ps
-ssp_bank        wake                                             600 ps     (none)
-ssp_bank        done_*, snp_in_*, snp_out_*, dat_in_*,           770 ps     770 ps
-                dat_out_*, llc_*
-both            scan_in, scan_out (shift mode)                   1.1 ns     1.1 ns
-=============== ================================================ ========== ==========
+The dispatch path between edge 2 and edge 3 therefore has 580 ps in the top. Every
+output of both partitions comes from a register, so an arrival at a partition pin is a
+clock to output plus wire. The bank's outputs are the head registers of small queues
+(three places for read data and write data, eight for Done), whose ready from the top
+only loads the head, and the ring stop's eject words come from an output register.
 
 13 Timing targets and sign-off
 ==============================
@@ -956,7 +952,7 @@ static IR drop                              section 11
 idle standard-cell power                    at most 15% of full load
 starting utilization                        53% in the banks, 50% in the ring stop
 plain channels                              at most 12 um
-routing layers                              banks M1 to M5, ring stop M1 to M6,
+routing layers                              banks and ring stop M1 to M5,
                                             top M1 to M7, M8 and M9 power
 =========================================== ===========================================
 

@@ -28,9 +28,13 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 top_python = openroad -python -exit -no_splash
 
 # ---------------------------------------------------------------- synthesis
-.PHONY: top-synth
+.PHONY: top-synth top-netlist
 top-synth:
 	$(call top_orfs,synth)
+
+# the synthesized netlist alone, which needs no partition views with TOP_BLOCKS = rtl
+top-netlist:
+	$(call top_orfs,$(TOP_RESULTS)/1_2_yosys.v)
 
 # ---------------------------------------------------------------- floorplan plan
 # Die and block places from the blocks' views, block and pin commands from the

@@ -186,12 +186,22 @@ module ssp_ack_inject (
     end
   end
 
+  // The entries at the write pointer and the one after it are free whenever
+  // the space allows, so they are loaded from the lanes without waiting for
+  // the ring placement. The placement only picks the word for the first entry
+  // and moves the pointer.
+  ack_t first_write;
+  logic lane_present;
+
+  assign lane_present = lane0_valid || lane1_valid;
+  assign first_write  = want0 ? lane0 : lane1;
+
   always_ff @(posedge queue_clk) begin
-    if (write0) begin
-      store[write_ptr] <= lane0;
+    if (lane_present && (space != '0)) begin
+      store[write_ptr] <= first_write;
     end
-    if (write1) begin
-      store[write0 ? write_ptr + 1'b1 : write_ptr] <= lane1;
+    if (lane1_valid && (space > COUNT_W'(1))) begin
+      store[write_ptr + 1'b1] <= lane1;
     end
   end
 

@@ -20,8 +20,8 @@ module ssp_clocking (
   logic       power_on_n;
   logic       divider_rst_n;
   logic [2:0] divide_count;
-  logic       axi_phase_q;
   logic       sclk_enable;
+  logic       axi_phase_n_q;
 
   // ---------------------------------------------------------------- core and divider resets
   // The dividers stop only while both resets are asserted, so aclk, sclk and
@@ -46,10 +46,8 @@ module ssp_clocking (
   always_ff @(posedge clk) begin
     if (!divider_rst_n) begin
       divide_count <= 3'd0;
-      axi_phase_q  <= 1'b0;
     end else begin
       divide_count <= divide_count + 3'd1;
-      axi_phase_q  <= ~divide_count[0];
     end
   end
 
@@ -57,7 +55,20 @@ module ssp_clocking (
   // on a rising sclk edge.
   assign aclk_phase  = divide_count[0];
   assign sclk_enable = &divide_count;
-  assign axi_phase   = axi_phase_q;
+
+  // ---------------------------------------------------------------- axi_phase
+  // The pin has a flop of its own holding the complement of count bit 0, so the
+  // library flop's inverting output drives the pin. keep goes on the flop, since
+  // a kept net would leave an unloaded inverter on the pin.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!divider_rst_n) begin
+      axi_phase_n_q <= 1'b1;
+    end else begin
+      axi_phase_n_q <= divide_count[0];
+    end
+  end
+
+  assign axi_phase = ~axi_phase_n_q;
 
   // ---------------------------------------------------------------- clock gates
   ssp_clock_gate u_aclk_gate (

@@ -49,7 +49,6 @@ module ssp_data_route
   output logic [FLIT_W-1:0]             dat_inj_data,
 
   output logic [BANKS-1:0]              data_now,
-  output logic [BANKS-1:0]              data_next,
   output logic                          evt_unmatched
 );
 
@@ -129,7 +128,6 @@ module ssp_data_route
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_in_valid[bank] = in_valid && (in_bank == bank[1:0]);
-      data_next[bank]     = flit_valid && lookup_hit && (lookup_bank == bank[1:0]);
     end
   end
 

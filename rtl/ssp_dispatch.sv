@@ -8,13 +8,6 @@ module ssp_dispatch
   input  logic                              clk,
   input  logic                              rst_n,
 
-  input  logic                              cfg_enable,
-  input  logic [STOP_W-1:0]                 cfg_stop_id,
-
-  // ring input taps for the early wake
-  input  logic [REQ_W-1:0]                  ring_cw_req,
-  input  logic [REQ_W-1:0]                  ring_ccw_req,
-
   // request lanes
   input  logic                              lane_cw_valid,
   input  logic [RW_W-1:0]                   lane_cw_req,
@@ -36,8 +29,8 @@ module ssp_dispatch
   output logic [1:0][TID_W-1:0]             record_tid,
 
   // wake terms and events
-  output logic [BANKS-1:0]                  request_now,
-  output logic [BANKS-1:0]                  request_next,
+  output logic [BANKS-1:0]                  lane_request,
+  output logic [BANKS-1:0]                  held_request,
   output logic                              evt_dispatch_retry,
   output logic [1:0]                        evt_reserved_opcode
 );
@@ -58,10 +51,6 @@ module ssp_dispatch
   logic [1:0]                 ccw_outcome;
   logic [BANKS-1:0]           cw_enter;
   logic [BANKS-1:0]           ccw_enter;
-
-  logic [BANKS-1:0]           cw_early;
-  logic [BANKS-1:0]           ccw_early;
-  logic [BANKS-1:0]           early_q;
 
   // ---------------------------------------------------------------- lane priority
   // Priority alternates between the lanes in every cycle in which both hold a request.
@@ -169,32 +158,17 @@ module ssp_dispatch
     end
   end
 
-  // ---------------------------------------------------------------- early wake from the ring inputs
-  // A request for this stop sits in the ring-in register one cycle before it
-  // reaches its lane, so the bank's wake can rise a cycle ahead of it.
+  // ---------------------------------------------------------------- wake terms
+  // A bank is woken for every lane request that names it, whatever its
+  // outcome, so the term needs only the lane registers.
   always_comb begin
-    cw_early  = '0;
-    ccw_early = '0;
-    if (cfg_enable && ring_cw_req[H_VALID] &&
-        (ring_cw_req[H_DEST_LO +: STOP_W] == cfg_stop_id)) begin
-      cw_early[bank_of(ring_cw_req[RQ_LINE_LO +: LINE_W])] = 1'b1;
-    end
-    if (cfg_enable && ring_ccw_req[H_VALID] &&
-        (ring_ccw_req[H_DEST_LO +: STOP_W] == cfg_stop_id)) begin
-      ccw_early[bank_of(ring_ccw_req[RQ_LINE_LO +: LINE_W])] = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane_request[bank] = (lane_cw_valid && (lane_cw_bank == bank[1:0])) ||
+                           (lane_ccw_valid && (lane_ccw_bank == bank[1:0]));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      early_q <= '0;
-    end else begin
-      early_q <= cw_early | ccw_early;
-    end
-  end
-
-  assign request_now  = bank_req_valid;
-  assign request_next = early_q | hold_load;
+  assign held_request = held_valid;
 
   // ---------------------------------------------------------------- events
   assign evt_dispatch_retry     = (cw_outcome == OUT_RETRY) || (ccw_outcome == OUT_RETRY);

@@ -203,9 +203,10 @@ module ssp_line_buffer
   end
 
   // ================================================================ buffer read port
-  // Each output has a two-place FIFO. A read is started when the FIFO will
-  // have room for it one cycle later, counting the read still in flight and
-  // a pop in this cycle, so that both outputs can stream a flit every cycle.
+  // Each output has a three-place FIFO with a registered head. A read is
+  // started when its FIFO has room for it, counting the read in flight but no
+  // pop in this cycle, so that the grant and the read address never depend on
+  // the ready inputs. Three places keep one flit a cycle on each output.
   logic               send_flit;
   logic               write_flit;
   logic               favor_write;
@@ -219,13 +220,9 @@ module ssp_line_buffer
   logic [STOP_W-1:0]  flight_src;
   logic [TID_W-1:0]   flight_tid;
 
-  logic               out_empty;
   logic [1:0]         out_count;
-  logic               out_pop;
   logic [OUT_W-1:0]   out_head;
-  logic               wr_empty;
   logic [1:0]         wr_count;
-  logic               wr_pop;
   logic [OUT_W-1:0]   wr_head;
 
   logic               out_room;
@@ -239,23 +236,28 @@ module ssp_line_buffer
   logic [5:0]         send_address;
   logic [5:0]         write_address;
 
-  assign out_pop = !out_empty && dat_out_ready;
-  assign wr_pop  = !wr_empty && llc_wr_ready;
-
-  assign out_room = (3'(out_count) + 3'(flight_valid && !flight_to_array)) <= (3'd1 + 3'(out_pop));
-  assign wr_room  = (3'(wr_count) + 3'(flight_valid && flight_to_array)) <= (3'd1 + 3'(wr_pop));
+  assign out_room = (3'(out_count) + 3'(flight_valid && !flight_to_array)) <= 3'd2;
+  assign wr_room  = (3'(wr_count) + 3'(flight_valid && flight_to_array)) <= 3'd2;
 
   // a write starts only with a Done place reserved for it
   assign want_send  = send_valid && out_room;
   assign want_write = write_data_valid && wr_room && (write_flit || done_credit != '0);
 
-  assign grant_write = want_write && (!want_send || favor_write);
+  // The third place only covers the ready that is not looked at. An output
+  // that already holds two flits yields the port to the other one.
+  logic send_low;
+  logic write_low;
+
+  assign send_low  = (3'(out_count) + 3'(flight_valid && !flight_to_array)) <= 3'd1;
+  assign write_low = (3'(wr_count) + 3'(flight_valid && flight_to_array)) <= 3'd1;
+
+  assign grant_write = want_write && (!want_send || (write_low && !send_low) || (favor_write && (write_low == send_low)));
   assign grant_send  = want_send && !grant_write;
 
   assign read_entry = grant_write ? write_data_entry : send_entry;
   assign read_flit  = grant_write ? write_flit : send_flit;
 
-  // both addresses are formed ahead of the grant, which follows the ready inputs
+  // both addresses are formed beside the grant, which only selects one
   assign send_address  = {entry_slot[send_entry], send_flit};
   assign write_address = {entry_slot[write_data_entry], write_flit};
 
@@ -296,32 +298,28 @@ module ssp_line_buffer
 
   // ================================================================ output FIFOs
   logic [OUT_W-1:0] flight_word;
-  logic             out_full_unused;
-  logic             wr_full_unused;
 
   assign flight_word = {buffer_read_data, flight_flit, flight_src, flight_tid, flight_entry, flight_slot};
 
-  ssp_fifo #(.WIDTH(OUT_W), .DEPTH(2)) u_out_fifo (
+  ssp_head_fifo #(.WIDTH(OUT_W), .DEPTH(3)) u_out_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (flight_valid && !flight_to_array),
     .push_data (flight_word),
-    .pop       (out_pop),
+    .pop       (dat_out_ready),
+    .valid     (dat_out_valid),
     .head      (out_head),
-    .empty     (out_empty),
-    .full      (out_full_unused),
     .count     (out_count)
   );
 
-  ssp_fifo #(.WIDTH(OUT_W), .DEPTH(2)) u_wr_fifo (
+  ssp_head_fifo #(.WIDTH(OUT_W), .DEPTH(3)) u_wr_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (flight_valid && flight_to_array),
     .push_data (flight_word),
-    .pop       (wr_pop),
+    .pop       (llc_wr_ready),
+    .valid     (llc_wr_valid),
     .head      (wr_head),
-    .empty     (wr_empty),
-    .full      (wr_full_unused),
     .count     (wr_count)
   );
 
@@ -333,46 +331,39 @@ module ssp_line_buffer
   localparam int FLIT_LO  = SRC_LO + STOP_W;
   localparam int DATA_LO  = FLIT_LO + 1;
 
-  assign dat_out_valid = !out_empty;
-  assign dat_out_dest  = out_head[SRC_LO +: STOP_W];
-  assign dat_out_tid   = out_head[TID_LO +: TID_W];
-  assign dat_out_flit  = out_head[FLIT_LO];
-  assign dat_out_data  = out_head[DATA_LO +: FLIT_W];
+  assign dat_out_dest = out_head[SRC_LO +: STOP_W];
+  assign dat_out_tid  = out_head[TID_LO +: TID_W];
+  assign dat_out_flit = out_head[FLIT_LO];
+  assign dat_out_data = out_head[DATA_LO +: FLIT_W];
 
-  assign llc_wr_valid = !wr_empty;
-  assign llc_wr_data  = wr_head[DATA_LO +: FLIT_W];
+  assign llc_wr_data = wr_head[DATA_LO +: FLIT_W];
 
   // ================================================================ retire
   // A Read retires when its second flit leaves, a Write when the array takes
   // its second flit. The slot is returned at the same edge.
-  assign retire_read        = out_pop && out_head[FLIT_LO];
+  assign retire_read        = dat_out_valid && dat_out_ready && out_head[FLIT_LO];
   assign retire_read_index  = out_head[ENTRY_LO +: ENTRY_W];
   assign retire_read_slot   = out_head[SLOT_LO +: SLOT_W];
-  assign retire_write       = wr_pop && wr_head[FLIT_LO];
+  assign retire_write       = llc_wr_valid && llc_wr_ready && wr_head[FLIT_LO];
   assign retire_write_index = wr_head[ENTRY_LO +: ENTRY_W];
   assign retire_write_slot  = wr_head[SLOT_LO +: SLOT_W];
 
   // ================================================================ Done queue
-  logic                      done_empty;
-  logic                      done_pop;
-  logic                      done_full_unused;
+  logic                            done_pop;
   logic [$clog2(DONE_DEPTH+1)-1:0] done_count_unused;
 
   assign done_pop = done_valid && done_ready;
 
-  ssp_fifo #(.WIDTH(STOP_W + TID_W), .DEPTH(DONE_DEPTH)) u_done_queue (
+  ssp_head_fifo #(.WIDTH(STOP_W + TID_W), .DEPTH(DONE_DEPTH)) u_done_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (retire_write),
     .push_data (wr_head[TID_LO +: STOP_W + TID_W]),
-    .pop       (done_pop),
+    .pop       (done_ready),
+    .valid     (done_valid),
     .head      ({done_src, done_tid}),
-    .empty     (done_empty),
-    .full      (done_full_unused),
     .count     (done_count_unused)
   );
-
-  assign done_valid = !done_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,6 +373,6 @@ module ssp_line_buffer
     end
   end
 
-  assign busy = read_flit_valid || !core_empty || flight_valid || !out_empty || !wr_empty || !done_empty;
+  assign busy = read_flit_valid || !core_empty || flight_valid || dat_out_valid || llc_wr_valid || done_valid;
 
 endmodule

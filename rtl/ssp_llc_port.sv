@@ -31,7 +31,6 @@ module ssp_llc_port
   input  logic [FLIT_W-1:0]                llc_rd_data,
 
   output logic [BANKS-1:0]                 read_now,
-  output logic [BANKS-1:0]                 read_next,
   output logic                             evt_unexpected_read
 );
 
@@ -260,7 +259,6 @@ module ssp_llc_port
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_rd_valid[bank] = !rd_empty && (rd_head[FLIT_W +: 2] == bank[1:0]);
       read_now[bank]      = bank_rd_valid[bank];
-      read_next[bank]     = !order_empty && (order_head == bank[1:0]);
     end
   end
 

@@ -100,14 +100,13 @@ module ssp_ring_stop
   // Configuration copies
   // --------------------------------------------------------------------------
 
-  logic       enable;
   logic [2:0] stop_id;
   logic [7:0] starve_count;
 
   // No reset, so the copies follow the registers through a core reset and the
   // stop decides with the programmed values from the first cycle after it.
+  // The enable is copied inside each slot stage and at the inject readies.
   always_ff @(posedge clk) begin
-    enable       <= cfg_enable;
     stop_id      <= cfg_stop_id;
     starve_count <= cfg_starve_count;
   end
@@ -159,7 +158,7 @@ module ssp_ring_stop
   ) u_req_cw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_w_i_req),
@@ -183,7 +182,7 @@ module ssp_ring_stop
   ) u_req_ccw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_e_i_req),
@@ -264,7 +263,7 @@ module ssp_ring_stop
   ) u_snp_cw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_w_i_snp),
@@ -288,7 +287,7 @@ module ssp_ring_stop
   ) u_snp_ccw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_e_i_snp),
@@ -310,9 +309,10 @@ module ssp_ring_stop
     .WIDTH (SW_W),
     .DEPTH (4)
   ) u_snp_inject (
-    .clk         (queue_clk),
+    .clk         (clk),
+    .queue_clk   (queue_clk),
     .rst_n       (rst_n),
-    .enable      (enable),
+    .cfg_enable  (cfg_enable),
     .stop_id     (stop_id),
     .in_valid    (snp_inj_valid),
     .in_ready    (snp_inj_ready),
@@ -332,18 +332,21 @@ module ssp_ring_stop
     .WIDTH (SW_W),
     .DEPTH (8)
   ) u_snp_eject (
-    .clk       (queue_clk),
-    .rst_n     (rst_n),
-    .push_cw   (snp_eject_cw),
-    .data_cw   (snp_slot_cw[SN_LINE_LO +: SW_W]),
-    .full_cw   (snp_full_cw),
-    .push_ccw  (snp_eject_ccw),
-    .data_ccw  (snp_slot_ccw[SN_LINE_LO +: SW_W]),
-    .full_ccw  (snp_full_ccw),
-    .out_valid (snp_ej_valid),
-    .out_ready (snp_ej_ready),
-    .out_data  (snp_ej),
-    .busy      (snp_eject_busy)
+    .clk         (clk),
+    .queue_clk   (queue_clk),
+    .rst_n       (rst_n),
+    .capture_cw  (snp_hit_cw),
+    .push_cw     (snp_eject_cw),
+    .data_cw     (snp_slot_cw[SN_LINE_LO +: SW_W]),
+    .full_cw     (snp_full_cw),
+    .capture_ccw (snp_hit_ccw),
+    .push_ccw    (snp_eject_ccw),
+    .data_ccw    (snp_slot_ccw[SN_LINE_LO +: SW_W]),
+    .full_ccw    (snp_full_ccw),
+    .out_valid   (snp_ej_valid),
+    .out_ready   (snp_ej_ready),
+    .out_data    (snp_ej),
+    .busy        (snp_eject_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -373,7 +376,7 @@ module ssp_ring_stop
   ) u_ack_cw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_w_i_ack),
@@ -397,7 +400,7 @@ module ssp_ring_stop
   ) u_ack_ccw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_e_i_ack),
@@ -470,7 +473,7 @@ module ssp_ring_stop
   ) u_dat_cw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_w_i_dat),
@@ -494,7 +497,7 @@ module ssp_ring_stop
   ) u_dat_ccw (
     .clk            (clk),
     .rst_n          (rst_n),
-    .enable         (enable),
+    .cfg_enable     (cfg_enable),
     .stop_id        (stop_id),
     .starve_count   (starve_count),
     .ring_in        (ring_e_i_dat),
@@ -516,9 +519,10 @@ module ssp_ring_stop
     .WIDTH (DAT_ENTRY_W),
     .DEPTH (4)
   ) u_dat_inject (
-    .clk         (queue_clk),
+    .clk         (clk),
+    .queue_clk   (queue_clk),
     .rst_n       (rst_n),
-    .enable      (enable),
+    .cfg_enable  (cfg_enable),
     .stop_id     (stop_id),
     .in_valid    (dat_inj_valid),
     .in_ready    (dat_inj_ready),
@@ -538,20 +542,23 @@ module ssp_ring_stop
     .WIDTH (DAT_ENTRY_W),
     .DEPTH (4)
   ) u_dat_eject (
-    .clk       (queue_clk),
-    .rst_n     (rst_n),
-    .push_cw   (dat_eject_cw),
-    .data_cw   ({dat_slot_cw[DT_SRC_LO +: STOP_W], dat_slot_cw[DT_TID_LO +: TID_W],
-                 dat_slot_cw[DT_FLIT], dat_slot_cw[DT_DATA_LO +: FLIT_W]}),
-    .full_cw   (dat_full_cw),
-    .push_ccw  (dat_eject_ccw),
-    .data_ccw  ({dat_slot_ccw[DT_SRC_LO +: STOP_W], dat_slot_ccw[DT_TID_LO +: TID_W],
-                 dat_slot_ccw[DT_FLIT], dat_slot_ccw[DT_DATA_LO +: FLIT_W]}),
-    .full_ccw  (dat_full_ccw),
-    .out_valid (dat_ej_valid),
-    .out_ready (dat_ej_ready),
-    .out_data  (dat_eject_word),
-    .busy      (dat_eject_busy)
+    .clk         (clk),
+    .queue_clk   (queue_clk),
+    .rst_n       (rst_n),
+    .capture_cw  (dat_hit_cw),
+    .push_cw     (dat_eject_cw),
+    .data_cw     ({dat_slot_cw[DT_SRC_LO +: STOP_W], dat_slot_cw[DT_TID_LO +: TID_W],
+                   dat_slot_cw[DT_FLIT], dat_slot_cw[DT_DATA_LO +: FLIT_W]}),
+    .full_cw     (dat_full_cw),
+    .capture_ccw (dat_hit_ccw),
+    .push_ccw    (dat_eject_ccw),
+    .data_ccw    ({dat_slot_ccw[DT_SRC_LO +: STOP_W], dat_slot_ccw[DT_TID_LO +: TID_W],
+                   dat_slot_ccw[DT_FLIT], dat_slot_ccw[DT_DATA_LO +: FLIT_W]}),
+    .full_ccw    (dat_full_ccw),
+    .out_valid   (dat_ej_valid),
+    .out_ready   (dat_ej_ready),
+    .out_data    (dat_eject_word),
+    .busy        (dat_eject_busy)
   );
 
   assign dat_ej_src  = dat_eject_word[DAT_ENTRY_W-1 -: 3];

@@ -10,7 +10,7 @@ module ssp_slot_stage
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             enable,
+  input  logic             cfg_enable,
   input  logic [2:0]       stop_id,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]       starve_count,
@@ -34,6 +34,21 @@ module ssp_slot_stage
   /* verilator lint_on UNUSEDSIGNAL */
   output logic             marked
 );
+
+  // --------------------------------------------------------------------------
+  // Enable copy
+  // --------------------------------------------------------------------------
+
+  logic enable;
+
+  // Each ring and direction keeps its own copy of the stop enable, so no one
+  // flop drives the decisions of all eight stages. The keep attribute stops
+  // synthesis from merging the copies. No reset, like the other configuration
+  // copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    enable <= cfg_enable;
+  end
 
   // --------------------------------------------------------------------------
   // Ring-in register

@@ -28,8 +28,7 @@ module ssp_snoop_route
   input  logic                        snp_inj_ready,
   output logic [SW_W-1:0]             snp_inj,
 
-  output logic [BANKS-1:0]            snoop_now,
-  output logic [BANKS-1:0]            snoop_next
+  output logic [BANKS-1:0]            snoop_now
 );
 
   logic              in_valid;
@@ -70,7 +69,6 @@ module ssp_snoop_route
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_in_valid[bank] = in_valid && (in_bank == bank[1:0]);
-      snoop_next[bank]    = snp_ej_valid && (ej_bank == bank[1:0]);
     end
   end
 

@@ -191,14 +191,11 @@ module ssp_top
   logic [1:0]                        table_write;
   logic [1:0][1:0]                   table_bank;
   logic [1:0][SLOT_W-1:0]            table_slot;
-  logic [BANKS-1:0]                  request_now;
-  logic [BANKS-1:0]                  request_next;
+  logic [BANKS-1:0]                  lane_request;
+  logic [BANKS-1:0]                  held_request;
   logic [BANKS-1:0]                  snoop_now;
-  logic [BANKS-1:0]                  snoop_next;
   logic [BANKS-1:0]                  data_now;
-  logic [BANKS-1:0]                  data_next;
   logic [BANKS-1:0]                  read_now;
-  logic [BANKS-1:0]                  read_next;
   logic                              evt_dispatch_retry;
   logic [1:0]                        evt_reserved_opcode;
   logic                              evt_overflow;
@@ -509,10 +506,6 @@ module ssp_top
   ssp_dispatch u_dispatch (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .cfg_enable          (cfg_enable),
-    .cfg_stop_id         (cfg_stop_id),
-    .ring_cw_req         (ring_w_i_req),
-    .ring_ccw_req        (ring_e_i_req),
     .lane_cw_valid       (lane_cw_valid),
     .lane_cw_req         (lane_cw_req),
     .lane_cw_bank        (lane_cw_bank),
@@ -527,8 +520,8 @@ module ssp_top
     .record_bank         (record_bank),
     .record_src          (record_src),
     .record_tid          (record_tid),
-    .request_now         (request_now),
-    .request_next        (request_next),
+    .lane_request        (lane_request),
+    .held_request        (held_request),
     .evt_dispatch_retry  (evt_dispatch_retry),
     .evt_reserved_opcode (evt_reserved_opcode)
   );
@@ -619,7 +612,6 @@ module ssp_top
     .dat_inj_flit   (dat_inj_flit),
     .dat_inj_data   (dat_inj_data),
     .data_now       (data_now),
-    .data_next      (data_next),
     .evt_unmatched  (evt_unmatched)
   );
 
@@ -639,8 +631,7 @@ module ssp_top
     .snp_inj_valid  (snp_inj_valid),
     .snp_inj_ready  (snp_inj_ready),
     .snp_inj        (snp_inj),
-    .snoop_now      (snoop_now),
-    .snoop_next     (snoop_next)
+    .snoop_now      (snoop_now)
   );
 
   // ================================================================ LLC array port
@@ -666,7 +657,6 @@ module ssp_top
     .llc_rd_ready        (llc_rd_ready),
     .llc_rd_data         (llc_rd_data),
     .read_now            (read_now),
-    .read_next           (read_next),
     .evt_unexpected_read (evt_unexpected_read)
   );
 
@@ -674,8 +664,8 @@ module ssp_top
   ssp_bank_wake u_bank_wake (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .transfer_now  (request_now | snoop_now | data_now | read_now),
-    .transfer_next (request_next | snoop_next | data_next | read_next),
+    .lane_transfer (lane_request),
+    .transfer      (held_request | snoop_now | data_now | read_now),
     .wake          (bank_wake)
   );
 

@@ -30,8 +30,8 @@ TARGETS = {
     },
     "ssp_ring_stop": {
         "utilization": 0.50,
-        "top_layer": "M6",
-        "supply_layer": "M6",
+        "top_layer": "M5",
+        "supply_layer": "M5",
         "chains": 8,
         "sides": [
             ("west", "M4", r"ring_w_.*"),

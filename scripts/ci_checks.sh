@@ -45,7 +45,7 @@ make bank-place FLOW_CORES=8 >"$LOGS/bank_place.log" 2>&1 &
 bank_job=$!
 make ring-synth FLOW_CORES=2 >"$LOGS/ring_synth.log" 2>&1 &
 ring_job=$!
-make top-synth TOP_CORES=2 >"$LOGS/top_synth.log" 2>&1 &
+make top-netlist TOP_BLOCKS=rtl TOP_CORES=2 >"$LOGS/top_synth.log" 2>&1 &
 top_job=$!
 
 run_step top_function signoff run signoff/ssp_top.toml --only lock,design,bench,mutants
@@ -63,8 +63,8 @@ RING_RESULTS=build/ssp_ring_stop/results/asap7/ssp_ring_stop/base
 TOP_RESULTS=build/ssp_top/results/asap7/ssp_top/base
 
 run_step bank_early signoff run signoff/ssp_bank.toml --early "$BANK_RESULTS/3_place.odb"
-run_step ring_early signoff run signoff/ssp_ring_stop.toml --early "$RING_RESULTS/1_synth.v"
-run_step top_early signoff run signoff/ssp_top.toml --early "$TOP_RESULTS/1_synth.v"
+run_step ring_early signoff run signoff/ssp_ring_stop.toml --early "$RING_RESULTS/1_2_yosys.v"
+run_step top_early signoff run signoff/ssp_top.toml --early "$TOP_RESULTS/1_2_yosys.v"
 
 # ---------------------------------------------------------------- floorplan and scan rules
 run_step bank_floorplan make bank-check

@@ -339,6 +339,14 @@ package ssp_ref_model;
     int          unclaimed_cycle [line_t][$];
     bit          trace;
 
+    // pseudo-LRU trees per bank and set, replayed in allocation order
+    logic [14:0] plru_tree [int];
+    bit          plru_unknown [int];
+    int          plru_last_accept [int];
+    ssp_txn      plru_waiting [int][$];
+    ssp_txn      plru_members [int][$];
+    int          plru_checked;
+
     // observed counts since the counters were last cleared
     int accepts;
     int retries;
@@ -361,6 +369,7 @@ package ssp_ref_model;
       late_acks = 0;
       read_out_delay = 0;
       read_out_count = 0;
+      plru_checked = 0;
       clear_counts();
     endfunction
 
@@ -393,6 +402,11 @@ package ssp_ref_model;
       unclaimed_opcode.delete();
       unclaimed_way.delete();
       unclaimed_cycle.delete();
+      plru_tree.delete();
+      plru_unknown.delete();
+      plru_last_accept.delete();
+      plru_waiting.delete();
+      plru_members.delete();
     endfunction
 
     function void register_txn(ssp_txn txn);
@@ -545,6 +559,7 @@ package ssp_ref_model;
       end
       add_active(txn);
       claim_unclaimed(txn);
+      plru_accept(txn, cycle);
     endfunction
 
     // ---------------------------------------------------------------- data
@@ -661,6 +676,7 @@ package ssp_ref_model;
         bench_error($sformatf("LLC write request for %s before both data flits arrived", txn.name()));
       end
       if (trace) $display("TRACE %0d llc %s way %0d", cycle, txn.name(), way);
+      plru_advance(set_key(txn.line));
     endfunction
 
     function void claim_unclaimed(ssp_txn txn);
@@ -720,6 +736,144 @@ package ssp_ref_model;
           return;
         end
       end
+    endfunction
+
+
+    // ---------------------------------------------------------------- victim way
+    // The bank allocates ways in decision order, which is the order of the
+    // Accepts on the ring. Two Accepts of one set in adjacent cycles may leave
+    // in either order, so that set is no longer checked.
+    function bit ways_free(logic [15:0] held, int low, int width);
+      for (int way = low; way < low + width; way++) begin
+        if (!held[way]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function int plru_choice(logic [14:0] tree, logic [15:0] held);
+      int  node;
+      int  low;
+      int  width;
+      bit  go_upper;
+      node = 0;
+      low = 0;
+      width = 16;
+      for (int level = 0; level < 4; level++) begin
+        width = width / 2;
+        go_upper = tree[node] ? ways_free(held, low + width, width) : !ways_free(held, low, width);
+        if (go_upper) begin
+          low = low + width;
+          node = 2 * node + 2;
+        end else begin
+          node = 2 * node + 1;
+        end
+      end
+      return low;
+    endfunction
+
+    function logic [14:0] plru_update(logic [14:0] tree, int way);
+      int node;
+      int low;
+      int width;
+      node = 0;
+      low = 0;
+      width = 16;
+      for (int level = 0; level < 4; level++) begin
+        width = width / 2;
+        if (way >= low + width) begin
+          tree[node] = 1'b0;
+          low = low + width;
+          node = 2 * node + 2;
+        end else begin
+          tree[node] = 1'b1;
+          node = 2 * node + 1;
+        end
+      end
+      return tree;
+    endfunction
+
+    function void plru_forget(int key);
+      plru_unknown[key] = 1;
+    endfunction
+
+    function void plru_accept(ssp_txn txn, int cycle);
+      int key;
+      if (txn.opcode > OP_WRITE) begin
+        return;
+      end
+      key = set_key(txn.line);
+      if (plru_last_accept.exists(key) && cycle - plru_last_accept[key] <= 1) begin
+        plru_unknown[key] = 1;
+      end
+      plru_last_accept[key] = cycle;
+      plru_waiting[key].push_back(txn);
+      plru_advance(key);
+    endfunction
+
+    function void plru_advance(int key);
+      while (plru_waiting.exists(key) && plru_waiting[key].size() > 0 && plru_waiting[key][0].way >= 0) begin
+        plru_allocate(key, plru_waiting[key].pop_front());
+      end
+    endfunction
+
+    // Held ways are read from the pending table about 7 to 9 cycles after the
+    // request arrives. An entry that retires close to that time may or may not
+    // hold its way, so both outcomes are allowed.
+    function void plru_allocate(int key, ssp_txn txn);
+      logic [15:0] held;
+      logic [15:0] trial;
+      ssp_txn      unsure [$];
+      ssp_txn      other;
+      int          sample_early;
+      int          sample_late;
+      int          retire_early;
+      int          retire_late;
+      bit          matched;
+
+      if (!plru_tree.exists(key)) begin
+        plru_tree[key] = '0;
+      end
+      sample_early = txn.arrival_cycle + 6;
+      sample_late = txn.arrival_cycle + 10;
+      held = '0;
+      for (int index = 0; index < plru_members[key].size(); index++) begin
+        other = plru_members[key][index];
+        retire_early = other.retire_cycle;
+        retire_late = (other.opcode == OP_WRITE) ? other.retire_cycle + 2 :
+                      ((other.done_cycle >= 0) ? other.done_cycle : 1 << 30);
+        if (other.retire_cycle < 0 || retire_early > sample_late + 2) begin
+          held[other.way] = 1'b1;
+        end else if (retire_late >= sample_early - 2) begin
+          unsure.push_back(other);
+        end else if (retire_late < sample_early - 100) begin
+          plru_members[key].delete(index);
+          index--;
+        end
+      end
+
+      if (!plru_unknown.exists(key) && unsure.size() <= 4) begin
+        matched = 0;
+        for (int combination = 0; combination < (1 << unsure.size()); combination++) begin
+          trial = held;
+          foreach (unsure[index]) begin
+            if (combination[index]) begin
+              trial[unsure[index].way] = 1'b1;
+            end
+          end
+          if (plru_choice(plru_tree[key], trial) == txn.way) begin
+            matched = 1;
+          end
+        end
+        if (!matched) begin
+          bench_error($sformatf("%s got way %0d, the pseudo-LRU tree %h with ways %h held gives way %0d",
+                                txn.name(), txn.way, plru_tree[key], held, plru_choice(plru_tree[key], held)));
+        end
+        plru_checked++;
+      end
+      plru_tree[key] = plru_update(plru_tree[key], txn.way);
+      plru_members[key].push_back(txn);
     endfunction
 
     // ---------------------------------------------------------------- snoops

@@ -42,6 +42,8 @@ package ssp_ring_agent;
     int            outstanding_max;
     int            read_stalls;
     int            outstanding_sum;
+    int            stall_percent;
+    int unsigned   stall_seed;
 
     // port drive
     bit            req_ready;
@@ -73,7 +75,16 @@ package ssp_ring_agent;
       outstanding_max = 0;
       read_stalls = 0;
       outstanding_sum = 0;
+      stall_percent = 0;
+      stall_seed = 32'h2545_F491;
       reset();
+    endfunction
+
+    function bit stall();
+      stall_seed = stall_seed ^ (stall_seed << 13);
+      stall_seed = stall_seed ^ (stall_seed >> 17);
+      stall_seed = stall_seed ^ (stall_seed << 5);
+      return (stall_seed % 100) < stall_percent;
     endfunction
 
     function void reset();
@@ -109,6 +120,7 @@ package ssp_ring_agent;
                        bit wr_valid, logic [255:0] wr_data, bit rd_ready);
       int    opcode;
       line_t line;
+      bit    offered;
 
       // port logic resets with the core reset
       if (in_reset) begin
@@ -118,6 +130,9 @@ package ssp_ring_agent;
         reset();
         return;
       end
+
+      // a read flit once offered stays valid until it is taken
+      offered = rd_valid && !rd_ready;
 
       // request
       if (req_valid && req_ready) begin
@@ -190,10 +205,10 @@ package ssp_ring_agent;
       end
 
       // next drive
-      req_ready = 1;
+      req_ready = !stall();
       wr_ready  = !(stop_after_first && write_flits == 1);
       rd_valid  = 0;
-      if (read_line.size() > 0 && !hold_reads && read_ready[0] >= 0 && read_ready[0] <= cycle) begin
+      if (read_line.size() > 0 && !hold_reads && read_ready[0] >= 0 && read_ready[0] <= cycle && (offered || !stall())) begin
         rd_valid = 1;
         rd_data  = read_block[0][256*read_flit +: 256];
       end
@@ -264,6 +279,10 @@ package ssp_ring_agent;
     int             same_slot_reuse;
     int             data_laps;
     int             model_marks;
+    bit             log_read_banks;
+    int             read_banks [$];
+    int             last_inject [2][4];
+    int             mark_gaps [2][4][$];
     int             trace_key;
     longint         round_trip_sum;
     int             round_trip_count;
@@ -300,6 +319,7 @@ package ssp_ring_agent;
       same_slot_reuse = 0;
       data_laps = 0;
       model_marks = 0;
+      log_read_banks = 0;
       trace_key = -1;
       round_trip_sum = 0;
       round_trip_count = 0;
@@ -311,6 +331,7 @@ package ssp_ring_agent;
           dut_out[direction][ring] = '0;
           dut_reserved[direction][ring] = 0;
           marks[direction][ring] = 0;
+          last_inject[direction][ring] = 0;
           for (int age = 0; age < 4; age++) begin
             in_history[direction][ring][age] = '0;
           end
@@ -424,13 +445,14 @@ package ssp_ring_agent;
       total_requests++;
     endfunction
 
-    function ssp_txn issue(int stop, int opcode, line_t line, bit hold = 0, bit direct = 0, int direction = -1);
+    function ssp_txn issue(int stop, int opcode, line_t line, bit hold = 0, bit direct = 0, int direction = -1,
+                           int chosen_tid = -1);
       ssp_txn txn;
       int     tid;
-      if (!can_issue(stop)) begin
+      if (!can_issue(stop) || (chosen_tid >= 0 && core_txn[stop][chosen_tid] != null)) begin
         return null;
       end
-      tid = free_tid(stop);
+      tid = (chosen_tid >= 0) ? chosen_tid : free_tid(stop);
       txn = new(serial, stop, tid, opcode, line);
       serial++;
       txn.hold_data = hold;
@@ -736,11 +758,21 @@ package ssp_ring_agent;
                       bench_error($sformatf("%s second reservation marked while one is outstanding", where));
                     end
                     dut_reserved[direction][ring] = 1;
+                    mark_gaps[direction][ring].push_back(cycle - last_inject[direction][ring]);
                     total_marks++;
                     marks[direction][ring]++;
                     board.reservations++;
                   end
                 end
+              end
+
+              // replays and read data take the shorter way round
+              if (injected && (ring == RING_SNP || ring == RING_DAT) &&
+                  direction != shortest(home, slot_dest(out_slot))) begin
+                bench_error($sformatf("%s slot for stop %0d injected the long way round", where, slot_dest(out_slot)));
+              end
+              if (injected) begin
+                last_inject[direction][ring] = cycle;
               end
 
               // arrivals
@@ -767,6 +799,7 @@ package ssp_ring_agent;
               end
             end else if (phase == 2) begin
               if (injected && enable_state != 0 && ring == RING_DAT && out_slot[8]) begin
+                log_flit_bank(out_slot);
                 board.read_flit(out_slot, cycle);
                 total_flits_out++;
               end
@@ -776,6 +809,7 @@ package ssp_ring_agent;
                 RING_SNP: board.snoop_replay(out_slot, cycle);
                 RING_ACK: acknowledge_out(out_slot);
                 default: begin
+                  log_flit_bank(out_slot);
                   board.read_flit(out_slot, cycle);
                   total_flits_out++;
                 end
@@ -783,6 +817,15 @@ package ssp_ring_agent;
             end
           end
         end
+      end
+    endfunction
+
+    // bank of a read flit, from the line of its transaction
+    function void log_flit_bank(slot_t slot);
+      int key;
+      key = board.key_of(slot_dest(slot), int'(slot[12:9]));
+      if (log_read_banks) begin
+        read_banks.push_back(board.current.exists(key) ? bank_of(board.current[key].line) : -1);
       end
     endfunction
 

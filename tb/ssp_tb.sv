@@ -232,19 +232,25 @@ module ssp_tb;
     end
   endtask
 
+  // aclk cycles for which the master holds bready low after the write
+  int b_delay = 0;
+
   task automatic axi_write(input int address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
-    bit address_done;
-    bit data_done;
+    bit         address_done;
+    bit         data_done;
+    bit         response_seen;
+    logic [1:0] first_response;
     address_done = 0;
     data_done = 0;
+    response_seen = 0;
     @(negedge clk);
     axi_awvalid = 1'b1;
     axi_awaddr  = 12'(address);
     axi_wvalid  = 1'b1;
     axi_wdata   = data;
     axi_wstrb   = strobe;
-    axi_bready  = 1'b1;
+    axi_bready  = (b_delay == 0);
     while (!(address_done && data_done)) begin
       aclk_wait();
       address_done = address_done || axi_awready;
@@ -253,10 +259,35 @@ module ssp_tb;
       if (address_done) axi_awvalid = 1'b0;
       if (data_done) axi_wvalid = 1'b0;
     end
-    do begin
-      aclk_wait();
-    end while (!axi_bvalid);
+
+    // The address is free to change once taken, and the response held
+    // for a late bready must not follow it.
+    axi_awaddr = registers.mapped(address) ? 12'hFFC : 12'h000;
+    if (b_delay == 0) begin
+      do begin
+        aclk_wait();
+      end while (!axi_bvalid);
+    end else begin
+      for (int wait_count = 0; wait_count < b_delay; wait_count++) begin
+        aclk_wait();
+        if (axi_bvalid && !response_seen) begin
+          first_response = axi_bresp;
+          response_seen = 1;
+        end else if (axi_bvalid && axi_bresp !== first_response) begin
+          bench_error($sformatf("write response of 0x%03h changed while bvalid waited for bready", address));
+        end
+      end
+
+      // raised before the aclk edge that the last wait stopped at
+      axi_bready = 1'b1;
+      while (!axi_bvalid) begin
+        aclk_wait();
+      end
+    end
     response = axi_bresp;
+    if (response_seen && response !== first_response) begin
+      bench_error($sformatf("write response of 0x%03h changed before bready", address));
+    end
     @(negedge clk);
     axi_bready = 1'b0;
   endtask
@@ -501,8 +532,9 @@ module ssp_tb;
     if (env.same_slot_reuse > 0) begin
       $display("NOTE %0d ejected slots were reused for an injection in the same cycle", env.same_slot_reuse);
     end
-    $display("NOTE requests %0d accepts %0d late acknowledges %0d marks %0d fillers %0d",
-             env.total_requests, env.total_accepts, env.board.late_acks, env.total_marks, env.total_fillers);
+    $display("NOTE requests %0d accepts %0d late acknowledges %0d marks %0d fillers %0d victim ways checked %0d",
+             env.total_requests, env.total_accepts, env.board.late_acks, env.total_marks, env.total_fillers,
+             env.board.plru_checked);
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     end else begin
@@ -577,6 +609,7 @@ module ssp_tb;
 
     start_slice();
     env.strict_latency = 1;
+    env.llc.stall_percent = 25;
 
     // follower retried while the line is pending, resend accepted after retire
     line = line_of_bank(2, 0);
@@ -711,6 +744,94 @@ module ssp_tb;
       cycles(gap);
       void'(env.bounce_snoop(stops[gap % 6], line_of_bank(gap % 4, 60 + gap), 1, 1));
       cycles(gap);
+    end
+    drain();
+    snoop_queue_rounds();
+  endtask
+
+  // next stop with a snoop credit, round robin
+  int next_bouncer = 0;
+  task automatic bounce_any(input line_t line, input int kind);
+    for (int tries = 0; tries < 8; tries++) begin
+      next_bouncer = (next_bouncer + 1) % 8;
+      if (env.bounce_snoop(next_bouncer, line, kind)) begin
+        return;
+      end
+    end
+    bench_error("bench: no stop has a snoop credit");
+  endtask
+
+  task automatic wait_snoops_in(input int count);
+    int waited;
+    waited = 0;
+    while (env.board.snoops_waiting() < count && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.board.snoops_waiting() < count) begin
+      bench_error($sformatf("bench: %0d of %0d bounced snoops reached the slice", env.board.snoops_waiting(), count));
+    end
+    cycles(8);
+  endtask
+
+  task automatic wait_replays();
+    int waited;
+    int credits;
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      credits = 0;
+      for (int stop = 0; stop < 8; stop++) begin
+        credits += env.snoop_credits[stop];
+      end
+    end while ((env.board.snoops_waiting() > 0 || credits > 0) && waited < 2000);
+    if (credits > 0) begin
+      bench_error($sformatf("%0d bounced snoops not replayed after their lines retired", credits));
+    end
+  endtask
+
+  // Every pending entry of every bank gets a snoop queue. The last two entries
+  // of each bank share the whole snoop credit, interleaved, so the bank's pool
+  // fills; the others take three snoops each and retire together with the
+  // same entry of the other banks, so the replays of four banks meet.
+  task automatic snoop_queue_rounds();
+    ssp_txn writers [4][$];
+    int     bounced;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
+        writers[bank].push_back(must_issue(pick_core(), OP_WRITE, line_of_bank(bank, 2000 + entry), 1));
+        writers[bank][entry].expect_kind = KIND_ACCEPT;
+        wait_ack(writers[bank][entry]);
+      end
+    end
+
+    // deep queues
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int count = 0; count < 14; count++) begin
+        bounce_any(writers[bank][TABLE_DEPTH - 1 - count % 2].line, count % 4);
+      end
+      wait_snoops_in(14);
+      env.release_data(writers[bank][TABLE_DEPTH - 2]);
+      env.release_data(writers[bank][TABLE_DEPTH - 1]);
+      wait_replays();
+    end
+
+    // one entry of each bank per round
+    for (int entry = 0; entry < TABLE_DEPTH - 2; entry++) begin
+      bounced = 0;
+      for (int count = 0; count < 3; count++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          bounce_any(writers[bank][entry].line, (count + bank) % 4);
+          bounced++;
+        end
+      end
+      wait_snoops_in(bounced);
+      for (int bank = 0; bank < 4; bank++) begin
+        env.release_data(writers[bank][entry]);
+      end
+      wait_replays();
     end
   endtask
 
@@ -913,11 +1034,58 @@ module ssp_tb;
     if (env.model_marks == 0) begin
       bench_error("bench: no other stop reserved a slot");
     end
+    starvation_count_steps(far_cw, far_ccw);
+  endtask
+
+  // A Read's second flit waits behind the first, which leaves in the stop's
+  // reserved slot. Its mark then follows the injection after STARVE.count + 1
+  // waiting cycles, so the gap minus the count is the same for every count.
+  task automatic starvation_count_steps(input int far_cw, input int far_ccw);
+    int     counts [4] = '{16, 2, 7, 0};
+    int     offset [2];
+    int     gap;
+    ssp_txn reads [2];
+
+    foreach (counts[trial]) begin
+      reg_write(12'h008, counts[trial]);
+      env.flood_dest[CW][RING_DAT][far_cw] = (HOME + 3) % 8;
+      env.flood_percent[CW][RING_DAT][far_cw] = 100;
+      env.flood_dest[CCW][RING_DAT][far_ccw] = (HOME + 5) % 8;
+      env.flood_percent[CCW][RING_DAT][far_ccw] = 100;
+      cycles(30);
+      for (int direction = 0; direction < 2; direction++) begin
+        env.mark_gaps[direction][RING_DAT].delete();
+      end
+      reads[CW] = must_issue((HOME + 1) % 8, OP_READ, line_of_bank(1, 600 + trial));
+      reads[CCW] = must_issue((HOME + 7) % 8, OP_READ, line_of_bank(2, 610 + trial));
+      wait_complete(reads[CW], 2000);
+      wait_complete(reads[CCW], 2000);
+      env.flood_percent[CW][RING_DAT][far_cw] = 0;
+      env.flood_percent[CCW][RING_DAT][far_ccw] = 0;
+      drain();
+
+      for (int direction = 0; direction < 2; direction++) begin
+        if (env.mark_gaps[direction][RING_DAT].size() < 2) begin
+          bench_error($sformatf("%s data ring: %0d marks for a Read on a full ring, expected 2",
+                                direction == CW ? "cw" : "ccw", env.mark_gaps[direction][RING_DAT].size()));
+          continue;
+        end
+        gap = env.mark_gaps[direction][RING_DAT].min()[0];
+        if (trial == 0) begin
+          offset[direction] = gap - counts[trial];
+        end else if (gap - counts[trial] != offset[direction]) begin
+          bench_error($sformatf("%s data ring: mark %0d cycles after an injection with STARVE.count %0d, %0d with %0d",
+                                direction == CW ? "cw" : "ccw", gap, counts[trial],
+                                offset[direction] + counts[0], counts[0]));
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------- disable
   task automatic test_disable();
     start_slice();
+    env.llc.stall_percent = 25;
     env.generate_write_percent = 50;
     env.generate_rate = 0.4;
     env.generate_on = 1;
@@ -929,6 +1097,63 @@ module ssp_tb;
     end
     cycles(200);
     env.generate_on = 0;
+    drain();
+    env.llc.stall_percent = 0;
+    read_round_robin();
+  endtask
+
+  // Read data of all four banks wait while the stop is disabled. Once it is
+  // enabled again every bank has flits ready, so they leave in bank rotation.
+  task automatic read_round_robin();
+    ssp_txn reads [$];
+    int     cores [4] = '{6, 7, 0, 1};
+    int     left [4];
+    int     waited;
+
+    env.llc.hold_reads = 1;
+    for (int index = 0; index < 16; index++) begin
+      reads.push_back(must_issue(cores[index / 4], OP_READ, line_of_bank(index % 4, 3000 + index)));
+      reads[index].expect_kind = KIND_ACCEPT;
+      cycles(3);
+    end
+    foreach (reads[index]) begin
+      wait_ack(reads[index]);
+    end
+    set_control(0);
+    env.llc.hold_reads = 0;
+    waited = 0;
+    while (!env.llc.idle() && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(40);
+
+    env.read_banks.delete();
+    env.log_read_banks = 1;
+    set_control(1);
+    foreach (reads[index]) begin
+      wait_complete(reads[index]);
+    end
+    env.log_read_banks = 0;
+
+    left = '{8, 8, 8, 8};
+    foreach (env.read_banks[index]) begin
+      int bank;
+      bank = env.read_banks[index];
+      if (bank < 0) begin
+        continue;
+      end
+      if (index > 0 && left[0] > 0 && left[1] > 0 && left[2] > 0 && left[3] > 0 &&
+          bank != (env.read_banks[index - 1] + 1) % 4) begin
+        bench_error($sformatf("read flit %0d came from bank %0d after bank %0d with every bank waiting",
+                              index, bank, env.read_banks[index - 1]));
+        break;
+      end
+      left[bank]--;
+    end
+    if (env.read_banks.size() != 32) begin
+      bench_error($sformatf("bench: %0d read flits logged, expected 32", env.read_banks.size()));
+    end
   endtask
 
   // ---------------------------------------------------------------- axi
@@ -941,6 +1166,7 @@ module ssp_tb;
     int          mapped [11] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
                                  12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
     ssp_txn      odd;
+    ssp_txn      writes [$];
 
     power_up();
 
@@ -957,11 +1183,15 @@ module ssp_tb;
       end
     end
 
-    // unmapped offsets
+    // unmapped offsets, with the response waiting for a late bready
+    b_delay = 3;
     foreach (unmapped[index]) begin
       reg_write(unmapped[index], 32'hFFFF_FFFF);
       reg_check(unmapped[index]);
     end
+    reg_write(12'h00C, 32'h0000_0000);
+    reg_write(12'h030, 32'h0000_0000);
+    b_delay = 0;
 
     // read-write fields, reserved bits and byte strobes
     reg_write(12'h008, 32'hFFFF_FFFF);
@@ -1027,6 +1257,40 @@ module ssp_tb;
       bench_error($sformatf("bench: counter test saw %0d protocol errors, %0d accepts, %0d retries",
                             env.board.protocol_events, env.board.accepts, env.board.retries));
     end
+
+    // Every source and tid finishes a Write and then repeats one of its
+    // flits. The table entry closed with the second flit, so the repeat is
+    // dropped and counted.
+    for (int tid = 0; tid < 16; tid++) begin
+      for (int stop = 0; stop < 8; stop++) begin
+        if (stop != HOME) begin
+          while (!env.can_issue(stop)) begin
+            cycles(1);
+          end
+          writes.push_back(env.issue(stop, OP_WRITE, line_of_bank(stop % 4, 4000 + 8 * tid + stop), 0, 0, -1, tid));
+          if (writes[writes.size() - 1] == null) begin
+            bench_error($sformatf("bench: stop %0d tid %0d still in use", stop, tid));
+            writes.pop_back();
+          end
+          cycles(1);
+        end
+      end
+    end
+    foreach (writes[index]) begin
+      wait_complete(writes[index], 2000);
+    end
+    cycles(20);
+    foreach (writes[index]) begin
+      env.queue[env.shortest(writes[index].source, HOME)][RING_DAT][writes[index].source].push_back(
+        make_data(HOME, index % 2, writes[index].tid, writes[index].source, {8{32'h600D_F00D}}));
+    end
+    drain();
+    check_counters();
+    if (env.board.protocol_events != 3 + writes.size()) begin
+      bench_error($sformatf("bench: %0d protocol errors after %0d stray write flits, expected %0d",
+                            env.board.protocol_events, writes.size(), 3 + writes.size()));
+    end
+
     for (int address = 12'h020; address <= 12'h030; address += 4) begin
       reg_write(address, 32'h0, (address == 12'h020) ? 4'b0000 : 4'b0110);
       reg_expect(address, 32'h0);
@@ -1179,6 +1443,7 @@ module ssp_tb;
       bench_error("bench: held read has no LLC request");
       first_way = 0;
     end
+    env.board.plru_forget(bank * 512 + set);
     ssp_tb_pkg::vstate_corrupt_addr = set >> 1;
     ssp_tb_pkg::vstate_corrupt_bit = (flip_bit < 0) ? 15 + first_way : flip_bit;
     ssp_tb_pkg::vstate_corrupt_match = $sformatf("u_bank%0d.u_vstate_%s", bank, (set % 2) ? "odd" : "even");
@@ -1197,9 +1462,31 @@ module ssp_tb;
     drain();
   endtask
 
+  // Twenty allocations in one even and one odd set of every bank, each after
+  // the last one retired, walk the pseudo-LRU tree through every way.
+  task automatic victim_walk();
+    ssp_txn round [$];
+    int     sets [2] = '{9'h052, 9'h1C7};
+    for (int index = 0; index < 20; index++) begin
+      round.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        foreach (sets[which]) begin
+          round.push_back(must_issue(pick_core(), (index % 3 == 2) ? OP_WRITE : OP_READ,
+                                     line_in_set(bank, sets[which], 40 + index)));
+          round[round.size() - 1].expect_kind = KIND_ACCEPT;
+          cycles(2);
+        end
+      end
+      foreach (round[position]) begin
+        wait_complete(round[position]);
+      end
+    end
+  endtask
+
   task automatic test_parity();
     start_slice();
     env.strict_latency = 1;
+    victim_walk();
     corrupt_and_allocate(1, 9'h0A7, -1);
     corrupt_and_allocate(2, 9'h110, 3);
     corrupt_and_allocate(0, 9'h033, 32);

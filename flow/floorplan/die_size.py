@@ -17,6 +17,9 @@ MACRO_HALO = 1.08
 ROW_STEP = 2.16
 COLUMN_STEP = 0.432
 RING_STOP_ASPECT = 2.0
+# Two banks stacked in a corner column beside the centre column must fit a
+# 3:2 die, which a bank of height 0.95 x width does with channels under 12 um.
+BANK_ASPECT = 0.95
 BANK_PIN_TRACKS = 1.5
 M4_PITCH = 0.048
 SCAN_FLOP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -69,8 +72,10 @@ def main():
         height = math.sqrt(core_area * RING_STOP_ASPECT)
         print(f"  tall block, height {RING_STOP_ASPECT:.0f} x width: height {height:.1f} um")
     else:
-        height = len(ports) * BANK_PIN_TRACKS * M4_PITCH
-        print(f"  {len(ports)} ports on the west edge at {BANK_PIN_TRACKS} M4 tracks each: height {height:.1f} um")
+        pin_height = len(ports) * BANK_PIN_TRACKS * M4_PITCH
+        height = max(pin_height, math.sqrt(core_area * BANK_ASPECT))
+        print(f"  {len(ports)} ports on the west edge at {BANK_PIN_TRACKS} M4 tracks each: at least {pin_height:.1f} um")
+        print(f"  height {BANK_ASPECT} x width: height {height:.1f} um")
     core_height = up(height, ROW_STEP)
     core_width = up(core_area / core_height, COLUMN_STEP)
     die_width = core_width + 2 * CORE_MARGIN

@@ -7,8 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../partition.mk
 
 # ---------------------------------------------------------------- floorplan
 # Die from flow/floorplan/die_size.py on the first synthesis.
-export DIE_AREA        = 0 0 70.416 138.240
-export CORE_AREA       = 1.08 1.08 69.336 137.160
+export DIE_AREA        = 0 0 72.144 142.560
+export CORE_AREA       = 1.08 1.08 71.064 141.480
 export FLOORPLAN_PLAN  = $(FLOW_DIR)/floorplan/ssp_ring_stop.py
 
 # ---------------------------------------------------------------- power grid
@@ -19,4 +19,4 @@ export PLACE_DENSITY   = 0.60
 export SCAN_CHAINS     = 8
 
 # ---------------------------------------------------------------- routing
-export MAX_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M5
