@@ -20,7 +20,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
 # ---------------------------------------------------------------- bank
-.PHONY: bank-synth bank-size bank-floorplan bank-global-place bank-place bank-check bank-early bank-clean
+.PHONY: bank-abstract bank-synth bank-size bank-floorplan bank-global-place bank-place bank-check bank-early bank-clean
 bank-synth:
 	$(call orfs,ssp_bank,synth)
 
@@ -46,11 +46,19 @@ bank-check:
 bank-early:
 	signoff run signoff/ssp_bank.toml --early $(call results,ssp_bank)/3_place.odb
 
+# Timing views one corner a session: with both corners loaded, the fast view
+# would take the slow corner's clock to output.
+ABSTRACT_STAGE ?= 3_place
+
+bank-abstract:
+	$(call orfs,ssp_bank,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow)
+	$(call orfs,ssp_bank,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=fast)
+
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank
 
 # ---------------------------------------------------------------- ring stop
-.PHONY: ring-synth ring-size ring-floorplan ring-global-place ring-place ring-check ring-early ring-clean
+.PHONY: ring-abstract ring-synth ring-size ring-floorplan ring-global-place ring-place ring-check ring-early ring-clean
 ring-synth:
 	$(call orfs,ssp_ring_stop,synth)
 
@@ -73,6 +81,10 @@ ring-check:
 
 ring-early:
 	signoff run signoff/ssp_ring_stop.toml --early $(call results,ssp_ring_stop)/3_place.odb
+
+ring-abstract:
+	$(call orfs,ssp_ring_stop,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow)
+	$(call orfs,ssp_ring_stop,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=fast)
 
 ring-clean:
 	rm -rf $(BUILD_DIR)/ssp_ring_stop
