@@ -418,16 +418,18 @@ acknowledge rings carry up to two acknowledges a cycle against a mean of 1.5 at 
 load (one per request and one Done per Write).
 
 The sustained workload (testbench run test=workload under signoff run --only bench)
-gives the following figures on the current RTL.
+gives the following figures on the RTL with registered partition outputs. The bench's
+request mix moves with its seed by about 0.02, and the mean over eight seeds is given
+beside the bench's own seed.
 
-==================== ============== ========
-Figure               Measured       Goal
-==================== ============== ========
-req_per_cycle        0.92           0.99
-flit_in_per_cycle    0.91 to 0.93   0.99
-flit_out_per_cycle   0.93 to 0.94   0.99
-ack_latency_max      8              8
-==================== ============== ========
+==================== ============== ================ ========
+Figure               Bench seed     Mean of 8 seeds  Goal
+==================== ============== ================ ========
+req_per_cycle        0.93           0.91             0.99
+flit_in_per_cycle    0.89           0.93             0.99
+flit_out_per_cycle   0.96           0.90             0.99
+ack_latency_max      8              not measured     8
+==================== ============== ================ ========
 
 The three rates miss their goal, and this is an open item (section 14). The data eject
 and inject streams run at full utilization, so a cycle that either loses is never made
@@ -802,49 +804,38 @@ end at least 13 um (half the sensor plus the keep-out) short of 40% of the die w
 10.2 Size derivation
 --------------------
 
-The sizes follow from the cell counts, a mean cell area, the starting utilizations (53%
-in the banks, 50% in the ring stop) and the macros. The planned figures and the
-standard-cell areas that the first generic mapping (section 1) gives at the same mean
-cell area are given in the following table.
+Each partition is sized from its own synthesized netlist by the floorplan size script,
+and the die from the partitions' outlines by the top floorplan script. The plan
+estimated 21,000 cells a partition and a die of about 290 x 195 um. The synthesized
+partitions are about 50% larger (section 1), so every outline and the die grow.
 
-=========================================== ============== ============= ==========================
-Quantity                                    Plan           First         Derivation
-                                                           mapping
-=========================================== ============== ============= ==========================
-mean cell area, about 30% scan flops        0.14 um2       0.14 um2      estimate
-bank cells                                  21,000         27,500        section 1
-bank standard-cell area                     5,550 um2      7,260 um2     cells x 0.14 / 0.53
-bank macros                                 1,690 um2      1,690 um2     4 x 8.36 x 28 + 2 x 8.93
-                                                                         x 42
-bank macro pin channels (4 um)              780 um2        780 um2       4 um along each pin edge
-bank outline                                89 x 90 um                   8,020 um2 at 90 um height
-ring stop cells                             21,000         30,200        section 1
-ring stop standard-cell area                5,880 um2      8,460 um2     cells x 0.14 / 0.50
-ring stop outline                           65 x 90 um                   height set by the ring
-                                                                         pins
-top cells (own logic)                       10,000         20,500        section 1
-top standard-cell area (own logic)          1,400 um2      2,870 um2     cells x 0.14, placed
-                                                                         sparse
-edge strip width                            4 um                         ring port buffers
-west column (strip, bank, channel)          103 um                       4 + 89 + 10
-die width                                   290 um                       (103 + 13) / 0.40
-die height                                  195 um                       2 x 90 + 10 + 2 x 2.5
-                                                                         margin
-centre column                               84 um                        290 - 2 x 103
-top columns beside the ring stop            9.5 um each                  (84 - 65) / 2
-sensor centre                               (116, 68.3) um               0.40 x 290, 0.35 x 195
-sensor keep-out                             x 103 to 129,                16 um + 2 x 5 um
-                                            y 55.3 to 81.3
-ring stop span                              y 83 to 173                  above the keep-out
-=========================================== ============== ============= ==========================
+A partition's core area is its cell area with the scan flops' extra area, divided by
+the starting utilization, plus the macros and their 1.08 um halos. The bank is made
+1.08 times as tall as wide, so that two banks fill the height that the centre column
+sets with at most 12 um between them. The ring stop is made 1.4 times as tall as wide,
+so that it stands between the sensor's keep-out and the top's north strip. The figures
+of the size scripts are given in the following table (run r005 and the top
+derivation recorded with run r006).
 
-The die width is set by the sensor rule and the bank column, and the height by two
-banks. The top's own logic fits in the centre column at low density, which leaves room
-for the dispatch and data steering wires between the banks and the ring stop. The
-first mapping is 31% above the plan in a bank, 44% in the ring stop and twice the plan
-in the top, so every outline and the die grow beyond the planned figures. The
-floorplan scripts size each level from its synthesized area, and their outlines replace
-the planned ones in this table.
+============================================ ===================== =======================
+Quantity                                     ssp_bank              ssp_ring_stop
+============================================ ===================== =======================
+synthesized cells, flip-flops                32,302, 6,225         31,894, 7,741
+cell area with scan flops                    4,715 um2             4,905 um2
+starting utilization                         53%                   50%
+macros with halos                            2,249 um2             none
+core area                                    11,145 um2            9,810 um2
+outline (die of the partition)               103.68 x 112.32 um    84.67 x 120.96 um
+============================================ ===================== =======================
+
+The top's die follows from these outlines. The width is the larger of the columns,
+2 x (edge 1.08 + strip 6 + bank 103.68 + halo 2 + column 14) + ring stop 84.67 =
+338.2 um, and the sensor rule, (west column end 112.76 + 8 + 5) / 0.40 = 314.4 um. The
+height is the larger of two banks and a 10 um channel, 236.8 um, and the centre column,
+(sensor half and keep-out 15 + ring stop 120.96 + halo 2 + north strip 14 + edge 1.08)
+/ 0.65 = 235.5 um. Made 3:2 on the placement grid, the die is 355.3 x 237.1 um, with
+20.6 um top columns beside the ring stop, a 10 um channel between the banks, and the
+west column ending 29.4 um short of the sensor's centre (13 um needed).
 
 11 Power grid and IR drop
 =========================
@@ -943,7 +934,7 @@ Target                                      Value
 =========================================== ===========================================
 core clock                                  800 MHz at SS, hold also at FF
 uncertainty                                 30 ps setup, 8 ps hold
-port budgets                                sections 12.1 and 12.3
+port budgets                                sections 12.1 and 12.2
 port-register clock arrival                 within 62.5 ps of the level's mean
 acknowledge bound                           8 cycles (section 3)
 request, write flit and read flit rates     0.99 per cycle each (section 4)

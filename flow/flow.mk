@@ -19,6 +19,19 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
+# ORFS follows file dates, which a settings edit does not move. The settings
+# that the floorplan and later stages read are therefore hashed, and when the
+# hash changes those stages' results are removed so that they are redone.
+settings_files = $(FLOW_DIR)/partition.mk $(FLOW_DIR)/$(1)/config.mk \
+  $(wildcard $(FLOW_DIR)/floorplan/*.py) $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+fresh_settings = stamp=$(BUILD_DIR)/$(1)/settings.sha1; \
+  new=$$(cat $(call settings_files,$(1)) | sha1sum | cut -d' ' -f1); \
+  if [ -f $(call results,$(1))/2_floorplan.odb ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$new" ]; then \
+    echo "settings of $(1) changed: floorplan and later stages are redone"; \
+    rm -f $(call results,$(1))/[2-9]_* $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_*.lib; \
+  fi; \
+  mkdir -p $(BUILD_DIR)/$(1); echo $$new > $$stamp
+
 # ---------------------------------------------------------------- bank
 .PHONY: bank-abstract bank-synth bank-size bank-floorplan bank-global-place bank-place bank-check bank-early bank-clean
 bank-synth:
@@ -28,6 +41,7 @@ bank-size: bank-synth
 	openroad -python -exit $(FLOW_DIR)/floorplan/die_size.py ssp_bank $(call results,ssp_bank)/1_synth.odb
 
 bank-floorplan: bank-synth
+	@$(call fresh_settings,ssp_bank)
 	$(call orfs,ssp_bank,floorplan)
 
 bank-global-place: bank-floorplan
@@ -53,6 +67,7 @@ ABSTRACT_STAGE ?= 3_place
 bank-abstract:
 	$(call orfs,ssp_bank,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow)
 	$(call orfs,ssp_bank,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=fast)
+	$(call orfs,ssp_bank,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=typ)
 
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank
@@ -66,6 +81,7 @@ ring-size: ring-synth
 	openroad -python -exit $(FLOW_DIR)/floorplan/die_size.py ssp_ring_stop $(call results,ssp_ring_stop)/1_synth.odb
 
 ring-floorplan: ring-synth
+	@$(call fresh_settings,ssp_ring_stop)
 	$(call orfs,ssp_ring_stop,floorplan)
 
 ring-global-place: ring-floorplan
@@ -85,6 +101,7 @@ ring-early:
 ring-abstract:
 	$(call orfs,ssp_ring_stop,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow)
 	$(call orfs,ssp_ring_stop,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=fast)
+	$(call orfs,ssp_ring_stop,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=typ)
 
 ring-clean:
 	rm -rf $(BUILD_DIR)/ssp_ring_stop

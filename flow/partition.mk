@@ -22,6 +22,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# typical view for the abstracts only
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------------- synthesis
 export SYNTH_HDL_FRONTEND = slang

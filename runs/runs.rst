@@ -18,6 +18,8 @@ r002  ssp_top (RTL)     bench         n/a       n/a        n/a       n/a        
 r003  ssp_bank          placement     -100.5    -39.75     +0.1      not routed n/a   4587
 r003  ssp_ring_stop     placement     -77.2     -18.78     -0.3      not routed n/a   4770
 r004  ssp_top           placement     -8.3      -0.008     -16       251,857    n/a   2960
+r005  ssp_bank          placement     -45.2     -0.156     -0.2      not routed n/a   4739
+r005  ssp_ring_stop     placement     -24.2     -0.056     -0.4      not routed n/a   4998
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -30,3 +32,4 @@ before and after.
 - r002 Sustained Workload Throughput
 - r003 Partition Placement, First Pass
 - r004 Top Placement with Stand-in Views
+- r005 Partition Placement, Second Pass

@@ -16,10 +16,14 @@ CORE_MARGIN = 1.08
 MACRO_HALO = 1.08
 ROW_STEP = 2.16
 COLUMN_STEP = 0.432
-RING_STOP_ASPECT = 2.0
-# Two banks stacked in a corner column beside the centre column must fit a
-# 3:2 die, which a bank of height 0.95 x width does with channels under 12 um.
-BANK_ASPECT = 0.95
+# The ring stop stands above the sensor's keep-out (35% of the die height)
+# and below the top's north strip, which on a 3:2 die beside two banks
+# leaves it about 120 um of height.
+RING_STOP_ASPECT = 1.4
+# Two banks stacked in a corner column must fill the height that the centre
+# column sets (ring stop above the sensor's keep-out), with at most 12 um
+# between them, so the bank is slightly taller than wide.
+BANK_ASPECT = 1.08
 BANK_PIN_TRACKS = 1.5
 M4_PITCH = 0.048
 SCAN_FLOP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -70,7 +74,7 @@ def main():
     ports = [term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
     if level == "ssp_ring_stop":
         height = math.sqrt(core_area * RING_STOP_ASPECT)
-        print(f"  tall block, height {RING_STOP_ASPECT:.0f} x width: height {height:.1f} um")
+        print(f"  tall block, height {RING_STOP_ASPECT} x width: height {height:.1f} um")
     else:
         pin_height = len(ports) * BANK_PIN_TRACKS * M4_PITCH
         height = max(pin_height, math.sqrt(core_area * BANK_ASPECT))

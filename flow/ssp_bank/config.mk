@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 
 # ---------------------------------------------------------------- floorplan
 # Die from flow/floorplan/die_size.py on the first synthesis.
-export DIE_AREA        = 0 0 109.728 105.840
-export CORE_AREA       = 1.08 1.08 108.648 104.760
+export DIE_AREA        = 0 0 103.680 112.320
+export CORE_AREA       = 1.08 1.08 102.600 111.240
 export FLOORPLAN_PLAN  = $(FLOW_DIR)/floorplan/ssp_bank.py
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/floorplan_macros.tcl
 

@@ -7,8 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../partition.mk
 
 # ---------------------------------------------------------------- floorplan
 # Die from flow/floorplan/die_size.py on the first synthesis.
-export DIE_AREA        = 0 0 72.144 142.560
-export CORE_AREA       = 1.08 1.08 71.064 141.480
+export DIE_AREA        = 0 0 84.672 120.960
+export CORE_AREA       = 1.08 1.08 83.592 119.880
 export FLOORPLAN_PLAN  = $(FLOW_DIR)/floorplan/ssp_ring_stop.py
 
 # ---------------------------------------------------------------- power grid

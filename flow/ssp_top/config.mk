@@ -41,6 +41,7 @@ TOP_BLOCKS            ?= views
 ifeq ($(TOP_BLOCKS),rtl)
 export VERILOG_FILES   = $(shell python3 $(FLOW_DIR)/scripts/rtl_files.py $(PROJECT_DIR) ssp_top)
 export SYNTH_BLACKBOXES = ssp_bank ssp_ring_stop
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/blackbox_ports.tcl
 export ADDITIONAL_LIBS = $(SENSOR_VIEWS)/ssp_tsensor_ss.lib \
                          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
                          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x34.lib

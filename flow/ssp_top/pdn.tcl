@@ -36,10 +36,11 @@ define_pdn_grid -macro -cells {ssp_bank} -name {bank} -voltage_domains {CORE} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid {bank} -layers {M5 M6}
 
-# Ring stop supply pins are its M6 straps, reached from the top's M7 straps.
+# Ring stop supply pins are its M5 straps, reached from the top's M6 straps
+# like the banks', which leaves M6 between the straps to the top's signals.
 define_pdn_grid -macro -cells {ssp_ring_stop} -name {ring_stop} -voltage_domains {CORE} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid {ring_stop} -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {ring_stop} -layers {M5 M6}
 
 # ---------------------------------------------------------------- sensor
 # Sensor supply pins are M8 straps of both nets across its width. The core's

@@ -1,0 +1,8 @@
+# ============================================================================
+# blackbox_ports.tcl  --  Partition black boxes reduced to their ports
+# ============================================================================
+
+# With TOP_BLOCKS = rtl the partitions stay black boxes that carry their
+# modules' default parameters. A netlist reader takes no parameters on a
+# cell, and the top overrides none, so they are dropped.
+setparam -unset PT_DEPTH -unset ENTRY_W t:ssp_bank
