@@ -33,7 +33,7 @@ fresh_settings = stamp=$(BUILD_DIR)/$(1)/settings.sha1; \
   mkdir -p $(BUILD_DIR)/$(1); echo $$new > $$stamp
 
 # ---------------------------------------------------------------- bank
-.PHONY: bank-abstract bank-synth bank-size bank-floorplan bank-global-place bank-place bank-check bank-early bank-clean
+.PHONY: bank-cts bank-abstract bank-synth bank-size bank-floorplan bank-global-place bank-place bank-check bank-early bank-clean
 bank-synth:
 	$(call orfs,ssp_bank,synth)
 
@@ -50,6 +50,9 @@ bank-global-place: bank-floorplan
 bank-place: bank-floorplan
 	$(call orfs,ssp_bank,place)
 	$(call orfs,ssp_bank,run RUN_SCRIPT=$(FLOW_DIR)/scripts/placed_report.tcl)
+
+bank-cts: bank-place
+	$(call orfs,ssp_bank,cts)
 
 BANK_CHECK_CONFIG ?= $(FLOW_DIR)/ssp_bank/config.mk
 
@@ -73,7 +76,7 @@ bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank
 
 # ---------------------------------------------------------------- ring stop
-.PHONY: ring-abstract ring-synth ring-size ring-floorplan ring-global-place ring-place ring-check ring-early ring-clean
+.PHONY: ring-cts ring-abstract ring-synth ring-size ring-floorplan ring-global-place ring-place ring-check ring-early ring-clean
 ring-synth:
 	$(call orfs,ssp_ring_stop,synth)
 
@@ -97,6 +100,9 @@ ring-check:
 
 ring-early:
 	signoff run signoff/ssp_ring_stop.toml --early $(call results,ssp_ring_stop)/3_place.odb
+
+ring-cts: ring-place
+	$(call orfs,ssp_ring_stop,cts)
 
 ring-abstract:
 	$(call orfs,ssp_ring_stop,do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=slow)

@@ -6,3 +6,4 @@
 # modules' default parameters. A netlist reader takes no parameters on a
 # cell, and the top overrides none, so they are dropped.
 setparam -unset PT_DEPTH -unset ENTRY_W t:ssp_bank
+setparam -unset DAT_ENTRY_W t:ssp_ring_stop
