@@ -46,22 +46,22 @@ The SDC is one file for both modes, chosen by SIGNOFF_MODE (func when unset, or 
 The die is a rectangle of 3:2, long side east to west. Its size is not fixed by hand.
 The top floorplan scripts derive it from the outlines of the partitions' abstracts, the
 sensor rule and the 12 um channel limit (specification, section 10.2). The die that
-they derived at the first top placement (run record r004), with stand-in partition
-shapes, is given in the following table.
+they derived at the top placement with the partitions' own abstracts (run record r006)
+is given in the following table.
 
 ================================= ==================== ===========================
 Quantity                          Value                Rule
 ================================= ==================== ===========================
-die                               325.1 x 216.5 um     3:2, on the site grid
-bank outline                      107.6 x 102.1 um     stand-in shape
-ring stop outline                 60.5 x 100.4 um      stand-in shape
+die                               355.32 x 237.06 um   3:2, on the site grid
+bank outline                      103.68 x 112.32 um   1.08 times as tall as wide
+ring stop outline                 84.67 x 120.96 um    1.4 times as tall as wide
+top columns beside the ring stop  20.6 um              placed logic, not a channel
 channel between banks             10 um                at most 12 um
-west column end to sensor centre  13.4 um              at least 13 um
+west column end to sensor centre  29.4 um              at least 13 um
 ================================= ==================== ===========================
 
-The second partition pass (run record r005) gives a bank of 109.7 x 105.8 um and a ring
-stop of 72.1 x 142.6 um. The top has not been floorplanned with these outlines, so the
-die above is not final and will change with the partitions.
+The die follows the partitions' synthesized areas, so it is not final until the
+partitions are routed.
 
 2.2 Pins
 --------

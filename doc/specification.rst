@@ -32,7 +32,9 @@ ssp_bank       u_bank0 to u_bank3     21,000    27,500    pending table, snoop p
 
 The first-mapping figures are cell counts of the first generic ASAP7 mapping of the
 RTL, not placed counts. The top's figure covers its own logic. They put the slice at
-about 161,000 cells and 24 SRAM macros, against a plan of 115,000 cells.
+about 161,000 cells and 24 SRAM macros, against a plan of 115,000 cells. Placed, with
+scan flops, clock gates and the buffers of placement, the slice holds 192,072 cells
+(four banks of 32,370, a ring stop of 32,948 and 29,644 in the top, run r006).
 
 The pending-table depth PT_DEPTH (parameter of ssp_bank) moves the size most. A bank
 maps to about 31,800 cells at 32 entries and 27,500 at 24, so the slice is above the
@@ -985,9 +987,13 @@ Point                                     Section    State
 acknowledge of a held request in cycle 9  3          open, occurs only with requests on both
 with an acknowledge slot free                        inputs in every cycle and repeated same-bank
                                                      pairs, no testbench run reaches it yet
-sustained rates below 0.99                4          open, 0.92 requests and 0.91 to 0.94 flits
-                                                     a cycle
-slice size above the plan                 1, 10.2    about 161,000 cells at PT_DEPTH 24 in the
-                                                     first generic mapping, against 115,000
-results of the protocol models            5.1        recorded
+sustained rates below 0.99                4          open, 0.93 requests, 0.89 flits in and 0.96
+                                                     flits out a cycle
+slice size above the plan                 1, 10.2    192,072 placed cells at PT_DEPTH 24 (run
+                                                     r006), against 115,000
+global route of the top                   10.1       open, 33,814 overflow after two congestion
+                                                     rounds on the placed top (run r006)
+clock trees, routing and sign-off         13         not started; hold at FF, IR drop, idle power,
+                                                     flat timing and the scan shift simulation
+                                                     are not yet measured
 ========================================= ========== ===============================================

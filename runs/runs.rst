@@ -20,6 +20,9 @@ r003  ssp_ring_stop     placement     -77.2     -18.78     -0.3      not routed 
 r004  ssp_top           placement     -8.3      -0.008     -16       251,857    n/a   2960
 r005  ssp_bank          placement     -45.2     -0.156     -0.2      not routed n/a   4739
 r005  ssp_ring_stop     placement     -24.2     -0.056     -0.4      not routed n/a   4998
+r006  ssp_bank          placement     -32.3     -0.147     -0.1      not routed n/a   4736
+r006  ssp_ring_stop     placement     -27.1     -0.082     -0.4      not routed n/a   5001
+r006  ssp_top           placement     +10.5     0          -77.1     33,814     n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -33,3 +36,4 @@ before and after.
 - r003 Partition Placement, First Pass
 - r004 Top Placement with Stand-in Views
 - r005 Partition Placement, Second Pass
+- r006 Top Placement with the Partitions' Own Abstracts
