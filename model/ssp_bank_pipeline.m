@@ -122,7 +122,7 @@ var
   order      : array [Line] of SnoopOrder;
 
 -- ----------------------------------------------------------------------------
--- Combinational helpers
+-- Combinational functions
 -- ----------------------------------------------------------------------------
 
 -- The last line maps to set 1 and every other line to set 0. Both sets sit in
