@@ -19,7 +19,7 @@ timing figure that rests on them is an estimate.
 
 The following table gives every target of the specification beside its measured
 figure and the run that made it. The figures come from the RTL of commit 220a983 and
-the flow of commit 184854c; the runs are recorded in `runs/`. Placed timing is at the
+the flow of commit ef3292a; the runs are recorded in `runs/`. CI (`make test`) took 24 minutes on 15 cores. Placed timing is at the
 slow corner with ideal clocks, before any clock tree at the top.
 
 | Target | Specification | Measured | Run |
