@@ -131,6 +131,17 @@ top-final: top-route
 top-signoff: top-final
 	taskset -c $(TOP_CPUS) signoff run -j $(TOP_CORES) signoff/ssp_top.toml
 
+# ---------------------------------------------------------------- abstract
+# The top's own timing views and abstract, for the slice that instantiates
+# it: one corner a session, from the routed top, as for the partitions.
+.PHONY: top-abstract
+top-abstract: top-final
+	for corner in slow fast typ; do \
+	  $(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    ABSTRACT_SOURCE=6_final VIEW_CORNER=$$corner CORNERS=$$corner PARTITION_SDC=$(TOP_FLOW_DIR)/constraints/ssp_top.sdc) \
+	    || exit 1; \
+	done
+
 # ---------------------------------------------------------------- reports
 # Timing at the slow corner, a layout picture, and a global route of the
 # placed design for the ring's M6 crossing over the banks.

@@ -30,9 +30,12 @@ step() {
 # ---------------------------------------------------------------- partitions
 # Both partitions side by side, four threads each.
 step partitions make -j2 bank-signoff ring-signoff FLOW_CORES=4
+# Their timing views and abstracts, which the top is built on.
+step partition_views make -j2 bank-abstract ring-abstract FLOW_CORES=4
 
 # ---------------------------------------------------------------- top
 step top make top-signoff TOP_CORES=8 TOP_CPUS=0-14
+step top_views make top-abstract TOP_CORES=8 TOP_CPUS=0-14
 
 # ---------------------------------------------------------------- own checks
 step scan_shift_bank make scan-shift-bank

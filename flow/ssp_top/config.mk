@@ -32,6 +32,9 @@ BLOCK_SLOW_LIBS        = $(BANK_VIEWS)/ssp_bank_slow.lib \
 BLOCK_FAST_LIBS        = $(BANK_VIEWS)/ssp_bank_fast.lib \
                          $(RING_VIEWS)/ssp_ring_stop_fast.lib \
                          $(SENSOR_VIEWS)/ssp_tsensor_ff.lib
+BLOCK_TYP_LIBS         = $(BANK_VIEWS)/ssp_bank_typ.lib \
+                         $(RING_VIEWS)/ssp_ring_stop_typ.lib \
+                         $(SENSOR_VIEWS)/ssp_tsensor_tt.lib
 export ADDITIONAL_LIBS = $(BLOCK_SLOW_LIBS)
 
 # TOP_BLOCKS = rtl synthesizes the top before the partitions have views: their
@@ -54,6 +57,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BLOCK_FAST_LIBS)
+# typical view for the top's own abstract only
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(BLOCK_TYP_LIBS)
 
 # ---------------------------------------------------------------- synthesis
 # The partitions and the sensor are black boxes, read from their Liberty.
