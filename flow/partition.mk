@@ -59,6 +59,10 @@ export CTS_ARGS       ?= -sink_clustering_enable -repair_clock_nets \
 # Flat timing reads hold inside a partition a few ps worse than the
 # partition alone.
 export HOLD_SLACK_MARGIN = 5
+# repair_design after placement and at global route works to 20% under the
+# slew limit: a net just under it on estimated wires went over it once
+# extracted (run r010).
+export SLEW_MARGIN     = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ---------------------------------------------------------------- routing and finish

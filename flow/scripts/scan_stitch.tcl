@@ -135,6 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # it adds no shift cycle. BRANCH is the clock net at placement.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set lockup_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -195,17 +196,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $ending disconnect
     $ending connect $previous
   } else {
-    # No buffer: the port itself moves to the chain's last net.
+    # No buffer: one is put in at the port, on a net of the port's own, so
+    # that the chain's last cell, often a functional port register, drives
+    # no port and its load. Synthesis may have tied several scan outputs
+    # to one net, which the other ports keep.
     set old $ending
     set port [$block findBTerm scan_out\[$chain\]]
     $port disconnect
-    $port connect $previous
+    set port_net_name [$port getName]
+    if {[$block findNet $port_net_name] ne "NULL"} {
+      set port_net_name scan_out_port_$chain
+    }
+    set port_net [odb::dbNet_create $block $port_net_name]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
   }
 
-  # Remove the tie cell that held the port low in RTL.
+  # Remove the tie cell that held the port low in RTL, once no port is
+  # left on its net.
   foreach iterm [$old getITerms] {
     set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
+    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1
+        && [llength [$old getBTerms]] == 0} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $old
       break

@@ -26,7 +26,7 @@ sourced[floorplan]="$flow_dir/floorplan/plan.py"
 outputs[floorplan]="2_*"
 
 names[place]="PLACE_DENSITY SCAN_CHAINS POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER"
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN"
 sourced[place]="$flow_dir/scripts/scan_stitch.tcl $flow_dir/scripts/check_constraints.tcl"
 outputs[place]="3_* scan_chains.txt"
 
