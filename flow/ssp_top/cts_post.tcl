@@ -90,6 +90,7 @@ proc off_blocks {x y} {
 
 set branch [clock_buffer $root_master clk_partition_root $port_x $port_y $port_net]
 set partitions {}
+set partition_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -105,7 +106,55 @@ foreach inst [$block getInsts] {
   $pin connect $net
   set master [[$inst getMaster] getName]
   lappend partitions [list [$inst getName]/clk [tree_delay [view_of $master slow]] [tree_delay [view_of $master fast]]]
+  lappend partition_buffers [list [$inst getName]/clk [$block findInst clk_partition_[$inst getName]] $x $y]
 }
+
+# ---------------------------------------------------------------- partitions among themselves
+# The branches differ in length, and the partitions' registers came 130 to
+# 217 ps after the clk port at the slow corner, which flat timing showed as
+# hold misses between the banks and the top (run r011). Delay buffers go in
+# front of each early partition's branch buffer until its registers, at the
+# pin plus its own tree, come within half a buffer of the latest partition's.
+proc partition_arrivals {partitions} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach entry $partitions {
+    lassign $entry name slow fast
+    lappend arrivals [expr {[get_property [get_pins $name] arrival_max_rise] + $slow}]
+  }
+  return $arrivals
+}
+
+# The latest partition is the fixed target: measured anew each round, it
+# would ratchet up with every buffer that overshoots it.
+set partition_delays 0
+set target [tcl::mathfunc::max {*}[partition_arrivals $partitions]]
+for {set round 0} {$round < 16} {incr round} {
+  set arrivals [partition_arrivals $partitions]
+  set inserted 0
+  foreach entry $partition_buffers arrival $arrivals {
+    lassign $entry name buffer x y
+    if {$arrival > $target - 12.0} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set tag [string map {/ _} $name]
+    set delayed [clock_buffer $delay_master clk_partition_delay_${tag}_$round $x $y $feed]
+    $input disconnect
+    $input connect $delayed
+    incr inserted
+    incr partition_delays
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+puts [format "clock tree: partition target %.1f ps (slow)" $target]
+foreach entry $partitions arrival [partition_arrivals $partitions] {
+  puts [format "clock tree: partition %s registers at %.1f ps (slow)" [lindex $entry 0] $arrival]
+}
+puts "clock tree: $partition_delays delay buffers on the partition branches"
 
 # ---------------------------------------------------------------- balance
 # The top's registers must be clocked with the partitions' registers, at
