@@ -1000,14 +1000,18 @@ sustained rates below 0.99                4          open, 0.93 requests, 0.89 f
                                                      flits out a cycle
 slice size above the plan                 1, 10.2    216,913 cells at the clock tree stage at
                                                      PT_DEPTH 24 (run r009), against 115,000
-global route of the top                   10.1       open, overflow 239 after the columns beside
-                                                     the ring stop were widened (run r008)
-routing and sign-off                      13         ring stop routed (run r007); bank detailed
-                                                     routing stopped unfinished; top routing and
-                                                     every whole sign-off run not made
-flat timing                               13         setup -150 ps, hold -130 ps on clock tree
-                                                     databases (run r009): the top's tree is to be
-                                                     balanced against the routed partitions' views
+global route of the top                   10.1       open, overflow 220 (run r011); the repair
+                                                     after it stalls on long wires across the
+                                                     partitions
+routing and sign-off                      13         ring stop routed and through its whole
+                                                     sign-off run, OPEN on slew, scan output
+                                                     buffers and -0.19 ps (run r010); bank
+                                                     detailed routing does not converge in two
+                                                     dense windows (run r011); top not routed
+flat timing                               13         setup -98.9 ps, hold -14.1 ps, estimated
+                                                     with the bank at global route and the top at
+                                                     its clock tree stage, partition branches
+                                                     balanced (run r011)
 static drop at the sensor                 11         1.03% against 1% on clock tree databases (run
                                                      r009)
 ========================================= ========== ===============================================

@@ -43,6 +43,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+# Cells that the flow added share their name with their output net until the
+# final stage renames such nets; a netlist cannot hold both, so they are
+# renamed here as the final stage does.
+source [file dirname [info script]]/../flow/scripts/net_names.tcl
 write_verilog -remove_cells $physical $netlist
 
 # ---------------------------------------------------------------- parasitics
@@ -62,8 +66,11 @@ if {$routed} {
   write_spef $spef
   set how "extracted from [file tail $odb_path]"
 } else {
+  # Clock wires as the flow's tree stages model them (flow/scripts/cts_pre.tcl,
+  # flow/ssp_top/cts_pre.tcl), not at the platform's 51 ohm/um.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $spef
-  set how "estimated from the placement of [file tail $odb_path]"
+  set how "estimated from the placement of [file tail $odb_path], clock wires as M5"
 }
 
 if {![file exists $spef] || [file size $spef] == 0} {

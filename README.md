@@ -10,13 +10,16 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 ![Ring stop partition, routed](runs/ssp_ring_stop_routed.png)
 
-The design is **not signed off**. The ring stop partition is routed to GDS with
-setup and hold met and no router violations. The bank partition is routed globally
-without overflow; its detailed routing was stopped unfinished after three passes. The top is floorplanned, placed with its own scan chains and clock tree, and
-globally routed to an overflow of 239; it has no detailed route or GDS yet. No whole
-`signoff run` has been made at any level; the ring stop's back-end checks ran in part
-(run r007). The open items are listed in
-`signoff/pending` and in the specification's open points. The SRAM macros have
+The design is **not signed off**. The ring stop partition is routed to GDS and has had
+its first whole `signoff run` (run r010): SIGNOFF OPEN, with 24 checks passed (DRC,
+LVS, IR and power among them) and two open on the items in `signoff/pending` (14 pins
+over the slew limit on one net, five scan outputs without a buffer, one output at
+-0.19 ps). The bank partition's detailed routing did not converge in two dense windows
+(144 violations after ten passes, run r011), so the bank has no GDS and no sign-off
+run yet. The top was rebuilt through its clock tree with its partition branches
+balanced, and its global route (220 gcells of overflow) stalled in the repair that
+follows it (run r011); it has no detailed route or GDS yet. The open items are listed
+in `signoff/pending` and in the specification's open points. The SRAM macros have
 typical timing only, so every timing figure that rests on them is an estimate.
 
 RTL freeze: the RTL is frozen at commit 220a983, the last commit that changed `rtl/`.
@@ -27,18 +30,19 @@ review or a failing test, named in its commit.
 
 The following table gives every target of the specification beside its measured
 figure and the run that made it. The runs are recorded in `runs/`; r007 to r009 used
-the RTL of commit 220a983 and the flow of commit 74b41f0. Timing is at the slow
+the RTL of commit 220a983 and the flow of commit 74b41f0; r010 and r011 the same RTL
+and the flow of commit 728fd35 with the changes that their records name. Timing is at the slow
 corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test`) took
 26 minutes on 7 of the 15 cores, beside two flow runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop routed +1.6 ps; bank at global route -0.3 ps; top at clock tree +2.6 ps | r007, r008 |
-| Hold at FF | >= 0 | ring stop routed +2.4 ps; bank at global route +4.3 ps; top at clock tree -37.1 ps | r007, r008 |
-| Flat timing across both levels | WNS >= 0 | setup -150.1 ps, hold -130.2 ps (estimate on clock-tree databases; top tree balanced against older views) (open) | r009 |
-| Ring port budgets | 550 ps in and out | constrained at every level; ring stop output setup -0.19 ps at lane_cw_req[28] (open) | r007 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop signed off at -0.19 ps (one endpoint, open); bank at global route -0.3 ps; top at clock tree +3.8 ps | r010, r007, r011 |
+| Hold at FF | >= 0 | ring stop signed off at +1.1 ps; bank at global route +4.3 ps; top at clock tree +10.0 ps | r010, r007, r011 |
+| Flat timing across both levels | WNS >= 0 | setup -98.9 ps, hold -14.1 ps (estimate: routed ring stop, bank at global route, top at clock tree) (open) | r011 |
+| Ring port budgets | 550 ps in and out | constrained at every level; ring stop output setup -0.19 ps at lane_cw_req[28] (open) | r010 |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | ring stop 17.9 ps (sign-off clocks check passes); bank and top not yet judged | r007 |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | ring stop 17.9 ps (sign-off clocks check passes in the whole run); bank and top not yet judged | r010 |
 | Acknowledge bound | <= 8 cycles | 8, including the paired-arrival bursts | bench pairs |
 | Requests a cycle | >= 0.99 | 0.93 (open) | bench workload |
 | Flits in, out a cycle | >= 0.99 | 0.89, 0.96 (open) | bench workload |
@@ -48,11 +52,11 @@ corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test
 | SLVT share | <= 25% | 6.6% of 216,913 cells (top 7.6%, bank 6.5%, ring stop 5.9%) | r009 |
 | Die shape | about 3:2 | 368.3 x 238.1 um (1.55:1) | r008 |
 | Plain channels | <= 12 um | 11.1 um between banks | r008 |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7 | r007, r008 |
-| Top global route | no overflow | 239 (open) | r008 |
-| Static IR drop | 2.5% a rail, 1% at the sensor | sensor 1.03% (open); top cells up to 4.4% (open); both estimates | r009 |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7; ring stop routing check passes | r010, r011 |
+| Top global route | no overflow | 220 (open) | r011 |
+| Static IR drop | 2.5% a rail, 1% at the sensor | ring stop 0.175% (sign-off ir check, supplies at its pins); sensor 1.03% (open); top cells up to 4.4% (open); the last two estimates | r010, r009 |
 | Idle power | <= 15% of full load | 10.34 of 83.88 mW, 12.3% (estimate) | r009 |
-| Scan shift through every chain | all chains | ring stop routed 8 of 8, bank placed 4 of 4; top chains 3:0 not yet simulated | r009 |
+| Scan shift through every chain | all chains | ring stop routed 8 of 8 (again in r010), bank placed 4 of 4; top SCANROW | r010, r009, r011 |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples | r009 |
 | Placed cells | about 115,000 | 216,913 at the clock tree stage (open) | r009 |
 
