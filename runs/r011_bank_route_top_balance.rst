@@ -147,10 +147,34 @@ Flat hold improved from -23.5 to -14.1 ps (TNS from -3.48 to -1.17 ns) and setup
 moved from -90.9 to -98.9 ps (table above). The change stays; the fast corner is
 still 42 ps early at the top's registers.
 
-6 Scan shift of the top
-=======================
+6 Own checks on these databases
+===============================
 
-SCANRESULT
+The other own checks ran on the same three databases (the routed ring stop, the
+bank's global route, and the top's tree stage with balanced partition branches):
+``make slvt utilization power-idle ir-sensor`` and ``make scan-shift-top`` with the
+netlists that the flat timing run had written. The figures are estimates on unrouted
+databases, except for the ring stop.
+
+====================== ================================================ ======== =========
+Check                  Figure                                           Limit    Verdict
+====================== ================================================ ======== =========
+SLVT share             6.5% of 217,491 cells (top 7.7% of 30,095, bank  25%      PASS
+                       6.5% of 37,046, ring stop 5.9% of 39,212)
+utilization            bank 56.7%, ring stop 58.0% (cells over free     own bars PASS
+                       area)
+idle power             10.434 mW idle against 84.161 mW full load,      15%      PASS
+                       12.4%
+static drop, sensor    7.251 mV on VDD (1.04%), 6.902 mV on VSS         1%       FAIL
+                       (0.99%); worst cell pin 31.0 mV
+scan shift, top        28 of 28 chains (the top's 3:0 and the           0        PASS
+                       partitions' 24), 36,662 flops, 848 lockup
+                       latches, 1,813 shift cycles, 0 mismatches
+====================== ================================================ ======== =========
+
+The top's scan shift simulation is the first to include the top's own chains 3:0
+(r009 found them missing). It ran on the tree-stage netlist of the top and the bank's
+global-route netlist, in Icarus, in 27 minutes.
 
 7 Open
 ======

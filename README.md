@@ -48,17 +48,17 @@ corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test
 | Flits in, out a cycle | >= 0.99 | 0.89, 0.96 (open) | bench workload |
 | Coverage, lines and branches | 90% each | top 100/98.8%, bank 100/100%, ring stop 100/96.6% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants |
-| Utilization at start | banks 53%, ring stop 50% | 51.2%, 50.0% (cells over free area) | r009 |
-| SLVT share | <= 25% | 6.6% of 216,913 cells (top 7.6%, bank 6.5%, ring stop 5.9%) | r009 |
+| Utilization at start | banks 53%, ring stop 50% | 51.2%, 50.0% at floorplan (cells over free area); 56.7% and 58.0% at global route and routed | r009, r011 |
+| SLVT share | <= 25% | 6.5% of 217,491 cells (top 7.7%, bank 6.5%, ring stop 5.9%) | r011 |
 | Die shape | about 3:2 | 368.3 x 238.1 um (1.55:1) | r008 |
 | Plain channels | <= 12 um | 11.1 um between banks | r008 |
 | Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7; ring stop routing check passes | r010, r011 |
 | Top global route | no overflow | 220 (open) | r011 |
-| Static IR drop | 2.5% a rail, 1% at the sensor | ring stop 0.175% (sign-off ir check, supplies at its pins); sensor 1.03% (open); top cells up to 4.4% (open); the last two estimates | r010, r009 |
-| Idle power | <= 15% of full load | 10.34 of 83.88 mW, 12.3% (estimate) | r009 |
-| Scan shift through every chain | all chains | ring stop routed 8 of 8 (again in r010), bank placed 4 of 4; top SCANROW | r010, r009, r011 |
+| Static IR drop | 2.5% a rail, 1% at the sensor | ring stop 0.175% (sign-off ir check, supplies at its pins); sensor 1.04% (open); top cells up to 4.4% (open); the last two estimates | r010, r011 |
+| Idle power | <= 15% of full load | 10.43 of 84.16 mW, 12.4% (estimate) | r011 |
+| Scan shift through every chain | all chains | top with both partitions 28 of 28 chains, 36,662 flops (tree-stage top, bank at global route); ring stop routed 8 of 8 | r011, r010 |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples | r009 |
-| Placed cells | about 115,000 | 216,913 at the clock tree stage (open) | r009 |
+| Placed cells | about 115,000 | 217,491 (top at its tree stage, bank at global route, ring stop routed) (open) | r011 |
 
 ## Using the repository
 
