@@ -16,9 +16,10 @@ LVS, IR and power among them) and two open on the items in `signoff/pending` (14
 over the slew limit on one net, five scan outputs without a buffer, one output at
 -0.19 ps). The bank partition's detailed routing did not converge in two dense windows
 (144 violations after ten passes, run r011), so the bank has no GDS and no sign-off
-run yet. The top was rebuilt through its clock tree with its partition branches
-balanced, and its global route (220 gcells of overflow) stalled in the repair that
-follows it (run r011); it has no detailed route or GDS yet. The open items are listed
+run yet. The top was rebuilt into global routing, which ended at 220 gcells of
+overflow and then stalled in the repair that follows it; its tree stage was run again
+with the partitions' clock branches balanced against each other (run r011). It has no
+detailed route or GDS yet. The open items are listed
 in `signoff/pending` and in the specification's open points. The SRAM macros have
 typical timing only, so every timing figure that rests on them is an estimate.
 
@@ -33,7 +34,7 @@ figure and the run that made it. The runs are recorded in `runs/`; r007 to r009 
 the RTL of commit 220a983 and the flow of commit 74b41f0; r010 and r011 the same RTL
 and the flow of commit 728fd35 with the changes that their records name. Timing is at the slow
 corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test`) took
-26 minutes on 7 of the 15 cores, beside two flow runs.
+25 minutes 41 seconds on a clean clone, pinned to 4 of the 15 cores beside the flow runs of r011.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,7 +76,7 @@ installs from Debian's packages when it is missing.
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-signoff` | the top stage by stage, from the partitions' views |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views, and the top's own timing views and abstract |
 | `make scan-shift-bank`, `scan-shift-ring`, `scan-shift-top`, `four-state`, `sim-checks-bad` | scan shift simulation of every chain, four-state reset simulation, and their bad cases |
 | `make slvt`, `utilization`, `power-idle`, `ir-sensor`, `flat-timing`, `analysis-checks-bad` | SLVT share, utilization, idle against full-load power, static drop at the sensor's pins, flat timing across both levels, and their bad cases |
 
