@@ -79,10 +79,17 @@ hold buffers                                 2,244
 Global routing then took 32 minutes and ended at 220 gcells of overflow (M6 119, M7
 43, M5 25). Its repair took 36 minutes and put 1,084 buffers on 953 nets, on long
 wires across the partitions. The incremental global route that follows it ran
-single-threaded for 1 h 50 min without ending, and was stopped. The placement
-estimate of those long wires falls short of their routes around the partitions, so
-the repair is left to global routing; buffering long wires at placement is the next
-thing to try.
+single-threaded for 1 h 50 min without ending, and was stopped. The flow calls that
+route with ``-end_incremental`` and its report file only: neither
+``-allow_congestion`` nor ``-congestion_iterations`` of the top's own settings is
+passed, so the router takes its stock 50 rip-up rounds against the standing overflow
+(the first route took 10 rounds in about 25 minutes) and would then stop on the
+overflow. The top's global-route hook now adds both settings to every
+``-end_incremental`` call. A global route of the new tree (section 5) was started with
+it in a folder of its own at the end of this run; its outcome was not known when the
+run was recorded. The placement estimate of the long wires also falls short of their
+routes around the partitions, so buffering long wires at placement remains to be
+tried.
 
 4 Flat timing, estimated
 ========================
@@ -182,5 +189,6 @@ global-route netlist, in Icarus, in 27 minutes.
 - The bank's detailed routing does not converge in its two dense windows; the next
   placement needs room there (lower density over the pending table's compares, and a
   look at the pins below the line buffers' SRAMs).
-- The top's global route repair needs its long wires buffered before global routing.
+- The top's global route with the incremental settings above has not been seen to
+  end; long wires may need buffering before global routing.
 - No new GDS, views or sign-off run of the bank or the top came from this run.

@@ -24,3 +24,22 @@ rename detailed_placement detailed_placement_stock
 proc detailed_placement {args} {
   detailed_placement_stock -max_displacement {60 60} {*}$args
 }
+
+# ---------------------------------------------------------------- incremental routes
+# After its repairs the flow routes the changed nets with -end_incremental,
+# without -allow_congestion or -congestion_iterations, so the global router
+# takes its stock 50 rip-up rounds against the top's standing overflow and
+# stops on it. The first such route ran 1 h 50 min single-threaded without
+# ending (run r011). Each -end_incremental call gets the top's own settings.
+rename global_route global_route_stock
+proc global_route {args} {
+  if {[lsearch -exact $args -end_incremental] >= 0} {
+    if {[lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    if {[lsearch -exact $args -congestion_iterations] < 0} {
+      lappend args -congestion_iterations 10
+    }
+  }
+  uplevel 1 [list global_route_stock {*}$args]
+}
