@@ -15,25 +15,31 @@ The hand-off set and its present state are given in the following table.
 ============================== ============================================ ==================
 Item                           Content                                      State
 ============================== ============================================ ==================
-GDS                            assembled block, partitions merged           not built
-LEF                            block abstract                               not built
-Liberty                        block timing, one file per corner            not built
-netlist                        final netlist of every level                 synthesis only
-SPEF                           extracted parasitics of every level          not built
+GDS                            assembled block, partitions merged           not built (ring stop
+                                                                            GDS built, r007)
+LEF                            block abstract                               target written
+                                                                            (make top-abstract),
+                                                                            not built
+Liberty                        block timing, one file per corner            as the LEF
+netlist                        final netlist of every level                 ring stop only
+SPEF                           extracted parasitics of every level          ring stop only
 SDC                            top constraints, func and shift modes        written
 sensor views                   LEF, Liberty (ss, tt, ff), behavioural model written
 partition budgets              specification, section 12                    written
-partition abstracts            LEF, Liberty slow and fast, from placement   built
-idle and full-load power       standard-cell power of both bench windows    not measured
+partition abstracts            LEF, Liberty slow, typical and fast          ring stop from its
+                                                                            routed database;
+                                                                            bank from its global
+                                                                            route
+idle and full-load power       standard-cell power of both bench windows    estimated (r011)
 ============================== ============================================ ==================
 
-The repository builds today the synthesized netlists of every level, the placed
-partitions and their abstracts, and the floorplan and placement of the top. No level
-has a clock tree or routing yet, so the GDS, the SPEF, the final netlists and the
-block's own LEF and Liberty are not produced, and the Makefile has no hand-off target.
-Neither the static IR drop nor the idle and full-load power has been computed. The
-block is not signed off. Every figure below that comes from a run is from placement
-with ideal clocks.
+The repository builds every level from its RTL. The ring stop partition is routed to
+GDS and has had its first whole sign-off run (OPEN, run r010). The bank partition is
+globally routed; its detailed routing has not converged (run r011). The top is placed,
+has its clock tree, and has been globally routed without finishing the repair that
+follows (run r011). ``make handoff`` collects the set above and stops on the first
+missing view, which it does today. The block is not signed off. The figures below name
+the run that made them; those from unrouted levels are estimates.
 
 The SDC is one file for both modes, chosen by SIGNOFF_MODE (func when unset, or shift).
 

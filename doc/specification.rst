@@ -546,7 +546,11 @@ gate.
 Port registers at every level stand behind no clock gate or branch of their own. They
 must be clocked within 62.5 ps (5% of the period) of the mean clock arrival of their
 level at every corner, and port budgets count from that mean. The top's tree balances
-each partition's insertion delay against its own registers.
+each partition's insertion delay against its own registers: each partition's clock pin
+has a branch of its own from the clk port, delay buffers on the early branches bring
+the partitions' registers (pin arrival plus the partition's own tree) within half a
+buffer of the latest partition's, and delay buffers at the root of the top's register
+tree bring the top's registers to the partitions' mean at the slow corner (run r011).
 
 6.2 Resets
 ----------
