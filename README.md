@@ -12,7 +12,8 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 The design is **not signed off**. The ring stop partition is routed to GDS and has had
 its first whole `signoff run` (run r010): SIGNOFF OPEN, with 24 checks passed (DRC,
-LVS, IR and power among them) and two open on the items in `signoff/pending` (14 pins
+IR, power and LVS among them; LVS traces the GDS's metal and vias to the cells' pins,
+since the kit has no device deck) and two open on the items in `signoff/pending` (14 pins
 over the slew limit on one net, five scan outputs without a buffer, one output at
 -0.19 ps). The bank partition's detailed routing did not converge in two dense windows
 (144 violations after ten passes, run r011), so the bank has no GDS and no sign-off
