@@ -50,7 +50,11 @@ x 40 to 50 um and y 40 to 60 um, and 57 in a second one, x 50 to 60 um and y 80 
 The first window holds 845 cells at 74% of its area, against 56 to 64% elsewhere,
 among them 195 XNOR2 and 76 XOR2 cells of the pending table's address compares.
 The second lies at 20% just below the line buffers' SRAMs (``u_lbuf0`` and
-``u_lbuf1``, from y 83.2 um). The router was still in its tenth pass when the run
+``u_lbuf1``, from y 83.2 um). The first window's density after each stage was read
+from the databases: 63% after global placement, 64% after detailed placement, and 74%
+after the clock tree stage, whose hold repair put 71 of its 2,644 hold buffers there
+(33 of the 2,644 feed a scan input and 49 a flop's D pin; the rest feed logic or
+other hold buffers). The router was still in its tenth pass when the run
 was stopped with the session, so the bank has no detailed route, GDS or sign-off
 run yet. The router writes no database before it ends, so the passes are lost.
 
@@ -187,8 +191,9 @@ global-route netlist, in Icarus, in 27 minutes.
 ======
 
 - The bank's detailed routing does not converge in its two dense windows; the next
-  placement needs room there (lower density over the pending table's compares, and a
-  look at the pins below the line buffers' SRAMs).
+  placement needs room there (the hold buffers of the clock tree stage fill the
+  pending table's compares from 64% to 74%; the pins below the line buffers' SRAMs
+  are still to be looked at).
 - The top's global route with the incremental settings above has not been seen to
   end; long wires may need buffering before global routing.
 - No new GDS, views or sign-off run of the bank or the top came from this run.
