@@ -187,7 +187,29 @@ The top's scan shift simulation is the first to include the top's own chains 3:0
 (r009 found them missing). It ran on the tree-stage netlist of the top and the bank's
 global-route netlist, in Icarus, in 27 minutes.
 
-7 Open
+7 Bank density trial
+====================
+
+To see whether the bank's dense window can be thinned at placement, the bank was
+placed again in a scratch checkout of the committed flow (with the buffered scan
+outputs and the 20% slew margin) at a placement density of 0.58 instead of 0.62, and
+taken through its clock tree stage (``make bank-cts PLACE_DENSITY=0.58``, 4 threads).
+Cell area in 10 x 10 um bins after the tree stage compares as follows.
+
+================================ ================= =================
+Figure                           0.62 (r007 tree)  0.58 (trial)
+================================ ================= =================
+densest bin                      76%               70%
+bins at 70% or more              7                 1
+setup, hold after the tree       +1.7, +5.0 ps     -8.4, +5.0 ps
+hold buffers                     2,644             2,901
+================================ ================= =================
+
+The trial thins the dense bins at a cost of 10 ps of setup at the tree stage and 257
+more hold buffers; the two runs also differ in the stitcher and the slew margin. The
+setting is not changed: whether the router converges on such a placement is untested.
+
+8 Open
 ======
 
 - The bank's detailed routing does not converge in its two dense windows; the next
