@@ -40,9 +40,12 @@ Pass   Violations  Elapsed      CPU
 7      177         13 min       20 min
 8      167         16 min       18 min
 9      144         26 min       28 min
+10     125         21 min       25 min
+11     95          18 min       20 min
+12     81          35 min       38 min
 ====== =========== ============ ============
 
-From the fourth pass on, CPU time equals elapsed time: the few regions that still
+From pass 8 on, CPU time nearly equals elapsed time: the few regions that still
 hold violations are routed one at a time, so threads no longer help. The report of
 pass 5 (``5_route_drc.rpt-5.rpt``) places 195 of its 258 violations in one window,
 x 40 to 50 um and y 40 to 60 um, and 57 in a second one, x 50 to 60 um and y 80 to
@@ -54,9 +57,9 @@ The second lies at 20% just below the line buffers' SRAMs (``u_lbuf0`` and
 from the databases: 63% after global placement, 64% after detailed placement, and 74%
 after the clock tree stage, whose hold repair put 71 of its 2,644 hold buffers there
 (33 of the 2,644 feed a scan input and 49 a flop's D pin; the rest feed logic or
-other hold buffers). The router was still in its tenth pass when the run
-was stopped with the session, so the bank has no detailed route, GDS or sign-off
-run yet. The router writes no database before it ends, so the passes are lost.
+other hold buffers). The router was in pass 13 when this record was written.
+It writes no database before it ends, so the bank has no detailed route, GDS or
+sign-off run from this run.
 
 3 Top rebuild
 =============

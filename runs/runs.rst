@@ -12,8 +12,8 @@ given once the level has been routed; the top's overflow in r008 is that of glob
 route. Row r009 gives flat timing across both levels, estimated on the clock tree
 databases. Row r010 is the ring stop's whole sign-off run, whose figures
 ``signoff run --record`` writes to ``runs/signoff.csv``; the DRC column there is
-sign-off's own count. The bank row of r011 gives the detailed router's count when
-it was stopped. Area is standard-cell area without macros.
+sign-off's own count. The bank row of r011 gives the detailed router's count after its
+pass 12 (the thirteenth, counted from 0), the last one finished when it was recorded. Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 Run   Level             Stage         WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC   Area (um2)
@@ -33,7 +33,7 @@ r007  ssp_ring_stop     routed        +1.6      0          +2.4      0          
 r008  ssp_top           clock tree    +2.6      0          -37.1     239        n/a   see record
 r009  all               own checks    -150.1    -28.7      -130.2    n/a        n/a   see record
 r010  ssp_ring_stop     sign-off      -0.2      -0.0002    +1.1      0          0     5684.5
-r011  ssp_bank          detailed rte  n/a       n/a        n/a       0          144   stopped
+r011  ssp_bank          detailed rte  n/a       n/a        n/a       0          81    unfinished
 r011  ssp_top           clock tree    +3.8      0          +10.0     220        n/a   see record
 r011  all               flat, est.    -98.9     -7.42      -14.1     n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============

@@ -16,7 +16,7 @@ IR, power and LVS among them; LVS traces the GDS's metal and vias to the cells' 
 since the kit has no device deck) and two open on the items in `signoff/pending` (14 pins
 over the slew limit on one net, five scan outputs without a buffer, one output at
 -0.19 ps). The bank partition's detailed routing did not converge in two dense windows
-(144 violations after ten passes, run r011), so the bank has no GDS and no sign-off
+(81 violations after 13 passes, run r011), so the bank has no GDS and no sign-off
 run yet. The top was rebuilt into global routing, which ended at 220 gcells of
 overflow and then stalled in the repair that follows it; its tree stage was run again
 with the partitions' clock branches balanced against each other (run r011). It has no
