@@ -747,6 +747,47 @@ module ssp_tb;
     end
     drain();
     snoop_queue_rounds();
+    parked_snoops();
+  endtask
+
+  // Snoops wait in the queues of entries 16 to 23 and then 8 to 15 of bank 1
+  // while lower entries drain theirs, one entry at a time in entry order. A
+  // drain that takes from another entry's queue replays a snoop before its
+  // line retires, or loses it. The first round leaves entries 6 to 15
+  // pending, the second retires every entry.
+  task automatic parked_snoops();
+    ssp_txn writers [TABLE_DEPTH];
+    int     parked [2][14] = '{'{0, 1, 2, 3, 4, 5, 16, 17, 18, 19, 20, 21, 22, 23},
+                               '{0, 1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 13, 14, 15}};
+    int     serial_line;
+
+    serial_line = 0;
+    foreach (writers[entry]) begin
+      writers[entry] = null;
+    end
+    foreach (parked[round]) begin
+      for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
+        if (writers[entry] == null) begin
+          writers[entry] = must_issue(pick_core(), OP_WRITE, line_of_bank(1, 2100 + serial_line), 1);
+          writers[entry].expect_kind = KIND_ACCEPT;
+          serial_line++;
+          wait_ack(writers[entry]);
+        end
+      end
+      foreach (parked[round][index]) begin
+        bounce_any(writers[parked[round][index]].line, index % 4);
+      end
+      wait_snoops_in(14);
+
+      foreach (writers[entry]) begin
+        if (round == 1 || entry < 6 || entry >= 16) begin
+          env.release_data(writers[entry]);
+          wait_complete(writers[entry]);
+          writers[entry] = null;
+        end
+      end
+      wait_replays();
+    end
   endtask
 
   // next stop with a snoop credit, round robin
@@ -836,6 +877,57 @@ module ssp_tb;
   endtask
 
   // ---------------------------------------------------------------- resources
+  // Sixteen Writes of one set take entries 0, 1, 3, 5, 7 and 8 to 18, with
+  // Writes of another set between the first ones, so the set's entries are
+  // spread over the whole table. The next request to the set is retried for
+  // its set, and a request to each pending line for its line.
+  task automatic set_spread();
+    localparam int SET       = 9'h0A5;
+    localparam int OTHER_SET = 9'h14A;
+    ssp_txn members [$];
+    ssp_txn others [$];
+    ssp_txn txn;
+    ssp_txn extra;
+    bit     in_set [8] = '{1, 1, 0, 1, 0, 1, 0, 1};
+
+    for (int entry = 0; entry < 19; entry++) begin
+      if (entry < 8 && !in_set[entry]) begin
+        txn = must_issue(pick_core(), OP_WRITE, line_in_set(2, OTHER_SET, others.size()), 1);
+        others.push_back(txn);
+      end else begin
+        txn = must_issue(pick_core(), OP_WRITE, line_in_set(2, SET, members.size()), 1);
+        members.push_back(txn);
+      end
+      txn.expect_kind = KIND_ACCEPT;
+      wait_ack(txn);
+    end
+
+    extra = must_issue(pick_core(), OP_READ, line_in_set(2, SET, members.size()));
+    extra.expect_kind = KIND_RETRY;
+    extra.auto_resend = 0;
+    wait_ack(extra);
+    foreach (members[index]) begin
+      txn = must_issue(pick_core(), OP_READ, members[index].line);
+      txn.expect_kind = KIND_RETRY;
+      txn.auto_resend = 0;
+      wait_ack(txn);
+      env.core_done(txn);
+    end
+
+    env.release_data(members[members.size() - 1]);
+    wait_complete(members[members.size() - 1]);
+    extra.expect_kind = KIND_ACCEPT;
+    env.resend(extra);
+    wait_complete(extra);
+    foreach (members[index]) begin
+      env.release_data(members[index]);
+    end
+    foreach (others[index]) begin
+      env.release_data(others[index]);
+    end
+    drain();
+  endtask
+
   task automatic test_resources();
     ssp_txn held [$];
     ssp_txn extra;
@@ -864,6 +956,7 @@ module ssp_tb;
     end
     drain();
     held.delete();
+    set_spread();
 
     // pending table full; with 24 entries and 32 buffer slots the slots never run out first
     for (int index = 0; index < TABLE_DEPTH; index++) begin
