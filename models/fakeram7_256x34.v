@@ -74,6 +74,22 @@ module fakeram7_256x34 (
     return 1'b1;
   endfunction
 
+  // ---------------------------------------------------------------- clock edge count
+  int bank;
+
+  initial begin
+    bank = sram_bank($sformatf("%m"));
+    if (bank >= 0) begin
+      sram_models[bank] = sram_models[bank] + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bank >= 0) begin
+      sram_edges[bank] = sram_edges[bank] + 1;
+    end
+  end
+
   // ---------------------------------------------------------------- port
   always @(posedge clk) begin : port
     reg [33:0] word;

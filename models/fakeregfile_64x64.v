@@ -14,8 +14,31 @@ module fakeregfile_64x64 (
   input  wire [63:0] wmask_in
 );
 
+  // Icarus takes a package variable as an assignment target only when it is
+  // imported.
+  import ssp_tb_pkg::*;
+
   reg [63:0] mem [0:63];
 
+  // ---------------------------------------------------------------- clock edge count
+  // Both clocks come from the bank's gated clock, so the read clock alone is
+  // counted.
+  int bank;
+
+  initial begin
+    bank = sram_bank($sformatf("%m"));
+    if (bank >= 0) begin
+      sram_models[bank] = sram_models[bank] + 1;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (bank >= 0) begin
+      sram_edges[bank] = sram_edges[bank] + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------- ports
   // read port, data one cycle after the enable is sampled
   always @(posedge rclk) begin
     if (ren_in) begin

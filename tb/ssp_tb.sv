@@ -12,6 +12,11 @@ module ssp_tb;
   localparam int HOME        = 5;
   localparam int MAX_CYCLES  = 40000;
   localparam int TABLE_DEPTH = 24;
+  localparam int BANK_SRAMS  = 6;
+
+  // A bank's gate may pass edges for the wake's three cycles after a transfer
+  // into the bank and the work flag's one cycle after its last activity.
+  localparam int GATE_HOLD   = 4;
 
   // ==========================================================================
   // Clock and ports
@@ -219,6 +224,57 @@ module ssp_tb;
   end
 
   // ==========================================================================
+  // Bank root clock gates, seen through the SRAM models' clock edges
+  // ==========================================================================
+  // The models count on the gated clock's rising edge, so the counts are
+  // read at the falling edge, where that edge's count is complete.
+  int sram_edges_seen [4] = '{0, 0, 0, 0};
+  int sram_last_edge  [4] = '{-1, -1, -1, -1};
+  int gate_close_max      = -1;
+
+  always @(negedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (ssp_tb_pkg::sram_edges[bank] != sram_edges_seen[bank]) begin
+        sram_edges_seen[bank] = ssp_tb_pkg::sram_edges[bank];
+        sram_last_edge[bank] = env.cycle;
+      end
+    end
+  end
+
+  function automatic void check_sram_models();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (ssp_tb_pkg::sram_models[bank] != BANK_SRAMS) begin
+        bench_error($sformatf("bank %0d has %0d SRAM models counting its clock, expected %0d",
+                              bank, ssp_tb_pkg::sram_models[bank], BANK_SRAMS));
+      end
+    end
+  endfunction
+
+  // No edge on the bank's SRAMs after cycle last_allowed.
+  function automatic void check_gate_closed(input int bank, input int last_allowed, input string after);
+    if (sram_last_edge[bank] > last_allowed) begin
+      bench_error($sformatf("bank %0d SRAMs clocked in cycle %0d, gate not closed by cycle %0d %s",
+                            bank, sram_last_edge[bank], last_allowed, after));
+    end
+  endfunction
+
+  // No edge on the bank's SRAMs more than GATE_HOLD cycles after the cycle
+  // last_out, in which the slice sent the last message of the bank's work.
+  function automatic void check_gate_closing(input int bank, input int last_out, input string after);
+    if (sram_last_edge[bank] - last_out > gate_close_max) begin
+      gate_close_max = sram_last_edge[bank] - last_out;
+    end
+    check_gate_closed(bank, last_out + GATE_HOLD, after);
+  endfunction
+
+  // Some edge on the bank's SRAMs after cycle first.
+  function automatic void check_gate_opened(input int bank, input int first, input string cause);
+    if (sram_last_edge[bank] <= first) begin
+      bench_error($sformatf("bank %0d SRAMs saw no clock edge after cycle %0d for %s", bank, first, cause));
+    end
+  endfunction
+
+  // ==========================================================================
   // AXI4-Lite master, aligned to aclk through axi_phase
   // ==========================================================================
   // Returns at the falling clk edge before a rising aclk edge, where the
@@ -419,6 +475,7 @@ module ssp_tb;
 
   task automatic start_slice();
     power_up();
+    check_sram_models();
     reg_check(12'h000);
     set_control(1);
     wait_clear();
@@ -558,6 +615,7 @@ module ssp_tb;
     real full_end;
     real idle_start;
     real idle_end;
+    int  idle_cycle;
 
     warmup = 600;
     window = 3000;
@@ -585,8 +643,12 @@ module ssp_tb;
     $display("FIGURE full_end_ns %0.3f", full_end);
     cycles(100);
     idle_start = $realtime;
+    idle_cycle = env.cycle;
     cycles(600);
     idle_end = $realtime;
+    for (int bank = 0; bank < 4; bank++) begin
+      check_gate_closed(bank, idle_cycle, "in the idle window");
+    end
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", idle_end);
     $display("FIGURE cycles %0d", env.cycle);
@@ -688,9 +750,19 @@ module ssp_tb;
     ssp_txn probe;
     line_t  line;
     int     stops [6] = '{1, 2, 3, 4, 6, 7};
+    int     quiet;
+    int     bounced;
+    int     replayed;
 
     start_slice();
     env.strict_latency = 1;
+
+    // every gate closed once the victim-state clear has ended
+    quiet = env.cycle;
+    cycles(40);
+    for (int bank = 0; bank < 4; bank++) begin
+      check_gate_closed(bank, quiet, "after the victim-state clear");
+    end
 
     // not pending: replayed at once
     for (int index = 0; index < 4; index++) begin
@@ -732,19 +804,39 @@ module ssp_tb;
     wait_complete(racer, 2000);
     cycles(40);
 
-    // snoops to idle banks, then requests after growing idle gaps
+    // snoops to idle banks, each opening its own bank's gate alone
     for (int bank = 0; bank < 4; bank++) begin
+      quiet = env.cycle;
       cycles(80);
+      for (int other = 0; other < 4; other++) begin
+        check_gate_closed(other, quiet, "in an idle window");
+      end
+      bounced = env.cycle;
       void'(env.bounce_snoop(stops[bank], line_of_bank(bank, 30), bank, 1));
+      wait_replay(replayed);
+      cycles(2 * GATE_HOLD);
+      check_gate_opened(bank, bounced, "a bounced snoop");
+      check_gate_closing(bank, replayed, "after the snoop's replay");
+      for (int other = 0; other < 4; other++) begin
+        if (other != bank) begin
+          check_gate_closed(other, quiet, "while another bank took a snoop");
+        end
+      end
     end
+
+    // requests after growing idle gaps
     cycles(60);
     for (int gap = 0; gap < 12; gap++) begin
       probe = must_issue(pick_core(), (gap % 2) ? OP_WRITE : OP_READ, line_of_bank(gap % 4, 40 + gap), 0, 1, gap % 2);
       wait_complete(probe);
+      check_gate_opened(gap % 4, probe.issue_cycle, probe.name());
       cycles(gap);
+      check_gate_closing(gap % 4, probe.done_cycle, {"after ", probe.name()});
       void'(env.bounce_snoop(stops[gap % 6], line_of_bank(gap % 4, 60 + gap), 1, 1));
       cycles(gap);
     end
+    $display("NOTE bank SRAM clocks stopped at most %0d cycles after the bank's last message left the slice, %0d allowed",
+             gate_close_max, GATE_HOLD);
     drain();
     snoop_queue_rounds();
     parked_snoops();
@@ -800,6 +892,26 @@ module ssp_tb;
       end
     end
     bench_error("bench: no stop has a snoop credit");
+  endtask
+
+  // cycle in which the one bounced snoop in flight leaves the slice
+  task automatic wait_replay(output int cycle);
+    int waited;
+    bit arrived;
+    waited = 0;
+    while (env.board.snoops_waiting() == 0 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    arrived = env.board.snoops_waiting() > 0;
+    while (env.board.snoops_waiting() > 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    cycle = env.cycle;
+    if (!arrived || env.board.snoops_waiting() > 0) begin
+      bench_error("bench: bounced snoop to an idle bank not replayed");
+    end
   endtask
 
   task automatic wait_snoops_in(input int count);
