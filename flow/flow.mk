@@ -30,24 +30,33 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 # settings or scripts changed are removed first, so that they are redone.
 fresh_settings = bash $(FLOW_DIR)/scripts/stage_settings.sh $(1) $(call results,$(1)) $(BUILD_DIR)/$(1)/settings
 
-# Timing views one corner a session, from the routed stage: with both corners
-# loaded, the fast view would take the slow corner's clock to output.
+# Post-route repair round on a routed level, written as its own variant: the
+# round's database becomes that variant's 6_1_fill.odb, from which ORFS makes
+# the final report and GDS. Nets at the detailed router's last markers are
+# routed again. The round is redone only when its inputs' content changed.
+eco_results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco
+eco = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check || { \
+    $(call orfs,$(1),FLOW_VARIANT=eco \
+      run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
+      ECO_DB=$(call results,$(1))/6_final.odb \
+      ECO_DRC_REPORT=$(BUILD_DIR)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt) && \
+    $(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds) && \
+    bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp; }
+
+# Each level's final variant: the bank's is its repair round, while the ring
+# stop's round has not been run on its routed database.
+final_variant_ssp_bank      = eco
+final_variant_ssp_ring_stop = base
+
+# Timing views one corner a session, from the level's final variant: with both
+# corners loaded, the fast view would take the slow corner's clock to output.
 ABSTRACT_STAGE ?= 6_final
 views = for corner in slow fast typ; do \
-    $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-      ABSTRACT_SOURCE=$(ABSTRACT_STAGE) VIEW_CORNER=$$corner CORNERS=$$corner) || exit 1; \
+    $(call orfs,$(1),FLOW_VARIANT=$(final_variant_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+      RUN_LOG_NAME_STEM=views_$$corner ABSTRACT_SOURCE=$(ABSTRACT_STAGE) VIEW_CORNER=$$corner CORNERS=$$corner) || exit 1; \
   done
 
 signoff_run = taskset -c $(cpus_$(1)) signoff run -j $(FLOW_CORES) signoff/$(1).toml
-
-# Post-route repair round on a routed level, written as its own variant: the
-# round's database becomes that variant's 6_1_fill.odb, from which ORFS makes
-# the final report and GDS.
-ECO_VARIANT ?= eco
-eco = $(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) \
-    run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_route_eco \
-    ECO_DB=$(call results,$(1))/6_final.odb) && \
-  $(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
 
 # ---------------------------------------------------------------- bank
 .PHONY: bank-synth bank-size bank-settings bank-floorplan bank-global-place bank-place bank-check bank-early
@@ -92,17 +101,17 @@ bank-route: bank-settings
 bank-final: bank-settings
 	$(call orfs,ssp_bank,finish)
 
-bank-abstract: bank-final
+bank-abstract: bank-eco
 	$(call views,ssp_bank)
 
-bank-report: bank-final
-	$(call orfs,ssp_bank,run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
+bank-report: bank-eco
+	$(call orfs,ssp_bank,FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-bank-signoff: bank-final
+bank-signoff: bank-eco
 	$(call signoff_run,ssp_bank)
 
-bank-eco:
-	$(call eco,ssp_bank)
+bank-eco: bank-final
+	@$(call eco,ssp_bank)
 
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank
@@ -157,8 +166,8 @@ ring-report: ring-final
 ring-signoff: ring-final
 	$(call signoff_run,ssp_ring_stop)
 
-ring-eco:
-	$(call eco,ssp_ring_stop)
+ring-eco: ring-final
+	@$(call eco,ssp_ring_stop)
 
 ring-clean:
 	rm -rf $(BUILD_DIR)/ssp_ring_stop

@@ -12,7 +12,7 @@ TOP_CORES     ?= 3
 TOP_CPUS      ?= 12-14
 
 # Views of the hardened blocks; each may be pointed elsewhere on make's command line.
-BANK_VIEWS    ?= $(TOP_PROJECT)/build/ssp_bank/results/asap7/ssp_bank/base
+BANK_VIEWS    ?= $(TOP_PROJECT)/build/ssp_bank/results/asap7/ssp_bank/eco
 RING_VIEWS    ?= $(TOP_PROJECT)/build/ssp_ring_stop/results/asap7/ssp_ring_stop/base
 SENSOR_VIEWS  ?= $(TOP_PROJECT)/views
 BANK_GDS      ?= $(BANK_VIEWS)/6_final.gds

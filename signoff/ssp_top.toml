@@ -23,9 +23,9 @@ sdc  = ["flow/constraints/ssp_top.sdc"]
 # ---------------------------------------------------------------- hardened partitions
 [[macro]]
 name = "ssp_bank"
-lef  = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank.lef"
-gds  = "build/ssp_bank/results/asap7/ssp_bank/base/6_final.gds"
-lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_fast.lib" }
+lef  = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank.lef"
+gds  = "build/ssp_bank/results/asap7/ssp_bank/eco/6_final.gds"
+lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank_fast.lib" }
 
 [[macro]]
 name = "ssp_ring_stop"

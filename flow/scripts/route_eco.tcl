@@ -11,15 +11,18 @@ set source_db     [expr {[env_var_exists_and_non_empty ECO_DB] ? $::env(ECO_DB) 
 set source_stem   [file rootname $source_db]
 set source_spef   [expr {[env_var_exists_and_non_empty ECO_SPEF] ? $::env(ECO_SPEF) : "$source_stem.spef"}]
 set setup_margin  [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_margin   $::env(HOLD_SLACK_MARGIN)
+set hold_margin   [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set slew_margin   $::env(SLEW_MARGIN)
 set cap_margin    [expr {[env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0}]
 set port_buffer   BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 set report_file   $::env(REPORTS_DIR)/6_route_eco.rpt
+set drc_report    [expr {[env_var_exists_and_non_empty ECO_DRC_REPORT] ? $::env(ECO_DRC_REPORT) : ""}]
+set drc_halo      [expr {[env_var_exists_and_non_empty ECO_DRC_HALO] ? $::env(ECO_DRC_HALO) : 1.0}]
+set keepout       [expr {[env_var_exists_and_non_empty ECO_KEEPOUT] ? $::env(ECO_KEEPOUT) : ""}]
 
-foreach file [list $source_db $source_stem.sdc] {
-  if {![file exists $file]} {
-    error "route_eco: $file not found"
+foreach path [concat [list $source_db $source_stem.sdc] $drc_report] {
+  if {![file exists $path]} {
+    error "route_eco: $path not found"
   }
 }
 
@@ -115,12 +118,12 @@ proc pin_names {net} {
 
 # Cells whose master, place and orientation are unchanged stay locked, so
 # that only new and resized cells move.
-proc legalize_changed {} {
+proc legalize_changed {{evict 1}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::cell_before($name)]
-        && $::cell_before($name) eq [signature $inst]} {
+        && $::cell_before($name) eq [signature $inst] && !($evict && [dict exists $::evicted $name])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -129,6 +132,77 @@ proc legalize_changed {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc overlaps {rect box} {
+  lassign $box x1 y1 x2 y2
+  return [expr {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2}]
+}
+
+# Router markers: the nets they name, and their boxes in database units
+proc read_markers {path halo} {
+  set nets {}
+  set boxes {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend nets [string map {\\ ""} [string range $source 4 end]]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [microns [expr {$x1 - $halo}]] [microns [expr {$y1 - $halo}]] \
+                          [microns [expr {$x2 + $halo}]] [microns [expr {$y2 + $halo}]]]
+    } elseif {[regexp {^\s*violation type:} $line] || [string trim $line] eq ""} {
+      continue
+    } else {
+      error "route_eco: unparsed line in $path: $line"
+    }
+  }
+  close $channel
+  return [list [lsort -unique $nets] $boxes]
+}
+
+# Signal nets of the cells and macro pins inside the boxes
+proc nets_in_boxes {boxes} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inside 0
+    foreach box $boxes {
+      if {[overlaps [$inst getBBox] $box]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set macro [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$macro} {
+        set near 0
+        foreach box $boxes {
+          if {[overlaps [$iterm getBBox] $box]} {
+            set near 1
+          }
+        }
+        if {!$near} {
+          continue
+        }
+      }
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # ---------------------------------------------------------------- parasitics
@@ -158,9 +232,48 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [pin_names $net]
 }
 
+# ---------------------------------------------------------------- keep-out boxes
+# Placement blockages where the router could not reach macro pins past the
+# cells beside them. Standard cells inside are moved out by the legalizer.
+set evicted {}
+set keepout_boxes {}
+foreach entry [split $keepout ";"] {
+  if {[llength $entry] == 0} {
+    continue
+  }
+  if {[llength $entry] != 4} {
+    error "route_eco: keep-out box needs four numbers: $entry"
+  }
+  lassign $entry x1 y1 x2 y2
+  set box [list [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+  odb::dbBlockage_create $block {*}$box
+  lappend keepout_boxes $box
+  foreach inst [$block getInsts] {
+    if {![overlaps [$inst getBBox] $box]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+      dict set evicted [$inst getName] 1
+    } elseif {[$inst getPlacementStatus] ne "NONE"} {
+      error "route_eco: keep-out box $entry covers [$inst getName], which cannot move"
+    }
+  }
+}
+puts "route_eco: [dict size $evicted] cells to move out of [llength $keepout_boxes] keep-out boxes"
+
+# ---------------------------------------------------------------- router markers
+set marker_nets {}
+if {$drc_report ne ""} {
+  lassign [read_markers $drc_report $drc_halo] named marker_boxes
+  set marker_nets [lsort -unique [concat $named [nets_in_boxes $marker_boxes]]]
+  puts "route_eco: [llength $marker_boxes] router markers, [llength $marker_nets] nets around them"
+}
+
 # The resizer legalizes every buffer it inserts, which needs the detailed
 # placer's grid. One pass with every cell locked builds it and moves nothing.
-legalize_changed
+# The cells of the keep-out boxes move with the repairs' cells, since the
+# resizer's estimates follow the kept global routes.
+legalize_changed 0
 
 # ---------------------------------------------------------------- port buffers
 foreach port $ports {
@@ -203,6 +316,24 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [pin_names $net])} {
     dict set touched $name 1
   }
+}
+
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name 1
+  }
+}
+set still_inside 0
+foreach box $keepout_boxes {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [overlaps [$inst getBBox] $box]} {
+      incr still_inside
+    }
+  }
+}
+if {$still_inside > 0} {
+  error "route_eco: $still_inside cells still inside the keep-out boxes"
 }
 
 # ---------------------------------------------------------------- unroute touched nets
@@ -280,25 +411,29 @@ set labels {
   cap_count   "max capacitance violations"
   port_count  "unbuffered output ports"
 }
-set out [open $report_file w]
-puts $out "source        $source_db"
-puts $out "parasitics    $source_spef (before), extracted (after)"
-puts $out "margins       setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %, capacitance $cap_margin %"
-puts $out ""
-puts $out [format "%-28s %10s %10s" "" before after]
+set summary [open $report_file w]
+puts $summary "source        $source_db"
+puts $summary "parasitics    $source_spef (before), extracted (after)"
+puts $summary "margins       setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %, capacitance $cap_margin %"
+puts $summary ""
+puts $summary [format "%-28s %10s %10s" "" before after]
 foreach {key label} $labels {
-  puts $out [format "%-28s %10s %10s" $label [dict get $before $key] [dict get $after $key]]
+  puts $summary [format "%-28s %10s %10s" $label [dict get $before $key] [dict get $after $key]]
 }
-puts $out ""
-puts $out [format "%-28s %10s" "port buffers added" [llength $ports]]
-puts $out [format "%-28s %10s" "cells added" $added_cells]
-puts $out [format "%-28s %10s" "cells resized or moved" $resized_cells]
-puts $out [format "%-28s %10s" "nets routed again" [llength $unrouted]]
-puts $out [format "%-28s %10s" "router violations" $drc_count]
-puts $out [format "%-28s %10s" "antenna violations" $antenna_count]
-puts $out [format "%-28s %10s" "antenna repair rounds" $antenna_rounds]
-puts $out [format "%-28s %10s" "wall time (min)" [format %.1f [expr {([clock seconds] - $start_time) / 60.0}]]]
-puts $out ""
-puts $out "buffered ports: $ports"
-close $out
-puts [exec cat $report_file]
+puts $summary ""
+puts $summary [format "%-28s %10s" "port buffers added" [llength $ports]]
+puts $summary [format "%-28s %10s" "cells added" $added_cells]
+puts $summary [format "%-28s %10s" "cells resized or moved" $resized_cells]
+puts $summary [format "%-28s %10s" "cells out of keep-out boxes" [dict size $evicted]]
+puts $summary [format "%-28s %10s" "nets at router markers" [llength $marker_nets]]
+puts $summary [format "%-28s %10s" "nets routed again" [llength $unrouted]]
+puts $summary [format "%-28s %10s" "router violations" $drc_count]
+puts $summary [format "%-28s %10s" "antenna violations" $antenna_count]
+puts $summary [format "%-28s %10s" "antenna repair rounds" $antenna_rounds]
+puts $summary [format "%-28s %10s" "wall time (min)" [format %.1f [expr {([clock seconds] - $start_time) / 60.0}]]]
+puts $summary ""
+puts $summary "buffered ports: $ports"
+close $summary
+set summary [open $report_file]
+puts [read $summary]
+close $summary

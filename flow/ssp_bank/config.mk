@@ -37,3 +37,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
 # Twenty passes bound the first routed bank's time; what is left is listed as a
 # routing miss and mended on the routed database.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# ---------------------------------------------------------------- post-route repair
+# Twelve of the router's 14 last markers lay at the lower east corner of
+# u_lbuf1.u_mem, where its M4 pins meet the rows below the macro and the
+# column beside it (run r013). The round moves the cells out of that corner
+# and routes its nets again.
+export ECO_KEEPOUT     = 56.484 81.8 58.0 85.6 ; 54.5 81.27 56.376 82.08
