@@ -19,7 +19,7 @@ RTL, and the four-state reset simulation passes.
    "O2", "One acknowledge merge register serves both rings. Two busy slots in a sustained run delay every later acknowledge, and one leaves after 9 cycles with its own ring's slot free.", "high", "Two acknowledge lanes, a 32-entry queue and two acknowledges a cycle, with the other ring taken when the preferred slot is busy (refined by R6). Done uses only a lane that no request acknowledge needs.", "test=ack_busy", "bench passes"
    "O3", "Gating the payload by slot valid also froze the reservation tag. An empty reserved slot lost its tag, or a full slot's tag was copied onto the next empty slot.", "medium", "Valid bits and tags are clocked every cycle. Only destination and payload are loaded under slot valid.", "test=starvation, mutants", "bench passes, mutants pass"
    "O4", "After a retire a new request to the line was accepted before the queued snoops were replayed, and a later bounced snoop overtook them.", "medium", "The entry stays valid for matching until its snoop queue is empty, and later bounced snoops join the queue.", "test=snoops, bank pipeline model", "bench passes, model passes"
-   "O5", "The bank's root gate opened only ahead of a request. A bounced snoop to an idle bank got no clock, and the wake fell before the work flag took over.", "high", "Gate enable is reset or clear or wake or work flag. The wake is high in the cycle that ends with every transfer edge and holds three cycles. The work flag covers every stage, queue, entry and write-back.", "test=snoops (the gate opens for a bounced snoop); idle power script (the gate closes when the bank is idle)", "bench passes; no bench run observes the gate closing, so the bank's mutants that hold it open survive (run record r014)"
+   "O5", "The bank's root gate opened only ahead of a request. A bounced snoop to an idle bank got no clock, and the wake fell before the work flag took over.", "high", "Gate enable is reset or clear or wake or work flag. The wake is high in the cycle that ends with every transfer edge and holds three cycles. The work flag covers every stage, queue, entry and write-back.", "test=snoops (the gate opens for a bounced snoop and closes within four cycles of the last message), test=workload (no SRAM clock edge in an idle window), idle power script", "bench passes; the bank's mutants that hold the gate open are caught (run record r014)"
    "L1", "The victim-state clear after reset needs 256 clocked cycles. With the bank's gate closed it never ran, and the bank retried every request for ever.", "high", "The clear is a term of the gate enable.", "test=resets, four-state reset simulation", "bench passes, four-state simulation passes (run r009)"
    "L2", "A root gate on the ring stop's slot path, closed by a control write or by the AXI reset, repeats the last slot every cycle and drops every arriving slot.", "high", "The slot path has no gate. A disabled stop passes every slot unchanged, a stop in reset drives empty slots, and the ring's agents share one core reset.", "test=disable, test=resets", "bench passes"
    "L3", "The 17th request to one set of 16 ways is accepted and then finds every way in flight.", "high", "The match stage counts the set's pending entries and retries the 17th request. A parity error is repaired from the pending table.", "test=resources, test=parity", "bench passes"
