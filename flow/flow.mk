@@ -43,9 +43,10 @@ eco = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check || { \
     $(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds) && \
     bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp; }
 
-# Each level's final variant: the bank's is its repair round, while the ring
-# stop's round has not been run on its routed database.
-final_variant_ssp_bank      = eco
+# Each level's final variant. The bank's repair round of run r014 left 10,598
+# rule violations that its router did not report, so neither partition takes
+# its round's result yet.
+final_variant_ssp_bank      = base
 final_variant_ssp_ring_stop = base
 
 # Timing views one corner a session, from the level's final variant: with both
@@ -101,13 +102,13 @@ bank-route: bank-settings
 bank-final: bank-settings
 	$(call orfs,ssp_bank,finish)
 
-bank-abstract: bank-eco
+bank-abstract: bank-final
 	$(call views,ssp_bank)
 
-bank-report: bank-eco
-	$(call orfs,ssp_bank,FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
+bank-report: bank-final
+	$(call orfs,ssp_bank,run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-bank-signoff: bank-eco
+bank-signoff: bank-final
 	$(call signoff_run,ssp_bank)
 
 bank-eco: bank-final

@@ -12,7 +12,7 @@ TOP_CORES     ?= 3
 TOP_CPUS      ?= 12-14
 
 # Views of the hardened blocks; each may be pointed elsewhere on make's command line.
-BANK_VIEWS    ?= $(TOP_PROJECT)/build/ssp_bank/results/asap7/ssp_bank/eco
+BANK_VIEWS    ?= $(TOP_PROJECT)/build/ssp_bank/results/asap7/ssp_bank/base
 RING_VIEWS    ?= $(TOP_PROJECT)/build/ssp_ring_stop/results/asap7/ssp_ring_stop/base
 SENSOR_VIEWS  ?= $(TOP_PROJECT)/views
 BANK_GDS      ?= $(BANK_VIEWS)/6_final.gds
@@ -145,10 +145,14 @@ top-abstract: top-final
 # ---------------------------------------------------------------- reports
 # Timing at the slow corner, a layout picture, and a global route of the
 # placed design for the ring's M6 crossing over the banks.
-.PHONY: top-report top-congestion
+.PHONY: top-report top-congestion top-routed-report
 top-report:
 	QT_QPA_PLATFORM=offscreen $(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/ssp_top/place_report.tcl \
 	  RUN_LOG_NAME_STEM=place_report OR_ARGS=-gui)
+
+# Figures and picture of the routed top, as for the partitions
+top-routed-report:
+	$(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
 top-congestion:
 	$(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/ssp_top/congestion.tcl RUN_LOG_NAME_STEM=congestion)

@@ -8,8 +8,7 @@ ANALYSIS_DIR     ?= $(ANALYSIS_PROJECT)/build/analysis
 ANALYSIS_THREADS ?= 2
 ANALYSIS_STAGE   ?= 6_final
 
-# The bank's final results are those of its post-route repair round.
-analysis_results = $(ANALYSIS_PROJECT)/build/$(1)/results/asap7/$(1)/$(if $(filter ssp_bank,$(1)),eco,base)
+analysis_results = $(ANALYSIS_PROJECT)/build/$(1)/results/asap7/$(1)/base
 
 # Databases of every level; each may be pointed elsewhere on make's command line.
 BANK_ODB         ?= $(call analysis_results,ssp_bank)/$(ANALYSIS_STAGE).odb

@@ -9,14 +9,7 @@ OUT=${HANDOFF_DIR:-build/handoff}
 rm -rf "$OUT"
 mkdir -p "$OUT"/{gds,lef,lib,netlist,spef,sdc,reports}
 
-# The bank's final results are those of its post-route repair round.
-results() {
-  if [ "$1" = ssp_bank ]; then
-    echo "build/$1/results/asap7/$1/eco"
-  else
-    echo "build/$1/results/asap7/$1/base"
-  fi
-}
+results() { echo "build/$1/results/asap7/$1/base"; }
 
 # Every view must exist: a missing one stops the hand-off.
 take() {

@@ -4,8 +4,7 @@
 
 SIM_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_CHECKS_DIR  ?= $(SIM_CHECKS_ROOT)/build/sim_checks
-# The bank's final results are those of its post-route repair round.
-SIM_RESULTS      = $(SIM_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/$(if $(filter ssp_bank,$(1)),eco,base)
+SIM_RESULTS      = $(SIM_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base
 
 # A netlist variable left empty takes the level's final netlist from its flow
 # results (6_final.v, or written from 6_final.odb).

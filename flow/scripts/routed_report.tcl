@@ -68,7 +68,12 @@ foreach corner $::env(CORNERS) {
 # ---------------------------------------------------------------- route
 set antennas [check_antennas]
 set violations "unknown"
-set log [open $::env(LOG_DIR)/5_2_route.log]
+# A post-route repair round logs its own detailed route.
+set route_log $::env(LOG_DIR)/5_2_route.log
+if {![file exists $route_log]} {
+  set route_log $::env(LOG_DIR)/6_route_eco.log
+}
+set log [open $route_log]
 foreach line [split [read $log] \n] {
   if {[regexp {Number of violations = ([0-9]+)} $line -> count]} {
     set violations $count

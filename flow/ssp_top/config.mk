@@ -18,9 +18,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # ---------------------------------------------------------------- hardened blocks
 # Abstracts from the partitions' generate_abstract, one Liberty file a corner,
 # and the sensor's hand-off views.
-PARTITION_RESULTS      = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/$(2)
-BANK_VIEWS            ?= $(call PARTITION_RESULTS,ssp_bank,eco)
-RING_VIEWS            ?= $(call PARTITION_RESULTS,ssp_ring_stop,base)
+PARTITION_RESULTS      = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
+BANK_VIEWS            ?= $(call PARTITION_RESULTS,ssp_bank)
+RING_VIEWS            ?= $(call PARTITION_RESULTS,ssp_ring_stop)
 SENSOR_VIEWS          ?= $(PROJECT_DIR)/views
 
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/ssp_bank.lef \
