@@ -23,9 +23,9 @@ sdc  = ["flow/constraints/ssp_top.sdc"]
 # ---------------------------------------------------------------- hardened partitions
 [[macro]]
 name = "ssp_bank"
-lef  = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank.lef"
-gds  = "build/ssp_bank/results/asap7/ssp_bank/eco/6_final.gds"
-lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/eco/ssp_bank_fast.lib" }
+lef  = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank.lef"
+gds  = "build/ssp_bank/results/asap7/ssp_bank/base/6_final.gds"
+lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_fast.lib" }
 
 [[macro]]
 name = "ssp_ring_stop"
@@ -63,8 +63,45 @@ reason = "lockup latches where a top scan chain passes from one clock branch to 
 
 [[allow]]
 what   = "constant_output"
-names  = ["llc_req[39]"]
-reason = "the upper bit of the LLC request's opcode, whose only codes are 0 (Read) and 1 (Write) (Stork-LLC Interface Specification, section 3, LLC array port)"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only (Stork-LLC Interface Specification, section 1.3, AXI4-Lite)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[1]", "axi_wstrb[2]",
+          "axi_wstrb[3]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+          "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]",
+          "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+          "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+          "axi_wdata[31]"]
+reason = "the register port decodes word addresses and ignores address bits [1:0], and only byte 0 of a register carries fields (Stork-LLC Interface Specification, section 4.1, Access)"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clocking.u_core_reset_sync.stage1_n", "u_clocking.u_core_reset_sync.stage2_n",
+          "u_clocking.u_divider_reset_sync.stage1_n", "u_clocking.u_divider_reset_sync.stage2_n",
+          "u_clocking.u_sensor_reset_sync.stage1_n", "u_clocking.u_sensor_reset_sync.stage2_n"]
+reason = "the asynchronous core reset enters through its two-stage synchronizers in the clock block (Stork-LLC Interface Specification, section 1.4)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_axi_n"]
+to     = ["u_clocking.u_axi_reset_sync.stage1_n", "u_clocking.u_axi_reset_sync.stage2_n",
+          "u_clocking.u_divider_reset_sync.stage1_n", "u_clocking.u_divider_reset_sync.stage2_n"]
+reason = "the asynchronous register reset enters through its two-stage synchronizers in the clock block (Stork-LLC Interface Specification, section 1.4)"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "the chain inputs carry data only in shift mode; in the functional mode scan_en is 0 and the scan flops capture their functional inputs (Stork-LLC Interface Specification, section 1.4)"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_bank*.llc_req[39]"]
+reason = "the upper bit of the LLC request's opcode is constant 0, since the opcode's only codes are 0 (Read) and 1 (Write), so the bank's timing view gives it no clock arc (Stork-LLC Interface Specification, section 3)"
 
 # ---------------------------------------------------------------- power
 # Feed points on the M9 straps under each supply bump (7 x 4 bumps, 50 um
