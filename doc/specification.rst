@@ -1002,20 +1002,20 @@ Point                                     Section    State
 ========================================= ========== ===============================================
 sustained rates below 0.99                4          open, 0.93 requests, 0.89 flits in and 0.96
                                                      flits out a cycle
-slice size above the plan                 1, 10.2    217,370 cells with the partitions routed and
-                                                     the top at global route at PT_DEPTH 24 (run
-                                                     r013), against 115,000
+slice size above the plan                 1, 10.2    217,370 cells with every level routed at
+                                                     PT_DEPTH 24 (run r014), against 115,000
 global route of the top                   10.1       open, overflow 302 without the repairs that
                                                      follow it (run r013)
 routing and sign-off                      13         ring stop routed clean, whole sign-off run
-                                                     with one hold path at -0.54 ps; bank routed
-                                                     to 14 router violations beside one SRAM,
-                                                     whole sign-off run with those, -3.1 ps hold
-                                                     and 23 of 30 mutants; top detailed route
-                                                     stopped after its first pass (run r013)
-flat timing                               13         setup -89.7 ps, hold -26.7 ps with the
-                                                     routed partitions and the top at global
-                                                     route (run r013)
-static drop at the sensor                 11         1.03% against 1% on clock tree databases (run
-                                                     r009)
+                                                     with one hold path at -0.54 ps (run r013);
+                                                     bank routed to 14 router violations beside
+                                                     one SRAM and -3.1 ps hold, its repair round
+                                                     not taken (run r014); top routed to 124
+                                                     router violations at one bank corner, whole
+                                                     sign-off run failed on timing without the
+                                                     repairs after global route (run r014)
+flat timing                               13         setup -758.8 ps, hold -124.5 ps with every
+                                                     level routed (run r014)
+static drop at the sensor                 11         1.08% against 1% with every level routed
+                                                     (run r014)
 ========================================= ========== ===============================================

@@ -17,7 +17,10 @@ pass 12 (the thirteenth, counted from 0), the last one finished when it was reco
 that of r012 gives its count after pass 7, the last one seen before the machine was shut
 down. In r013 the DRC column of the bank is the detailed router's count after its 20
 passes, which sign-off's routing check confirmed; the top's row there is its global
-route, without the repairs that follow it. Area is standard-cell area without macros.
+route, without the repairs that follow it. The bank's row of r014 gives its repair
+round's own figures (flow extraction, router count), whose result was not taken; the
+top's row is its whole sign-off run, with the overflow of its global route and the
+router's count. Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 Run   Level             Stage         WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC   Area (um2)
@@ -47,6 +50,9 @@ r012  ssp_top           global route  n/a       n/a        n/a       313        
 r013  ssp_ring_stop     sign-off      +6.5      0          -0.5      0          0     5679.6
 r013  ssp_bank          sign-off      +4.7      0          -3.1      0          14    5243.1
 r013  ssp_top           global route  -442.2    -218.4     n/a       302        n/a   see record
+r014  ssp_bank          repair round  +8.4      0          +4.1      0          5     not taken
+r014  ssp_top           sign-off      -597.6    -364.1     -112.2    302        124   3900.2
+r014  all               flat, routed  -758.8    -1122.2    -124.5    n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -68,3 +74,4 @@ before and after.
 - r011 Bank Detailed Routing, Top Rebuild and Partition Clock Balance
 - r012 Bank Placement for the Router, Routing and Top Global Route
 - r013 Rebuild from the Committed Files and Partition Sign-off
+- r014 Bank Repair Round, First Routed Top and Its GDS

@@ -12,25 +12,28 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 ![Ring stop partition, routed (run r013)](runs/ssp_ring_stop_routed.png)
 
-The design is **not signed off**. Every level was rebuilt from the committed files in
-run r013. The ring stop partition routed clean and its whole `signoff run` ended
-SIGNOFF OPEN: 25 checks passed (DRC, LVS, IR, power and gate simulation among them; LVS
-traces the GDS's metal and vias to the cells' pins, since the kit has no device deck),
-the three misses that `signoff/pending` held from r007 were gone, and one hold path
-from `scan_in[0]` misses by 0.54 ps and is listed. The bank partition was routed with its
-detailed route bounded at 20 passes and ended at 14 router violations in one window
-beside an SRAM's pins; its first whole `signoff run` ended FAIL on those (routing, and
-six shorts in LVS), on hold at one SRAM input (-3.1 ps), on a constant output that
-the interface defines (now listed as allowed), and on the parity test at gate level,
-where the bench's SRAM model did not find its instance under the flattened netlist's
-names (the model now matches them; see the bank's rows in `signoff/pending` and run
-r013). The top was taken through global routing (302 gcells of overflow, run r013)
-without the repairs that follow it, so its timing there is far from met (setup -442
-ps); its detailed route was stopped after its first pass (19,942 violations in 47
-minutes at 8 threads), when the remaining nine passes would have outrun the session, so
-the top has no GDS and no sign-off run yet. The open items are listed in `signoff/pending`
-and in the specification's open points. The SRAM macros have typical timing only, so
-every timing figure that rests on them is an estimate.
+![Top, routed with the partitions in place (run r014)](runs/ssp_top_routed.png)
+
+The design is **not signed off**. Every level has now been routed to GDS and given a
+whole `signoff run` (runs r013 and r014). The ring stop partition routed clean and
+ended SIGNOFF OPEN in r013: 25 checks passed (DRC, LVS, IR, power and gate simulation
+among them; LVS traces the GDS's metal and vias to the cells' pins, since the kit has
+no device deck), open only on one hold path from `scan_in[0]` (-0.54 ps). The bank
+partition's whole sign-off run, repeated in r014, ended SIGNOFF OPEN: 24 checks
+passed, open on 14 router violations beside one SRAM's pins (six of them shorts) and
+a hold miss of -3.1 ps at one SRAM input. A post-route repair round
+(`make bank-eco`, run r014) fixed that hold miss and left 5 router markers, but its
+reroute made 10,598 DRC violations that its router did not count, so its result was
+not taken. The bank's mutant bars now pass (28 of 30, 18 of 20), since the bench
+checks the banks' clock gates. The top was detail-routed in r014 (2 h 50 min at 8
+threads, 124 router violations, 120 of them at one bank corner where the ring's west
+nets turn into the channel between banks) and its GDS holds the partitions' GDS. Its
+first whole sign-off run ended FAIL, mainly on timing (setup -598 ps, hold -112 ps,
+slews to 1.36 ns), since the repairs after its global route were skipped, and on the
+router's markers. The top's GDS and sign-off used the bank's repaired layout, whose
+DRC violations it therefore includes. Every miss is listed in `signoff/pending` and in
+the specification's open points. The SRAM macros have typical timing only, so every
+timing figure that rests on them is an estimate.
 
 RTL freeze: the RTL is frozen at commit 220a983, the last commit that changed `rtl/`.
 The runs since found no RTL fault; a later RTL change needs a reason from a report, a
@@ -49,28 +52,28 @@ corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +6.5 ps and bank +4.7 ps in their whole sign-off runs; top -442.2 ps at global route without its repairs (open) | r013 |
-| Hold at FF | >= 0 | ring stop -0.5 ps (one port path, open) and bank -3.1 ps (two SRAM inputs, open) in their sign-off runs; top +10.0 ps at its tree stage, not measured after | r013 |
-| Flat timing across both levels | WNS >= 0 | setup -89.7 ps, hold -26.7 ps (routed partitions with extracted parasitics, top at global route with placement estimates) (open) | r013 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +6.5 ps and bank +4.7 ps in their whole sign-off runs (r013); top -597.6 ps in its whole sign-off run, routed without the repairs after global route (open, r014) | r013, r014 |
+| Hold at FF | >= 0 | ring stop -0.5 ps (one port path, open) and bank -3.1 ps (two SRAM inputs, open) in their sign-off runs (r013); top -112.2 ps (446 endpoints, open, r014) | r013, r014 |
+| Flat timing across both levels | WNS >= 0 | setup -758.8 ps, hold -124.5 ps, every level routed with its extracted parasitics (open) | r014 |
 | Ring port budgets | 550 ps in and out | constrained at every level; every ring stop output met in its sign-off run | r013 |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | ring stop 16.0 ps, bank 9.3 ps (sign-off clocks checks pass); top not yet judged | r013 |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | ring stop 16.0 ps, bank 9.3 ps (sign-off clocks checks pass, r013); top 118.6 ps at SS, 521 of 1,152 over (open, r014) | r013, r014 |
 | Acknowledge bound | <= 8 cycles | 8, including the paired-arrival bursts | bench pairs |
 | Requests a cycle | >= 0.99 | 0.93 (open) | bench workload |
 | Flits in, out a cycle | >= 0.99 | 0.89, 0.96 (open) | bench workload |
 | Coverage, lines and branches | 90% each | top 100/98.8%, bank 100/100%, ring stop 100/96.6% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; ring stop passes; bank 23 of 30 (open) | signoff mutants, r013 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop passes | signoff mutants, r014 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2%, 50.0% at floorplan (cells over free area); 56.8% and 57.9% routed | r013 |
-| SLVT share | <= 25% | 6.5% of 217,370 cells (top 7.8% at global route, bank 6.5%, ring stop 5.9% routed) | r013 |
+| SLVT share | <= 25% | 6.5% of 217,370 cells (top 7.8%, bank 6.5%, ring stop 5.9%, every level routed) | r014 |
 | Die shape | about 3:2 | 368.3 x 238.1 um (1.55:1) | r008 |
 | Plain channels | <= 12 um | 11.1 um between banks | r008 |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7; ring stop routing check passes, bank's fails on 14 router violations (open) | r013 |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7; ring stop routing check passes; bank's fails on 14 router violations (open, r013), top's on 124 (open, r014) | r013, r014 |
 | Top global route | no overflow | 302 (open) | r013 |
-| Static IR drop | 2.5% a rail, 1% at the sensor | ring stop 0.17%, bank 0.58% (sign-off ir checks, supplies at their pins); sensor 1.04% (open); top cells up to 4.5% (open); the last two on the top's global route | r013 |
-| Idle power | <= 15% of full load | 10.44 of 85.47 mW, 12.2% (routed partitions, top at global route) | r013 |
+| Static IR drop | 2.5% a rail, 1% at the sensor | ring stop 0.17%, bank 0.58% (sign-off ir checks, supplies at their pins, r013); sensor 1.08% (open) and top cells up to 4.5% (open) with every level routed (r014) | r013, r014 |
+| Idle power | <= 15% of full load | 10.57 of 88.29 mW, 12.0% (every level routed) | r014 |
 | Scan shift through every chain | all chains | top with both partitions 28 of 28 chains, 36,662 flops (tree-stage top, bank at global route); bank routed 4 of 4, ring stop routed 8 of 8 | r011, r013 |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples | r009 |
-| Placed cells | about 115,000 | 217,370 (top at global route, bank and ring stop routed) (open) | r013 |
+| Placed cells | about 115,000 | 217,370, every level routed (open) | r014 |
 
 ## Using the repository
 
@@ -86,8 +89,8 @@ installs from Debian's packages when it is missing.
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI) |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
-| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views, and the top's own timing views and abstract |
+| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-eco` is the post-route repair round, written as a variant of its own that the flow does not take as the bank's result (run r014) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-routed-report`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views, its routed figures and picture, and the top's own timing views and abstract |
 | `make scan-shift-bank`, `scan-shift-ring`, `scan-shift-top`, `four-state`, `sim-checks-bad` | scan shift simulation of every chain, four-state reset simulation, and their bad cases |
 | `make slvt`, `utilization`, `power-idle`, `ir-sensor`, `flat-timing`, `analysis-checks-bad` | SLVT share, utilization, idle against full-load power, static drop at the sensor's pins, flat timing across both levels, and their bad cases |
 
