@@ -371,7 +371,10 @@ views (section 3).
 7 CI
 ====
 
-CI_TEXT
+``.ci/run`` on a clean clone of commit d63e49c with an empty HOME, pinned to 7 cores
+(CPUs 8 to 14) beside the top's sign-off run: 12 passed, 0 failed, in 34 min 48 s
+(r013: 24 min 55 s on 8 cores). The later commits of this run change only documents
+and the pending file.
 
 8 Open after r014
 =================

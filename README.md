@@ -45,10 +45,11 @@ The following table gives every target of the specification beside its measured
 figure and the run that made it. The runs are recorded in `runs/`; r007 to r009 used
 the RTL of commit 220a983 and the flow of commit 74b41f0; r010 and r011 the same RTL
 and the flow of commit 728fd35 with the changes that their records name; r013 the same
-RTL, every level rebuilt from the committed flow of its record. Timing is at the slow
+RTL, every level rebuilt from the committed flow of its record; r014 the same RTL and
+r013's databases, with the flow of its record. Timing is at the slow
 corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test`) passed
-12 of 12 in 24 minutes 55 seconds on a clean clone of commit 7dd41f0, pinned to 8 of the
-15 cores beside the sign-off runs of r013.
+12 of 12 in 34 minutes 48 seconds on a clean clone of commit d63e49c, pinned to 7 of the
+15 cores beside the top's sign-off run of r014.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
