@@ -43,11 +43,16 @@ eco = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check || { \
     $(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds) && \
     bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp; }
 
-# Each level's final variant. The bank's repair round of run r014 left 10,598
-# rule violations that its router did not report, so neither partition takes
-# its round's result yet.
-final_variant_ssp_bank      = base
-final_variant_ssp_ring_stop = base
+# Hold repair on a routed level by threshold swaps alone, written as the
+# variant vt: no cell moves and no wire changes, so only the final report and
+# the GDS are made again.
+vt = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check vt || { \
+    $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap) && \
+    $(call orfs,$(1),FLOW_VARIANT=vt do-6_report do-gds) && \
+    cp $(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_1_fill.sdc $(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_final.sdc && \
+    bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp vt; }
+
+include $(FLOW_DIR)/variants.mk
 
 # Timing views one corner a session, from the level's final variant: with both
 # corners loaded, the fast view would take the slow corner's clock to output.
@@ -61,7 +66,7 @@ signoff_run = taskset -c $(cpus_$(1)) signoff run -j $(FLOW_CORES) signoff/$(1).
 
 # ---------------------------------------------------------------- bank
 .PHONY: bank-synth bank-size bank-settings bank-floorplan bank-global-place bank-place bank-check bank-early
-.PHONY: bank-cts bank-grt bank-route bank-final bank-abstract bank-report bank-signoff bank-eco bank-clean
+.PHONY: bank-cts bank-grt bank-route bank-final bank-abstract bank-report bank-signoff bank-eco bank-vt bank-clean
 bank-synth:
 	$(call orfs,ssp_bank,synth)
 
@@ -102,24 +107,27 @@ bank-route: bank-settings
 bank-final: bank-settings
 	$(call orfs,ssp_bank,finish)
 
-bank-abstract: bank-final
+bank-abstract: bank-vt
 	$(call views,ssp_bank)
 
-bank-report: bank-final
-	$(call orfs,ssp_bank,run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
+bank-report: bank-vt
+	$(call orfs,ssp_bank,FLOW_VARIANT=$(final_variant_ssp_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-bank-signoff: bank-final
+bank-signoff: bank-vt
 	$(call signoff_run,ssp_bank)
 
 bank-eco: bank-final
 	@$(call eco,ssp_bank)
+
+bank-vt: bank-final
+	@$(call vt,ssp_bank)
 
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank
 
 # ---------------------------------------------------------------- ring stop
 .PHONY: ring-synth ring-size ring-settings ring-floorplan ring-global-place ring-place ring-check ring-early
-.PHONY: ring-cts ring-grt ring-route ring-final ring-abstract ring-report ring-signoff ring-eco ring-clean
+.PHONY: ring-cts ring-grt ring-route ring-final ring-abstract ring-report ring-signoff ring-eco ring-vt ring-clean
 ring-synth:
 	$(call orfs,ssp_ring_stop,synth)
 
@@ -158,17 +166,20 @@ ring-route: ring-settings
 ring-final: ring-settings
 	$(call orfs,ssp_ring_stop,finish)
 
-ring-abstract: ring-final
+ring-abstract: ring-vt
 	$(call views,ssp_ring_stop)
 
-ring-report: ring-final
-	$(call orfs,ssp_ring_stop,run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
+ring-report: ring-vt
+	$(call orfs,ssp_ring_stop,FLOW_VARIANT=$(final_variant_ssp_ring_stop) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-ring-signoff: ring-final
+ring-signoff: ring-vt
 	$(call signoff_run,ssp_ring_stop)
 
 ring-eco: ring-final
 	@$(call eco,ssp_ring_stop)
+
+ring-vt: ring-final
+	@$(call vt,ssp_ring_stop)
 
 ring-clean:
 	rm -rf $(BUILD_DIR)/ssp_ring_stop

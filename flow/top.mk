@@ -12,8 +12,9 @@ TOP_CORES     ?= 3
 TOP_CPUS      ?= 12-14
 
 # Views of the hardened blocks; each may be pointed elsewhere on make's command line.
-BANK_VIEWS    ?= $(TOP_PROJECT)/build/ssp_bank/results/asap7/ssp_bank/base
-RING_VIEWS    ?= $(TOP_PROJECT)/build/ssp_ring_stop/results/asap7/ssp_ring_stop/base
+include $(TOP_FLOW_DIR)/variants.mk
+BANK_VIEWS    ?= $(call final_results,ssp_bank)
+RING_VIEWS    ?= $(call final_results,ssp_ring_stop)
 SENSOR_VIEWS  ?= $(TOP_PROJECT)/views
 BANK_GDS      ?= $(BANK_VIEWS)/6_final.gds
 RING_GDS      ?= $(RING_VIEWS)/6_final.gds

@@ -8,7 +8,8 @@ ANALYSIS_DIR     ?= $(ANALYSIS_PROJECT)/build/analysis
 ANALYSIS_THREADS ?= 2
 ANALYSIS_STAGE   ?= 6_final
 
-analysis_results = $(ANALYSIS_PROJECT)/build/$(1)/results/asap7/$(1)/base
+include $(ANALYSIS_PROJECT)/flow/variants.mk
+analysis_results = $(call final_results,$(1))
 
 # Databases of every level; each may be pointed elsewhere on make's command line.
 BANK_ODB         ?= $(call analysis_results,ssp_bank)/$(ANALYSIS_STAGE).odb

@@ -9,7 +9,7 @@ OUT=${HANDOFF_DIR:-build/handoff}
 rm -rf "$OUT"
 mkdir -p "$OUT"/{gds,lef,lib,netlist,spef,sdc,reports}
 
-results() { echo "build/$1/results/asap7/$1/base"; }
+results() { echo "build/$1/results/asap7/$1/$(sed -n "s/^final_variant_$1 *= *//p" flow/variants.mk)"; }
 
 # Every view must exist: a missing one stops the hand-off.
 take() {

@@ -4,7 +4,8 @@
 
 SIM_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_CHECKS_DIR  ?= $(SIM_CHECKS_ROOT)/build/sim_checks
-SIM_RESULTS      = $(SIM_CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/base
+include $(SIM_CHECKS_ROOT)/flow/variants.mk
+SIM_RESULTS      = $(call final_results,$(1))
 
 # A netlist variable left empty takes the level's final netlist from its flow
 # results (6_final.v, or written from 6_final.odb).

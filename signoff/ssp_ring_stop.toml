@@ -7,8 +7,8 @@ design = "designs/ssp_ring_stop.json"
 
 [files]
 synth = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/1_2_yosys.v"
-odb   = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/6_final.odb"
-gds   = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/6_final.gds"
+odb   = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/6_final.odb"
+gds   = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -23,15 +23,15 @@ sdc  = ["flow/constraints/ssp_top.sdc"]
 # ---------------------------------------------------------------- hardened partitions
 [[macro]]
 name = "ssp_bank"
-lef  = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank.lef"
-gds  = "build/ssp_bank/results/asap7/ssp_bank/base/6_final.gds"
-lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/base/ssp_bank_fast.lib" }
+lef  = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank.lef"
+gds  = "build/ssp_bank/results/asap7/ssp_bank/vt/6_final.gds"
+lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank_fast.lib" }
 
 [[macro]]
 name = "ssp_ring_stop"
-lef  = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop.lef"
-gds  = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/6_final.gds"
-lib  = { slow = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop_slow.lib", typical = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop_typ.lib", fast = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/base/ssp_ring_stop_fast.lib" }
+lef  = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/ssp_ring_stop.lef"
+gds  = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/6_final.gds"
+lib  = { slow = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/ssp_ring_stop_slow.lib", typical = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/ssp_ring_stop_typ.lib", fast = "build/ssp_ring_stop/results/asap7/ssp_ring_stop/vt/ssp_ring_stop_fast.lib" }
 
 # ---------------------------------------------------------------- sensor (black box)
 [[macro]]

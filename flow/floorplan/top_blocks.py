@@ -61,6 +61,19 @@ def main():
                      % (inst.getName(), where["x"], where["y"], where["orient"]))
     lines.append("")
 
+    # ------------------------------------------------------------ bank channels
+    # The channels between the upper and lower banks carry the ring and the
+    # banks' lowest port wires to the columns. Cells placed there fed the
+    # upper banks' lowest pins round the bank's corner, where global routing
+    # overflowed (runs r014, r015), so the channels stay free of cells.
+    bank_w, bank_h = plan["sizes"]["bank"]
+    lines.append("# standard-cell keep-out in the channels between the banks")
+    for upper, lower in (("bank0", "bank2"), ("bank1", "bank3")):
+        top_bank, low_bank = plan["blocks"][upper], plan["blocks"][lower]
+        lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}"
+                     % (top_bank["x"], low_bank["y"] + bank_h, top_bank["x"] + bank_w, top_bank["y"]))
+    lines.append("")
+
     # ------------------------------------------------------------ sensor keep-out
     sensor = plan["blocks"]["sensor"]
     width, height = plan["sizes"]["sensor"]

@@ -68,10 +68,14 @@ foreach corner $::env(CORNERS) {
 # ---------------------------------------------------------------- route
 set antennas [check_antennas]
 set violations "unknown"
-# A post-route repair round logs its own detailed route.
+# A post-route repair round logs its own detailed route; a threshold swap
+# round keeps the routed variant's.
 set route_log $::env(LOG_DIR)/5_2_route.log
 if {![file exists $route_log]} {
   set route_log $::env(LOG_DIR)/6_route_eco.log
+}
+if {![file exists $route_log]} {
+  set route_log [file dirname $::env(LOG_DIR)]/base/5_2_route.log
 }
 set log [open $route_log]
 foreach line [split [read $log] \n] {

@@ -18,9 +18,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # ---------------------------------------------------------------- hardened blocks
 # Abstracts from the partitions' generate_abstract, one Liberty file a corner,
 # and the sensor's hand-off views.
-PARTITION_RESULTS      = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
-BANK_VIEWS            ?= $(call PARTITION_RESULTS,ssp_bank)
-RING_VIEWS            ?= $(call PARTITION_RESULTS,ssp_ring_stop)
+include $(FLOW_DIR)/variants.mk
+BANK_VIEWS            ?= $(call final_results,ssp_bank)
+RING_VIEWS            ?= $(call final_results,ssp_ring_stop)
 SENSOR_VIEWS          ?= $(PROJECT_DIR)/views
 
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/ssp_bank.lef \
@@ -99,7 +99,11 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 # columns, which are also the routes past the ring stop.
 export PLACE_DENSITY   = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+# Cells that serve one upper bank alone are fenced into its column during
+# global placement and all others kept out, so that no net spans the ring
+# stop; the fences are released before repair (run r015).
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/column_fence.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_post.tcl
 export PRE_RESIZE_TCL  = $(TOP_DIR)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl
 
@@ -134,16 +138,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
                            -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The repairs after global routing took 1 h 58 min here (repair_design 32 min
-# single-threaded, then setup and hold repair over 1,024 and 712 endpoints),
-# and the stage then stopped with EST-0005 (run r012). The first routed top
-# goes without them: its slews and slacks are judged at sign-off and mended
-# at the clock tree stage and in placement.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Ten detailed-route passes bound the first routed top's time (the global
-# route ends with about 300 gcells of overflow, run r013); what is left is
-# listed as a routing miss.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The repairs after global routing took 1 h 58 min in run r012, and were
+# skipped in r013 and r014, whose sign-off then failed on 1,959 slews: 619
+# nets spanned the ring stop and detoured round it. With the column fences
+# they run again.
+export SKIP_INCREMENTAL_REPAIR = 0
+# A pass limit bounds the top's time; what is left is listed as a routing miss.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # ---------------------------------------------------------------- finish
 # The partitions' layouts are merged into the GDS. The sensor is a black box

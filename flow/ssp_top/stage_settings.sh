@@ -30,9 +30,9 @@ files[floorplan]="$flow_dir/floorplan/top_*.py $flow_dir/floorplan/plan.py $top_
   $bank/ssp_bank.lef $ring/ssp_ring_stop.lef $sensor/ssp_tsensor.lef"
 outputs[floorplan]="2_*"
 
-names[place]="PLACE_DENSITY GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL
+names[place]="PLACE_DENSITY GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL
   POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER"
-files[place]="$top_dir/scan_stitch.tcl $top_dir/resize_pre.tcl $flow_dir/scripts/detail_place_post.tcl
+files[place]="$top_dir/column_fence.tcl $top_dir/place_post.tcl $top_dir/scan_stitch.tcl $top_dir/resize_pre.tcl $flow_dir/scripts/detail_place_post.tcl
   $bank/ssp_bank_slow.lib $bank/ssp_bank_fast.lib $ring/ssp_ring_stop_slow.lib
   $ring/ssp_ring_stop_fast.lib $sensor/ssp_tsensor_ss.lib $sensor/ssp_tsensor_ff.lib"
 outputs[place]="3_* scan_chains.txt"

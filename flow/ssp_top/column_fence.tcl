@@ -1,0 +1,94 @@
+# ============================================================================
+# column_fence.tcl  --  Column fences beside the ring stop for placement
+# ============================================================================
+
+# The ring stop blocks M1 to M6 and M7 runs north to south, so a net between
+# the two columns beside it detours around the ring stop. Placed freely, 619
+# top nets did so, 224 of them by more than 80 um, and global routing then
+# read setup 450 ps worse than placement (run r014). During global placement
+# each column band takes only cells that connect to its own upper bank and to
+# no bank of the other side; every other cell goes to the regions south and
+# north of the ring stop. The fences are removed once placed.
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- banks by cell
+set side_of {0 west 1 east 2 west 3 east}
+set touch [dict create]
+foreach bank {0 1 2 3} {
+  set inst [$block findInst u_bank$bank]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      dict set touch [$cell getName] $bank 1
+    }
+  }
+}
+
+# ---------------------------------------------------------------- column bands
+set ring [[$block findInst u_ring_stop] getBBox]
+set west_bank [[$block findInst u_bank0] getBBox]
+set east_bank [[$block findInst u_bank1] getBBox]
+set bands [dict create \
+  west [list [$west_bank xMax] [$ring yMin] [$ring xMin] [$ring yMax]] \
+  east [list [$ring xMax] [$ring yMin] [$east_bank xMin] [$ring yMax]]]
+set upper_bank {west 0 east 1}
+
+# ---------------------------------------------------------------- members
+# A cell joins its side's band if its banks are the side's upper bank and
+# possibly its lower one. Two such cells of opposite sides that share a net
+# would span the ring stop, so both stay out.
+set upper_bank {west 0 east 1}
+set members {west {} east {}}
+dict for {name banks} $touch {
+  set sides {}
+  foreach bank [dict keys $banks] {
+    lappend sides [dict get $side_of $bank]
+  }
+  set sides [lsort -unique $sides]
+  if {[llength $sides] == 1 && [dict exists $banks [dict get $upper_bank $sides]]} {
+    dict set members $sides $name 1
+  }
+}
+set split {}
+dict for {name unused} [dict get $members west] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_name [[$other getInst] getName]
+      if {[dict exists $members east $other_name]} {
+        lappend split $name $other_name
+      }
+    }
+  }
+}
+foreach name $split {
+  dict unset members west $name
+  dict unset members east $name
+}
+
+# ---------------------------------------------------------------- fences
+foreach side {west east} {
+  set region [odb::dbRegion_create $block column_$side]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[dict get $bands $side]
+  set group [odb::dbGroup_create $region column_$side]
+  foreach name [dict keys [dict get $members $side]] {
+    $group addInst [$block findInst $name]
+  }
+  puts "column fence: $side band [dict get $bands $side], [dict size [dict get $members $side]] cells"
+}
+puts "column fence: [llength [lsort -unique $split]] cells left out for nets across the ring stop"
