@@ -34,9 +34,9 @@ ssp_ring_stop,core_area_um2,9802.43
 ssp_ring_stop,die_area_um2,10241.9
 ssp_ring_stop,excepted_endpoints,0
 ssp_ring_stop,exceptions,2
-ssp_ring_stop,hold_slack_ns,-0.000539
+ssp_ring_stop,hold_slack_ns,0.001114
 ssp_ring_stop,period_ns,1.25
-ssp_ring_stop,power_mw,15.3028
+ssp_ring_stop,power_mw,15.3026
 ssp_ring_stop,setup_slack_ns,0.006542
 ssp_ring_stop,synth_cells,31841
 ssp_ring_stop,timed_endpoints,33876

@@ -35,6 +35,44 @@ foreach side {west east} {
 }
 puts "column fence: $moved cells of other groups moved out of the bands"
 
+# ---------------------------------------------------------------- keep-outs
+# The placer leaves some ring port buffers over the banks and in the
+# channels between them, far from any row. Each goes to the nearer end of
+# the block or keep-out along its row, the edge strip or the column.
+set areas {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend areas [$blockage getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend areas [$inst getBBox]
+  }
+}
+set moved 0
+foreach area $areas {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
+        || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+      continue
+    }
+    if {[$box xMin] - [$area xMin] < [$area xMax] - [$box xMax]} {
+      set shift [expr {[$area xMin] - [$box xMax]}]
+    } else {
+      set shift [expr {[$area xMax] - [$box xMin]}]
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    incr moved
+  }
+}
+puts "keep-outs: $moved cells moved out"
+
 # ---------------------------------------------------------------- release
 # Cells added by repair and the tree go where their nets run.
 foreach group [$block getGroups] {
