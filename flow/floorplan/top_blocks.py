@@ -11,6 +11,29 @@ import odb
 
 SENSOR_ROUTE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 
+# Rows that cross a channel keep their pieces on either side of it.
+ROW_SPLIT = """foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= %(y1)d || [$box yMin] >= %(y2)d || [$box xMax] <= %(x1)d || [$box xMin] >= %(x2)d} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  lassign [$row getOrigin] x0 y0
+  set name [$row getName]
+  set orient [$row getOrient]
+  set count [$row getSiteCount]
+  odb::dbRow_destroy $row
+  set west [expr {(%(x1)d - $x0) / $step}]
+  if {$west > 0} {
+    odb::dbRow_create $block ${name}_w $site $x0 $y0 $orient HORIZONTAL $west $step
+  }
+  set skip [expr {(%(x2)d - $x0 + $step - 1) / $step}]
+  if {$count - $skip > 0} {
+    odb::dbRow_create $block ${name}_e $site [expr {$x0 + $skip * $step}] $y0 $orient HORIZONTAL [expr {$count - $skip}] $step
+  }
+}"""
+
 
 def instances_of(block, master_name):
     found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
@@ -67,11 +90,15 @@ def main():
     # upper banks' lowest pins round the bank's corner, where global routing
     # overflowed (runs r014, r015), so the channels stay free of cells.
     bank_w, bank_h = plan["sizes"]["bank"]
-    lines.append("# standard-cell keep-out in the channels between the banks")
+    # Their rows are split off as well, so that they get no taps or fill.
+    lines.append("# channels between the banks: keep-out and rows split off")
+    lines.append("set block [ord::get_db_block]")
     for upper, lower in (("bank0", "bank2"), ("bank1", "bank3")):
         top_bank, low_bank = plan["blocks"][upper], plan["blocks"][lower]
-        lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}"
-                     % (top_bank["x"], low_bank["y"] + bank_h, top_bank["x"] + bank_w, top_bank["y"]))
+        channel = (top_bank["x"], low_bank["y"] + bank_h, top_bank["x"] + bank_w, top_bank["y"])
+        lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % channel)
+        x1, y1, x2, y2 = [round(v * dbu) for v in channel]
+        lines.append(ROW_SPLIT % {"x1": x1, "y1": y1, "x2": x2, "y2": y2})
     lines.append("")
 
     # ------------------------------------------------------------ sensor keep-out

@@ -4,6 +4,9 @@
 
 set block [ord::get_db_block]
 
+# Taps stay where the row pattern put them.
+set row_cells {CORE_WELLTAP CORE_SPACER}
+
 # ---------------------------------------------------------------- stragglers
 # The placer leaves a few cells of other groups on a fence's edge or on the
 # bank's edge beside it, from where the legalizer would take them into the
@@ -15,7 +18,8 @@ foreach side {west east} {
   set region [$block findRegion column_$side]
   set band [lindex [$region getBoundaries] 0]
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"
+        || [[$inst getMaster] getType] in $row_cells} {
       continue
     }
     set box [$inst getBBox]
@@ -53,7 +57,7 @@ foreach inst [$block getInsts] {
 set moved 0
 foreach area $areas {
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] in $row_cells} {
       continue
     }
     set box [$inst getBBox]
