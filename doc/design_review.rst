@@ -25,7 +25,7 @@ RTL, and the four-state reset simulation passes.
    "L3", "The 17th request to one set of 16 ways is accepted and then finds every way in flight.", "high", "The match stage counts the set's pending entries and retries the 17th request. A parity error is repaired from the pending table.", "test=resources, test=parity", "bench passes"
    "L4", "Under rst_n alone the divider either stops aclk and sclk, so an AXI read never completes, or runs aclk at 800 MHz. Without a reset it is unknown.", "high", "The dividers and axi_phase have their own synchronizer and are reset only while both resets are asserted.", "test=resets, four-state reset simulation", "bench passes, four-state simulation passes (run r009)"
    "L5", "A synchronous reset asserted while a bank's gate is closed never reaches the bank's flops.", "high", "Reset is a term of the bank's gate enable, and the ring stop's gate is open while reset is asserted.", "four-state reset simulation, test=resets", "bench passes, four-state simulation passes (run r009)"
-   "B1", "Banks 0 and 1 had about 400 port wires to the ring stop and no route, because the ring stop blocks M1 to M6, the ring takes the M6 tracks over the banks and M7 runs north to south.", "high", "The ring stop stands in a centre column with top columns beside it. Banks sit in the corners with ports facing the centre, and the ring pins spread over the ring stop's full edge height.", "placement and global route of ssp_top (runs r004, r006, r008, r013)", "open: global route overflow 239 after the top columns were widened (r008), 302 in the rebuild (r013), see F1"
+   "B1", "Banks 0 and 1 had about 400 port wires to the ring stop and no route, because the ring stop blocks M1 to M6, the ring takes the M6 tracks over the banks and M7 runs north to south.", "high", "The ring stop stands in a centre column with top columns beside it. Banks sit in the corners with ports facing the centre, and the ring pins spread over the ring stop's full edge height.", "placement and global route of ssp_top (runs r004, r006, r008, r013, r015)", "open: global route overflow 239 after the top columns were widened (r008), 302 in the rebuild (r013), 163 with column fences and cell-free channels between the banks (r015), see F1"
    "B2", "The ring output budget was charged with the full insertion delay behind root and slot-valid gates (640 ps against 520 ps).", "low", "None needed, because port budgets count from the mean clock arrival of the level's registers. Kept as a rule: port registers within 62.5 ps of that mean, behind no gate or branch of their own.", "signoff timing of every level (port skew), flat timing", "ring stop and bank clocks checks pass in their whole sign-off runs, port registers within 16.0 ps and 9.3 ps of the mean (r013); open: flat timing fails by 89.7 ps setup and 26.7 ps hold with the top at global route (r013)"
    "B3", "Behind a single request eject, two consecutive pairs of same-cycle arrivals queue, and the fourth request is acknowledged 9 cycles after its arrival.", "high", "Each bank takes one request a cycle. The second of a same-bank pair waits one cycle in a hold register and is acknowledged in cycle 8, and a request that cannot enter then is retried at once (see row V1).", "test=pairs, test=workload", "bench passes"
    "B4", "The sensor's keep-out (x 95 to 121 um on a 270 um die) overlapped bank 2's port edge.", "medium", "The west column ends at least 13 um short of 40% of the die width, which makes the die about 290 x 195 um.", "floorplan rules check in CI, placement of ssp_top (runs r004, r006)", "placed"

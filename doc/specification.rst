@@ -852,6 +852,13 @@ and M7 over the ring stop. The 14 um columns of the first top placement left abo
 2,900 usable vertical tracks for them and overflowed (run r006). The 29 um columns add
 about 620 tracks (run r008).
 
+The channels between the upper and lower banks carry wires only. They have no rows and
+a standard-cell keep-out, since cells placed there drove the upper banks' lowest ports
+round the bank's corner, where global routing overflowed (runs r014, r015). During
+global placement, the band of each column beside the ring stop is fenced for the cells
+that serve its own upper bank alone, so that cells serving both sides are placed south
+or north of the ring stop (run r015).
+
 11 Power grid and IR drop
 =========================
 
@@ -1004,16 +1011,16 @@ sustained rates below 0.99                4          open, 0.93 requests, 0.89 f
                                                      flits out a cycle
 slice size above the plan                 1, 10.2    217,370 cells with every level routed at
                                                      PT_DEPTH 24 (run r014), against 115,000
-global route of the top                   10.1       open, overflow 302 without the repairs that
-                                                     follow it (run r013)
-routing and sign-off                      13         ring stop routed clean, whole sign-off run
-                                                     with one hold path at -0.54 ps (run r013);
-                                                     bank routed to 14 router violations beside
-                                                     one SRAM and -3.1 ps hold, its repair round
-                                                     not taken (run r014); top routed to 124
-                                                     router violations at one bank corner, whole
-                                                     sign-off run failed on timing without the
-                                                     repairs after global route (run r014)
+global route of the top                   10.1       open, overflow 163 with the column fences
+                                                     and cell-free channels between the banks
+                                                     (run r015), 302 before (runs r013, r014)
+routing and sign-off                      13         ring stop signed off (SIGNOFF PASS, run
+                                                     r015); bank open on 14 router violations
+                                                     beside one SRAM, its hold met by the
+                                                     threshold swap round (run r015); top routed
+                                                     to 124 router violations at one bank corner,
+                                                     whole sign-off run failed on timing without
+                                                     the repairs after global route (run r014)
 flat timing                               13         setup -758.8 ps, hold -124.5 ps with every
                                                      level routed (run r014)
 static drop at the sensor                 11         1.08% against 1% with every level routed

@@ -20,7 +20,10 @@ passes, which sign-off's routing check confirmed; the top's row there is its glo
 route, without the repairs that follow it. The bank's row of r014 gives its repair
 round's own figures (flow extraction, router count), whose result was not taken; the
 top's row is its whole sign-off run, with the overflow of its global route and the
-router's count. Area is standard-cell area without macros.
+router's count. The partitions' rows of r015 are their whole sign-off runs on the
+threshold swap variant (the ring stop signed off); the top's row is its global route
+with the repairs that follow it, on the flow's final estimate. Area is standard-cell area without
+macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 Run   Level             Stage         WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC   Area (um2)
@@ -53,6 +56,9 @@ r013  ssp_top           global route  -442.2    -218.4     n/a       302        
 r014  ssp_bank          repair round  +8.4      0          +4.1      0          5     not taken
 r014  ssp_top           sign-off      -597.6    -364.1     -112.2    302        124   3900.2
 r014  all               flat, routed  -758.8    -1122.2    -124.5    n/a        n/a   see record
+r015  ssp_ring_stop     sign-off      +6.5      0          +1.1      0          0     5679.6
+r015  ssp_bank          sign-off      +4.7      0          +3.3      0          14    5243.1
+r015  ssp_top           global route  -69.7     -0.28      -73.2     242        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -75,3 +81,4 @@ before and after.
 - r012 Bank Placement for the Router, Routing and Top Global Route
 - r013 Rebuild from the Committed Files and Partition Sign-off
 - r014 Bank Repair Round, First Routed Top and Its GDS
+- r015 Threshold Swap Round, Ring Stop Sign-off and Top Channels

@@ -13,9 +13,9 @@ ssp_bank,core_area_um2,11183.4
 ssp_bank,die_area_um2,11645.3
 ssp_bank,excepted_endpoints,0
 ssp_bank,exceptions,2
-ssp_bank,hold_slack_ns,-0.003127
+ssp_bank,hold_slack_ns,0.003307
 ssp_bank,period_ns,1.25
-ssp_bank,power_mw,28.2636
+ssp_bank,power_mw,28.2635
 ssp_bank,setup_slack_ns,0.004662
 ssp_bank,synth_cells,32302
 ssp_bank,timed_endpoints,27368

@@ -2,13 +2,13 @@
 # column_fence.tcl  --  Column fences beside the ring stop for placement
 # ============================================================================
 
-# The ring stop blocks M1 to M6 and M7 runs north to south, so a net between
-# the two columns beside it detours around the ring stop. Placed freely, 619
-# top nets did so, 224 of them by more than 80 um, and global routing then
-# read setup 450 ps worse than placement (run r014). During global placement
-# each column band takes only cells that connect to its own upper bank and to
-# no bank of the other side; every other cell goes to the regions south and
-# north of the ring stop. The fences are removed once placed.
+# Over the ring stop only M6 runs east to west, so a net between the two
+# columns beside it needs a long M6 wire. Placed freely, 1,260 top nets
+# spanned the ring stop, and the worst slews of run r014 lay on such nets.
+# During global placement each column band takes only the cells that
+# connect to its own upper bank and to no bank of the other side; every
+# other cell goes south or north of the ring stop. The fences are removed
+# once placed (place_post.tcl).
 
 set block [ord::get_db_block]
 

@@ -129,19 +129,18 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_layers.tcl
-# About 240 to 430 gcells of overflow stay after 10 or 15 rounds, all at the
-# banks' port edges and the ring stop's west edge, where ring wires on M6
-# pass the gcells that also hold the partitions' M4 pins. The detailed router
-# reaches those pins on M4 from outside the partition, so the global route is
-# allowed to end with that overflow, which detailed routing must settle.
+# Some overflow stays after 10 rounds (302 in runs r013 and r014, 163 in
+# r015), at the lower east corner of bank 0 and between the sensor's routing
+# blockage and the ring stop, so the global route is allowed to end with it
+# and detailed routing must settle it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The repairs after global routing took 1 h 58 min in run r012, and were
-# skipped in r013 and r014, whose sign-off then failed on 1,959 slews: 619
-# nets spanned the ring stop and detoured round it. With the column fences
-# they run again.
+# The repairs after global routing took 1 h 58 min in run r012 and were
+# skipped in r013 and r014, whose sign-off then failed on 1,959 slews. In
+# r015 the stage took 1 h 45 min with them (945 slew buffers, setup -243.8 to
+# -9.8 ps), and read -69.7 ps once its estimate had routed the design again.
 export SKIP_INCREMENTAL_REPAIR = 0
 # A pass limit bounds the top's time; what is left is listed as a routing miss.
 export DETAILED_ROUTE_END_ITERATION = 15

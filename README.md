@@ -14,25 +14,25 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 ![Top, routed with the partitions in place (run r014)](runs/ssp_top_routed.png)
 
-The design is **not signed off**. Every level has now been routed to GDS and given a
-whole `signoff run` (runs r013 and r014). The ring stop partition routed clean and
-ended SIGNOFF OPEN in r013: 25 checks passed (DRC, LVS, IR, power and gate simulation
-among them; LVS traces the GDS's metal and vias to the cells' pins, since the kit has
-no device deck), open only on one hold path from `scan_in[0]` (-0.54 ps). The bank
-partition's whole sign-off run, repeated in r014, ended SIGNOFF OPEN: 24 checks
-passed, open on 14 router violations beside one SRAM's pins (six of them shorts) and
-a hold miss of -3.1 ps at one SRAM input. A post-route repair round
-(`make bank-eco`, run r014) fixed that hold miss and left 5 router markers, but its
-reroute made 10,598 DRC violations that its router did not count, so its result was
-not taken. The bank's mutant bars now pass (28 of 30, 18 of 20), since the bench
-checks the banks' clock gates. The top was detail-routed in r014 (2 h 50 min at 8
-threads, 124 router violations, 120 of them at one bank corner where the ring's west
-nets turn into the channel between banks) and its GDS holds the partitions' GDS. Its
-first whole sign-off run ended FAIL, mainly on timing (setup -598 ps, hold -112 ps,
-slews to 1.36 ns), since the repairs after its global route were skipped, and on the
-router's markers. The top's GDS and sign-off used the bank's repaired layout, whose
-DRC violations it therefore includes. Every miss is listed in `signoff/pending` and in
-the specification's open points. The SRAM macros have typical timing only, so every
+The design is **not signed off**; one of its three levels is. Every level has been
+routed to GDS and given a whole `signoff run` (runs r013 to r015). The ring stop
+partition ended **SIGNOFF PASS** in r015 (26 checks passed, among them DRC, LVS, IR,
+power, gate simulation and timing at every corner: setup +6.5 ps, hold +1.1 ps; LVS
+traces the GDS's metal and vias to the cells' pins, since the kit has no device deck),
+once a threshold swap round (`make ring-vt`) had moved six registers to the R flavour
+without touching a wire. The same round fixed the bank's hold (-3.1 to +3.3 ps), and
+the bank's whole sign-off run ended SIGNOFF OPEN: 25 checks passed, open only on 14
+router violations beside one SRAM's pins (six of them shorts). The top's only whole
+sign-off run (r014) ended FAIL, mainly on timing (setup -598 ps, hold -112 ps, slews
+to 1.36 ns) without the repairs after its global route, and on 124 router markers at
+one bank corner. In r015 the top was placed again on the routed partitions' views,
+with column fences that keep cells serving both sides of the ring stop out of the
+columns beside it and with the channels between the banks left to wiring; its global
+route overflow fell from 302 to 163. The repairs after its global route took setup
+from -244 ps to -10 ps, but the flow's final estimate routed the design again and
+read -70 ps, with a hold miss of -98 ps left at the snoop route's gated registers.
+Those, its detailed route and its sign-off are the next steps. Every miss is listed in `signoff/pending` and in the
+specification's open points. The SRAM macros have typical timing only, so every
 timing figure that rests on them is an estimate.
 
 RTL freeze: the RTL is frozen at commit 220a983, the last commit that changed `rtl/`.
@@ -46,15 +46,16 @@ figure and the run that made it. The runs are recorded in `runs/`; r007 to r009 
 the RTL of commit 220a983 and the flow of commit 74b41f0; r010 and r011 the same RTL
 and the flow of commit 728fd35 with the changes that their records name; r013 the same
 RTL, every level rebuilt from the committed flow of its record; r014 the same RTL and
-r013's databases, with the flow of its record. Timing is at the slow
+r013's databases, with the flow of its record; r015 the same RTL and r013's partition
+databases, with the flow of its record. Timing is at the slow
 corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test`) passed
 12 of 12 in 34 minutes 48 seconds on a clean clone of commit d63e49c, pinned to 7 of the
 15 cores beside the top's sign-off run of r014.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +6.5 ps and bank +4.7 ps in their whole sign-off runs (r013); top -597.6 ps in its whole sign-off run, routed without the repairs after global route (open, r014) | r013, r014 |
-| Hold at FF | >= 0 | ring stop -0.5 ps (one port path, open) and bank -3.1 ps (two SRAM inputs, open) in their sign-off runs (r013); top -112.2 ps (446 endpoints, open, r014) | r013, r014 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +6.5 ps (signed off) and bank +4.7 ps in their whole sign-off runs (r015); top -597.6 ps in its whole sign-off run, routed without the repairs after global route (open, r014) | r014, r015 |
+| Hold at FF | >= 0 | ring stop +1.1 ps (signed off) and bank +3.3 ps in their whole sign-off runs, after the threshold swap round; top -112.2 ps (446 endpoints, open, r014) | r014, r015 |
 | Flat timing across both levels | WNS >= 0 | setup -758.8 ps, hold -124.5 ps, every level routed with its extracted parasitics (open) | r014 |
 | Ring port budgets | 550 ps in and out | constrained at every level; every ring stop output met in its sign-off run | r013 |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 |
@@ -68,11 +69,11 @@ corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test
 | SLVT share | <= 25% | 6.5% of 217,370 cells (top 7.8%, bank 6.5%, ring stop 5.9%, every level routed) | r014 |
 | Die shape | about 3:2 | 368.3 x 238.1 um (1.55:1) | r008 |
 | Plain channels | <= 12 um | 11.1 um between banks | r008 |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7; ring stop routing check passes; bank's fails on 14 router violations (open, r013), top's on 124 (open, r014) | r013, r014 |
-| Top global route | no overflow | 302 (open) | r013 |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop M5, top M7; ring stop routing check passes; bank's fails on 14 router violations (open, r013, r015), top's on 124 (open, r014) | r014, r015 |
+| Top global route | no overflow | 163 before its repairs, 242 after them (open), from 302 in r013 and r014 | r015 |
 | Static IR drop | 2.5% a rail, 1% at the sensor | ring stop 0.17%, bank 0.58% (sign-off ir checks, supplies at their pins, r013); sensor 1.08% (open) and top cells up to 4.5% (open) with every level routed (r014) | r013, r014 |
 | Idle power | <= 15% of full load | 10.57 of 88.29 mW, 12.0% (every level routed) | r014 |
-| Scan shift through every chain | all chains | top with both partitions 28 of 28 chains, 36,662 flops (tree-stage top, bank at global route); bank routed 4 of 4, ring stop routed 8 of 8 | r011, r013 |
+| Scan shift through every chain | all chains | top with both partitions 28 of 28 chains, 36,662 flops (tree-stage top, bank at global route); bank 4 of 4 and ring stop 8 of 8 on their final (threshold swap) netlists | r011, r015 |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples | r009 |
 | Placed cells | about 115,000 | 217,370, every level routed (open) | r014 |
 
@@ -90,7 +91,7 @@ installs from Debian's packages when it is missing.
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI) |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
-| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-eco` is the post-route repair round, written as a variant of its own that the flow does not take as the bank's result (run r014) |
+| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-routed-report`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views, its routed figures and picture, and the top's own timing views and abstract |
 | `make scan-shift-bank`, `scan-shift-ring`, `scan-shift-top`, `four-state`, `sim-checks-bad` | scan shift simulation of every chain, four-state reset simulation, and their bad cases |
 | `make slvt`, `utilization`, `power-idle`, `ir-sensor`, `flat-timing`, `analysis-checks-bad` | SLVT share, utilization, idle against full-load power, static drop at the sensor's pins, flat timing across both levels, and their bad cases |
