@@ -245,11 +245,25 @@ closed with delay on the data side or by driving that gate from nearer the root;
 hold repair did not place the delay on these last endpoints, and the cause was not
 traced in this run.
 
+3.6 Detailed route, first pass
+------------------------------
+
+The detailed route of this global route was started at 11 threads (CPUs 0 to 10) to
+compare its first pass with r014's, and stopped after it, since its later passes
+could not end before the run did. Pass 0 ended at 18,225 violations in 37 min 50 s
+(peak 25.6 GB), against 19,942 in 46 min 7 s at 8 threads in r014. The count is
+hardly lower, so the overflow left (section 3.4) and the second global route of
+section 3.5 remain the routing problem; where pass 0's markers lay was not reported,
+since the router writes its marker file from pass 5 only.
+
 4 CI
 ====
 
-``.ci/run`` on a clean clone of commit 353f4e3 with an empty HOME, pinned to 7 cores
-(CPUs 8 to 14) beside the top's flow: 12 passed, 0 failed, in 23 min 39 s. A first
+``.ci/run`` on a clean clone with an empty HOME passed 12 of 12 twice: on commit
+353f4e3 in 23 min 39 s, started on CPUs 8 to 14 beside the top's flow, and on commit
+98f51e6 in 39 min 11 s, started on CPUs 11 to 14 beside the top's detailed route. The
+checks pin their own flows to as many CPUs, counted from CPU 0, as they are given, so
+the second run's bank placement shared CPUs 0 to 3 with the detailed route. A first
 try on commit ff4b433 failed in ``bank_place`` and ``bank_early``, because a
 ``pkill`` of this run's own stopped top placement matched the CI's bank placement as
 well; it is not counted.

@@ -49,8 +49,8 @@ RTL, every level rebuilt from the committed flow of its record; r014 the same RT
 r013's databases, with the flow of its record; r015 the same RTL and r013's partition
 databases, with the flow of its record. Timing is at the slow
 corner (setup) and the fast corner (hold) with 5% OCV. The CI checks (`make test`) passed
-12 of 12 in 34 minutes 48 seconds on a clean clone of commit d63e49c, pinned to 7 of the
-15 cores beside the top's sign-off run of r014.
+12 of 12 in 39 minutes 11 seconds on a clean clone of commit 98f51e6 with an empty HOME,
+beside the top's detailed route of r015 (run record r015, section 4).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
