@@ -10,6 +10,8 @@ TOP_RESULTS   := $(TOP_BUILD)/results/asap7/ssp_top/base
 TOP_REPORTS   := $(TOP_BUILD)/reports/asap7/ssp_top/base
 TOP_CORES     ?= 3
 TOP_CPUS      ?= 12-14
+# extra arguments of top_die.py, for a trial of another floorplan
+TOP_DIE_ARGS  ?=
 
 # Views of the hardened blocks; each may be pointed elsewhere on make's command line.
 include $(TOP_FLOW_DIR)/variants.mk
@@ -84,7 +86,7 @@ $(TOP_PLAN)/die.mk: $(TOP_FLOW_DIR)/floorplan/top_die.py $(BANK_COPY)/ssp_bank.l
 	mkdir -p $(TOP_PLAN)
 	python3 $< --bank-lef $(BANK_COPY)/ssp_bank.lef --ring-lef $(RING_COPY)/ssp_ring_stop.lef \
 	  --sensor-lef $(SENSOR_VIEWS)/ssp_tsensor.lef \
-	  --plan $(TOP_PLAN)/plan.json --make $@ | tee $(TOP_PLAN)/die.txt
+	  --plan $(TOP_PLAN)/plan.json --make $@ $(TOP_DIE_ARGS) | tee $(TOP_PLAN)/die.txt
 
 $(TOP_PLAN)/blocks.tcl: $(TOP_FLOW_DIR)/floorplan/top_blocks.py $(TOP_PLAN)/die.mk $(TOP_RESULTS)/1_synth.odb
 	$(top_python) $< $(TOP_PLAN)/plan.json $(TOP_RESULTS)/1_synth.odb $@
@@ -133,8 +135,17 @@ top-final: top-route
 	$(call top_orfs,finish)
 	@$(call top_commit_stamp,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/commit_final.txt)
 
+# The sign-off configuration's feed points must be those of this floorplan's
+# bumps (make top-power-sources writes them in).
+.PHONY: top-power-sources top-power-check
+top-power-sources: $(TOP_PLAN)/bumps.toml
+	python3 $(TOP_FLOW_DIR)/floorplan/power_sources.py $< $(TOP_PROJECT)/signoff/ssp_top.toml
+
+top-power-check: $(TOP_PLAN)/bumps.toml
+	python3 $(TOP_FLOW_DIR)/floorplan/power_sources.py $< $(TOP_PROJECT)/signoff/ssp_top.toml --check
+
 # The partitions must have been run through their own sign-off first.
-top-signoff: top-final
+top-signoff: top-final top-power-check
 	taskset -c $(TOP_CPUS) signoff run -j $(TOP_CORES) signoff/ssp_top.toml
 
 # ---------------------------------------------------------------- abstract

@@ -18,10 +18,11 @@ CORE_EDGE  = 1.080   # die edge to core edge, four site widths
 STRIP      = 6.0     # west and east strips for the ring port buffers
 HALO       = 2.0     # block edge to standard cells
 BANK_GAP   = 11.0    # plain channel between bank 0 and bank 2 (and 1, 3)
-SIDE       = 13.0    # bank edge to ring stop edge, both halos included
+SIDE       = 34.0    # bank edge to ring stop edge, both halos included
 NORTH_MIN  = 7.0     # north strip: clocking, resets, AXI registers
 ASPECT     = 1.5     # width over height, least
-ASPECT_MAX = 1.55    # width over height, most
+ASPECT_MAX = 1.65    # width over height, most
+CORRIDOR   = 7.5     # sensor keep-out to ring stop halo, for the data streams
 AREA_GOAL  = 78000.0 # die area, the specification's outline goal
 
 # ---------------------------------------------------------------- sensor
@@ -91,13 +92,21 @@ def best_bank(area, ring_w, ring_h, sensor_w, sensor_h):
 
 
 def main():
+    global SIDE, ASPECT_MAX
     parser = argparse.ArgumentParser()
     parser.add_argument("--bank-lef", required=True)
     parser.add_argument("--ring-lef", required=True)
     parser.add_argument("--sensor-lef", required=True)
     parser.add_argument("--plan", required=True, help="JSON plan to write")
     parser.add_argument("--make", required=True, help="make fragment to write")
+    parser.add_argument("--side", type=float, default=SIDE,
+                        help="bank edge to ring stop edge, both halos included (um)")
+    parser.add_argument("--aspect-max", type=float, default=ASPECT_MAX,
+                        help="width over height, most")
+    parser.add_argument("--corridor", type=float, default=CORRIDOR,
+                        help="routing corridor between the sensor's keep-out and the ring stop (um)")
     args = parser.parse_args()
+    SIDE, ASPECT_MAX = args.side, args.aspect_max
 
     bank_w, bank_h, bank_pins = lef_macro(args.bank_lef, "ssp_bank")
     ring_w, ring_h, ring_pins = lef_macro(args.ring_lef, "ssp_ring_stop")
@@ -127,7 +136,7 @@ def main():
 
     # The ring stop sits above the sensor's keep-out and below the north strip:
     # y0 >= SENSOR_Y * H + sensor_h / 2 + KEEP_OUT + HALO, y0 + ring_h + HALO + NORTH_MIN <= H - CORE_EDGE.
-    sensor_top = sensor_h / 2 + KEEP_OUT + HALO
+    sensor_top = sensor_h / 2 + KEEP_OUT + HALO + args.corridor
     height_centre = (sensor_top + ring_h + HALO + NORTH_MIN + CORE_EDGE) / (1 - SENSOR_Y)
     print("  height for the centre  = (%.2f + ring stop %.2f + %.1f + north %.1f + %.2f) / %.2f = %.2f"
           % (sensor_top, ring_h, HALO, NORTH_MIN, CORE_EDGE, 1 - SENSOR_Y, height_centre))
@@ -150,7 +159,10 @@ def main():
     west_x = snap(CORE_EDGE + STRIP, SITE_W)
     east_x = snap_down(width - CORE_EDGE - STRIP - bank_w, SITE_W)
     south_y = snap(CORE_EDGE, ROW_H)
-    north_y = snap_down(height - CORE_EDGE - bank_h, ROW_H)
+    # The upper banks keep the plain channel above the lower ones, and any
+    # height beyond that becomes a strip of rows along the north edge.
+    north_y = min(snap_down(height - CORE_EDGE - bank_h, ROW_H),
+                  snap_up(south_y + bank_h + BANK_GAP, ROW_H))
     ring_x = snap((width - ring_w) / 2, SITE_W)
     ring_y = snap_up(SENSOR_Y * height + sensor_top, ROW_H)
     if ring_y + ring_h + HALO + NORTH_MIN > core[3]:

@@ -92,15 +92,13 @@ export SCAN_CHAINS     = 4
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 
 # ---------------------------------------------------------------- placement
-# The placer's own congestion loop diverged on this floorplan (overflow held
-# at 0.65 for 1,000 iterations), so congestion is judged by the global route
-# of the placed design instead (make top-congestion). In the 77,600 um2 die
-# the top's cells, 4,500 um2 after synthesis and 4,900 um2 after the
-# timing-driven resizing, fill 39% to 43% of the 11,500 um2 left free by the
-# blocks, their halos and the cut rows, so a target of 0.40 could not be met
-# and global placement diverged (GPL-0305, run r016). The target is the
-# specification's 50% for the top's own cells.
-export PLACE_DENSITY   = 0.50
+# The placer's own congestion loop diverged on the first floorplans (overflow
+# held at 0.65 for 1,000 iterations), so congestion is judged by the global
+# route. At a target of 0.50 the top's cells (about 4,900 um2) packed the
+# mouth of the west column beside the sensor to 45%, and the global route
+# overflowed there; at 0.30 they spread over the wider south region and the
+# overflow after five rounds fell from 13,581 to 5,438 (run r017).
+export PLACE_DENSITY   = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 # Cells that serve one upper bank alone are fenced into its column during
 # global placement and all others kept out, so that no net spans the ring

@@ -23,6 +23,20 @@ set_global_routing_layer_adjustment M7 0.05
 # the tree stage's estimate.
 set_routing_layers -clock M4-M7
 
+# ---------------------------------------------------------------- clock rules
+# With overflow standing after its rounds, the global router takes the
+# double-spacing rule off one clock net and starts its rounds again, which
+# ran for an hour at the top without ending (run r016). The rules are taken
+# off every clock net here, so the route ends after its rounds.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route layers: non-default rule taken off $ndr_nets nets"
+
 # ---------------------------------------------------------------- legalizer reach
 # The repair after global routing puts repeaters on long wires where they
 # cross the partitions, up to half a bank's width (52 um) from the nearest
