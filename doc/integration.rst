@@ -68,22 +68,25 @@ measured on databases that are no longer final and are rejected as stale.
 3.1 Die
 -------
 
-The die is a rectangle of about 3:2, long side east to west, derived by the top
-floorplan scripts from the partitions' outlines, the sensor rule and the 12 um channel
-limit (specification, section 10.2). The figures of the present top floorplan (run
-r016, placed and not yet routed) are given in the following table.
+The die is a rectangle, long side east to west, derived by the top floorplan scripts
+from the partitions' outlines, the columns beside the ring stop, the sensor rule and the
+corridor above the sensor (specification, section 10.2). At 1.635:1 it is longer than
+3:2, because the columns set the width and the corridor sets the height. The figures of
+the present top floorplan (run r017, placed and not yet routed) are given in the
+following table.
 
 ================================= ==================== ===========================
 Quantity                          Value                Rule
 ================================= ==================== ===========================
-die                               344.52 x 225.18 um   1.55:1 at most
-die area                          77,579 um2           outline goal 78,000 um2
+die                               386.64 x 236.52 um   about 3:2, 1.65:1 at most
+die area                          91,448 um2           outline goal 78,000 um2
 core inset                        1.08 um              four site widths
 bank outline                      109.73 x 105.84 um   from the bank's LEF
 ring stop outline                 84.67 x 120.96 um    from the ring stop's LEF
-column beside the ring stop       9.12 um              halos of 2 um on both sides
+column beside the ring stop       30.18 um             halos of 2 um on both sides
 channel between banks             11.07 um             at most 12 um, no rows
-west column end to sensor centre  19.01 um             at least 13 um
+north strip above the upper banks 11.61 um             rows
+west column end to sensor centre  35.85 um             at least 13 um
 ================================= ==================== ===========================
 
 The partitions are placed as given in the following table (lower left corners).
@@ -92,35 +95,37 @@ The partitions are placed as given in the following table (lower left corners).
 Instance        Place (um)           Orientation
 =============== ==================== ============
 u_bank0         (7.074, 117.990)     MY
-u_bank1         (227.664, 117.990)   R0
+u_bank1         (269.784, 117.990)   R0
 u_bank2         (7.074, 1.080)       R180
-u_bank3         (227.664, 1.080)     MX
-u_ring_stop     (129.924, 93.960)    R0
-u_tsensor       (129.816, 70.740)    R0
+u_bank3         (269.784, 1.080)     MX
+u_ring_stop     (150.984, 105.300)   R0
+u_tsensor       (146.664, 74.790)    R0
 =============== ==================== ============
 
-The global route of this floorplan overflows (run r016), so the die will grow again
-before the top is routed.
+The 77,579 um2 die of run r016 had 9 um columns and no corridor, and its global route
+overflowed. On the present floorplan the global route ends with an overflow of 12 after
+ten rounds (run r017). The die exceeds the outline goal, which stays open
+(specification, section 14).
 
 3.2 Pins
 --------
 
-The 2,358 signal pins are placed by interface, as given in the following table. Spans
-are those of the present build.
+The 2,358 signal pins are placed by interface, as given in the following table. The
+regions are those of the present floorplan (run r017).
 
 ======= ============================================= ====== ========================== ========
-Edge    Ports                                         Pins   Span along the edge (um)   Layers
+Edge    Ports                                         Pins   Region along the edge (um) Layers
 ======= ============================================= ====== ========================== ========
-west    ring_w_i_* (408), ring_w_o_* (408)            816    y 98.55 to 219.51          M4, M6
-east    ring_e_i_* (408), ring_e_o_* (408)            816    y 98.55 to 219.51          M4, M6
-south   llc_*                                         558    x 112.75 to 255.47         M5, M7
-north   axi_* with axi_phase (107), scan_* (58),      168    x 112.75 to 255.47         M5, M7
+west    ring_w_i_* (408), ring_w_o_* (408)            816    y 105.30 to 226.26         M4, M6
+east    ring_e_i_* (408), ring_e_o_* (408)            816    y 105.30 to 226.26         M4, M6
+south   llc_*                                         558    x 118.80 to 267.78         M5, M7
+north   axi_* with axi_phase (107), scan_* (58),      168    x 118.80 to 267.78         M5, M7
         clk, rst_n, rst_axi_n
 ======= ============================================= ====== ========================== ========
 
-The ring span is the height of the ring stop, so the neighbours' ring wires should
-meet the block at that height. The north and south spans lie between the banks. Port
-widths and functions are given in the interface specification, section 1.
+The ring region is the height of the ring stop, so the neighbours' ring wires should
+meet the block at that height. The north and south regions lie between the banks'
+halos. Port widths and functions are given in the interface specification, section 1.
 
 3.3 Layers
 ----------
@@ -146,12 +151,12 @@ over it and connects to it only at the edge pins and the bumps.
 VDD and VSS enter through flip-chip bumps on a 50 um pitch, with VDD and VSS
 alternating in a checkerboard. The array is the largest whose pads stay 2 um inside
 the die, shifted so that the sensor's centre lies between a VDD and a VSS column. The
-die of run r016 takes 7 x 5 bumps, as given in the following table.
+die of run r017 takes 8 x 5 bumps, as given in the following table.
 
 ================ ================================================================
 Quantity         Value
 ================ ================================================================
-bump centres     x = 12.86 + 50 i um (i = 0 to 6), y = 15.18 + 50 j um (j = 0 to 4)
+bump centres     x = 26.64 + 50 i um (i = 0 to 7), y = 26.52 + 50 j um (j = 0 to 4)
 nets             VDD where i + j is even (the south-west bump), VSS elsewhere
 pad              16 um, on the M9 straps of its net
 M8, M9 straps    2.0 um wide, one of each net every 6 um
@@ -161,21 +166,26 @@ M5               0.12 um straps on a 4.32 um pitch
 ================ ================================================================
 
 Every pad lands on two straps of its net wherever it sits. The chip's bump map must
-match this array, which moves with the die size.
+match this array, which moves with the die size. ``make top-power-sources`` writes the
+feed points on the M9 straps under each pad into the top's sign-off configuration, and
+``make top-signoff`` stops when the two differ.
 
 3.5 Thermal sensor
 ------------------
 
 The chip's thermal map fixes the sensor's centre at 40% of the die width from the west
-edge and 35% of the height from the south edge, which is (147.32, 83.33) um on the
+edge and 35% of the height from the south edge, which is (154.66, 82.79) um on the
 present die. Its surroundings are given in the following table.
 
 ======================= ===============================================================
 Item                    Value
 ======================= ===============================================================
-outline                 16 x 16 um at (139.32, 75.33) um
-standard-cell keep-out  5 um on every side, (134.32, 70.33) to (160.32, 96.33) um,
+outline                 16 x 16 um at (146.664, 74.790) um
+standard-cell keep-out  5 um on every side, (141.66, 69.79) to (167.66, 95.79) um,
                         with no rows
+corridor                7.5 um from the keep-out to the ring stop's halo, which
+                        carries the data streams from the ring stop's south edge
+                        to the west column
 routing blockage        M1 to M6 over the outline
 signal pins             16 on M7 at its north edge (CLK, EN, TRIM[3:0], CODE[9:0])
 supply pins             VDD and VSS straps on M8 across its width (two of each)
@@ -366,10 +376,12 @@ sensor supply pins, bumps to pins     1%       7.0 mV   0.43% VDD, 0.46% VSS, pl
 The partitions' figures take ideal supplies at their pins. The top's figures are
 those of its placed database of run r016 with the present grid, a uniform activity
 for the top's cells scaled to the measured full load, and each bank's current lumped
-at its pins. The bank pins miss the top's share. With the previous grid, the routed
-top of run r014 read 4.5% at the top's cells and 1.08% at the sensor. The drop is
-computed at the sustained workload's power, with the specification's 1.5 mW for each
-fakeregfile_64x64, 2 mW for each fakeram7_256x34 and 1 mW for the sensor.
+at its pins. They were measured on the 77,579 um2 die of run r016 with its 7 x 5
+bumps and are not yet remeasured on the present die. The bank pins miss the top's
+share. With the previous grid, the routed top of run r014 read 4.5% at the top's cells
+and 1.08% at the sensor. The drop is computed at the sustained workload's power, with
+the specification's 1.5 mW for each fakeregfile_64x64, 2 mW for each fakeram7_256x34
+and 1 mW for the sensor.
 
 8 Power
 =======

@@ -839,24 +839,27 @@ supply pins have their own IR limit (section 11).
 10.1 Arrangement
 ----------------
 
-The die is a rectangle of about 3:2, long side east to west. The ring stop is a tall
-block in a centre column, with the top's columns beside it, the top's north region
-(clocking, resets, registers) above it and the top's south region (LLC port, sensor)
-below it. The banks stand in the four corners with their ports facing the centre column.
-Thin top strips on the west and east edges hold the ring port buffers. The
-arrangement is sketched below.
+The die is a rectangle, long side east to west, of 1.635:1 on the present floorplan
+(section 10.2). The ring stop is a tall block in a centre column, with the top's
+columns beside it, the top's north region (clocking, resets, registers) above it and
+the top's south region (LLC port, sensor) below it. The banks stand in the four corners
+with their ports facing the centre column. Thin top strips on the west and east edges
+hold the ring port buffers, and a strip of rows runs along the north edge above the
+upper banks. The arrangement is sketched below.
 
 ::
 
                     north: clk, resets, axi_, scan_
-    +---+----------+----------------------------+----------+---+
-    | W | bank 0   |  top north                 | bank 1   | E |
-    |   | (MY)     +---+--------------------+---+ (R0)     |   |
-    | s |          | t |                    | t |          | s |
-    | t |==========| o |  ring stop         | o |==========| t |
-    | r | ring on  | p |  ring pins on its  | p | ring on  | r |
-    | i | M6 over  |   |  west and east     |   | M6 over  | i |
-    | p +----------+ W |  edges             | E +----------+ p |
+    +---+--------------------------------------------------+---+
+    | W |  top north strip                                 | E |
+    |   +----------+----------------------------+----------+   |
+    | s | bank 0   |  top north                 | bank 1   | s |
+    | t | (MY)     +---+--------------------+---+ (R0)     | t |
+    | r |          | t |                    | t |          | r |
+    | i |==========| o |  ring stop         | o |==========| i |
+    | p | ring on  | p |  ring pins on its  | p | ring on  | p |
+    |   | M6 over  |   |  west and east     |   | M6 over  |   |
+    |   +----------+ W |  edges             | E +----------+   |
     |   | bank 2   +---+--------------------+---+ bank 3   |   |
     |   | (R180)   |  top south, sensor         | (MX)     |   |
     +---+----------+----------------------------+----------+---+
@@ -879,6 +882,9 @@ Plain channels are at most 12 um. The sensor's centre lies 40% of the die width 
 west edge and 35% of its height from the south. It has a 5 um standard-cell keep-out and
 a routing blockage on M1 to M6. The west column (strip, bank and channel) must therefore
 end at least 13 um (half the sensor plus the keep-out) short of 40% of the die width.
+A corridor of 7.5 um is left between the sensor's keep-out and the ring stop's halo, so
+that the data streams at the ring stop's south edge can pass north of the sensor to
+the west column.
 
 10.2 Size derivation
 --------------------
@@ -890,11 +896,11 @@ partitions are about 50% larger (section 1), so every outline and the die grow.
 
 A partition's core area is its cell area with the scan flops' extra area, divided by
 the starting utilization, plus the macros and their 1.08 um halos. The bank is made
-slightly wider than tall, so that the four banks and the centre column give a die of
-about 3:2 within the outline goal of 78,000 um2. The ring stop is made 1.4 times as
-tall as wide, so that it stands between the sensor's keep-out and the top's north
-strip. The figures of the size scripts are given in the following table (bank: run
-r005, outline of run r016; ring stop: the two-stream RTL, run r016).
+slightly wider than tall, so that the four banks and a centre column with 9 um columns
+gave a die of about 3:2 within the outline goal of 78,000 um2 (run r016). The ring stop
+is made 1.4 times as tall as wide, so that it stands between the sensor's keep-out and
+the top's north strip. The figures of the size scripts are given in the following
+table (bank: run r005, outline of run r016; ring stop: the two-stream RTL, run r016).
 
 ============================================ ===================== =======================
 Quantity                                     ssp_bank              ssp_ring_stop
@@ -908,38 +914,65 @@ outline (die of the partition)               109.73 x 105.84 um    84.67 x 120.9
 ============================================ ===================== =======================
 
 The ring stop keeps its outline with the two data streams, at 51.4% instead of 50%.
-Sized at 50% it would be 87.26 um wide, and the die 347.8 x 225.2 um (78,309 um2),
-over the outline goal.
+Sized at 50% it would be 87.26 um wide, and the die of run r016 would have been
+347.8 x 225.2 um (78,309 um2), over the outline goal.
 
 The top's die follows from these outlines. The width is the larger of the columns,
-2 x (edge 1.08 + strip 6 + bank 109.73 + side 13) + ring stop 84.67 = 344.3 um, where
-the side of 13 um is the bank's and the ring stop's halos with a 9 um column between
-them, and the sensor rule, (west column end 118.81 + 8 + 5) / 0.40 = 329.5 um. The
-height is the larger of two banks and an 11 um channel, 224.8 um, and the centre
-column, (sensor half and keep-out 15 + ring stop 120.96 + halo 2 + north strip 7 +
-edge 1.08) / 0.65 = 224.7 um. On the placement grid the die is 344.5 x 225.2 um
-(77,579 um2, 1.53:1), with 9.1 um top columns beside the ring stop, an 11.1 um
-channel between the banks, and the west column ending 19.0 um short of the sensor's
-centre (13 um needed).
+2 x (edge 1.08 + strip 6 + bank 109.73 + side 34) + ring stop 84.67 = 386.29 um, where
+the side of 34 um is the bank's and the ring stop's halos of 2 um with a 30 um top
+column between them, and the sensor rule, (west column end 118.81 + 8 + 5) / 0.40 =
+329.5 um. The height is the larger of two banks and an 11 um channel, 224.84 um, and
+the centre column, (sensor half 8 + keep-out 5 + halo 2 + corridor 7.5 + ring stop
+120.96 + halo 2 + north strip 7 + edge 1.08) / 0.65 = 236.22 um. On the placement grid
+the die is 386.64 x 236.52 um (91,448 um2, 1.635:1), with 30.18 um top columns beside
+the ring stop, an 11.07 um channel between the banks and the west column ending
+35.85 um short of the sensor's centre (13 um needed). The upper banks keep the channel above the lower banks, and the height beyond
+that becomes a strip of rows about 11.6 um deep along the north edge. The die is longer
+than 3:2 because the columns set its width and the corridor sets its height.
 
 The top's logic lies south of the ring stop, around the LLC port and the data
 steering, and in the north strip. About 2,600 nets cross the line of the ring stop's
-lower edge towards the upper banks. They pass the ring stop in the narrow columns on
-M3 and M5 and over it on M7, since the ring stop leaves M6 free for the east-west
-nets. The 29 um columns of runs r008 to r015 added about 620 vertical tracks to the
-14 um columns of run r006, and the die of those runs was 87,702 um2. The 9 um columns
-of this outline overflowed 52,705 at the global route of the placed top (run r016),
-mostly around the sensor and along the ring stop's south edge. Each north bank has
-1,255 signal pins on the edge that faces the column, and at the pitches of M3 and M5
-the column must be about 30 um wide to carry them, which gives a die of about
-87,700 um2 with the bank of run r015.
+lower edge towards the upper banks. They pass the ring stop in the columns on M3 and
+M5 and over it on M7, since the ring stop leaves M6 free for the east-west nets. Each
+north bank has 1,255 signal pins on the edge that faces the column, and at the pitches
+of M3 and M5 the column must be about 30 um wide to carry them. The 29 um columns of
+runs r008 to r015 gave a die of 87,702 um2. Run r016 narrowed them to 9 um (side 13 um,
+no corridor, die 344.5 x 225.2 um, 77,579 um2), and that die overflowed 52,705 at the
+global route of the placed top, mostly around the sensor and along the ring stop's
+south edge.
+
+The present floorplan was chosen by global-route trials of the top placed on the
+signed-off partitions' views (run r017). Their overflows, after five and after ten
+rounds of the global router, are given in the following table.
+
+========= ========= ========= ============ =========== ========== ==========
+Columns   Corridor  Density   Fence rule   Die         5 rounds   10 rounds
+========= ========= ========= ============ =========== ========== ==========
+9 um      none      0.50      r015         77,579 um2  46,293
+20 um     none      0.50      r015         82,686 um2  31,983
+25 um     none      0.50      r015         84,875 um2  26,595
+30 um     none      0.50      r015         87,064 um2  16,312
+30 um     7.5 um    0.50      r015         91,448 um2  13,581
+30 um     7.5 um    0.30      r015         91,448 um2  5,438      3,222
+30 um     7.5 um    0.30      r017         91,448 um2  68         12
+9 um      none      0.50      r017         77,579 um2  17,425
+========= ========= ========= ============ =========== ========== ==========
+
+The present floorplan is the seventh row. The density is the placement target of
+the top's own cells. Under the fence rule of run r015, every cell that served one upper
+bank alone was fenced into that bank's column during global placement. The inject
+streams' read-data multiplexers then sat in the west column, and their 544 outputs
+crossed between the sensor and the ring stop's lower west corner. The rule of run r017
+fences only the cells that drive an input of the column's upper bank, and the cells
+that read a bank's outputs are placed freely.
+
+The outline goal of 78,000 um2 stays open, with 91,448 um2 as its best routable figure.
+Three attempts at it are recorded: r015 (87,702 um2, with one data stream), r016
+(77,579 um2) and r017 (the goal die with the fence rule of run r017, last row).
 
 The channels between the upper and lower banks carry wires only. They have no rows,
 since cells placed there drove the upper banks' lowest ports round the bank's corner,
-where global routing overflowed (runs r014, r015). During
-global placement, the band of each column beside the ring stop is fenced for the cells
-that serve its upper bank alone, so that cells serving both sides are placed south
-or north of the ring stop (run r015).
+where global routing overflowed (runs r014, r015).
 
 11 Power grid and IR drop
 =========================
@@ -971,14 +1004,16 @@ straps are 2 um wide, the widest that M8 allows, at the 1 um spacing of wide met
 with one strap of each net every 6 um. M5, M6 and M7 keep the pitches given in the
 integration notes, because M7 at half the pitch gains less than 1 mV and takes tracks
 from the columns. The bumps form the largest 50 um array whose pads stay 2 um inside
-the die (7 x 5 on the present die). The array is shifted so that the sensor's centre
-lies midway between a VDD and a VSS column and as near a row as the die allows. Each
-pad feeds every M9 strap of its net under it along the pad's length.
+the die (8 x 5 on the present die, from (26.64, 26.52) um). The array is shifted so
+that the sensor's centre lies as near midway between a VDD and a VSS column, and as
+near a row, as the die allows. Each pad feeds every M9 strap of its net under it along
+the pad's length.
 
 The drop on the placed top of run r016, with the previous grid and bumps and with this
 grid rebuilt on it, is given in the following table. The top's cells take a uniform
 activity that gives 22.6 mW, and the partitions take their full-load power with their
-SRAMs.
+SRAMs. The figures were measured on the 77,579 um2 die of run r016 with its 7 x 5
+bumps and are not yet remeasured on the present die.
 
 =============================== ================= ================= ===========
 Node                            Previous          This grid         Limit
@@ -1129,11 +1164,12 @@ The points that the current design leaves open are given in the following table.
 ========================================= ========== ===============================================
 Point                                     Section    State
 ========================================= ========== ===============================================
-die area and the top's global route       10.2       the 77,579 um2 die that the outline goal
-                                                     allows overflowed 52,705 at the top's global
-                                                     route (run r016); the columns beside the ring
-                                                     stop need about 30 um for the north banks'
-                                                     buses, which gives about 87,700 um2
+die area and the top's global route       10.2       outline goal of 78,000 um2 open, with
+                                                     91,448 um2 as the best routable die (global
+                                                     route overflow 12 after ten rounds, run
+                                                     r017); the goal die overflowed in runs r016
+                                                     and r017 (17,425 after five rounds with the
+                                                     fence rule of run r017)
 ready paths of the data streams           12.2       dat_ej_cw_ready, dat_ej_ccw_ready and each
                                                      bank's dat_out_ready not yet seen in flat
                                                      timing
@@ -1145,5 +1181,7 @@ flat timing                               13         setup -758.8 ps, hold -124.
                                                      level routed (run r014)
 static drop at the bank pins              11         22.6 mV at the banks' supply pins on the
                                                      placed top with the present grid against the
-                                                     top's 12.3 mV share (run r016)
+                                                     top's 12.3 mV share (run r016), measured on
+                                                     the 77,579 um2 die and not yet remeasured on
+                                                     the present one
 ========================================= ========== ===============================================

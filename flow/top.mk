@@ -135,6 +135,21 @@ top-final: top-route
 	$(call top_orfs,finish)
 	@$(call top_commit_stamp,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/commit_final.txt)
 
+# Post-route repair round on the routed top, written as the variant eco: the
+# setup misses that the repairs after global routing left (run r017) are
+# repaired on extracted parasitics, and the changed nets and those at the
+# detailed router's last markers are routed again.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/eco
+
+.PHONY: top-eco
+top-eco: top-final
+	$(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb \
+	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt)
+	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	@$(call top_commit_stamp,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/commit_final.txt)
+
 # The sign-off configuration's feed points must be those of this floorplan's
 # bumps (make top-power-sources writes them in).
 .PHONY: top-power-sources top-power-check

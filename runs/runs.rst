@@ -65,6 +65,8 @@ r016  ssp_top (RTL)     bench         n/a       n/a        n/a       n/a        
 r016  ssp_bank          sign-off      +12.4     0          +2.4      0          0     5238.7
 r016  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
 r016  ssp_top           clock tree    +1.0      0          +10.0     52,705     n/a   4846.9
+r017  ssp_top           global route  -115.1    -0.43      +10.0     12         n/a   see record
+r017  ssp_top           detailed rte  n/a       n/a        n/a       12         23    see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -89,3 +91,4 @@ before and after.
 - r014 Bank Repair Round, First Routed Top and Its GDS
 - r015 Threshold Swap Round, Ring Stop Sign-off and Top Channels
 - r016 Two Data Streams, Partitions Rebuilt and the 77,600 um2 Die
+- r017 Top Floorplan for Routing and the Routed Top

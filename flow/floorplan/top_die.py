@@ -135,16 +135,17 @@ def main():
           % (CORE_EDGE, bank_h, BANK_GAP, height_banks))
 
     # The ring stop sits above the sensor's keep-out and below the north strip:
-    # y0 >= SENSOR_Y * H + sensor_h / 2 + KEEP_OUT + HALO, y0 + ring_h + HALO + NORTH_MIN <= H - CORE_EDGE.
+    # y0 >= SENSOR_Y * H + sensor_h / 2 + KEEP_OUT + HALO + corridor,
+    # y0 + ring_h + HALO + NORTH_MIN <= H - CORE_EDGE.
     sensor_top = sensor_h / 2 + KEEP_OUT + HALO + args.corridor
     height_centre = (sensor_top + ring_h + HALO + NORTH_MIN + CORE_EDGE) / (1 - SENSOR_Y)
     print("  height for the centre  = (%.2f + ring stop %.2f + %.1f + north %.1f + %.2f) / %.2f = %.2f"
           % (sensor_top, ring_h, HALO, NORTH_MIN, CORE_EDGE, 1 - SENSOR_Y, height_centre))
 
-    # The top's logic lies north and south of the ring stop, so the sides
-    # beside it are narrow columns for the north banks' buses, which pass the
-    # ring stop there and over it on M6 and M7. The die may stretch to 1.55:1
-    # before the height, and with it the bank channel, has to grow.
+    # The top's logic lies north and south of the ring stop, and the columns
+    # beside it carry the north banks' buses past it, about 30 um each for
+    # 1,255 pins a bank (run r017). The die may stretch to 1.65:1 before its
+    # height has to grow.
     width = max(width_rows, width_sensor)
     height = max(height_banks, height_centre)
     width = max(width, ASPECT * height)

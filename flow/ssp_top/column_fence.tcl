@@ -5,10 +5,16 @@
 # Over the ring stop only M6 runs east to west, so a net between the two
 # columns beside it needs a long M6 wire. Placed freely, 1,260 top nets
 # spanned the ring stop, and the worst slews of run r014 lay on such nets.
-# During global placement each column band takes only the cells that
-# connect to its upper bank and to no bank of the other side. All other
-# cells go south or north of the ring stop. The fences are removed
-# once placed (place_post.tcl).
+# During global placement each column band takes only the cells that drive
+# an input of its upper bank and no bank of the other side. All other cells
+# go south or north of the ring stop. The fences are removed once placed
+# (place_post.tcl).
+#
+# Cells that read a bank's outputs are left out of the fences. Fenced, the
+# read data multiplexers of the inject streams sat in the west column, and
+# their 544 outputs crossed between the sensor and the ring stop's lower
+# corner to the inject registers, where the global route overflowed by
+# 3,222; with drivers alone fenced it ended at 12 (run r017).
 
 set block [ord::get_db_block]
 
@@ -28,6 +34,9 @@ foreach bank {0 1 2 3} {
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {![$iterm isInputSignal] || ![$other isOutputSignal]} {
         continue
       }
       dict set touch [$cell getName] $bank 1

@@ -100,9 +100,10 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 # overflow after five rounds fell from 13,581 to 5,438 (run r017).
 export PLACE_DENSITY   = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
-# Cells that serve one upper bank alone are fenced into its column during
-# global placement and all others kept out, so that no net spans the ring
-# stop; the fences are released before repair (run r015).
+# Cells that drive an input of one upper bank alone are fenced into its
+# column during global placement and all others kept out, so that no net
+# spans the ring stop; the fences are released before repair (runs r015,
+# r017).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/column_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_post.tcl
 export PRE_RESIZE_TCL  = $(TOP_DIR)/resize_pre.tcl
@@ -136,7 +137,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_layers.tcl
 # and detailed routing must settle it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The platform has no antenna diode, so repair_antennas after global routing
+# inserts nothing, and it left the design without global routes, on which the
+# flow's last parasitic estimate stopped (EST-0005, run r017).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The repairs after global routing took 1 h 58 min in run r012 and were
 # skipped in r013 and r014, whose sign-off then failed on 1,959 slews. In

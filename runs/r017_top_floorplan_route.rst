@@ -1,0 +1,144 @@
+===================================================
+r017 Top Floorplan for Routing and the Routed Top
+===================================================
+
+1 Run
+=====
+
+The partitions were those signed off in r016 (``vt`` variants of the bank and the ring
+stop, their LEF, timing views and GDS). The top was synthesized once and every trial
+started from that netlist, each in a build folder of its own and pinned to its own
+CPUs (four threads each, the last runs ten). Trials were judged at the global route,
+by the overflow in the router's report after its fifth round (``congestion-5.rpt``)
+and, for the last ones, after its tenth.
+
+2 Top floorplan
+===============
+
+2.1 Diagnosis
+-------------
+
+The 77,579 um2 die of r016 overflowed by 52,705. Widening the columns beside the ring
+stop lowered the overflow but did not remove it, and the remainder always sat in one
+place: between the sensor's routing blockage (M1 to M6 over its 16 x 16 um) and the
+lower west corner of the ring stop, where the west column opens into the south region.
+Nearly all of it was horizontal, and the nets named in the report were the inject
+streams' data (``u_data_route.g_direction[*].out_data``) and the inject word
+(``dat_inj_data``):
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:_11580_ ... net:u_data_route.g_direction\[0\].out_data\[56\] ...
+     comment: capacity:3 usage:8 overflow:5
+     bbox = (151.0500, 111.7200) - (151.6200, 112.2900)
+
+The drivers of those nets were AO21 multiplexers placed in the west column (for
+instance at x 135 to 149 um, y 111 to 116 um) and their loads the inject registers
+below the ring stop's south edge (x 166 to 184 um, y 100 um). The column fences of
+r015 took every cell that touched the upper bank, so the read-data multiplexers, which
+take bank 0's outputs, were fenced into the column, and their 544 outputs then had
+to cross to the inject registers through the 14.5 um gap between the sensor and the
+ring stop.
+
+2.2 Fixes
+---------
+
+- Column fences hold only the cells that drive an input of the column's upper bank
+  (267 a side, against 1,152 and 581 before). Cells that read a bank's outputs are
+  placed freely.
+- The columns beside the ring stop are 30.2 um (side of 34 um with both halos).
+- A 7.5 um corridor separates the sensor's keep-out from the ring stop's halo.
+- The top's placement density target is 0.30, since the wider die leaves room for it.
+- The global router's rounds ended in a loop in which it took the non-default rule
+  off one clock net after each ten rounds and started again (r016, and every trial
+  here). The rules are now taken off the clock nets before routing.
+- ``repair_antennas`` after global routing finds no diode cell in the platform, and
+  left the design without global routes; the flow's last parasitic estimate then
+  stopped (EST-0005) after 44 minutes of repairs. It is no longer run at that stage.
+
+2.3 Trials
+----------
+
+The overflow of each trial after five rounds of the global router:
+
+============================================ ============ =========== ==============
+Floorplan                                    Die (um2)    Aspect      Overflow
+============================================ ============ =========== ==============
+9 um columns (r016)                          77,579       1.53:1      46,293
+20 um columns                                82,686       1.63:1      31,983
+25 um columns                                84,875       1.67:1      26,595
+30 um columns                                87,064       1.72:1      16,312
+30 um columns, corridor 7.5 um               91,448       1.64:1      13,581
+as above, density 0.30                       91,448       1.64:1      5,438
+as above, new fence rule                     91,448       1.64:1      68
+9 um columns, new fence rule, density 0.50   77,579       1.53:1      17,425
+============================================ ============ =========== ==============
+
+Two further trials failed in placement: density 0.30 without the corridor
+(DPL-0036, cells left in the 2 um between the sensor's keep-out and the ring stop), and
+routability-driven global placement (GPL-0307, divergence). A trial with the ring stop
+moved east of the sensor (94,043 um2) overflowed by 5,138 with the old fence rule. The
+trial before the fence correction (density 0.30, corridor) ended its ten rounds at
+3,222, mostly on M6 (1,225) in the same gap.
+
+The outline goal of 78,000 um2 stays open. The goal die still overflows with the fence
+corrected, and the die that routes is 91,448 um2 (386.64 x 236.52 um, 1.635:1), longer
+than 3:2 because the columns set the width and the corridor the height.
+
+3 Global route
+==============
+
+The final global route of the chosen floorplan:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              973075        410360           42.17%             1 /  0 /  1
+   M3             1228869        553450           45.04%             0 /  1 /  2
+   M4             1052143        553799           52.64%             2 /  0 /  5
+   M5              997969        348461           34.92%             0 /  1 /  1
+   M6             1264051        373053           29.51%             1 /  0 /  2
+   M7             1954602        217046           11.10%             0 /  1 /  1
+   Total          7470709       2456169           32.88%             4 /  3 / 12
+
+The repairs after it (``repair_design`` 23 minutes single-threaded, 1,472 buffers on
+804 nets; ``repair_timing`` 10 minutes) left setup at -115.1 ps on 9 endpoints
+(TNS -428 ps) and hold clean (127 hold buffers), on the global route's parasitics.
+The worst path runs from bank 0's ``done_valid`` through the acknowledge merge's done
+arbiter to bank 2's ``done_ready``:
+
+.. code-block:: text
+
+   u_bank0/done_valid (ssp_bank)          482.91    807.63 v
+   _40037_/Y (AND3x1_ASAP7_75t_R)          48.33   1149.85 ^   at x 382.5 um
+   wire16885/Y (BUFx16f_ASAP7_75t_R)       39.29   1215.58 ^
+   u_bank2/done_ready (ssp_bank)          191.15   1406.74 ^   at x 116.5 um, slew 577 ps
+
+The arbiter's cells were placed in the east strip beside bank 1, next to the
+acknowledge ring's east output ports that the merge also drives, so the path crosses
+the die twice (about 530 um of wire). This is a placement of the merge logic, not yet
+changed; the repair round on the routed top (``make top-eco``) is the stage meant to
+take the last misses.
+
+4 Detailed route
+================
+
+Detailed routing took 69 minutes at ten threads (peak 30 GB) and ended its 15 passes
+with 23 violations (27,318 after pass 0, 596 after pass 3, 142 after pass 9):
+
+============================ ============
+Class                        Markers
+============================ ============
+Short                        12
+Lef58EolKeepOut              6
+Metal Spacing                3
+other                        2
+============================ ============
+
+Twenty-two of them lie within 3 um of the upper east corner of bank 0, at x 117 to
+120 um and y 222 to 225 um, on nets of the bank's uppermost ports
+(``bank_llc_wr_data``) and of the top's cells in the new row strip above the upper
+banks, which the taller die added. The last one is at x 214 um, y 90 um. No antenna
+violation was found. The ring port budgets, the picture and the sign-off run follow
+in the next section.

@@ -12,12 +12,13 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 **The design is not signed off.** Both partitions are: the bank and the ring stop
 ended SIGNOFF PASS in their whole sign-off runs of run r016, rebuilt from the committed
-flow on the two-stream RTL. The top has not been routed on these partitions. Its
-placed trial on the 77,579 um2 die that the outline goal allows could not be globally
-routed (overflow 52,705), and its last whole sign-off run (r014, single-stream RTL)
-failed on timing. Every miss is listed in `signoff/pending` and in the specification,
-section 14. The SRAM macros have typical timing only, so every timing figure that
-rests on them is an estimate.
+flow on the two-stream RTL. The top was routed on these partitions in run r017, on a
+91,448 um2 die (the outline goal of 78,000 um2 stays open): its global route ended at
+an overflow of 12 and its detailed route at 23 violations, 22 of them at one corner of
+bank 0, with setup at -115 ps on nine endpoints after the repairs at global route.
+Its whole sign-off run has not yet been made on this layout. Every miss is listed in
+`signoff/pending` and in the specification, section 14. The SRAM macros have typical
+timing only, so every timing figure that rests on them is an estimate.
 
 RTL freeze: the RTL is frozen at commit 0b37729, which gave the slice two data streams
 each way between the ring stop and the top (run r016). A later RTL change needs a
@@ -46,10 +47,10 @@ and the fast corner (hold) with 5% OCV.
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
 | SLVT share | <= 25% | 6.5% of 217,370 cells with every level routed (not yet measured on the two-stream partitions) | r014 | 15e7aaf |
-| Die shape and area | about 3:2, area goal 78,000 um2 | 344.5 x 225.2 um, 1.53:1, 77,579 um2, placed; its global route overflows (open). Routed before: 368.3 x 238.1 um, 87,702 um2 | r016; r015 | 64b6a5d; 98f51e6 |
+| Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds) | r017 | efbd67f |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
 | Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top M7, 124 router violations (open) | r016; r014 | 64b6a5d; 15e7aaf |
-| Top global route | no overflow | 52,705 on the placed top of the 77,579 um2 die (open); 163 on the 87,702 um2 die of r015 with one stream each way | r016; r015 | 64b6a5d; 98f51e6 |
+| Top global route | no overflow | 12 after ten rounds on the 91,448 um2 die, with the column fences corrected (3,222 before the correction) | r017 | efbd67f |
 | Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; placed top with the new grid: top cells 1.09%, sensor pins 0.43% and 0.46%, bank supply pins 3.2% (open); routed top of r014 with the previous grid: top cells 4.5%, sensor 1.08% | r016; r014 | 64b6a5d; 15e7aaf |
 | Idle power | <= 15% of full load | 10.57 of 88.29 mW, 12.0% with every level routed (not yet measured on the two-stream partitions) | r014 | 15e7aaf |
 | Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains on the single-stream design (r011) | r016; r011 | d83887a; 8ffb07b |
@@ -57,6 +58,12 @@ and the fast corner (hold) with 5% OCV.
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r017:
+
+- The top's floorplan routes: 30 um columns beside the ring stop, a 7.5 um corridor between the sensor and the ring stop, a placement density of 0.30 and column fences that hold only the cells driving a bank's inputs took the global route's overflow from 52,705 to 12 (trials in `runs/r017_top_floorplan_route.rst`). The detailed route then ended at 23 violations.
+- The global router's endless rounds (a clock net's non-default rule taken off after each ten) and the parasitic estimate that stopped after an antenna repair with no diode cell were fixed in the flow.
+- The sign-off feed points are written from the floorplan's bumps (`make top-power-sources`), and `make top-signoff` stops when they differ.
 
 Done in run r016:
 
@@ -70,10 +77,10 @@ Done in run r016:
 
 Open:
 
-- The top on the present partitions: its detailed route, final stage, sign-off run, flat timing and the hand-off views (`make handoff` fails without the top's final database). The top's rows in `signoff/pending` are still those of r014.
-- The die area goal of 78,000 um2: the 77,579 um2 die overflows at global route, since the 9 um columns beside the ring stop cannot carry the north banks' buses, which need about 30 um (about 87,700 um2).
-- The banks' supply pins at the top: 22.6 mV on the placed top against the top's 12.3 mV share.
-- About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed.
+- The top on the present partitions (run r017): 23 detailed-route violations, 22 at bank 0's upper east corner beside the new row strip above the upper banks; setup -115 ps at bank 2's `done_ready`, whose arbiter was placed in the east strip; its final stage, whole sign-off run, flat timing and hand-off views (`make handoff` needs the top's final database). The post-route repair round (`make top-eco`) is written for the last misses. The top's rows in `signoff/pending` are still those of r014.
+- The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
+- The banks' supply pins at the top: 22.6 mV on the placed top of r016 against the top's 12.3 mV share, not yet remeasured on the present die.
+- About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. At the top, 256 of the 1,710 hold buffers of the tree stage sit behind the `llc_rd_data` inputs and 264 behind the ring input buffers, for the same budgets.
 - Release 1.0 (section Release).
 
 ## Release
