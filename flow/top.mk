@@ -77,22 +77,32 @@ top-netlist:
 # floorplan is not redone for nothing.
 TOP_PLAN_FILES := $(TOP_PLAN)/die.mk $(TOP_PLAN)/blocks.tcl $(TOP_PLAN)/pins.tcl
 
+# A plan file written again with the same content keeps its date, since ORFS
+# would redo the floorplan and every later stage after a newer input.
+top_keep_same = cmp -s $(TOP_PLAN)/new/$(1) $(TOP_PLAN)/$(1) || mv $(TOP_PLAN)/new/$(1) $(TOP_PLAN)/$(1)
+
 .PHONY: top-plan
 top-plan: top-synth
 	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/top.mk $(TOP_PLAN_FILES)
 
 $(TOP_PLAN)/die.mk: $(TOP_FLOW_DIR)/floorplan/top_die.py $(BANK_COPY)/ssp_bank.lef \
                     $(RING_COPY)/ssp_ring_stop.lef $(SENSOR_VIEWS)/ssp_tsensor.lef
-	mkdir -p $(TOP_PLAN)
+	mkdir -p $(TOP_PLAN)/new
 	python3 $< --bank-lef $(BANK_COPY)/ssp_bank.lef --ring-lef $(RING_COPY)/ssp_ring_stop.lef \
 	  --sensor-lef $(SENSOR_VIEWS)/ssp_tsensor.lef \
-	  --plan $(TOP_PLAN)/plan.json --make $@ $(TOP_DIE_ARGS) | tee $(TOP_PLAN)/die.txt
+	  --plan $(TOP_PLAN)/new/plan.json --make $(TOP_PLAN)/new/die.mk $(TOP_DIE_ARGS) | tee $(TOP_PLAN)/die.txt
+	$(call top_keep_same,plan.json)
+	$(call top_keep_same,die.mk)
 
 $(TOP_PLAN)/blocks.tcl: $(TOP_FLOW_DIR)/floorplan/top_blocks.py $(TOP_PLAN)/die.mk $(TOP_RESULTS)/1_synth.odb
-	$(top_python) $< $(TOP_PLAN)/plan.json $(TOP_RESULTS)/1_synth.odb $@
+	mkdir -p $(TOP_PLAN)/new
+	$(top_python) $< $(TOP_PLAN)/plan.json $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN)/new/blocks.tcl
+	$(call top_keep_same,blocks.tcl)
 
 $(TOP_PLAN)/pins.tcl: $(TOP_FLOW_DIR)/floorplan/top_pins.py $(TOP_PLAN)/die.mk $(TOP_RESULTS)/1_synth.odb
-	$(top_python) $< $(TOP_PLAN)/plan.json $(TOP_RESULTS)/1_synth.odb $@
+	mkdir -p $(TOP_PLAN)/new
+	$(top_python) $< $(TOP_PLAN)/plan.json $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN)/new/pins.tcl
+	$(call top_keep_same,pins.tcl)
 
 # ---------------------------------------------------------------- stage inputs
 # ORFS redoes a stage only when an input is newer. Stages whose settings,
