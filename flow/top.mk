@@ -154,7 +154,7 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/eco
 .PHONY: top-eco
 top-eco: top-final
 	$(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb \
+	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb SLEW_MARGIN=0 ECO_ESTIMATE=placement \
 	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt)
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -140,5 +140,74 @@ Twenty-two of them lie within 3 um of the upper east corner of bank 0, at x 117 
 120 um and y 222 to 225 um, on nets of the bank's uppermost ports
 (``bank_llc_wr_data``) and of the top's cells in the new row strip above the upper
 banks, which the taller die added. The last one is at x 214 um, y 90 um. No antenna
-violation was found. The ring port budgets, the picture and the sign-off run follow
-in the next section.
+violation was found.
+
+5 Sign-off run of the routed top
+================================
+
+The final stage wrote the GDS with the partitions' signed-off GDS merged (6_final,
+8 minutes). The sign-off command was run on it with the
+layout, logic and timing groups (``signoff run signoff/ssp_top.toml --only
+size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals`` with its
+own output folder, seven threads, 24 minutes). The function group (bench, coverage,
+mutants), gatesim, equiv, rtl, drc, rebuilt, faults and record were left out, so the
+verdict is partial and the goals check could not read the bench figures. It ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ssp_top (not signed off): 11 passed; failed: macros, ir, levels, goals;
+   open: routing, lvs, slack, clocks, electrical; not applicable: antenna
+
+The figures against the previous routed top:
+
+=================================== ======================== =========================
+Figure                              r014 (single stream)     r017
+=================================== ======================== =========================
+die                                 87,702 um2               91,448 um2
+router violations                   124                      23
+LVS shorts                          7                        6
+setup WNS, func, SS                 -597.6 ps (2,012)        -154.8 ps (387 endpoints)
+hold WNS, func, FF                  -112.2 ps (446)          -43.2 ps (21 endpoints)
+slew pins over, SS                  1,959                    1,273
+port registers from mean, SS        118.6 ps (521 over)      39.0 ps (0 over)
+clock slew pins over, TT            27                       8
+static drop                         passed                   4.06% at the banks' nodes
+=================================== ======================== =========================
+
+The macros and levels checks failed only on two pending rows under which nothing
+fails any more (the bank LEF and the partitions' GDS of r014); those rows were
+removed. The static drop is at the banks' supply nodes (28.4 mV on VDD with 27.2 mW a
+bank); the top's own cells reach 6.35 mV (0.91%), the ring stop 9.4 mV and the
+sensor 2.4 mV. The banks are fed from the top's M6 straps (0.288 um every 10.8 um a
+net) onto their M5 pins, which the top's grid has not changed since r016.
+
+Setup on the final wiring is worse than the global route's estimate (-115.1 ps on nine
+endpoints), and 1,273 pins exceed the 320 ps slew limit at SS (worst 0.72 ns). The
+worst func path ends at ``u_bank1/wake``. The shift-mode misses (setup -808 ps from
+``rst_n`` and output setup -937 ps from ``rst_axi_n`` to ``axi_arready``) are those of
+r014 and were not traced in this run.
+
+6 Repair round
+==============
+
+The post-route repair round (``make top-eco``, ``flow/scripts/route_eco.tcl`` on the
+top) stopped in its first run in ``repair_design`` on a net whose global route did not
+match its pins:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_data_route.head_data\[4\]$_DFFE_PP_/QN' and net '_04479_' at grid (146775, 104595)
+
+The round now takes placement estimates for the nets that it changes
+(``ECO_ESTIMATE = placement`` for the top) and was started again.
+
+7 Not run or not checked
+========================
+
+- The top's drc, the function group, gatesim, equiv and rtl checks on this layout.
+- Flat timing, scan shift at the top, idle power and the sensor's own drop check on
+  this layout.
+- The trials' dies were judged by global-route overflow only; only the chosen one was
+  routed in detail.

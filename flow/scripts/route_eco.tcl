@@ -206,12 +206,15 @@ proc nets_in_boxes {boxes} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# Global-route estimates go in first, so that the resizer re-estimates each net
-# it changes. The routed parasitics read over them then time every other net.
+# Estimates go in first, so that the resizer re-estimates each net it
+# changes. The routed parasitics read over them then time every other net.
 # With the SPEF alone the resizer falls back to wire-load models (EST-0027).
+# Placement estimates serve where the database holds no global routes for its
+# present nets: the top's routed database stopped the resizer on them
+# (RSZ-0074, run r017). ECO_ESTIMATE names the source, global_routing unless set.
 define_process_corner -ext_model_index 0 X
 remove_fillers
-estimate_parasitics -global_routing
+estimate_parasitics -[expr {[env_var_exists_and_non_empty ECO_ESTIMATE] ? $::env(ECO_ESTIMATE) : "global_routing"}]
 if {![file exists $source_spef]} {
   set source_spef $::env(OBJECTS_DIR)/6_route_eco_before.spef
   extract_routed $source_spef

@@ -8,15 +8,15 @@ integrated thermal sensor. The design has three levels: a ring stop partition, a
 partition placed four times, and the top with dispatch, acknowledge merge, LLC port,
 AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM macros.
 
-![Top, routed with the partitions in place (run r014, the single-stream RTL)](runs/ssp_top_routed.png)
+![Top, routed with the partitions in place (run r017)](runs/ssp_top_routed.png)
 
 **The design is not signed off.** Both partitions are: the bank and the ring stop
 ended SIGNOFF PASS in their whole sign-off runs of run r016, rebuilt from the committed
 flow on the two-stream RTL. The top was routed on these partitions in run r017, on a
-91,448 um2 die (the outline goal of 78,000 um2 stays open): its global route ended at
-an overflow of 12 and its detailed route at 23 violations, 22 of them at one corner of
-bank 0, with setup at -115 ps on nine endpoints after the repairs at global route.
-Its whole sign-off run has not yet been made on this layout. Every miss is listed in
+91,448 um2 die (the outline goal of 78,000 um2 stays open). Its sign-off run without
+the function and drc groups failed: setup -154.8 ps in func mode, hold -43.2 ps, 1,273
+pins over the slew limit, 23 router violations with 6 shorts at one corner of bank 0,
+and a static drop of 4.06% at the banks' supply nodes. Every miss is listed in
 `signoff/pending` and in the specification, section 14. The SRAM macros have typical
 timing only, so every timing figure that rests on them is an estimate.
 
@@ -34,12 +34,12 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -597.6 ps in its whole sign-off run (open), routed without the repairs after global route | bank, ring stop r016; top r014 | 64b6a5d; 15e7aaf |
-| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top -112.2 ps, 446 endpoints (open) | bank, ring stop r016; top r014 | 64b6a5d; 15e7aaf |
-| Flat timing across both levels | WNS >= 0 | setup -758.8 ps, hold -124.5 ps with every level routed (open, not yet run on the two-stream partitions) | r014 | 15e7aaf |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -154.8 ps on 387 endpoints in func mode and -808 ps in shift mode, in its sign-off run without the function and drc groups (open) | bank, ring stop r016; top r017 | 64b6a5d; this record |
+| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top -43.2 ps, 21 endpoints (open) | bank, ring stop r016; top r017 | 64b6a5d; this record |
+| Flat timing across both levels | WNS >= 0 | setup -758.8 ps, hold -124.5 ps with every level routed (open; not yet rerun on the two-stream partitions or the r017 top) | r014 | 15e7aaf |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps (sign-off clocks checks); top 118.6 ps at SS, 521 of 1,152 over (open, r014); top's gate groups within 12.2 ps of its register tree at placement (r016) | r014, r016 | 15e7aaf; 64b6a5d |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 39.0 ps at SS with 0 of 1,148 over (sign-off clocks checks); top clock slew 209.6 ps at 8 of 5,299 clock pins at TT against 60 ps (open) | r016; r017 | 64b6a5d; this record |
 | Acknowledge bound | <= 8 cycles | 8 at the bench's seed and at seeds 1 to 8 | r016, bench workload | 0b37729 |
 | Requests a cycle | >= 0.99 | 1.000 (seeds 1 to 8: 0.998 to 1.000) | r016, bench workload | 0b37729 |
 | Flits in, out a cycle | >= 0.99 | 0.9997 and 0.991 (seeds 1 to 8: 0.997 to 1.001 and 0.991 to 0.997) | r016, bench workload | 0b37729 |
@@ -49,9 +49,9 @@ and the fast corner (hold) with 5% OCV.
 | SLVT share | <= 25% | 6.5% of 217,370 cells with every level routed (not yet measured on the two-stream partitions) | r014 | 15e7aaf |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds) | r017 | efbd67f |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top M7, 124 router violations (open) | r016; r014 | 64b6a5d; 15e7aaf |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 23 router violations and 6 shorts, 22 of them at bank 0's upper east corner (open) | r016; r017 | 64b6a5d; this record |
 | Top global route | no overflow | 12 after ten rounds on the 91,448 um2 die, with the column fences corrected (3,222 before the correction) | r017 | efbd67f |
-| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; placed top with the new grid: top cells 1.09%, sensor pins 0.43% and 0.46%, bank supply pins 3.2% (open); routed top of r014 with the previous grid: top cells 4.5%, sensor 1.08% | r016; r014 | 64b6a5d; 15e7aaf |
+| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 4.06% at the banks' supply nodes (open), the top's cells 0.91%, the sensor's node 2.4 mV (0.34%) | r016; r017 | 64b6a5d; this record |
 | Idle power | <= 15% of full load | 10.57 of 88.29 mW, 12.0% with every level routed (not yet measured on the two-stream partitions) | r014 | 15e7aaf |
 | Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains on the single-stream design (r011) | r016; r011 | d83887a; 8ffb07b |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
@@ -77,9 +77,11 @@ Done in run r016:
 
 Open:
 
-- The top on the present partitions (run r017): 23 detailed-route violations, 22 at bank 0's upper east corner beside the new row strip above the upper banks; setup -115 ps at bank 2's `done_ready`, whose arbiter was placed in the east strip; its final stage, whole sign-off run, flat timing and hand-off views (`make handoff` needs the top's final database). The post-route repair round (`make top-eco`) is written for the last misses. The top's rows in `signoff/pending` are still those of r014.
+- The top's timing on its final wiring (run r017): setup -154.8 ps on 387 endpoints and hold -43.2 ps in func mode, 1,273 slew pins over the limit, 8 clock pins over the clock slew limit, and the shift-mode misses from `rst_n` and `rst_axi_n` carried over from r014. The repairs at global route had left -115.1 ps on nine endpoints, the worst through the acknowledge merge's done arbiter, which was placed in the east strip. The post-route repair round (`make top-eco`) is the next stage; its first run stopped on RSZ-0074.
+- The top's 23 router violations and 6 shorts at bank 0's upper east corner, beside the row strip above the upper banks that the taller die added.
+- The static drop at the banks' supply nodes (4.06%), fed from the top's M6 straps onto the banks' M5 pins.
+- The top's drc check, flat timing, scan shift at the top, idle power and the hand-off views (`make handoff`) on this layout.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
-- The banks' supply pins at the top: 22.6 mV on the placed top of r016 against the top's 12.3 mV share, not yet remeasured on the present die.
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. At the top, 256 of the 1,710 hold buffers of the tree stage sit behind the `llc_rd_data` inputs and 264 behind the ring input buffers, for the same budgets.
 - Release 1.0 (section Release).
 
