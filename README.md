@@ -47,10 +47,10 @@ and the fast corner (hold) with 5% OCV.
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
 | SLVT share | <= 25% | 6.5% of 217,370 cells with every level routed (not yet measured on the two-stream partitions) | r014 | 15e7aaf |
-| Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds) | r017 | efbd67f |
+| Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds) | r017 | eadd3b6 |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
 | Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 23 router violations and 6 shorts, 22 of them at bank 0's upper east corner (open) | r016; r017 | 64b6a5d; this record |
-| Top global route | no overflow | 12 after ten rounds on the 91,448 um2 die, with the column fences corrected (3,222 before the correction) | r017 | efbd67f |
+| Top global route | no overflow | 12 after ten rounds on the 91,448 um2 die, with the column fences corrected (3,222 before the correction) | r017 | eadd3b6 |
 | Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 4.06% at the banks' supply nodes (open), the top's cells 0.91%, the sensor's node 2.4 mV (0.34%) | r016; r017 | 64b6a5d; this record |
 | Idle power | <= 15% of full load | 10.57 of 88.29 mW, 12.0% with every level routed (not yet measured on the two-stream partitions) | r014 | 15e7aaf |
 | Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains on the single-stream design (r011) | r016; r011 | d83887a; 8ffb07b |
