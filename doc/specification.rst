@@ -1174,14 +1174,15 @@ ready paths of the data streams           12.2       dat_ej_cw_ready, dat_ej_ccw
                                                      bank's dat_out_ready not yet seen in flat
                                                      timing
 routing and sign-off                      13         bank and ring stop signed off (SIGNOFF PASS,
-                                                     run r016); top not routed on these
-                                                     partitions, its last sign-off run failed on
-                                                     timing (run r014)
+                                                     run r016); top routed on them (run r017),
+                                                     its sign-off run without the function and
+                                                     drc groups failed: setup -154.8 ps, hold
+                                                     -43.2 ps, 1,273 slew pins, 23 router
+                                                     violations at bank 0's upper east corner
 flat timing                               13         setup -758.8 ps, hold -124.5 ps with every
                                                      level routed (run r014)
-static drop at the bank pins              11         22.6 mV at the banks' supply pins on the
-                                                     placed top with the present grid against the
-                                                     top's 12.3 mV share (run r016), measured on
-                                                     the 77,579 um2 die and not yet remeasured on
-                                                     the present one
+static drop at the bank pins              11         4.06% (28.4 mV) at the banks' supply nodes
+                                                     in the routed top's sign-off ir check
+                                                     against 1.75% (run r017); the top's own
+                                                     cells 0.91%
 ========================================= ========== ===============================================
