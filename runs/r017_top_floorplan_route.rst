@@ -203,11 +203,22 @@ match its pins:
 The round now takes placement estimates for the nets that it changes
 (``ECO_ESTIMATE = placement`` for the top) and was started again.
 
+Flat timing (``make flat-timing``) across both levels, with the partitions' signed-off
+netlists and parasitics and the routed top's:
+
+.. code-block:: text
+
+   setup at the slow corner: flat WNS -260.0 ps, TNS -109177.7 ps; top alone WNS -154.8 ps
+   hold at the fast corner: flat WNS -43.2 ps, TNS -384.3 ps; top alone WNS -43.2 ps
+     -260.0  u_bank0/u_buffer.u_done_queue.valid -> u_bank2/u_buffer.done_credit[3]
+             (u_bank0/done_valid, u_bank2/done_ready)
+
+The worst flat paths are the done arbiter's of section 3.
+
 7 Not run or not checked
 ========================
 
 - The top's drc, the function group, gatesim, equiv and rtl checks on this layout.
-- Flat timing, scan shift at the top, idle power and the sensor's own drop check on
-  this layout.
+- Scan shift at the top, idle power and the sensor's own drop check on this layout.
 - The trials' dies were judged by global-route overflow only; only the chosen one was
   routed in detail.

@@ -6,10 +6,15 @@ include  = "signoff/ssp_top.limits.toml"
 design   = "designs/ssp_top.json"
 patience = 3
 
+# The final variant of the top (flow/variants.mk): base, or eco after the
+# post-route repair round.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ssp_top/results/asap7/ssp_top/base/1_2_yosys.v"
-odb   = "build/ssp_top/results/asap7/ssp_top/base/6_final.odb"
-gds   = "build/ssp_top/results/asap7/ssp_top/base/6_final.gds"
+odb   = "build/ssp_top/results/asap7/ssp_top/$variant/6_final.odb"
+gds   = "build/ssp_top/results/asap7/ssp_top/$variant/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
