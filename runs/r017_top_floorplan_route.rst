@@ -201,7 +201,24 @@ match its pins:
    'u_data_route.head_data\[4\]$_DFFE_PP_/QN' and net '_04479_' at grid (146775, 104595)
 
 The round now takes placement estimates for the nets that it changes
-(``ECO_ESTIMATE = placement`` for the top) and was started again.
+(``ECO_ESTIMATE = placement`` for the top). Its second run, at 14 threads, repaired on
+those estimates and the final wiring's parasitics:
+
+=============================== ============= =============
+Figure (the round's own timer)  before        after repair
+=============================== ============= =============
+setup WNS, SS                   -154.8 ps     -101.1 ps
+setup violating endpoints       333           8
+setup TNS                       -11.05 ns     -0.18 ns
+hold WNS, FF                    -43.2 ps      +10.0 ps
+slew violations repaired        766           (492 buffers, 98 resized)
+=============================== ============= =============
+
+It then routed 2,101 changed nets again, and its detailed route restarted over most
+of the die: 28,716 violations after pass 0, 1,401, 700 and 72 after passes 1 to 3. It
+was stopped in pass 4 to end the session, so it left no database, and its figures were
+not judged by the sign-off command. The worst setup endpoint left after its repair is
+``u_ring_stop/dat_ej_ccw_ready``.
 
 Flat timing (``make flat-timing``) across both levels, with the partitions' signed-off
 netlists and parasitics and the routed top's:

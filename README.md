@@ -77,7 +77,7 @@ Done in run r016:
 
 Open:
 
-- The top's timing on its final wiring (run r017): setup -154.8 ps on 387 endpoints and hold -43.2 ps in func mode, 1,273 slew pins over the limit, 8 clock pins over the clock slew limit, and the shift-mode misses from `rst_n` and `rst_axi_n` carried over from r014. The repairs at global route had left -115.1 ps on nine endpoints, the worst through the acknowledge merge's done arbiter, which was placed in the east strip. The post-route repair round (`make top-eco`) is the next stage; its first run stopped on RSZ-0074.
+- The top's timing on its final wiring (run r017): setup -154.8 ps on 387 endpoints and hold -43.2 ps in func mode, 1,273 slew pins over the limit, 8 clock pins over the clock slew limit, and the shift-mode misses from `rst_n` and `rst_axi_n` carried over from r014. The repairs at global route had left -115.1 ps on nine endpoints, the worst through the acknowledge merge's done arbiter, which was placed in the east strip. The post-route repair round (`make top-eco`) took setup to -101.1 ps on 8 endpoints and hold to +10 ps on its own estimates, and was stopped in its detailed route (72 violations after pass 3) at the end of the session, so none of its figures is signed off.
 - The top's 23 router violations and 6 shorts at bank 0's upper east corner, beside the row strip above the upper banks that the taller die added.
 - The static drop at the banks' supply nodes (4.06%), fed from the top's M6 straps onto the banks' M5 pins.
 - The top's drc check, flat timing, scan shift at the top, idle power and the hand-off views (`make handoff`) on this layout.
