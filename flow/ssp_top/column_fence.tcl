@@ -107,77 +107,100 @@ foreach side {west east} {
 }
 puts "column fence: [llength [lsort -unique $split]] cells left out for nets across the ring stop"
 
-# ---------------------------------------------------------------- done arbiter
-# The acknowledge merge grants one bank's done entry a cycle, and its grant
-# is combinational from every bank's done_valid to every bank's done_ready.
-# Placed freely, the arbiter went to the east strip, and the path from bank
-# 0's done queue to bank 2's credit registers crossed 530 um of wire (-260 ps
-# in flat timing, run r017). The cells between those pins are fenced below
-# the ring stop's middle, within about 80 um of every bank's done pins.
+# ---------------------------------------------------------------- arbiters
+# Three arbiters grant among the banks combinationally, from every bank's
+# outputs to every bank's ready: the acknowledge merge's done entries, the
+# read data streams and the LLC requests. Placed freely, the done arbiter went
+# to the east strip (530 um of wire between banks 0 and 2, -260 ps flat, run
+# r017), and in r018 the read data arbiter and the LLC request arbiter
+# spread over the south region (-74.6 ps and -62.4 ps at sign-off). The cells
+# between those pins are fenced below the ring stop's middle, within about
+# 80 um of every bank's pins.
 proc clocked {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
-proc done_nets {block pin} {
+
+proc bank_nets {block patterns} {
   set nets {}
   foreach bank {0 1 2 3} {
-    lappend nets [[[$block findInst u_bank$bank] findITerm $pin] getNet]
+    foreach iterm [[$block findInst u_bank$bank] getITerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
   }
   return $nets
 }
-set forward [dict create]
-set nets [done_nets $block done_valid]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [clocked $inst]
-        || [dict exists $forward [$inst getName]]} {
-      continue
-    }
-    dict set forward [$inst getName] 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
+
+proc arbiter_cells {block outputs readies} {
+  set forward [dict create]
+  set nets [bank_nets $block $outputs]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [clocked $inst]
+          || [dict exists $forward [$inst getName]]} {
+        continue
+      }
+      dict set forward [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
-}
-set arbiter [dict create]
-set nets [done_nets $block done_ready]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [clocked $inst]
-        || [dict exists $arbiter [$inst getName]]} {
-      continue
-    }
-    if {![dict exists $forward [$inst getName]]} {
-      continue
-    }
-    dict set arbiter [$inst getName] 1
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend nets [$input getNet]
+  set arbiter [dict create]
+  set nets [bank_nets $block $readies]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [clocked $inst]
+          || [dict exists $arbiter [$inst getName]] || ![dict exists $forward [$inst getName]]} {
+        continue
+      }
+      dict set arbiter [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
       }
     }
   }
+  return [dict keys $arbiter]
 }
-if {[dict size $arbiter] == 0} {
-  error "column fence: no cells between the banks' done_valid and done_ready"
-}
+
 set middle_x [expr {([$ring xMin] + [$ring xMax]) / 2}]
-set half_width [$block micronsToDbu 8.0]
 set top [expr {[$ring yMin] - $halo}]
-set region [odb::dbRegion_create $block done_arbiter]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {$middle_x - $half_width}] [expr {$top - [$block micronsToDbu 8.0]}] \
-  [expr {$middle_x + $half_width}] $top
-set group [odb::dbGroup_create $region done_arbiter]
-foreach name [dict keys $arbiter] {
-  set inst [$block findInst $name]
-  if {[$inst getGroup] eq "NULL"} {
-    $group addInst $inst
+set width [$block micronsToDbu 16.0]
+set height [$block micronsToDbu 8.0]
+set gap [$block micronsToDbu 2.0]
+set arbiters [list \
+  done_arbiter {done_valid} {done_ready} [expr {$middle_x - $width / 2}] [expr {$top - $height}] \
+  read_arbiter {dat_out_valid dat_out_dest*} {dat_out_ready} \
+    [expr {$middle_x - $width / 2}] [expr {$top - 2 * $height - $gap}] \
+  request_arbiter {llc_req_valid llc_req*} {llc_req_ready} \
+    [expr {$middle_x + $width / 2 + $gap}] [expr {$top - $height}]]
+foreach {name outputs readies x y} $arbiters {
+  set cells [arbiter_cells $block $outputs $readies]
+  if {[llength $cells] == 0} {
+    error "column fence: no cells between the banks' $outputs and $readies"
   }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x $y [expr {$x + $width}] [expr {$y + $height}]
+  set group [odb::dbGroup_create $region $name]
+  set fenced 0
+  foreach cell $cells {
+    set inst [$block findInst $cell]
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr fenced
+    }
+  }
+  puts "column fence: $name, $fenced of [llength $cells] cells below the ring stop"
 }
-puts "column fence: done arbiter, [dict size $arbiter] cells below the ring stop"

@@ -124,8 +124,14 @@ export TOP_SDC         = $(SDC_FILE)
 export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                          -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The repairs work on estimates. On the routed top of run r018, sign-off's
+# extraction read the slews of the pins over the limit 72 ps above the
+# global route's estimate, setup 55 ps worse (-74.6 against -19.4 ps) and
+# hold 22 ps worse (-16.0 against +5.9 ps), so the margins cover that gap.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN     = 25
+export CAP_MARGIN      = 20
 
 # ---------------------------------------------------------------- routing
 export MIN_ROUTING_LAYER = M2

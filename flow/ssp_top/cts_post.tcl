@@ -106,6 +106,60 @@ proc off_blocks {x y} {
   return [list $x $y]
 }
 
+# ---------------------------------------------------------------- wide clock nets
+# Nets of the gated trees drove registers spread along the south edge over up
+# to 130 um, which broke the clock slew limit at TT (78.6 ps at the LLC
+# request FIFO, run r018). The driver of each such net is cloned, and each
+# copy drives the half of the sinks on its side, so no stage is added.
+set wide_span [$block micronsToDbu 60.0]
+set clones 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $wide_span} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set points {}
+  foreach group $halves {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    lappend points [off_blocks $x $y]
+  }
+  set input [[$driver findITerm A] getNet]
+  lassign [lindex $points 1] x y
+  set copy [clock_buffer [$driver getMaster] [$driver getName]_split $x $y $input]
+  foreach sink [lindex $halves 1] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  lassign [lindex $points 0] x y
+  $driver setLocation $x $y
+  incr clones
+}
+puts "clock tree: $clones wide clock nets split between a driver and its copy"
+
 set branch [clock_buffer $root_master clk_partition_root $port_x $port_y $port_net]
 set partitions {}
 set partition_buffers {}

@@ -97,3 +97,15 @@ proc repair_antennas {args} {
   uplevel 1 [list repair_antennas_stock {*}$args]
   keep_routes repair_antennas
 }
+
+# ---------------------------------------------------------------- slews after timing repair
+# The hold and setup repairs load nets again after repair_design. In run
+# r018, 77 pins stood over the slew limit at the global route's own
+# estimate after them, 47 of them on two buffers of 33 and 14 loads, and the
+# flow repaired none of them before the detailed route.
+rename repair_timing_helper repair_timing_helper_stock
+proc repair_timing_helper {args} {
+  uplevel 1 [list repair_timing_helper_stock {*}$args]
+  repair_design_helper
+  puts "route layers: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the repairs"
+}

@@ -31,7 +31,7 @@ files[floorplan]="$flow_dir/floorplan/top_*.py $flow_dir/floorplan/plan.py $top_
 outputs[floorplan]="2_*"
 
 names[place]="PLACE_DENSITY GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL
-  POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER"
+  POST_DETAIL_PLACE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN"
 files[place]="$top_dir/column_fence.tcl $top_dir/place_post.tcl $top_dir/scan_stitch.tcl $top_dir/resize_pre.tcl $flow_dir/scripts/detail_place_post.tcl
   $bank/ssp_bank_slow.lib $bank/ssp_bank_fast.lib $ring/ssp_ring_stop_slow.lib
   $ring/ssp_ring_stop_fast.lib $sensor/ssp_tsensor_ss.lib $sensor/ssp_tsensor_ff.lib"
@@ -42,7 +42,8 @@ names[cts]="SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARG
 files[cts]="$top_dir/cts_pre.tcl $top_dir/cts_post.tcl"
 outputs[cts]="4_*"
 
-names[route]="PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT"
+names[route]="PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT
+  SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN"
 files[route]="$top_dir/route_layers.tcl"
 outputs[route]="5_* route.guide"
 
