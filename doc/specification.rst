@@ -1175,18 +1175,17 @@ die area                                  10.2       outline goal of 78,000 um2 
                                                      run r018); the goal die overflowed in runs
                                                      r016 and r017 (17,425 after five rounds with
                                                      the fence rule of run r017)
-ready paths of the data streams           12.2       bank 2's dat_out_dest to bank 0's
-                                                     dat_out_ready, through the top's data
-                                                     steering, is the worst path of the routed
-                                                     top (-74.6 ps) and of flat timing (-179.5
-                                                     ps), run r018
+ready paths of the data streams           12.2       the read data and LLC request arbiters are
+                                                     fenced below the ring stop (run r019); the
+                                                     worst top path is now the banks' wake
+                                                     inputs from the ring stop (-32.6 ps)
 routing and sign-off                      13         bank and ring stop signed off (SIGNOFF PASS,
                                                      run r016); top routed on them with 0
-                                                     router violations, no shorts or opens,
-                                                     1.49% of static drop and its drc check
-                                                     passed (run r018); its sign-off runs failed
-                                                     on setup -74.6 ps, hold -16.0 ps, 1,398
-                                                     slew pins and a clock slew of 78.6 ps
-flat timing                               13         setup -179.5 ps, hold -34.6 ps with every
-                                                     level routed (run r018)
+                                                     router violations, no shorts or opens and
+                                                     1.49% of static drop (runs r018, r019);
+                                                     its sign-off run of r019 failed on setup
+                                                     -32.6 ps, shift-mode hold -26.1 ps, 258
+                                                     slew pins and a clock slew of 60.7 ps
+flat timing                               13         setup -111.5 ps with every level routed,
+                                                     hold +0.1 ps (run r019)
 ========================================= ========== ===============================================

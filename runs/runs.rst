@@ -29,6 +29,8 @@ the global route of the placed design. In r018 the top's global route row gives 
 after the repairs that follow it, on the router's estimate. Its sign-off row is the run
 without the function and drc groups, with the overflow of the global route before its
 repairs, and the repair round's row is that round's own extraction after its reroute.
+The rows of r019 follow those of r018, with the hold of the sign-off row in shift mode
+(func mode +7.9 ps).
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -75,6 +77,9 @@ r018  ssp_top           global route  -19.4     n/a        +5.9      7          
 r018  ssp_top           sign-off      -74.6     -4.79      -16.0     7          0     5536.1
 r018  all               flat, routed  -179.5    -108.7     -34.6     n/a        n/a   see record
 r018  ssp_top           repair round  -252.4    -45.79     -9.7      7          1     not taken
+r019  ssp_top           global route  -12.9     n/a        +19.7     16         n/a   see record
+r019  ssp_top           sign-off      -32.6     -0.08      -26.1     16         0     6118.8
+r019  all               flat, routed  -111.5    -18.94     +0.1      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -101,3 +106,4 @@ before and after.
 - r016 Two Data Streams, Partitions Rebuilt and the 77,600 um2 Die
 - r017 Top Floorplan for Routing and the Routed Top
 - r018 Top Cause Fixes: Done Arbiter, North Strips and Grid
+- r019 Top Repair Margins, Arbiter Fences and Clock Nets

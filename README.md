@@ -8,16 +8,19 @@ integrated thermal sensor. The design has three levels: a ring stop partition, a
 partition placed four times, and the top with dispatch, acknowledge merge, LLC port,
 AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM macros.
 
-![Top, routed with the partitions in place (run r018)](runs/ssp_top_routed.png)
+![Top, routed with the partitions in place (run r019)](runs/ssp_top_routed.png)
 
 **The design is not signed off.** Both partitions are: the bank and the ring stop
 ended SIGNOFF PASS in their whole sign-off runs of run r016, rebuilt from the committed
 flow on the two-stream RTL. The top was routed on these partitions in run r018, on a
 91,448 um2 die (the outline goal of 78,000 um2 stays open), with no router violation,
 no short or open and a static drop of 1.49%. Its whole sign-off run passed 25 checks
-(drc, lvs, ir, gatesim, equiv and the bench among them) and left open only its timing:
-setup -74.6 ps in func mode, hold -16.0 ps, 1,398 pins over the slew limit and a clock
-slew of 78.6 ps at 18 pins, besides the die area goal. Every miss is listed in
+(drc, lvs, ir, gatesim, equiv and the bench among them) and left open only its timing,
+besides the die area goal. Run r019 placed and routed the top again with repair margins
+and two more arbiter fences. Its sign-off run without the function and drc groups
+passed 16 checks and reads setup -32.6 ps on 5 endpoints, hold met in func mode and
+-26.1 ps in shift mode, 258 pins over the slew limit and a clock slew of 60.7 ps at one
+pin (r018: -74.6 ps, -16.0 ps, 1,398 pins and 78.6 ps at 18 pins). Every miss is listed in
 `signoff/pending` and in the specification, section 14. The SRAM macros have typical
 timing only, so every timing figure that rests on them is an estimate.
 
@@ -35,30 +38,38 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -74.6 ps on 227 endpoints in func mode and +4.53 ns in shift mode, in its sign-off run without the function and drc groups (open) | bank, ring stop r016; top r018 | 64b6a5d; this record |
-| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top -16.0 ps, 177 endpoints (open) | bank, ring stop r016; top r018 | 64b6a5d; this record |
-| Flat timing across both levels | WNS >= 0 | setup -179.5 ps, hold -34.6 ps with every level routed, the worst from bank 2 through the top's data steering to bank 0's `dat_out_ready` (open) | r018 | this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -32.6 ps on 5 endpoints in func mode and +4.53 ns in shift mode, in its sign-off run without the function and drc groups (open) | bank, ring stop r016; top r019 | 64b6a5d; this record |
+| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +7.9 ps in func mode and -26.1 ps on 27 endpoints in shift mode (open) | bank, ring stop r016; top r019 | 64b6a5d; this record |
+| Flat timing across both levels | WNS >= 0 | setup -111.5 ps (open), hold +0.1 ps with every level routed, the worst setup from the top's LLC read data register into bank 1 through `llc_rd_data` | r019 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 48.4 ps at SS with 0 of 1,148 over (sign-off clocks checks); top clock slew 78.6 ps at 18 of 5,306 clock pins at TT against 60 ps (open) | r016; r018 | 64b6a5d; this record |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 41.3 ps at SS (sign-off clocks checks); top clock slew 60.7 ps at 1 of 5,307 clock pins at TT against 60 ps (open) | r016; r019 | 64b6a5d; this record |
 | Acknowledge bound | <= 8 cycles | 8 at the bench's seed and at seeds 1 to 8 | r016, bench workload | 0b37729 |
 | Requests a cycle | >= 0.99 | 1.000 (seeds 1 to 8: 0.998 to 1.000) | r016, bench workload | 0b37729 |
 | Flits in, out a cycle | >= 0.99 | 0.9997 and 0.991 (seeds 1 to 8: 0.997 to 1.001 and 0.991 to 0.997) | r016, bench workload | 0b37729 |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
-| SLVT share | <= 25% | 6.5% of 228,523 cells with every level routed (top 10.5%) | r018 | this record |
+| SLVT share | <= 25% | 6.3% of 234,518 cells with every level routed (top 9.3%) | r019 | this record |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; this record |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
 | Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations, no shorts or opens | r016; r018 | 64b6a5d; this record |
 | Top global route | no overflow | 7 on the 91,448 um2 die before the repairs that follow global route (12 in r017) | r018 | this record |
 | Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.17% (VDD) and 1.49% (VSS) at bank 3's supply node against the top's 1.75%; sensor pins 0.42% (2.9 mV) in the own check | r016; r018 | 64b6a5d; this record |
-| Idle power | <= 15% of full load | 11.17 of 88.37 mW, 12.6% with every level routed | r018 | this record |
+| Idle power | <= 15% of full load | 11.23 of 89.30 mW, 12.6% with every level routed | r019 | this record |
 | Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 849 lockup latches) on the routed top of r018 | r016; r018 | d83887a; this record |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r019 (`runs/r019_top_margins_arbiters.rst`):
+
+- The repairs of the placement, clock tree and global route stages work with margins for the gap between the flow's estimate and sign-off's extraction seen in r018 (setup 40 ps, hold 20 ps, slew 25%, capacitance 20%), and slews are repaired again after the timing repairs at global route. The hold margin more than tripled the tree stage's hold buffers (4,600 against 1,350).
+- The read data and LLC request arbiters are fenced below the ring stop beside the done arbiter. The worst path of r018 (-74.6 ps through the read data arbiter) is gone.
+- Clock nets whose sinks span more than 60 um are split between their driver and a copy (18 nets).
+- Sign-off: setup -74.6 to -32.6 ps, 227 to 5 endpoints; func hold met; slew pins 1,398 to 258; clock slew 78.6 to 60.7 ps. Flat timing -179.5 to -111.5 ps (setup) and -34.6 to +0.1 ps (hold).
+- The post-route repair round was rewritten to keep the routes of the nets that it does not change. On r018 it read -30.2 ps at sign-off, but its database lost the router's patches and failed the routing check. The fix was not run again.
 
 Done in run r018 (`runs/r018_top_cause_fixes.rst`):
 
@@ -88,9 +99,11 @@ Done in run r016:
 
 Open:
 
-- The top's timing on its final wiring (run r018): setup -74.6 ps on 227 endpoints and hold -16.0 ps in func mode, 1,398 slew pins over the limit and 1 capacitance pin. The worst path runs from bank 2's `dat_out_dest` through the top's data steering to bank 0's `dat_out_ready`, whose last gate drives 58.8 fF with 0.85 ns of slew at the pin. Three attempts are recorded (r017's repairs, r018's fences, r018's repair round).
-- The top's clock slew: 78.6 ps at 18 clock pins at TT against 60 ps, the LLC request FIFO's first entry, eleven port registers over 121 um on one leaf net of a gated tree.
-- Flat timing: setup -179.5 ps and hold -34.6 ps with every level routed (r018).
+- The top's timing on its final wiring (run r019): setup -32.6 ps on 5 endpoints (the banks' `wake` inputs from the ring stop's lane outputs), hold -26.1 ps in shift mode from the AXI4-Lite inputs (cause not traced), and 258 slew pins over the limit. Four attempts are recorded (r017's repairs, r018's fences, r018's repair round, r019's margins and fences). The next step is the rewritten repair round on r019, run again after its fix.
+- The top's clock slew: 60.7 ps at one clock pin at TT against 60 ps.
+- Flat timing: setup -111.5 ps with every level routed (r019), from the top's LLC read data register into the banks through `llc_rd_data`.
+- The top's scan shift was last run on r018's layout (28 of 28 chains), not on r019's.
+- Release 1.0 needs a clean-checkout `make signoff` that rebuilds every level, several hours of runs that have not been made.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. At the top, 256 of the 1,710 hold buffers of the tree stage sit behind the `llc_rd_data` inputs and 264 behind the ring input buffers, for the same budgets.
 - Release 1.0 (section Release).
@@ -99,8 +112,8 @@ Open:
 
 Release 1.0 has not been made. `make signoff` from a clean checkout does not give
 SIGNOFF PASS at the top: its setup, hold, slew and clock slew items fail on the routed
-top of run r018. The hand-off views of that layout are collected by `make handoff`, but
-they are not a release.
+top of run r019. The hand-off views were last collected by `make handoff` from r018's
+layout, and they are not a release.
 
 ## Using the repository
 
