@@ -146,15 +146,19 @@ top-final: top-route
 	@$(call top_commit_stamp,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/commit_final.txt)
 
 # Post-route repair round on the routed top, written as the variant eco: the
-# setup misses that the repairs after global routing left (run r017) are
-# repaired on extracted parasitics, and the changed nets and those at the
-# detailed router's last markers are routed again.
+# misses that the repairs after global routing left (run r017) are repaired
+# on extracted parasitics, and only the changed nets and those at the
+# detailed router's last markers are routed again. The nets that the round
+# changes are timed on the global route's estimate, which read slews about
+# a fifth lower than the extraction on r018, hence the slew margin.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/eco
+TOP_SEGMENTS    := $(TOP_BUILD)/objects/asap7/ssp_top/base/global_route_segments.txt
 
 .PHONY: top-eco
 top-eco: top-final
 	$(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb SLEW_MARGIN=0 ECO_ESTIMATE=placement \
+	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SEGMENTS=$(TOP_SEGMENTS) \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20 \
 	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt)
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

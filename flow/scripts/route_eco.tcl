@@ -19,8 +19,10 @@ set report_file   $::env(REPORTS_DIR)/6_route_eco.rpt
 set drc_report    [expr {[env_var_exists_and_non_empty ECO_DRC_REPORT] ? $::env(ECO_DRC_REPORT) : ""}]
 set drc_halo      [expr {[env_var_exists_and_non_empty ECO_DRC_HALO] ? $::env(ECO_DRC_HALO) : 1.0}]
 set keepout       [expr {[env_var_exists_and_non_empty ECO_KEEPOUT] ? $::env(ECO_KEEPOUT) : ""}]
+set segments_file [expr {[env_var_exists_and_non_empty ECO_SEGMENTS] ? $::env(ECO_SEGMENTS) : ""}]
+set estimate      [expr {[env_var_exists_and_non_empty ECO_ESTIMATE] ? $::env(ECO_ESTIMATE) : "global_routing"}]
 
-foreach path [concat [list $source_db $source_stem.sdc] $drc_report] {
+foreach path [concat [list $source_db $source_stem.sdc] $drc_report $segments_file] {
   if {![file exists $path]} {
     error "route_eco: $path not found"
   }
@@ -101,8 +103,27 @@ proc figures {} {
     port_count   [llength [unbuffered_outputs]]]
 }
 
+# Outline and pin shapes of a master. The threshold flavours of a cell share
+# them, so a swap between flavours keeps the cell's place and its wires.
+proc footprint {master} {
+  set name [$master getName]
+  if {![info exists ::footprints($name)]} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                               [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set ::footprints($name) [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  }
+  return $::footprints($name)
+}
+
 proc signature {inst} {
-  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
 }
 
 proc pin_names {net} {
@@ -116,7 +137,17 @@ proc pin_names {net} {
   return [lsort $names]
 }
 
-# Cells whose master, place and orientation are unchanged stay locked, so
+# The incremental global route takes up the nets that changed since it
+# started. A net is marked by taking one of its pins off and back on.
+proc mark_for_global_route {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Cells whose footprint, place and orientation are unchanged stay locked, so
 # that only new and resized cells move.
 proc legalize_changed {{evict 1}} {
   set locked {}
@@ -205,16 +236,82 @@ proc nets_in_boxes {boxes} {
   return [lsort -unique $nets]
 }
 
+# ---------------------------------------------------------------- global routes
+# The routed database keeps the guides of its last global route, from which
+# the global router takes its routes. A segments file written by the flow
+# after that route (route_layers.tcl on the top) replaces them, but only
+# when it names every routed net of the database: read_segments drops the
+# routes of the nets it does not name, and a file written before the last
+# repairs would route their nets to pins that have since moved (RSZ-0074,
+# run r017).
+if {$estimate eq "global_routing"} {
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment \
+      $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  source_step_tcl PRE GLOBAL_ROUTE
+}
+
+# Names are compared without their escapes, which the file and the
+# database write differently.
+set segments_used 0
+if {$estimate eq "global_routing" && $segments_file ne ""} {
+  set present {}
+  set routed {}
+  foreach net [$block getNets] {
+    set name [string map {\\ ""} [$net getName]]
+    dict set present $name 1
+    if {![$net isSpecial] && [llength [pin_names $net]] > 1} {
+      dict set routed $name 1
+    }
+  }
+  set listed {}
+  set channel [open $segments_file]
+  set previous ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq "("} {
+      dict set listed [string map {\\ ""} $previous] 1
+    }
+    set previous $line
+  }
+  close $channel
+  set unlisted 0
+  foreach name [dict keys $routed] {
+    if {![dict exists $listed $name]} {
+      incr unlisted
+    }
+  }
+  set stale 0
+  foreach name [dict keys $listed] {
+    if {![dict exists $present $name]} {
+      incr stale
+    }
+  }
+  if {$unlisted == 0 && $stale == 0} {
+    grt::read_segments $segments_file
+    set segments_used 1
+    puts "route_eco: global routes of [dict size $listed] nets read from $segments_file"
+  } else {
+    puts "route_eco: $segments_file does not match the database ($unlisted routed nets\
+          missing, $stale nets gone), so the database's own guides are kept"
+  }
+}
+if {$estimate eq "global_routing" && ![grt::have_routes]} {
+  error "route_eco: the database holds no global routes, and ECO_SEGMENTS gives none"
+}
+
 # ---------------------------------------------------------------- parasitics
 # Estimates go in first, so that the resizer re-estimates each net it
 # changes. The routed parasitics read over them then time every other net.
 # With the SPEF alone the resizer falls back to wire-load models (EST-0027).
-# Placement estimates serve where the database holds no global routes for its
-# present nets: the top's routed database stopped the resizer on them
-# (RSZ-0074, run r017). ECO_ESTIMATE names the source, global_routing unless set.
+# ECO_ESTIMATE = placement serves a database without usable global routes,
+# at the cost of a global route of the whole design before the detailed
+# route.
 define_process_corner -ext_model_index 0 X
 remove_fillers
-set estimate [expr {[env_var_exists_and_non_empty ECO_ESTIMATE] ? $::env(ECO_ESTIMATE) : "global_routing"}]
 estimate_parasitics -$estimate
 if {![file exists $source_spef]} {
   set source_spef $::env(OBJECTS_DIR)/6_route_eco_before.spef
@@ -228,8 +325,10 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6
 
 # ---------------------------------------------------------------- snapshot
 array set cell_before {}
+array set master_before {}
 foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [signature $inst]
+  set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 array set pins_before {}
 foreach net [$block getNets] {
@@ -286,9 +385,16 @@ foreach port $ports {
 }
 
 # ---------------------------------------------------------------- repair
+# Setup is repaired first by threshold swaps and sizing within the cell's
+# outline, which keep every wire, and then by any move. Timing repair can
+# size drivers down after repair_design has passed their slews, so slew and
+# capacitance are repaired once more at the end.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set repaired [figures]
 
 # ---------------------------------------------------------------- legalize
 if {$estimate eq "global_routing"} {
@@ -299,16 +405,19 @@ check_placement -verbose
 
 set added_cells 0
 set resized_cells 0
+set swapped_cells 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists cell_before($name)] && $cell_before($name) eq [signature $inst]} {
-    continue
-  }
-  if {[info exists cell_before($name)]} {
-    incr resized_cells
-  } else {
+  if {![info exists cell_before($name)]} {
     incr added_cells
+  } elseif {$cell_before($name) eq [signature $inst]} {
+    if {$master_before($name) ne [[$inst getMaster] getName]} {
+      incr swapped_cells
+    }
+    continue
+  } else {
+    incr resized_cells
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -343,8 +452,15 @@ if {$still_inside > 0} {
 }
 
 # ---------------------------------------------------------------- unroute touched nets
-# The resizer's incremental global route has already dropped the wires of the
-# nets it edited. Nets of moved cells lose theirs here.
+# Every touched net gets a fresh global route and guides, and loses its
+# wires. Nets that the resizer edited were routed by its own incremental
+# route, but the guides of a net whose cells the legalizer moved afterwards
+# would not follow them.
+if {$estimate eq "global_routing"} {
+  foreach name [dict keys $touched] {
+    mark_for_global_route [$block findNet $name]
+  }
+}
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -359,17 +475,24 @@ foreach net [$block getNets] {
 }
 puts "route_eco: [llength $unrouted] nets to route: $unrouted"
 
-# A gcell left full by the original route must not stop the
-# incremental route of a few nets. On placement estimates the global router
-# holds no routes of the database, and its incremental route took up only
-# the nets changed after it started: the top's round of run r018 left 451
-# nets of the repairs without guides and so without wires (r017's too). The
-# whole design is then routed globally, which leaves the detailed wires in
-# place.
+# A gcell left full by the original route must not stop the incremental
+# route of a few nets. On placement estimates the global router holds no
+# routes of the database, and its incremental route took up only the nets
+# changed after it started (run r018), so the whole design is routed
+# globally, which leaves the detailed wires in place.
 if {$estimate eq "global_routing"} {
   global_route -end_incremental -allow_congestion
 } else {
   global_route -allow_congestion
+}
+set unguided {}
+foreach name $unrouted {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "route_eco: [llength $unguided] nets to route have no global route guides: $unguided"
 }
 
 # ---------------------------------------------------------------- detailed route
@@ -408,13 +531,16 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- result
-extract_routed $::env(OBJECTS_DIR)/6_route_eco_after.spef
-set after [figures]
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6_route_eco_drv_after.rpt
-
+# The database is written ahead of the extraction, which drops the router's
+# patches from the wires and so leaves minimum-area and spacing errors in a
+# database written after it.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+extract_routed $::env(OBJECTS_DIR)/6_route_eco_after.spef
+set after [figures]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6_route_eco_drv_after.rpt
 
 # ---------------------------------------------------------------- report
 set labels {
@@ -430,16 +556,19 @@ set labels {
 set summary [open $report_file w]
 puts $summary "source        $source_db"
 puts $summary "parasitics    $source_spef (before), extracted (after)"
+puts $summary "global routes [expr {$estimate ne "global_routing" ? "placement estimates, whole design routed again" :
+                                     $segments_used ? "read from $segments_file" : "guides of the database"}]"
 puts $summary "margins       setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %, capacitance $cap_margin %"
 puts $summary ""
-puts $summary [format "%-28s %10s %10s" "" before after]
+puts $summary [format "%-28s %10s %10s %10s" "" before repaired after]
 foreach {key label} $labels {
-  puts $summary [format "%-28s %10s %10s" $label [dict get $before $key] [dict get $after $key]]
+  puts $summary [format "%-28s %10s %10s %10s" $label [dict get $before $key] [dict get $repaired $key] [dict get $after $key]]
 }
 puts $summary ""
 puts $summary [format "%-28s %10s" "port buffers added" [llength $ports]]
 puts $summary [format "%-28s %10s" "cells added" $added_cells]
 puts $summary [format "%-28s %10s" "cells resized or moved" $resized_cells]
+puts $summary [format "%-28s %10s" "threshold swaps in place" $swapped_cells]
 puts $summary [format "%-28s %10s" "cells out of keep-out boxes" [dict size $evicted]]
 puts $summary [format "%-28s %10s" "nets at router markers" [llength $marker_nets]]
 puts $summary [format "%-28s %10s" "nets routed again" [llength $unrouted]]
