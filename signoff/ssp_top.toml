@@ -120,6 +120,22 @@ sources.VDD = [["M9", 24.080, 19.520], ["M9", 24.080, 21.520], ["M9", 24.080, 23
 sources.VSS = [["M9", 21.080, 69.520], ["M9", 21.080, 71.520], ["M9", 21.080, 73.520], ["M9", 21.080, 75.520], ["M9", 21.080, 77.520], ["M9", 21.080, 79.520], ["M9", 21.080, 81.520], ["M9", 21.080, 83.520], ["M9", 27.080, 69.520], ["M9", 27.080, 71.520], ["M9", 27.080, 73.520], ["M9", 27.080, 75.520], ["M9", 27.080, 77.520], ["M9", 27.080, 79.520], ["M9", 27.080, 81.520], ["M9", 27.080, 83.520], ["M9", 33.080, 69.520], ["M9", 33.080, 71.520], ["M9", 33.080, 73.520], ["M9", 33.080, 75.520], ["M9", 33.080, 77.520], ["M9", 33.080, 79.520], ["M9", 33.080, 81.520], ["M9", 33.080, 83.520], ["M9", 21.080, 169.520], ["M9", 21.080, 171.520], ["M9", 21.080, 173.520], ["M9", 21.080, 175.520], ["M9", 21.080, 177.520], ["M9", 21.080, 179.520], ["M9", 21.080, 181.520], ["M9", 21.080, 183.520], ["M9", 27.080, 169.520], ["M9", 27.080, 171.520], ["M9", 27.080, 173.520], ["M9", 27.080, 175.520], ["M9", 27.080, 177.520], ["M9", 27.080, 179.520], ["M9", 27.080, 181.520], ["M9", 27.080, 183.520], ["M9", 33.080, 169.520], ["M9", 33.080, 171.520], ["M9", 33.080, 173.520], ["M9", 33.080, 175.520], ["M9", 33.080, 177.520], ["M9", 33.080, 179.520], ["M9", 33.080, 181.520], ["M9", 33.080, 183.520], ["M9", 69.080, 19.520], ["M9", 69.080, 21.520], ["M9", 69.080, 23.520], ["M9", 69.080, 25.520], ["M9", 69.080, 27.520], ["M9", 69.080, 29.520], ["M9", 69.080, 31.520], ["M9", 69.080, 33.520], ["M9", 75.080, 19.520], ["M9", 75.080, 21.520], ["M9", 75.080, 23.520], ["M9", 75.080, 25.520], ["M9", 75.080, 27.520], ["M9", 75.080, 29.520], ["M9", 75.080, 31.520], ["M9", 75.080, 33.520], ["M9", 81.080, 19.520], ["M9", 81.080, 21.520], ["M9", 81.080, 23.520], ["M9", 81.080, 25.520], ["M9", 81.080, 27.520], ["M9", 81.080, 29.520], ["M9", 81.080, 31.520], ["M9", 81.080, 33.520], ["M9", 69.080, 119.520], ["M9", 69.080, 121.520], ["M9", 69.080, 123.520], ["M9", 69.080, 125.520], ["M9", 69.080, 127.520], ["M9", 69.080, 129.520], ["M9", 69.080, 131.520], ["M9", 69.080, 133.520], ["M9", 75.080, 119.520], ["M9", 75.080, 121.520], ["M9", 75.080, 123.520], ["M9", 75.080, 125.520], ["M9", 75.080, 127.520], ["M9", 75.080, 129.520], ["M9", 75.080, 131.520], ["M9", 75.080, 133.520], ["M9", 81.080, 119.520], ["M9", 81.080, 121.520], ["M9", 81.080, 123.520], ["M9", 81.080, 125.520], ["M9", 81.080, 127.520], ["M9", 81.080, 129.520], ["M9", 81.080, 131.520], ["M9", 81.080, 133.520], ["M9", 69.080, 219.650], ["M9", 69.080, 221.910], ["M9", 69.080, 224.170], ["M9", 69.080, 226.430], ["M9", 69.080, 228.690], ["M9", 69.080, 230.950], ["M9", 75.080, 219.650], ["M9", 75.080, 221.910], ["M9", 75.080, 224.170], ["M9", 75.080, 226.430], ["M9", 75.080, 228.690], ["M9", 75.080, 230.950], ["M9", 81.080, 219.650], ["M9", 81.080, 221.910], ["M9", 81.080, 224.170], ["M9", 81.080, 226.430], ["M9", 81.080, 228.690], ["M9", 81.080, 230.950], ["M9", 123.080, 69.520], ["M9", 123.080, 71.520], ["M9", 123.080, 73.520], ["M9", 123.080, 75.520], ["M9", 123.080, 77.520], ["M9", 123.080, 79.520], ["M9", 123.080, 81.520], ["M9", 123.080, 83.520], ["M9", 129.080, 69.520], ["M9", 129.080, 71.520], ["M9", 129.080, 73.520], ["M9", 129.080, 75.520], ["M9", 129.080, 77.520], ["M9", 129.080, 79.520], ["M9", 129.080, 81.520], ["M9", 129.080, 83.520], ["M9", 123.080, 169.520], ["M9", 123.080, 171.520], ["M9", 123.080, 173.520], ["M9", 123.080, 175.520], ["M9", 123.080, 177.520], ["M9", 123.080, 179.520], ["M9", 123.080, 181.520], ["M9", 123.080, 183.520], ["M9", 129.080, 169.520], ["M9", 129.080, 171.520], ["M9", 129.080, 173.520], ["M9", 129.080, 175.520], ["M9", 129.080, 177.520], ["M9", 129.080, 179.520], ["M9", 129.080, 181.520], ["M9", 129.080, 183.520], ["M9", 171.080, 19.520], ["M9", 171.080, 21.520], ["M9", 171.080, 23.520], ["M9", 171.080, 25.520], ["M9", 171.080, 27.520], ["M9", 171.080, 29.520], ["M9", 171.080, 31.520], ["M9", 171.080, 33.520], ["M9", 177.080, 19.520], ["M9", 177.080, 21.520], ["M9", 177.080, 23.520], ["M9", 177.080, 25.520], ["M9", 177.080, 27.520], ["M9", 177.080, 29.520], ["M9", 177.080, 31.520], ["M9", 177.080, 33.520], ["M9", 183.080, 19.520], ["M9", 183.080, 21.520], ["M9", 183.080, 23.520], ["M9", 183.080, 25.520], ["M9", 183.080, 27.520], ["M9", 183.080, 29.520], ["M9", 183.080, 31.520], ["M9", 183.080, 33.520], ["M9", 171.080, 119.520], ["M9", 171.080, 121.520], ["M9", 171.080, 123.520], ["M9", 171.080, 125.520], ["M9", 171.080, 127.520], ["M9", 171.080, 129.520], ["M9", 171.080, 131.520], ["M9", 171.080, 133.520], ["M9", 177.080, 119.520], ["M9", 177.080, 121.520], ["M9", 177.080, 123.520], ["M9", 177.080, 125.520], ["M9", 177.080, 127.520], ["M9", 177.080, 129.520], ["M9", 177.080, 131.520], ["M9", 177.080, 133.520], ["M9", 183.080, 119.520], ["M9", 183.080, 121.520], ["M9", 183.080, 123.520], ["M9", 183.080, 125.520], ["M9", 183.080, 127.520], ["M9", 183.080, 129.520], ["M9", 183.080, 131.520], ["M9", 183.080, 133.520], ["M9", 171.080, 219.650], ["M9", 171.080, 221.910], ["M9", 171.080, 224.170], ["M9", 171.080, 226.430], ["M9", 171.080, 228.690], ["M9", 171.080, 230.950], ["M9", 177.080, 219.650], ["M9", 177.080, 221.910], ["M9", 177.080, 224.170], ["M9", 177.080, 226.430], ["M9", 177.080, 228.690], ["M9", 177.080, 230.950], ["M9", 183.080, 219.650], ["M9", 183.080, 221.910], ["M9", 183.080, 224.170], ["M9", 183.080, 226.430], ["M9", 183.080, 228.690], ["M9", 183.080, 230.950], ["M9", 219.080, 69.520], ["M9", 219.080, 71.520], ["M9", 219.080, 73.520], ["M9", 219.080, 75.520], ["M9", 219.080, 77.520], ["M9", 219.080, 79.520], ["M9", 219.080, 81.520], ["M9", 219.080, 83.520], ["M9", 225.080, 69.520], ["M9", 225.080, 71.520], ["M9", 225.080, 73.520], ["M9", 225.080, 75.520], ["M9", 225.080, 77.520], ["M9", 225.080, 79.520], ["M9", 225.080, 81.520], ["M9", 225.080, 83.520], ["M9", 231.080, 69.520], ["M9", 231.080, 71.520], ["M9", 231.080, 73.520], ["M9", 231.080, 75.520], ["M9", 231.080, 77.520], ["M9", 231.080, 79.520], ["M9", 231.080, 81.520], ["M9", 231.080, 83.520], ["M9", 219.080, 169.520], ["M9", 219.080, 171.520], ["M9", 219.080, 173.520], ["M9", 219.080, 175.520], ["M9", 219.080, 177.520], ["M9", 219.080, 179.520], ["M9", 219.080, 181.520], ["M9", 219.080, 183.520], ["M9", 225.080, 169.520], ["M9", 225.080, 171.520], ["M9", 225.080, 173.520], ["M9", 225.080, 175.520], ["M9", 225.080, 177.520], ["M9", 225.080, 179.520], ["M9", 225.080, 181.520], ["M9", 225.080, 183.520], ["M9", 231.080, 169.520], ["M9", 231.080, 171.520], ["M9", 231.080, 173.520], ["M9", 231.080, 175.520], ["M9", 231.080, 177.520], ["M9", 231.080, 179.520], ["M9", 231.080, 181.520], ["M9", 231.080, 183.520], ["M9", 273.080, 19.520], ["M9", 273.080, 21.520], ["M9", 273.080, 23.520], ["M9", 273.080, 25.520], ["M9", 273.080, 27.520], ["M9", 273.080, 29.520], ["M9", 273.080, 31.520], ["M9", 273.080, 33.520], ["M9", 279.080, 19.520], ["M9", 279.080, 21.520], ["M9", 279.080, 23.520], ["M9", 279.080, 25.520], ["M9", 279.080, 27.520], ["M9", 279.080, 29.520], ["M9", 279.080, 31.520], ["M9", 279.080, 33.520], ["M9", 273.080, 119.520], ["M9", 273.080, 121.520], ["M9", 273.080, 123.520], ["M9", 273.080, 125.520], ["M9", 273.080, 127.520], ["M9", 273.080, 129.520], ["M9", 273.080, 131.520], ["M9", 273.080, 133.520], ["M9", 279.080, 119.520], ["M9", 279.080, 121.520], ["M9", 279.080, 123.520], ["M9", 279.080, 125.520], ["M9", 279.080, 127.520], ["M9", 279.080, 129.520], ["M9", 279.080, 131.520], ["M9", 279.080, 133.520], ["M9", 273.080, 219.650], ["M9", 273.080, 221.910], ["M9", 273.080, 224.170], ["M9", 273.080, 226.430], ["M9", 273.080, 228.690], ["M9", 273.080, 230.950], ["M9", 279.080, 219.650], ["M9", 279.080, 221.910], ["M9", 279.080, 224.170], ["M9", 279.080, 226.430], ["M9", 279.080, 228.690], ["M9", 279.080, 230.950], ["M9", 321.080, 69.520], ["M9", 321.080, 71.520], ["M9", 321.080, 73.520], ["M9", 321.080, 75.520], ["M9", 321.080, 77.520], ["M9", 321.080, 79.520], ["M9", 321.080, 81.520], ["M9", 321.080, 83.520], ["M9", 327.080, 69.520], ["M9", 327.080, 71.520], ["M9", 327.080, 73.520], ["M9", 327.080, 75.520], ["M9", 327.080, 77.520], ["M9", 327.080, 79.520], ["M9", 327.080, 81.520], ["M9", 327.080, 83.520], ["M9", 333.080, 69.520], ["M9", 333.080, 71.520], ["M9", 333.080, 73.520], ["M9", 333.080, 75.520], ["M9", 333.080, 77.520], ["M9", 333.080, 79.520], ["M9", 333.080, 81.520], ["M9", 333.080, 83.520], ["M9", 321.080, 169.520], ["M9", 321.080, 171.520], ["M9", 321.080, 173.520], ["M9", 321.080, 175.520], ["M9", 321.080, 177.520], ["M9", 321.080, 179.520], ["M9", 321.080, 181.520], ["M9", 321.080, 183.520], ["M9", 327.080, 169.520], ["M9", 327.080, 171.520], ["M9", 327.080, 173.520], ["M9", 327.080, 175.520], ["M9", 327.080, 177.520], ["M9", 327.080, 179.520], ["M9", 327.080, 181.520], ["M9", 327.080, 183.520], ["M9", 333.080, 169.520], ["M9", 333.080, 171.520], ["M9", 333.080, 173.520], ["M9", 333.080, 175.520], ["M9", 333.080, 177.520], ["M9", 333.080, 179.520], ["M9", 333.080, 181.520], ["M9", 333.080, 183.520], ["M9", 369.080, 19.520], ["M9", 369.080, 21.520], ["M9", 369.080, 23.520], ["M9", 369.080, 25.520], ["M9", 369.080, 27.520], ["M9", 369.080, 29.520], ["M9", 369.080, 31.520], ["M9", 369.080, 33.520], ["M9", 375.080, 19.520], ["M9", 375.080, 21.520], ["M9", 375.080, 23.520], ["M9", 375.080, 25.520], ["M9", 375.080, 27.520], ["M9", 375.080, 29.520], ["M9", 375.080, 31.520], ["M9", 375.080, 33.520], ["M9", 381.080, 19.520], ["M9", 381.080, 21.520], ["M9", 381.080, 23.520], ["M9", 381.080, 25.520], ["M9", 381.080, 27.520], ["M9", 381.080, 29.520], ["M9", 381.080, 31.520], ["M9", 381.080, 33.520], ["M9", 369.080, 119.520], ["M9", 369.080, 121.520], ["M9", 369.080, 123.520], ["M9", 369.080, 125.520], ["M9", 369.080, 127.520], ["M9", 369.080, 129.520], ["M9", 369.080, 131.520], ["M9", 369.080, 133.520], ["M9", 375.080, 119.520], ["M9", 375.080, 121.520], ["M9", 375.080, 123.520], ["M9", 375.080, 125.520], ["M9", 375.080, 127.520], ["M9", 375.080, 129.520], ["M9", 375.080, 131.520], ["M9", 375.080, 133.520], ["M9", 381.080, 119.520], ["M9", 381.080, 121.520], ["M9", 381.080, 123.520], ["M9", 381.080, 125.520], ["M9", 381.080, 127.520], ["M9", 381.080, 129.520], ["M9", 381.080, 131.520], ["M9", 381.080, 133.520], ["M9", 369.080, 219.650], ["M9", 369.080, 221.910], ["M9", 369.080, 224.170], ["M9", 369.080, 226.430], ["M9", 369.080, 228.690], ["M9", 369.080, 230.950], ["M9", 375.080, 219.650], ["M9", 375.080, 221.910], ["M9", 375.080, 224.170], ["M9", 375.080, 226.430], ["M9", 375.080, 228.690], ["M9", 375.080, 230.950], ["M9", 381.080, 219.650], ["M9", 381.080, 221.910], ["M9", 381.080, 224.170], ["M9", 381.080, 226.430], ["M9", 381.080, 228.690], ["M9", 381.080, 230.950]]
 # generated by flow/floorplan/power_sources.py: end
 
+# ---------------------------------------------------------------- shift-mode divided clocks
+# While the chains shift, every clock gate is open and aclk and sclk are clk
+# itself at their gates' outputs (Stork-LLC Interface Specification, section
+# 1.4), so they take clk's shift-mode limits.
+[[timing.clock]]
+name = "aclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "sclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # ---------------------------------------------------------------- shift-mode port budgets
 # The functional ports keep their func-mode budgets while the scan clock runs at
 # 100 MHz, so every port has a delay and a bound in both modes.

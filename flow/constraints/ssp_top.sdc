@@ -48,6 +48,16 @@ if {$mode eq "func"} {
     [divider_gate *u_clocking*aclk*]
   create_generated_clock -name sclk -source [get_ports clk] -edges {1 2 17} \
     [divider_gate *u_clocking*sclk*]
+} else {
+  # With every gate open, each divided clock is clk itself at its gate's
+  # output. Naming it keeps the AXI4-Lite ports' budgets on the AXI
+  # registers' own branch, as in the functional mode: that branch reaches
+  # its registers 69 ps after the mean of the clk registers at FF (run r019),
+  # which a budget counted from the clk registers read as a hold miss.
+  create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 \
+    [divider_gate *u_clocking*aclk*]
+  create_generated_clock -name sclk -source [get_ports clk] -divide_by 1 \
+    [divider_gate *u_clocking*sclk*]
 }
 
 # ---------------------------------------------------------------- margins
@@ -89,12 +99,7 @@ set_output_delay {*}$core -max 500 $llc_out
 set_output_delay {*}$core -min 0   $llc_out
 
 # ---------------------------------------------------------------- AXI4-Lite, north
-# aclk is clk itself in shift mode.
-if {$mode eq "func"} {
-  set axi [at_mean_arrival aclk]
-} else {
-  set axi $core
-}
+set axi [at_mean_arrival aclk]
 set axi_in  [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_input_delay  {*}$axi -max 1100 $axi_in
