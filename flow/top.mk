@@ -158,7 +158,7 @@ TOP_SEGMENTS    := $(TOP_BUILD)/objects/asap7/ssp_top/base/global_route_segments
 top-eco: top-final
 	$(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SEGMENTS=$(TOP_SEGMENTS) \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20 \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20 ECO_ROUTE_ALL=1 \
 	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt)
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

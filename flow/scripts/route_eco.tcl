@@ -508,6 +508,42 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
+# The database before the detailed route, so that the route can be judged
+# or started again without the repairs (ECO_STOP_BEFORE_ROUTE = 1 stops here).
+write_db $::env(RESULTS_DIR)/6_route_eco_pre.odb
+if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  puts "route_eco: stopped before the detailed route, as ECO_STOP_BEFORE_ROUTE asks"
+  exit 0
+}
+
+# ECO_ROUTE_ALL = 1 routes every net again from its guides: the kept nets'
+# guides are those of the routed database's own global route and the touched
+# nets' those of the incremental route above. On run r019 the router, started
+# with the kept wires in place, stopped in its first pass on a kept net's pin
+# that its incremental pin access left without an access point (DRT-1231 at
+# u_data_route.head_data[99] SE, with 30,909 markers at 90% of the pass).
+if {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)} {
+  set unguided {}
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [pin_names $net]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend unrouted [$net getName]
+  }
+  if {[llength $unguided] > 0} {
+    error "route_eco: [llength $unguided] nets have no global route guides: [lrange $unguided 0 19]"
+  }
+  puts "route_eco: every net's wires taken off, [llength $unrouted] nets to route from their guides"
+}
+
 # The router still analyzes the pin access of every cell and visits every
 # gcell in each pass, so this costs about as much as the original route.
 detailed_route {*}$route_args
