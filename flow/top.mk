@@ -15,6 +15,9 @@ TOP_DIE_ARGS  ?=
 
 # Views of the hardened blocks; each may be pointed elsewhere on make's command line.
 include $(TOP_FLOW_DIR)/variants.mk
+# The make target and results of the top's final variant
+TOP_FINAL_TARGET  = top-$(if $(filter base,$(final_variant_ssp_top)),final,$(final_variant_ssp_top))
+TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/ssp_top/$(final_variant_ssp_top)
 BANK_VIEWS    ?= $(call final_results,ssp_bank)
 RING_VIEWS    ?= $(call final_results,ssp_ring_stop)
 SENSOR_VIEWS  ?= $(TOP_PROJECT)/views
@@ -165,6 +168,22 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
 	@$(call top_commit_stamp,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/commit_final.txt)
 
+# Threshold swaps in place on the repair round's result, written as the
+# variant swap: the setup, slew and clock slew misses that the round left
+# are repaired without moving a cell or a wire, so its extracted parasitics
+# stay those of the layout.
+TOP_SWAP_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/swap
+
+.PHONY: top-swap
+top-swap: top-eco
+	$(call top_orfs,FLOW_VARIANT=swap run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_route_swap SWAP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	  SWAP_SETUP_MARGIN=5 SWAP_CLOCK_SLEW=0.065 SWAP_VT=SL)
+	$(call top_orfs,FLOW_VARIANT=swap do-6_report do-gds)
+	cp $(TOP_SWAP_RESULTS)/6_1_fill.sdc $(TOP_SWAP_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_SWAP_RESULTS)/scan_chains.txt
+	@$(call top_commit_stamp,$(TOP_SWAP_RESULTS)/6_final.odb,$(TOP_SWAP_RESULTS)/commit_final.txt)
+
 # The sign-off configuration's feed points must be those of this floorplan's
 # bumps (make top-power-sources writes them in).
 .PHONY: top-power-sources top-power-check
@@ -175,7 +194,7 @@ top-power-check: $(TOP_PLAN)/bumps.toml
 	python3 $(TOP_FLOW_DIR)/floorplan/power_sources.py $< $(TOP_PROJECT)/signoff/ssp_top.toml --check
 
 # The partitions must have been run through their own sign-off first.
-top-signoff: top-final top-power-check
+top-signoff: $(TOP_FINAL_TARGET) top-power-check
 	taskset -c $(TOP_CPUS) signoff run -j $(TOP_CORES) signoff/ssp_top.toml
 
 # Static drop of the placed top from the floorplan's bumps, with each
@@ -190,13 +209,13 @@ top-ir-estimate: $(TOP_PLAN)/bumps.toml
 # The top's own timing views and abstract, for the slice that instantiates
 # it: one corner a session, from the routed top, as for the partitions.
 .PHONY: top-abstract
-top-abstract: top-final
+top-abstract: $(TOP_FINAL_TARGET)
 	for corner in slow fast typ; do \
-	  $(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(call top_orfs,FLOW_VARIANT=$(final_variant_ssp_top) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    ABSTRACT_SOURCE=6_final VIEW_CORNER=$$corner CORNERS=$$corner PARTITION_SDC=$(TOP_FLOW_DIR)/constraints/ssp_top.sdc) \
 	    || exit 1; \
 	done
-	@$(call top_commit_stamp,$(TOP_RESULTS)/ssp_top.lef,$(TOP_RESULTS)/commit_views.txt)
+	@$(call top_commit_stamp,$(TOP_FINAL_RESULTS)/ssp_top.lef,$(TOP_FINAL_RESULTS)/commit_views.txt)
 
 # ---------------------------------------------------------------- reports
 # Timing at the slow corner, a layout picture, and a global route of the
@@ -208,7 +227,7 @@ top-report:
 
 # Figures and picture of the routed top, as for the partitions
 top-routed-report:
-	$(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
+	$(call top_orfs,FLOW_VARIANT=$(final_variant_ssp_top) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
 top-congestion:
 	$(call top_orfs,run RUN_SCRIPT=$(TOP_FLOW_DIR)/ssp_top/congestion.tcl RUN_LOG_NAME_STEM=congestion)

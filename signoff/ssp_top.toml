@@ -6,10 +6,11 @@ include  = "signoff/ssp_top.limits.toml"
 design   = "designs/ssp_top.json"
 patience = 3
 
-# The final variant of the top (flow/variants.mk): base, or eco after the
-# post-route repair round.
+# The final variant of the top (flow/variants.mk): base, eco after the
+# post-route repair round, or swap after the threshold swaps in place that
+# follow it.
 [vars]
-variant = "base"
+variant = "swap"
 
 [files]
 synth = "build/ssp_top/results/asap7/ssp_top/base/1_2_yosys.v"
