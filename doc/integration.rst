@@ -57,10 +57,9 @@ which is handed over with it. ``make handoff-bad`` damages a collected hand-off 
 ring stop's LEF cut to two fifths, the GDS without the bank's cell) and requires the
 read-back to reject each copy.
 
-At present the top is being rebuilt and has no final database, so the hand-off stops
-without the top's GDS, LEF, Liberty, netlist, SPEF and SDC. The partitions' and the
-sensor's views are collected and read back. The power figures of section 8 were
-measured on databases that are no longer final and are rejected as stale.
+The views are collected from the top's final variant of run r020 and the partitions'
+final variants of run r016. The top is not signed off (its setup, slew and die area
+items stay open), so the collected views are not a release.
 
 3 Physical
 ==========
@@ -72,8 +71,8 @@ The die is a rectangle, long side east to west, derived by the top floorplan scr
 from the partitions' outlines, the columns beside the ring stop, the sensor rule and the
 corridor above the sensor (specification, section 10.2). At 1.635:1 it is longer than
 3:2, because the columns set the width and the corridor sets the height. The figures of
-the present top floorplan (runs r017 and r018, routed in r018) are given in the
-following table.
+the present top floorplan (runs r017 and r018, final layout of run r020) are given in
+the following table.
 
 ================================= ==================== ===========================
 Quantity                          Value                Rule
@@ -103,9 +102,10 @@ u_tsensor       (146.664, 74.790)    R0
 =============== ==================== ============
 
 The 77,579 um2 die of run r016 had 9 um columns and no corridor, and its global route
-overflowed. On the present floorplan the global route ends with an overflow of 7 and
-the detailed route with no violation (run r018). The die exceeds the outline goal, which stays open
-(specification, section 14).
+overflowed. On the present floorplan the global route of run r018 ends with an overflow
+of 7. The top's final layout (run r020) ends with no detailed-router violation and
+passes the sign-off routing and LVS checks. The die exceeds the outline goal, which
+stays open (specification, section 14).
 
 3.2 Pins
 --------
@@ -344,18 +344,20 @@ they pass from one clock branch to another and add no shift cycle.
 scan_in,       Level         Chains Flops a chain                Lockup latches  Run
 scan_out bits
 ============== ============= ====== ============================ =============== =======
-[3:0]          ssp_top       4      1,005, 1,005, 1,005, 1,006   10, 13, 14, 8   r015
-[11:4]         u_ring_stop   8      967 or 968 (7,741 in all)    8 to 43         r015
-[15:12]        u_bank0       4      1,556, 1,556, 1,556, 1,557   17, 55, 57, 30  r015
-[19:16]        u_bank1       4      as u_bank0                   as u_bank0      r015
-[23:20]        u_bank2       4      as u_bank0                   as u_bank0      r015
-[27:24]        u_bank3       4      as u_bank0                   as u_bank0      r015
+[3:0]          ssp_top       4      1,307, 1,308, 1,308, 1,308   16, 20, 18, 14  r019
+[11:4]         u_ring_stop   8      1,000 (8,000 in all)         7 to 45         r016
+[15:12]        u_bank0       4      1,556, 1,556, 1,556, 1,557   22, 44, 55, 27  r016
+[19:16]        u_bank1       4      as u_bank0                   as u_bank0      r016
+[23:20]        u_bank2       4      as u_bank0                   as u_bank0      r016
+[27:24]        u_bank3       4      as u_bank0                   as u_bank0      r016
 ============== ============= ====== ============================ =============== =======
 
-The slice holds 36,662 scan flops, and the longest chain takes 1,557 shift cycles
-(15.6 us at 100 MHz). The partitions' chains are those of their final variants, whose
-shift simulation passed every chain. The top's are those of its placement in run r015,
-which the rebuild will stitch again.
+The slice holds 38,131 scan flops and 850 lockup latches, and the longest chain takes
+1,557 shift cycles (15.6 us at 100 MHz). The partitions' chains are those of their
+final variants of run r016. The top's are those of its placement in run r019, which its
+final variant keeps. The shift simulation of the routed top (``make scan-shift-top``,
+run r019 layout) passed 28 of 28 chains with no mismatch in 1,813 shift cycles (the
+longest chain followed by 256 compared cycles).
 
 7 IR drop
 =========
@@ -369,49 +371,46 @@ Share                                 Limit    At 0.7 V Measured                
 ===================================== ======== ======== ================================= =====
 inside the bank                       0.75%    5.3 mV   0.58% VDD, 0.56% VSS              r013
 inside the ring stop                  0.75%    5.3 mV   0.175% (1.2 mV)                   r010
-top, bumps to partition pins, cells   1.75%    12.3 mV  top cells 1.09%, bank pins 3.2%   r016
+top, bumps to partition pins, cells   1.75%    12.3 mV  1.49% (10.4 mV), worst rail       r020
 total per rail                        2.5%     17.5 mV  not measured across levels
-sensor supply pins, bumps to pins     1%       7.0 mV   0.43% VDD, 0.46% VSS, placed      r016
+sensor supply pins, bumps to pins     1%       7.0 mV   0.41% VDD, 0.43% VSS              r020
 ===================================== ======== ======== ================================= =====
 
-The partitions' figures take ideal supplies at their pins. The top's figures are
-those of its placed database of run r016 with the present grid, a uniform activity
-for the top's cells scaled to the measured full load, and each bank's current lumped
-at its pins. They were measured on the 77,579 um2 die of run r016 with its 7 x 5
-bumps and are not yet remeasured on the present die. The bank pins miss the top's
-share. With the previous grid, the routed top of run r014 read 4.5% at the top's cells
-and 1.08% at the sensor. The drop is computed at the sustained workload's power, with
-the specification's 1.5 mW for each fakeregfile_64x64, 2 mW for each fakeram7_256x34
-and 1 mW for the sensor.
+The partitions' figures take ideal supplies at their pins. The top's figure is the
+worst rail of the sign-off IR check on the routed top of run r020, on the present die
+(386.64 x 236.52 um with its 8 x 5 bumps), fed on the M9 straps under the bumps and
+including the partitions' supply nodes, each partition drawing the full-load power of
+its own sign-off run. The sensor's figures come from its own check on the same layout
+(``make ir-sensor``, 2.900 mV VDD and 2.975 mV VSS). The drop is computed at the
+sustained workload's power, with the specification's 1.5 mW for each
+fakeregfile_64x64, 2 mW for each fakeram7_256x34 and 1 mW for the sensor.
 
 8 Power
 =======
 
 Full load is the standard-cell power of the sustained workload's steady-state window,
 and idle is that of the window after it has drained, with the ring clocked and empty.
-Both come from the workload run on every level's routed netlist with the flow's
-extracted parasitics, at the typical corner (``make power-idle``, run r014). The
+Both come from the workload run on every level's final routed netlist with the flow's
+extracted parasitics, at the typical corner (``make power-idle``, run r020). The
 figures are given in the following table.
 
 =============== ============ =========== =========== ==========
 Level           Instance     Full (mW)   Idle (mW)   Idle/full
 =============== ============ =========== =========== ==========
-ssp_top         top cells    23.116      5.576       24.1%
-ssp_ring_stop   u_ring_stop  18.310      4.737       25.9%
-ssp_bank        u_bank0      11.764      0.065       0.6%
-ssp_bank        u_bank1      11.699      0.065       0.6%
-ssp_bank        u_bank2      12.086      0.065       0.5%
-ssp_bank        u_bank3      11.319      0.065       0.6%
-slice           all          88.294      10.572      12.0%
+ssp_top         top cells    25.335      5.661       22.3%
+ssp_ring_stop   u_ring_stop  17.943      5.303       29.6%
+ssp_bank        u_bank0      11.470      0.066       0.6%
+ssp_bank        u_bank1      11.663      0.066       0.6%
+ssp_bank        u_bank2      11.540      0.066       0.6%
+ssp_bank        u_bank3      11.522      0.066       0.6%
+slice           all          89.473      11.227      12.5%
 =============== ============ =========== =========== ==========
 
-Idle is 12.0% of full load against the 15% limit. The SRAMs and the sensor are not
+Idle is 12.5% of full load against the 15% limit. The SRAMs and the sensor are not
 included. At the specification's figures they add 40 mW (24 macros) and 1 mW, so the
-slice draws about 129 mW at full load, an estimate. These figures were measured on the
-partitions' routed databases of run r013 and the top of run r014. The partitions'
-final variants differ from them by threshold swaps (six cells in the ring stop, three
-in the bank), and the top is being rebuilt, so the figures are not yet those of the
-final databases.
+slice draws about 130 mW at full load, an estimate. The partitions' netlists are those
+of their final variants of run r016, and the top's is that of its final variant of run
+r020.
 
 9 Estimates
 ===========

@@ -1177,15 +1177,19 @@ die area                                  10.2       outline goal of 78,000 um2 
                                                      the fence rule of run r017)
 ready paths of the data streams           12.2       the read data and LLC request arbiters are
                                                      fenced below the ring stop (run r019); the
-                                                     worst top path is now the banks' wake
-                                                     inputs from the ring stop (-32.6 ps)
+                                                     worst top path (-7.9 ps, run r020) runs
+                                                     from the core reset synchronizer through
+                                                     bank 1's dat_in_ready to a clock gate
 routing and sign-off                      13         bank and ring stop signed off (SIGNOFF PASS,
-                                                     run r016); top routed on them with 0
-                                                     router violations, no shorts or opens and
-                                                     1.49% of static drop (runs r018, r019);
-                                                     its sign-off run of r019 failed on setup
-                                                     -32.6 ps, shift-mode hold -26.1 ps, 258
-                                                     slew pins and a clock slew of 60.7 ps
-flat timing                               13         setup -111.5 ps with every level routed,
-                                                     hold +0.1 ps (run r019)
+                                                     run r016); the top's final variant (run
+                                                     r020: repair round routed again from its
+                                                     guides, then threshold swaps in place) has
+                                                     0 router violations and passes LVS; its
+                                                     whole sign-off run leaves setup -7.9 ps on
+                                                     2 endpoints and 13 slew pins open
+flat timing                               13         setup -107.1 ps and hold -2.1 ps with
+                                                     every level routed (run r020); the setup
+                                                     misses come from slow edges at the banks'
+                                                     llc_rd_data pins, which the banks' scalar
+                                                     timing views do not price
 ========================================= ========== ===============================================

@@ -31,6 +31,9 @@ without the function and drc groups, with the overflow of the global route befor
 repairs, and the repair round's row is that round's own extraction after its reroute.
 The rows of r019 follow those of r018, with the hold of the sign-off row in shift mode
 (func mode +7.9 ps).
+In r020 the repair round's row is its sign-off run without the function and drc
+groups, and the sign-off row is the whole sign-off run of the top's final variant (the
+repair round followed by threshold swaps in place).
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -80,6 +83,9 @@ r018  ssp_top           repair round  -252.4    -45.79     -9.7      7          
 r019  ssp_top           global route  -12.9     n/a        +19.7     16         n/a   see record
 r019  ssp_top           sign-off      -32.6     -0.08      -26.1     16         0     6118.8
 r019  all               flat, routed  -111.5    -18.94     +0.1      n/a        n/a   see record
+r020  ssp_top           repair round  -15.6     -0.02      +8.2      16         0     6253.1
+r020  ssp_top           sign-off      -7.9      -0.01      +8.2      16         0     6253.1
+r020  all               flat, routed  -107.1    -7.40      -2.1      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -107,3 +113,4 @@ before and after.
 - r017 Top Floorplan for Routing and the Routed Top
 - r018 Top Cause Fixes: Done Arbiter, North Strips and Grid
 - r019 Top Repair Margins, Arbiter Fences and Clock Nets
+- r020 Top Repair Round, Threshold Swaps and Shift-mode Clocks
