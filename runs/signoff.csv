@@ -50,16 +50,16 @@ ssp_top,bench_full_start_ns,1130.62
 ssp_top,bench_idle_end_ns,6959.38
 ssp_top,bench_idle_start_ns,6209.38
 ssp_top,bench_req_per_cycle,1
-ssp_top,cell_area_um2,5536.13
+ssp_top,cell_area_um2,6253.14
 ssp_top,core_area_um2,90106.7
 ssp_top,die_area_um2,91448.1
 ssp_top,excepted_endpoints,78
 ssp_top,exceptions,9
-ssp_top,hold_slack_ns,-0.016032
+ssp_top,hold_slack_ns,0.008223
 ssp_top,max_delays_ns,1.25
 ssp_top,period_ns,1.25
-ssp_top,power_mw,142.307
-ssp_top,setup_slack_ns,-0.074604
+ssp_top,power_mw,143.362
+ssp_top,setup_slack_ns,-0.007872
 ssp_top,synth_cells,27709
 ssp_top,timed_endpoints,31222
-ssp_top,wire_length_um,1.32773e+06
+ssp_top,wire_length_um,1.35037e+06

@@ -8,21 +8,21 @@ integrated thermal sensor. The design has three levels: a ring stop partition, a
 partition placed four times, and the top with dispatch, acknowledge merge, LLC port,
 AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM macros.
 
-![Top, routed with the partitions in place (run r019)](runs/ssp_top_routed.png)
+![Top, routed with the partitions in place (run r020, final variant)](runs/ssp_top_routed.png)
 
 **The design is not signed off.** Both partitions are: the bank and the ring stop
 ended SIGNOFF PASS in their whole sign-off runs of run r016, rebuilt from the committed
-flow on the two-stream RTL. The top was routed on these partitions in run r018, on a
-91,448 um2 die (the outline goal of 78,000 um2 stays open), with no router violation,
-no short or open and a static drop of 1.49%. Its whole sign-off run passed 25 checks
-(drc, lvs, ir, gatesim, equiv and the bench among them) and left open only its timing,
-besides the die area goal. Run r019 placed and routed the top again with repair margins
-and two more arbiter fences. Its sign-off run without the function and drc groups
-passed 16 checks and reads setup -32.6 ps on 5 endpoints, hold met in func mode and
--26.1 ps in shift mode, 258 pins over the slew limit and a clock slew of 60.7 ps at one
-pin (r018: -74.6 ps, -16.0 ps, 1,398 pins and 78.6 ps at 18 pins). Every miss is listed in
-`signoff/pending` and in the specification, section 14. The SRAM macros have typical
-timing only, so every timing figure that rests on them is an estimate.
+flow on the two-stream RTL. The top is routed on these partitions on a 91,448 um2 die
+(the outline goal of 78,000 um2 stays open). Its final variant (run r020) is the routed
+top of r019 after a post-route repair round, which routed every net again from the
+global route's guides, and a round of threshold swaps in place. Its whole sign-off run
+ended SIGNOFF OPEN: 26 checks passed (drc, lvs, routing, ir, gatesim, equiv, clocks and
+the bench among them), and setup -7.9 ps on 2 endpoints, 13 pins over the slew limit
+and the die area goal are open. The own flat timing check fails (setup -107.1 ps, hold
+-2.1 ps).
+Every miss is listed in `signoff/pending` and in the specification, section 14. The
+SRAM macros have typical timing only, so every timing figure that rests on them is an
+estimate.
 
 RTL freeze: the RTL is frozen at commit 0b37729, which gave the slice two data streams
 each way between the ring stop and the top (run r016). A later RTL change needs a
@@ -38,30 +38,38 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -32.6 ps on 5 endpoints in func mode and +4.53 ns in shift mode, in its sign-off run without the function and drc groups (open) | bank, ring stop r016; top r019 | 64b6a5d; this record |
-| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +7.9 ps in func mode and -26.1 ps on 27 endpoints in shift mode (open) | bank, ring stop r016; top r019 | 64b6a5d; this record |
-| Flat timing across both levels | WNS >= 0 | setup -111.5 ps (open), hold +0.1 ps with every level routed, the worst setup from the top's LLC read data register into bank 1 through `llc_rd_data` | r019 | this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -7.9 ps on 2 endpoints in func mode and +4.51 ns in shift mode, in its whole sign-off run (open) | bank, ring stop r016; top r020 | 64b6a5d; this record |
+| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +8.2 ps in func and shift mode (+19.3 ps at TT) | bank, ring stop r016; top r020 | 64b6a5d; this record |
+| Flat timing across both levels | WNS >= 0 | setup -107.1 ps and hold -2.1 ps (both open) with every level routed; the worst setup from the top's register `_46723_` into the banks through `llc_rd_data`, whose pins the top drives with slow edges that the banks' scalar timing views do not price | r020 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 41.3 ps at SS (sign-off clocks checks); top clock slew 60.7 ps at 1 of 5,307 clock pins at TT against 60 ps (open) | r016; r019 | 64b6a5d; this record |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 40.7 ps at SS (sign-off clocks checks); top clock slew under 60 ps at every clock pin at TT | r016; r020 | 64b6a5d; this record |
 | Acknowledge bound | <= 8 cycles | 8 at the bench's seed and at seeds 1 to 8 | r016, bench workload | 0b37729 |
 | Requests a cycle | >= 0.99 | 1.000 (seeds 1 to 8: 0.998 to 1.000) | r016, bench workload | 0b37729 |
 | Flits in, out a cycle | >= 0.99 | 0.9997 and 0.991 (seeds 1 to 8: 0.997 to 1.001 and 0.991 to 0.997) | r016, bench workload | 0b37729 |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
-| SLVT share | <= 25% | 6.3% of 234,518 cells with every level routed (top 9.3%) | r019 | this record |
+| SLVT share | <= 25% | 6.3% of 235,121 cells with every level routed (top 9.3%) | r020 | this record |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; this record |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
 | Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations, no shorts or opens | r016; r018 | 64b6a5d; this record |
 | Top global route | no overflow | 7 on the 91,448 um2 die before the repairs that follow global route (12 in r017) | r018 | this record |
-| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.17% (VDD) and 1.49% (VSS) at bank 3's supply node against the top's 1.75%; sensor pins 0.42% (2.9 mV) in the own check | r016; r018 | 64b6a5d; this record |
-| Idle power | <= 15% of full load | 11.23 of 89.30 mW, 12.6% with every level routed | r019 | this record |
-| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 849 lockup latches) on the routed top of r018 | r016; r018 | d83887a; this record |
+| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r016; r020 | 64b6a5d; this record |
+| Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | this record |
+| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 850 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r020 | d83887a; this record |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r020 (`runs/r020_top_repair_round_swaps.rst`):
+
+- Shift mode names aclk and sclk as clk itself at their gates' outputs, so the AXI4-Lite budgets count from the AXI registers' own branch in both modes. The shift-mode hold miss of r019 (-26.1 ps) was that of a budget counted from the wrong registers; it now reads +18.2 ps on r019's layout.
+- The post-route repair round ran on r019. Started with the kept wires, the router stopped on a pin access error (DRT-1231) at a pin that the round had not touched, so the round now routes every net again from the global route's guides (`ECO_ROUTE_ALL`): 0 router violations in 82.8 min at eight threads. Sign-off: setup -32.6 to -15.6 ps, slew pins 258 to 26, routing and LVS pass.
+- A round of threshold swaps in place (`make top-swap`) followed, moving no cell or wire: 26 swaps took setup to -7.9 ps on 2 endpoints, slew pins to 13 and the clock slew under its limit. It is the top's final variant.
+- The hand-off views were collected again from the final variant (`make handoff`, 34 files, each read back). CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 13 min 10 s on five CPUs (commit e45cec4).
+- The cause of the flat setup miss was found: the top drives the banks' `llc_rd_data` pins with slews up to about 240 ps, which the banks' scalar timing views do not price. The fix (a slew limit at partition inputs in the top's repairs) needs the top placed and routed again.
 
 Done in run r019 (`runs/r019_top_margins_arbiters.rst`):
 
@@ -99,21 +107,24 @@ Done in run r016:
 
 Open:
 
-- The top's timing on its final wiring (run r019): setup -32.6 ps on 5 endpoints (the banks' `wake` inputs from the ring stop's lane outputs), hold -26.1 ps in shift mode from the AXI4-Lite inputs (cause not traced), and 258 slew pins over the limit. Four attempts are recorded (r017's repairs, r018's fences, r018's repair round, r019's margins and fences). The next step is the rewritten repair round on r019, run again after its fix.
-- The top's clock slew: 60.7 ps at one clock pin at TT against 60 ps.
-- Flat timing: setup -111.5 ps with every level routed (r019), from the top's LLC read data register into the banks through `llc_rd_data`.
-- The top's scan shift was last run on r018's layout (28 of 28 chains), not on r019's.
-- Release 1.0 needs a clean-checkout `make signoff` that rebuilds every level, several hours of runs that have not been made.
+- The top's setup: -7.9 ps on 2 endpoints, from the core reset synchronizer through bank 1's `dat_in_ready` to a clock gate's enable, with five attempts recorded (r017 to r020).
+- 13 pins over the slew limit at SS on long wires that a partition output or an input port drives (worst 0.446 ns against 0.32 ns).
+- Flat timing: setup -107.1 ps into the banks through `llc_rd_data` (cause above) and hold -2.1 ps on 9 endpoints that the top alone reads at +11 ps or more.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
-- About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. At the top, 256 of the 1,710 hold buffers of the tree stage sit behind the `llc_rd_data` inputs and 264 behind the ring input buffers, for the same budgets.
+- About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
+- `make top-signoff` and `make top-abstract` on a built tree run the repair round again (about 85 min), since its targets do not follow file dates; on a clean checkout this costs nothing extra.
 - Release 1.0 (section Release).
 
 ## Release
 
-Release 1.0 has not been made. `make signoff` from a clean checkout does not give
-SIGNOFF PASS at the top: its setup, hold, slew and clock slew items fail on the routed
-top of run r019. The hand-off views were last collected by `make handoff` from r018's
-layout, and they are not a release.
+Release 1.0 has not been made. The top is not signed off: its whole sign-off run on the
+final variant (run r020) leaves setup (-7.9 ps on 2 endpoints), 13 slew pins and the die
+area goal open, and the own flat timing check fails. A release also needs `make
+signoff` from a clean checkout, which rebuilds every level (about 2.5 h for the bank
+and 2 h for the ring stop side by side, then about 5 h for the top with its repair
+round and sign-off). That is longer than one working session on this machine and has
+not been run. The hand-off views were collected by `make handoff` from the final
+variant of r020 (34 files, every view read back); they are not a release.
 
 ## Using the repository
 
@@ -130,7 +141,7 @@ installs from Debian's packages when it is missing.
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures, each read back by a tool that consumes it; it fails while the top has no final database (`make handoff-bad`: its bad cases) |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (a variant that the flow does not take, run r018), its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again) and the threshold swaps in place after it (variant swap, the top's final variant, run r020); its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
 | `make scan-shift-bank`, `scan-shift-ring`, `scan-shift-top`, `four-state`, `sim-checks-bad` | scan shift simulation of every chain, four-state reset simulation, and their bad cases |
 | `make slvt`, `utilization`, `power-idle`, `ir-sensor`, `flat-timing`, `analysis-checks-bad` | SLVT share, utilization, idle against full-load power, static drop at the sensor's pins, flat timing across both levels, and their bad cases |
