@@ -53,7 +53,7 @@ and the fast corner (hold) with 5% OCV.
 | SLVT share | <= 25% | 6.3% of 235,121 cells with every level routed (top 9.3%) | r020 | this record |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; this record |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations, no shorts or opens | r016; r018 | 64b6a5d; this record |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations, routing and LVS checks passed in the whole sign-off run of the final variant | r016; r020 | 64b6a5d; this record |
 | Top global route | no overflow | 7 on the 91,448 um2 die before the repairs that follow global route (12 in r017) | r018 | this record |
 | Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r016; r020 | 64b6a5d; this record |
 | Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | this record |
