@@ -18,8 +18,11 @@ cpus_ssp_ring_stop  = $(RING_CPUS)
 # line. DFFHQx4 has no scan twin and would otherwise take every flop.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# ORFS for one level: $(call orfs,LEVEL,TARGETS)
-orfs = taskset -c $(cpus_$(1)) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# ORFS for one level: $(call orfs,LEVEL,TARGETS). ORFS runs its stages one
+# after another (-j1): under a parallel make it looks for 2_1_floorplan.sdc,
+# which has no rule of its own, before the floorplan has written it, and a
+# build from an empty folder stops there.
+orfs = taskset -c $(cpus_$(1)) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)" $(2)

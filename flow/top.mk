@@ -35,7 +35,7 @@ TOP_VIEWS     := $(TOP_BUILD)/views
 BANK_COPY     := $(TOP_VIEWS)/ssp_bank
 RING_COPY     := $(TOP_VIEWS)/ssp_ring_stop
 
-top_orfs = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+top_orfs = taskset -c $(TOP_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/ssp_top/config.mk \
   WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) \
   BANK_VIEWS=$(BANK_COPY) RING_VIEWS=$(RING_COPY) SENSOR_VIEWS=$(SENSOR_VIEWS) \
