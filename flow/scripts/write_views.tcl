@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(ABSTRACT_SOURCE)
 set view_corner $::env(VIEW_CORNER)
 set level $::env(DESIGN_NAME)
+set script_dir [file dirname [file normalize [info script]]]
 
 # ---------------------------------------------------------------- design
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -39,7 +40,24 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # ---------------------------------------------------------------- views
-write_timing_model -scene $view_corner $::env(RESULTS_DIR)/${level}_$view_corner.lib
+# One model per input slew, merged into tables of each data input's slew: a
+# single model prices every input at one slew, and the top drove llc_rd_data
+# with about 240 ps that the flat run found and the top alone did not (r020).
+set slews [expr {[info exists ::env(VIEW_INPUT_SLEWS)] ? $::env(VIEW_INPUT_SLEWS) : "0 40 80 160 320"}]
+if {[sta::unit_suffix time] ne "s" || abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  error "write_views: the user time unit is not 1 ps"
+}
+set model_dir $::env(OBJECTS_DIR)/views_$view_corner
+file mkdir $model_dir
+set models {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set model $model_dir/${level}_${view_corner}_$slew.lib
+  write_timing_model -scene $view_corner $model
+  lappend models $model
+}
+exec python3 $script_dir/view_tables.py --slews [join $slews ,] \
+  --out $::env(RESULTS_DIR)/${level}_$view_corner.lib {*}$models >@ stdout 2>@ stderr
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$level.lef
 }
