@@ -5,23 +5,23 @@ Stork-LLC Integration Notes
 1 Design
 ========
 
-Stork-LLC is delivered to the chip as one hard block, ssp_top. It contains the ring
-stop partition (u_ring_stop), four copies of the bank partition (u_bank0 to u_bank3),
-the top's logic and the thermal sensor u_tsensor, which stays a black box for the
-analog team's layout. The block connects to its two ring neighbours, the LLC array, an
+Stork-LLC is delivered to the chip as one hard block, ssp_top. It contains the ring stop
+partition (u_ring_stop), four copies of the bank partition (u_bank0 to u_bank3), the
+top-level logic and the thermal sensor u_tsensor, which stays a black box for the layout
+of the analog team. The block connects to its two ring neighbours, the LLC array, an
 AXI4-Lite master, the chip's clock, resets and scan, and the flip-chip supply bumps
-above it. The block is not signed off. Its state and the open points are given in the
-README and in the specification, section 14.
+above it. The block is not signed off. Its status and open points are given in the
+README and in the Stork-LLC Specification, section 14.
 
 Each bank holds six SRAM macros of the kit (four fakeregfile_64x64, two
-fakeram7_256x34). The kit has no layout for them, so their cells are empty in the GDS
-like the sensor's, and their timing is typical only (section 9).
+fakeram7_256x34). Because the kit has no layout for them, their cells are empty in the
+GDS, as is the sensor cell. Their timing is typical only (section 9).
 
 2 Hand-off views
 ================
 
 ``make handoff`` collects the views from each level's final flow variant
-(``flow/variants.mk``) into ``build/handoff`` (or ``HANDOFF_DIR``), reads every view back
+(``flow/variants.mk``) into ``build/handoff`` (or ``HANDOFF_DIR``), reads each view back
 with a tool that consumes it, and writes ``MANIFEST`` (each file with its generator,
 source and commit) and ``SHA256SUMS``. A missing, stale or unreadable view makes it end
 with exit status 1. The files are given in the following table.
@@ -48,18 +48,19 @@ power        power.txt, power_idle.txt       ``make power-idle``              me
 doc          integration.rst                 this document
 ============ =============================== ================================ ===============================================
 
-The kit's extraction rules hold one corner, so each level has one SPEF for all timing
-corners. The three levels' Liberty views carry the level's name as their library name
-at every corner, so one corner is loaded at a time, and they declare VDD and VSS as
-plain input pins.
-The sensor model reads its temperature code from the bench package ``ssp_tb_pkg``,
+Each level has one SPEF for all timing corners, because the extraction rules of the kit
+hold one corner. The Liberty views of the three levels carry the level name as their
+library name at all corners, and only one corner can be loaded at a time. They declare
+VDD and VSS as plain input pins.
+
+The sensor model reads its temperature code from the testbench package ``ssp_tb_pkg``,
 which is handed over with it. ``make handoff-bad`` damages a collected hand-off (the
 ring stop's LEF cut to two fifths, the GDS without the bank's cell) and requires the
 read-back to reject each copy.
 
 The views are collected from the top's final variant of run r020 and the partitions'
-final variants of run r016. The top is not signed off (its setup, slew and die area
-items stay open), so the collected views are not a release.
+final variants of run r016. The top is not signed off, and its setup, slew and die
+area items stay open. The collected views are therefore not a release.
 
 3 Physical
 ==========
@@ -69,10 +70,10 @@ items stay open), so the collected views are not a release.
 
 The die is a rectangle, long side east to west, derived by the top floorplan scripts
 from the partitions' outlines, the columns beside the ring stop, the sensor rule and the
-corridor above the sensor (specification, section 10.2). At 1.635:1 it is longer than
-3:2, because the columns set the width and the corridor sets the height. The figures of
-the present top floorplan (runs r017 and r018, final layout of run r020) are given in
-the following table.
+corridor above the sensor (Stork-LLC Specification, section 10.2). At 1.635:1 it is
+longer than 3:2, because the columns set the width and the corridor sets the height. The
+figures of the present top floorplan (runs r017 and r018, final layout of run r020) are
+given in the following table.
 
 ================================= ==================== ===========================
 Quantity                          Value                Rule
@@ -105,7 +106,7 @@ The 77,579 um2 die of run r016 had 9 um columns and no corridor, and its global 
 overflowed. On the present floorplan the global route of run r018 ends with an overflow
 of 7. The top's final layout (run r020) ends with no detailed-router violation and
 passes the sign-off routing and LVS checks. The die exceeds the outline goal, which
-stays open (specification, section 14).
+stays open (Stork-LLC Specification, section 14).
 
 3.2 Pins
 --------
@@ -123,9 +124,10 @@ north   axi_* with axi_phase (107), scan_* (58),      168    x 118.80 to 267.78 
         clk, rst_n, rst_axi_n
 ======= ============================================= ====== ========================== ========
 
-The ring region is the height of the ring stop, so the neighbours' ring wires should
-meet the block at that height. The north and south regions lie between the banks'
-halos. Port widths and functions are given in the interface specification, section 1.
+The ring region spans the height of the ring stop, and the ring wires of the
+neighbouring slices should meet the block at that height. The north and south regions
+lie between the halos of the banks. Port widths and functions are given in the
+Stork-LLC Interface Specification, section 1.
 
 3.3 Layers
 ----------
@@ -142,8 +144,8 @@ M5, M6, M7       top grid, which meets the partitions' M5 straps from M6
 M8, M9           supply mesh over the whole die, fed from the bumps
 ================ ================================================================
 
-The block uses every layer up to M9 over its whole area, so the chip routes nothing
-over it and connects to it only at the edge pins and the bumps.
+The block uses all layers up to M9 over its whole area. The chip therefore routes
+nothing over it and connects to it only at the edge pins and the bumps.
 
 3.4 Supply and bumps
 --------------------
@@ -166,10 +168,10 @@ M6               0.288 um straps on a 10.8 um pitch, and on a 2.7 um pitch over
 M5               0.12 um straps on a 4.32 um pitch
 ================ ================================================================
 
-Every pad lands on two straps of its net wherever it sits. The chip's bump map must
+Each pad lands on two straps of its net wherever it sits. The chip's bump map must
 match this array, which moves with the die size. ``make top-power-sources`` writes the
-feed points on the M9 straps under each pad into the top's sign-off configuration, and
-``make top-signoff`` stops when the two differ.
+feed points on the M9 straps under each pad into the sign-off configuration of the top,
+and ``make top-signoff`` stops when the two differ.
 
 3.5 Thermal sensor
 ------------------
@@ -195,7 +197,7 @@ supply straps           the core's M8 straps are kept 5 um clear of it, and the 
 ======================= ===============================================================
 
 The sensor is clocked by sclk, needs 300 ps setup and 50 ps hold on EN and TRIM, gives
-CODE 1.8 ns after the edge and draws 1 mW (specification, section 9).
+CODE 1.8 ns after the edge and draws 1 mW (Stork-LLC Specification, section 9).
 
 4 Clocks and resets
 ===================
@@ -203,9 +205,9 @@ CODE 1.8 ns after the edge and draws 1 mW (specification, section 9).
 4.1 Clocks
 ----------
 
-The block has one clock input. The divided clocks are clock-gate pulses of clk made
-inside it, so every crossing between them is synchronous and timed. They are given in
-the following table.
+The block has one clock input. The divided clocks are clock-gate pulses of clk
+generated inside the block, and all crossings between the clocks are synchronous and
+timed. The clocks are given in the following table.
 
 =========== ========== ========== ==============================================
 Clock       func       shift      Source and waveform
@@ -219,7 +221,7 @@ axi_phase   output     output     flop on clk, high in the clk cycle that ends
 
 The AXI4-Lite port runs on aclk, and the chip's master aligns to axi_phase. The sensor
 and its interface run on sclk, which has no port. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps on every clock.
+uncertainty 8 ps on all clocks.
 
 4.2 Resets
 ----------
@@ -249,9 +251,9 @@ divider    clk     both low               The clock divider and axi_phase are re
 
 Both resets must be asserted together at power-up, since only then are the divider and
 axi_phase reset. Either alone leaves aclk, sclk and axi_phase running. rst_n must be
-held for at least 16 clk cycles. Every agent on the ring must share rst_n and present
-slots from the third rising clk edge after it rises (interface specification, section
-7). The resets are bounded at 1.25 ns from pin to flop, without a hold check.
+held for at least 16 clk cycles. All agents on the ring must share rst_n and present
+slots from the third rising clk edge after it rises (Stork-LLC Interface Specification,
+section 7). The resets are bounded at 1.25 ns from pin to flop, without a hold check.
 
 5 Timing at the boundary
 ========================
@@ -275,23 +277,24 @@ scan_in, scan_en, scan_mode     clk     1.1 ns                    8.87 ns (shift
 scan_out                        clk                  1.1 ns       8.87 ns (shift)
 =============================== ======= ============ ============ ===================
 
-Every minimum delay is 0. Every input is driven by BUFx4_ASAP7_75t_R and every output
-drives 10 fF, so the chip must present no weaker driver and no larger load. In shift
-mode the ring and LLC ports keep their func budgets and the AXI ports are timed on clk.
-The block allows its ring outputs 670 ps but requires its ring inputs by 550 ps, so two
-slices side by side close the ring path only when the output delay reached, plus the
+All minimum delays are 0. Each input is driven by BUFx4_ASAP7_75t_R and each output
+drives 10 fF. The chip must present no weaker driver and no larger load. In shift mode
+the ring and LLC ports keep their func budgets and the AXI ports are timed on clk. The
+block allows its ring outputs 670 ps but requires its ring inputs by 550 ps. Two slices
+side by side therefore close the ring path only when the output delay reached, plus the
 wire between them, stays within 550 ps. This must be checked at chip level with the
 block's Liberty views.
 
 5.2 Partition budgets
 ---------------------
 
-The partitions' constraints (``flow/constraints/ssp_bank.sdc`` and
-``ssp_ring_stop.sdc``) give each port the delay outside the partition that the
-acknowledge path's edge table (specification, section 3) and the top's floorplan leave.
-A port register keeps 220 ps inside, so its output budget is 1,030 ps. The ring ports
-get the slice's 550 ps plus 120 ps for the top's strip buffer and its M6 run over a
-bank.
+The partition constraints (``flow/constraints/ssp_bank.sdc`` and
+``ssp_ring_stop.sdc``) give each port the delay outside the partition that the edge
+table of the acknowledge path (Stork-LLC Specification, section 3) and the top
+floorplan leave. A port register keeps 220 ps inside, which gives an output budget of
+1,030 ps. The ring ports get the 550 ps of the slice plus 120 ps for the strip buffer
+of the top and its M6 run over a bank.
+
 The budgets are given in the following table, as maximum delays outside the partition,
 counted from the partition's mean clock arrival (period 1,250 ps, minimum delays 0).
 
@@ -319,26 +322,28 @@ The partitions' sign-off configurations hold the same figures as port limits.
 5.3 Constraint files
 --------------------
 
-The committed constraints are one file a level for both modes, chosen by SIGNOFF_MODE,
-and they find the register nearest the mean clock arrival in the session with the
-sign-off command's procedures. The hand-off's files are those constraints resolved on each
-level's final database with its parasitics, one file a mode, in which every budget
-refers to that register's clock pin (``-reference_pin``). They read without those procedures.
+The committed constraints are one file a level for both modes, selected by
+SIGNOFF_MODE. They find the register nearest the mean clock arrival in the session with
+procedures of the sign-off command. The hand-off files are those constraints resolved
+on the final database of each level with its parasitics, one file a mode. In them each
+budget refers to the clock pin of that register (``-reference_pin``), and they read
+without those procedures.
 
-In OpenROAD's timer, holding scan_en at 1 disables each clock gate's CLK to GCLK arc as
-constant, so in such a session no register behind a gate has a clock arrival (seen on
-the bank, whose registers all sit behind its root gate). The shift files therefore
-take their reference register with the scan controls free and apply the case analysis
-after it. A shift-mode analysis in that timer reaches only the ungated registers.
+In the OpenROAD timer, holding scan_en at 1 disables the CLK to GCLK arc of each clock
+gate as constant. In such a session no register behind a gate has a clock arrival, as
+seen on the bank, whose registers all sit behind its root gate. The shift files
+therefore take their reference register with the scan controls free and apply the case
+analysis after it. A shift-mode analysis in that timer reaches only the ungated
+registers.
 
 6 Scan
 ======
 
-Scan is full and mux-D. In shift mode (scan_mode and scan_en at 1, clk at 100 MHz,
-both resets held high) scan_en opens every clock gate, so aclk and sclk become clk and
-every flop shifts on clk. The 28 chains are stitched by placement within each level and
-map to the ports as given in the following table. Lockup latches join the chains where
-they pass from one clock branch to another and add no shift cycle.
+Scan is full and mux-D. In shift mode (scan_mode and scan_en at 1, clk at 100 MHz, both
+resets held high) scan_en opens all clock gates. Both divided clocks then become clk,
+and all flops shift on clk. The 28 chains are stitched by placement within each level
+and map to the ports as given in the following table. Lockup latches join the chains
+where they pass from one clock branch to another and add no shift cycle.
 
 ============== ============= ====== ============================ =============== =======
 scan_in,       Level         Chains Flops a chain                Lockup latches  Run
@@ -376,23 +381,24 @@ total per rail                        2.5%     17.5 mV  not measured across leve
 sensor supply pins, bumps to pins     1%       7.0 mV   0.41% VDD, 0.43% VSS              r020
 ===================================== ======== ======== ================================= =====
 
-The partitions' figures take ideal supplies at their pins. The top's figure is the
-worst rail of the sign-off IR check on the routed top of run r020, on the present die
-(386.64 x 236.52 um with its 8 x 5 bumps), fed on the M9 straps under the bumps and
-including the partitions' supply nodes, each partition drawing the full-load power of
-its own sign-off run. The sensor's figures come from its own check on the same layout
-(``make ir-sensor``, 2.900 mV VDD and 2.975 mV VSS). The drop is computed at the
-sustained workload's power, with the specification's 1.5 mW for each
-fakeregfile_64x64, 2 mW for each fakeram7_256x34 and 1 mW for the sensor.
+The partition figures take ideal supplies at their pins. The top figure is the worst
+rail of the sign-off IR check on the routed top of run r020, on the present die
+(386.64 x 236.52 um with its 8 x 5 bumps). The grid is fed on the M9 straps under the
+bumps, and the analysis includes the supply nodes of the partitions, each drawing the
+full-load power of its sign-off run. The sensor figures come from a separate check on the same
+layout (``make ir-sensor``, 2.900 mV VDD and 2.975 mV VSS). The drop is computed at the
+power of the sustained workload, with the figures of the Stork-LLC Specification
+(section 11): 1.5 mW for each fakeregfile_64x64, 2 mW for each fakeram7_256x34 and 1 mW
+for the sensor.
 
 8 Power
 =======
 
 Full load is the standard-cell power of the sustained workload's steady-state window,
 and idle is that of the window after it has drained, with the ring clocked and empty.
-Both come from the workload run on every level's final routed netlist with the flow's
-extracted parasitics, at the typical corner (``make power-idle``, run r020). The
-figures are given in the following table.
+Both come from the workload run on the final routed netlist of each level with the
+extracted parasitics of the flow, at the typical corner (``make power-idle``, run r020).
+The figures are given in the following table.
 
 =============== ============ =========== =========== ==========
 Level           Instance     Full (mW)   Idle (mW)   Idle/full
@@ -418,21 +424,22 @@ r020.
 Both SRAM macros have typical timing views only. Their arcs take a 10% derate at every
 corner in place of the 5% on kit cells. The following rest on them and are estimates:
 
-* the bank's setup and hold at the macros' pins, and every flat timing figure through
-  them,
+* the setup and hold of the bank at the macro pins, and all flat timing figures
+  through them,
 * the bank's Liberty views and, through them, the top's, wherever a path passes a
   macro,
 * the SRAM power in section 8 and the IR drop of section 7, which use the
   specification's per-macro figures instead of a measurement.
 
-The sensor's Liberty views give one set of figures at every corner, so its arcs take
-the same 10% derate.
+The Liberty views of the sensor give one set of figures at all corners, and its arcs
+therefore take the same 10% derate.
 
 10 Environment rules
 ====================
 
 The block's queues and buffers are sized on rules that the chip must keep. They are
-given in full in the interface specification, and the following table lists where.
+given in full in the Stork-LLC Interface Specification, and the following table lists
+where.
 
 ========================================================= ==============================
 Rule                                                      Interface specification
@@ -449,4 +456,5 @@ LLC array: order, two flits per Read, reset with rst_n    section 3
 ========================================================= ==============================
 
 The block does not enforce these rules. Some breaches are counted in PROTOCOL_ERRORS
-(interface specification, section 4.3), and the others can lose or reorder messages.
+(Stork-LLC Interface Specification, section 4.3), and the others can lose or reorder
+messages.

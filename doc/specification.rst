@@ -36,8 +36,8 @@ about 161,000 cells and 24 SRAM macros, against a plan of 115,000 cells. Placed,
 scan flops, clock gates and the buffers of placement, the slice holds 192,072 cells
 (four banks of 32,370, a ring stop of 32,948 and 29,644 in the top, run r006).
 Routed, with the clock trees, hold buffers and repairs, it holds 217,370 cells (run
-r014). The plan's 115,000 cells is an estimate, and the plan's figure is corrected to
-about 217,000 cells, the size measured at PT_DEPTH 24, the smallest legal depth.
+r014). The planned size of 115,000 cells was an estimate and is corrected to about
+217,000 cells, the size measured at PT_DEPTH 24, the smallest legal depth.
 
 The pending-table depth PT_DEPTH (parameter of ssp_bank) moves the size most. A bank
 maps to about 31,800 cells at 32 entries and 27,500 at 24, so the slice is above the
@@ -839,17 +839,17 @@ supply pins have their own IR limit (section 11).
 10.1 Arrangement
 ----------------
 
-The die is a rectangle, long side east to west, of 1.635:1 on the present floorplan
-(section 10.2). The ring stop is a tall block in a centre column, with the top's
-columns beside it, the top's north region (clocking, resets, registers) above it and
-the top's south region (LLC port, sensor) below it. The banks stand in the four corners
-with their ports facing the centre column. Thin top strips on the west and east edges
-hold the ring port buffers. A strip along the north edge carries the ring's upper wires
-to the columns and has rows only over the centre column, since cells above the upper
-banks blocked the router at the banks' uppermost pins (run r017). The channels between
-the upper and lower banks have no rows either. The acknowledge merge's done arbiter is
-held below the middle of the ring stop, where every bank's done pins lie within about
-80 um. The arrangement is sketched below.
+The die is a rectangle with its long side east to west, at 1.635:1 on the present
+floorplan (section 10.2). The ring stop is a tall block in a centre column, with the
+top's columns beside it, the top's north region (clocking, resets, registers) above it
+and the top's south region (LLC port, sensor) below it. The banks stand in the four
+corners with their ports facing the centre column. Thin top strips on the west and east
+edges hold the ring port buffers. A strip along the north edge carries the upper ring
+wires to the columns. It has rows only over the centre column, because cells above the
+upper banks blocked the router at the uppermost bank pins (run r017). The channels
+between the upper and lower banks have no rows either. The done arbiter of the
+acknowledge merge is held below the middle of the ring stop, where the done pins of all
+banks lie within about 80 um. The arrangement is sketched below.
 
 ::
 
@@ -886,9 +886,9 @@ Plain channels are at most 12 um. The sensor's centre lies 40% of the die width 
 west edge and 35% of its height from the south. It has a 5 um standard-cell keep-out and
 a routing blockage on M1 to M6. The west column (strip, bank and channel) must therefore
 end at least 13 um (half the sensor plus the keep-out) short of 40% of the die width.
-A corridor of 7.5 um is left between the sensor's keep-out and the ring stop's halo, so
-that the data streams at the ring stop's south edge can pass north of the sensor to
-the west column.
+A corridor of 7.5 um is left between the keep-out of the sensor and the halo of the ring
+stop. Through it the data streams at the south edge of the ring stop pass north of the
+sensor to the west column.
 
 10.2 Size derivation
 --------------------
@@ -898,13 +898,13 @@ and the die from the partitions' outlines by the top floorplan script. The plan
 estimated 21,000 cells a partition and a die of about 290 x 195 um. The synthesized
 partitions are about 50% larger (section 1), so every outline and the die grow.
 
-A partition's core area is its cell area with the scan flops' extra area, divided by
-the starting utilization, plus the macros and their 1.08 um halos. The bank is made
-slightly wider than tall, so that the four banks and a centre column with 9 um columns
-gave a die of about 3:2 within the outline goal of 78,000 um2 (run r016). The ring stop
-is made 1.4 times as tall as wide, so that it stands between the sensor's keep-out and
-the top's north strip. The figures of the size scripts are given in the following
-table (bank: run r005, outline of run r016; ring stop: the two-stream RTL, run r016).
+A partition's core area is its cell area with the scan flops' extra area, divided by the
+starting utilization, plus the macros and their 1.08 um halos. The bank is made slightly
+wider than tall. With 9 um columns, the four banks and the centre column gave a die of
+about 3:2 within the outline goal of 78,000 um2 (run r016). The ring stop is made 1.4
+times as tall as wide, so that it stands between the keep-out of the sensor and the
+north strip of the top. The figures of the size scripts are given in the following table
+(bank: run r005, outline of run r016; ring stop: the two-stream RTL, run r016).
 
 ============================================ ===================== =======================
 Quantity                                     ssp_bank              ssp_ring_stop
@@ -921,16 +921,17 @@ The ring stop keeps its outline with the two data streams, at 51.4% instead of 5
 Sized at 50% it would be 87.26 um wide, and the die of run r016 would have been
 347.8 x 225.2 um (78,309 um2), over the outline goal.
 
-The top's die follows from these outlines. The width is the larger of the columns,
-2 x (edge 1.08 + strip 6 + bank 109.73 + side 34) + ring stop 84.67 = 386.29 um, where
-the side of 34 um is the bank's and the ring stop's halos of 2 um with a 30 um top
-column between them, and the sensor rule, (west column end 118.81 + 8 + 5) / 0.40 =
-329.5 um. The height is the larger of two banks and an 11 um channel, 224.84 um, and
-the centre column, (sensor half 8 + keep-out 5 + halo 2 + corridor 7.5 + ring stop
-120.96 + halo 2 + north strip 7 + edge 1.08) / 0.65 = 236.22 um. On the placement grid
-the die is 386.64 x 236.52 um (91,448 um2, 1.635:1), with 30.18 um top columns beside
-the ring stop, an 11.07 um channel between the banks and the west column ending
-35.85 um short of the sensor's centre (13 um needed). The upper banks keep the channel above the lower banks, and the height beyond
+The die of the top follows from these outlines. Its width is the larger of two figures.
+The columns give 2 x (edge 1.08 + strip 6 + bank 109.73 + side 34) + ring stop
+84.67 = 386.29 um, where the side of 34 um is the 2 um halos of the bank and the ring
+stop with a 30 um top column between them. The sensor rule gives (west column end
+118.81 + 8 + 5) / 0.40 = 329.5 um. The height is the larger of two banks with an 11 um
+channel, 224.84 um, and the centre column, (sensor half 8 + keep-out 5 + halo 2 +
+corridor 7.5 + ring stop 120.96 + halo 2 + north strip 7 + edge 1.08) / 0.65 =
+236.22 um. On the placement grid the die is 386.64 x 236.52 um (91,448 um2, 1.635:1).
+It has 30.18 um top columns beside the ring stop and an 11.07 um channel between the
+banks, and the west column ends 35.85 um short of the centre of the sensor (13 um
+needed). The upper banks keep the channel above the lower banks, and the height beyond
 that becomes a strip of rows about 11.6 um deep along the north edge. The die is longer
 than 3:2 because the columns set its width and the corridor sets its height.
 
@@ -941,12 +942,12 @@ M5 and over it on M7, since the ring stop leaves M6 free for the east-west nets.
 north bank has 1,255 signal pins on the edge that faces the column, and at the pitches
 of M3 and M5 the column must be about 30 um wide to carry them. The 29 um columns of
 runs r008 to r015 gave a die of 87,702 um2. Run r016 narrowed them to 9 um (side 13 um,
-no corridor, die 344.5 x 225.2 um, 77,579 um2), and that die overflowed 52,705 at the
-global route of the placed top, mostly around the sensor and along the ring stop's
-south edge.
+no corridor, die 344.5 x 225.2 um, 77,579 um2). That die overflowed by 52,705 at the
+global route of the placed top, mostly around the sensor and along the south edge of
+the ring stop.
 
-The present floorplan was chosen by global-route trials of the top placed on the
-signed-off partitions' views (run r017). Their overflows, after five and after ten
+The present floorplan was chosen by global-route trials of the top placed on the views
+of the signed-off partitions (run r017). Their overflows, after five and after ten
 rounds of the global router, are given in the following table.
 
 ========= ========= ========= ============ =========== ========== ==========
@@ -962,16 +963,16 @@ Columns   Corridor  Density   Fence rule   Die         5 rounds   10 rounds
 9 um      none      0.50      r017         77,579 um2  17,425
 ========= ========= ========= ============ =========== ========== ==========
 
-The present floorplan is the seventh row. The density is the placement target of
-the top's own cells. Under the fence rule of run r015, every cell that served one upper
-bank alone was fenced into that bank's column during global placement. The inject
-streams' read-data multiplexers then sat in the west column, and their 544 outputs
-crossed between the sensor and the ring stop's lower west corner. The rule of run r017
-fences only the cells that drive an input of the column's upper bank, and the cells
-that read a bank's outputs are placed freely.
+The present floorplan is the seventh row. The density is the placement target for the
+cells of the top. Under the fence rule of run r015, each cell that served one upper
+bank alone was fenced into the column of that bank during global placement. The
+read-data multiplexers of the inject streams then sat in the west column, and their 544
+outputs crossed between the sensor and the lower west corner of the ring stop. The rule
+of run r017 fences only the cells that drive an input of the upper bank of the column.
+Cells that read the outputs of a bank are placed freely.
 
-The outline goal of 78,000 um2 stays open, with 91,448 um2 as its best routable figure.
-Three attempts at it are recorded: r015 (87,702 um2, with one data stream), r016
+The outline goal of 78,000 um2 stays open, and the best routable die is 91,448 um2.
+Three attempts at the goal are recorded: r015 (87,702 um2, with one data stream), r016
 (77,579 um2) and r017 (the goal die with the fence rule of run r017, last row).
 
 The channels between the upper and lower banks carry wires only. They have no rows,
@@ -1005,24 +1006,24 @@ alone draw 40 mW.
 The partitions draw about 105 mW of the slice's 129 mW through the top's grid, so the
 top's drop is set mostly by the spread of the bump current through M8 and M9. Their
 straps are 2 um wide, the widest that M8 allows, at the 1 um spacing of wide metal,
-with one strap of each net every 6 um. Each bank's current then enters its M5 pins
-through the M6 straps that cross them, so the bank carries its own M6 grid of one
-0.288 um strap of each net every 2.7 um, under M7 straps every 5.4 um. Only about 70
-of the top's nets cross a bank on M6 (run r017), so these straps cost the top no
-routing. M6 stays 0.288 um wide, because the deck wants a V5 cut as tall as the M6
-strap above it. The pitches are given in the integration notes.
+with one strap of each net every 6 um. The current of each bank enters its M5 pins
+through the M6 straps that cross them. Each bank therefore carries a separate M6 grid
+of one 0.288 um strap of each net every 2.7 um, under M7 straps every 5.4 um. These
+straps cost the top no routing, because only about 70 nets of the top cross a bank on
+M6 (run r017). M6 stays 0.288 um wide, because the deck wants a V5 cut as tall as the
+M6 strap above it. The pitches are given in the Stork-LLC Integration Notes, section 3.4.
 
 The bumps form the largest 50 um array whose pads stay 2 um inside the die (8 x 5 on
 the present die, from (26.64, 26.52) um). The array is shifted so that the sensor's
 centre lies as near midway between a VDD and a VSS column, and as near a row, as the
-die allows. Each pad feeds every M9 strap of its net under it along the pad's length.
+die allows. Each pad feeds all M9 straps of its net under it along its length.
 
 The drop on the placed top is estimated by ``make top-ir-estimate`` from the bumps of
-the floorplan, with each partition at the full-load power of its own sign-off run and
-the top's cells at the timer's default activity. The following table gives it for the
-grid of run r017 on that run's placement and for the present grid on the placement of
-run r018. The estimate read 28.0 mV at the banks where the sign-off run of r017 read
-28.4 mV.
+the floorplan. Each partition draws the full-load power of its sign-off run, and the
+cells of the top take the default activity of the timer. At the banks the estimate read
+28.0 mV where the sign-off run of r017 read 28.4 mV. The following table gives the
+estimate for the grid of run r017 on the placement of that run, and for the present
+grid on the placement of run r018.
 
 =============================== ================= ================= ===========
 Node (VDD, VSS)                 Grid of r017      Present grid      Limit

@@ -5,51 +5,55 @@ r018 Top Cause Fixes: Done Arbiter, North Strips and Grid
 1 Run
 =====
 
-The partitions were those signed off in r016. The top kept r017's synthesized netlist
-and floorplan (386.64 x 236.52 um) and was placed and routed again in a build folder of
-its own, pinned to five CPUs up to global route and fourteen for the detailed route.
-The reading of r017 gave four causes, each fixed before the placement:
+The partitions were those signed off in r016. The top kept the synthesized netlist and
+floorplan of r017 (386.64 x 236.52 um) and was placed and routed again in a separate
+build folder, pinned to five CPUs up to global route and fourteen for the detailed
+route. The reading of r017 gave four causes, each fixed before the placement:
 
-- The acknowledge merge's done arbiter, which is combinational from every bank's
-  ``done_valid`` to every bank's ``done_ready``, was placed in the east strip, about
-  530 um of wire between bank 0 and bank 2 (r017's worst flat path, -260 ps).
-- The rows of the north strip let cells sit against the upper banks' uppermost pins,
-  where the detailed router left 22 of its 23 violations.
-- The banks' supply nodes dropped 4.06% in the sign-off ir check against the top's
-  1.75% share, through the core's M6 straps (0.288 um every 10.8 um a net).
+- The done arbiter of the acknowledge merge, which is combinational from the
+  ``done_valid`` pins of all banks to their ``done_ready`` pins, was placed in the east
+  strip. Its paths took about 530 um of wire between bank 0 and bank 2 (the worst flat
+  path of r017, -260 ps).
+- The rows of the north strip let cells sit against the uppermost pins of the upper
+  banks, where the detailed router left 22 of its 23 violations.
+- The supply nodes of the banks dropped 4.06% in the sign-off ir check, against the
+  1.75% share of the top, through the M6 straps of the core (0.288 um every 10.8 um a
+  net).
 - The shift-mode constraints timed both reset ports through the logic that
-  ``scan_mode`` opens to them, while the specification's mode table holds them high in
-  that mode.
+  ``scan_mode`` opens to them, while the mode table of the Stork-LLC Specification
+  (section 7) holds them high in that mode.
 
 2 Fixes
 =======
 
-- ``column_fence.tcl`` fences the cells on paths from the banks' ``done_valid`` pins to
-  their ``done_ready`` pins (20 cells) into a 16 x 8 um region below the middle of the
-  ring stop, within about 80 um of every bank's done pins. The fence is released after
-  global placement like the column fences.
-- ``top_blocks.py`` splits the rows of the strips above the upper banks off, as for the
-  channels between the banks, so the north strip has rows only over the centre column.
-- ``pdn.tcl`` gives each bank a grid of its own with M6 straps of 0.288 um every 2.7 um a
-  net, joined to M7, and the core's M7 straps go from 10.8 to 5.4 um. M6 stays 0.288 um
-  wide, since the deck's V5.M6.AUX.2 wants a V5 cut as tall as the M6 above it, and
-  wider straps got arrays of small cuts from the grid generator.
+- ``column_fence.tcl`` fences the cells on paths from the ``done_valid`` pins of the
+  banks to their ``done_ready`` pins (20 cells) into a 16 x 8 um region below the middle
+  of the ring stop, within about 80 um of the done pins of all banks. The fence is
+  released after global placement like the column fences.
+- ``top_blocks.py`` splits off the rows of the strips above the upper banks, as it does
+  for the channels between the banks. The north strip then has rows only over the centre
+  column.
+- ``pdn.tcl`` gives each bank a separate grid with M6 straps of 0.288 um every 2.7 um a
+  net, joined to M7. The M7 straps of the core go from 10.8 to 5.4 um. M6 stays 0.288 um
+  wide, because rule V5.M6.AUX.2 of the deck wants a V5 cut as tall as the M6 above it,
+  and the grid generator gave wider straps arrays of small cuts.
 - ``ssp_top.sdc`` holds ``rst_n`` and ``rst_axi_n`` at 1 in shift mode. A bound of one
   shift period (10 ns) was tried first and failed the early sign-off's sdc check
   (``set_max_delay: 10 (at most 1.25)``).
-- ``route_eco.tcl`` reconnects one pin of every net that it leaves without wires, so
-  that the incremental global route takes them up. The r017 round had routed its 2,101
-  nets down to 9 violations and then stopped on ``design_is_routed``, with no database
+- ``route_eco.tcl`` reconnects one pin of each net that it leaves without wires, so that
+  the incremental global route takes them up. The r017 round had routed its 2,101 nets
+  down to 9 violations and then stopped on ``design_is_routed``, with no database
   written.
 
 3 Static drop estimate
 ======================
 
-``make top-ir-estimate`` (new) runs the flow's grid analysis on the placed top with the
-floorplan's bump points as feed points, each partition at the full-load power of its own
-sign-off run and the top's cells at the timer's default activity. On r017's placement it
-read 28.0 mV at bank 0 where r017's sign-off ir check read 28.4 mV. Grid variants were
-compared on the floorplan of r017 with the same solver (VDD, worst node):
+The new target ``make top-ir-estimate`` runs the grid analysis of the flow on the placed
+top, with the bump points of the floorplan as feed points. Each partition draws the
+full-load power of its sign-off run, and the cells of the top take the default activity
+of the timer. On the placement of r017 the estimate read 28.0 mV at bank 0, where the
+sign-off ir check of r017 read 28.4 mV. Grid variants were compared on the floorplan of
+r017 with the same solver, as given in the following table (VDD, worst node).
 
 =================================================== =========
 Grid                                                Drop
@@ -63,7 +67,7 @@ bank grid M6 0.288 / 1.8, M7 / 5.4                  1.36%
 bank grid M6 0.288 / 2.7, M7 / 5.4 (taken)          1.16%
 =================================================== =========
 
-On the placed design of this run the estimate gives:
+The following table gives the estimate on the placed design of this run.
 
 =============================== ================= =================
 Node (VDD, VSS)                 r017 placement    this run
@@ -77,10 +81,10 @@ bank supply pins, worst         28.00, 27.00 mV   7.79, 10.06 mV
 4 Placement and global route
 ============================
 
-The done arbiter's paths, which r017 left at -115.1 ps after its repairs at global
-route, have 238 to 358 ps of slack on this run's global route. The clock tree stage
-inserted 1,350 hold buffers (r017: 1,710), and its repairs ended with setup and hold
-met on placement parasitics. The global route:
+The paths of the done arbiter, which r017 left at -115.1 ps after its repairs at global
+route, have 238 to 358 ps of slack on the global route of this run. The clock tree
+stage inserted 1,350 hold buffers (1,710 in r017), and its repairs ended with setup and
+hold met on placement parasitics. The global route reported the following usage.
 
 .. code-block:: text
 
@@ -92,6 +96,8 @@ met on placement parasitics. The global route:
    M6             1146175        330009           28.79%             1 /  0 /  2
    M7             1706023        186403           10.93%             0 /  0 /  0
    Total          7124337       2298318           32.26%             2 /  0 /  7
+
+The following table compares the two runs at global route.
 
 =================================== ==================== ====================
 Figure                              r017                 r018
@@ -110,12 +116,12 @@ violations after its ninth pass (23,919 after pass 0, then 5,842, 4,751, 230, 42
 2, 2 and 0). No antenna violation was found. The final stage merged the partitions'
 signed-off GDS.
 
-A change of the top's constraints during the detailed route (section 2) made the flow
-take the constraints file as newer than the synthesis and start every stage again after
-the route had ended. The rerun's databases of floorplan, placement and clock tree had
-the same checksums as the first ones (``2_1_floorplan`` to ``4_1_cts`` in the logs), so
-it was stopped in its global route, and the first run's global and detailed routes were
-given their order of dates back and taken.
+A change to the top constraints during the detailed route (section 2) made the flow
+treat the constraints file as newer than the synthesis and start all stages again after
+the route had ended. The floorplan, placement and clock tree databases of the rerun had
+the same checksums as the first ones (``2_1_floorplan`` to ``4_1_cts`` in the logs).
+The rerun was therefore stopped in its global route. The file dates of the global and
+detailed routes of the first run were put back in order, and those routes were taken.
 
 6 Sign-off run of the routed top
 ================================
@@ -123,15 +129,16 @@ given their order of dates back and taken.
 The sign-off command was run on the routed top with the groups of r017
 (``--only size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,
 corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals``,
-six threads, own output folder, 15 minutes). It ended:
+six threads, separate output folder, 15 minutes). It ended as follows.
 
 .. code-block:: text
 
    SIGNOFF FAIL ssp_top (not signed off): 13 passed; failed: routing, ir, lvs, goals;
    open: slack, clocks, electrical; not applicable: antenna
 
-routing, ir and lvs failed only on their pending rows, under which nothing failed any
-more, and those rows were removed. The figures against r017:
+The routing, ir and lvs checks failed only on their pending rows, under which nothing
+failed any more, and those rows were removed. The following table compares the figures
+with those of r017.
 
 =================================== ========================= =========================
 Figure                              r017                      r018
@@ -150,14 +157,15 @@ port registers from mean, SS        39.0 ps                   48.4 ps (0 over 62
 total power, TT                     143.4 mW                  142.3 mW
 =================================== ========================= =========================
 
-The worst setup path runs from bank 2's ``dat_out_dest`` through the top's data
-steering to bank 0's ``dat_out_ready``. Its last gate (an AO32x2) drives 58.8 fF, and
-the slew at the bank's pin is 0.85 ns, one of the slew pins that the repairs at global
-route left. The clock slew misses are the LLC request FIFO's first entry, eleven port
-registers spread over 121 um along the south edge on one leaf net of a gated tree.
+The worst setup path runs from ``dat_out_dest`` of bank 2 through the data steering of
+the top to ``dat_out_ready`` of bank 0. Its last gate (an AO32x2) drives 58.8 fF, and
+the slew at the bank pin is 0.85 ns. This pin is one of the slew misses that the
+repairs at global route left. The clock slew misses are at the first entry of the LLC
+request FIFO, eleven port registers spread over 121 um along the south edge on one leaf
+net of a gated tree.
 
-Flat timing (``make flat-timing``) on this layout with the partitions' signed-off
-netlists and parasitics:
+Flat timing (``make flat-timing``) on this layout, with the signed-off netlists and
+parasitics of the partitions, reported:
 
 .. code-block:: text
 
@@ -166,11 +174,11 @@ netlists and parasitics:
      -179.5  u_bank2/u_buffer.u_out_fifo.head[16] -> u_bank0/u_buffer.u_out_fifo.head[115]
              (u_bank2/dat_out_dest[2], u_bank0/dat_out_ready)
 
-7 Own checks on this layout
-===========================
+7 Project checks on this layout
+===============================
 
-The project's own checks ran on the routed top of this section's sign-off run and the
-partitions' signed-off databases:
+The project checks ran on the routed top of section 6 and the signed-off databases of
+the partitions. Their results are given in the following table.
 
 ====================== ================================================ ======== =========
 Check                  Figure                                           Limit    Verdict
@@ -186,14 +194,14 @@ scan shift, top        28 of 28 chains, 38,131 flops, 849 lockup        0       
 ====================== ================================================ ======== =========
 
 The utilization check first stopped because it looked for the floorplan database
-beside the partitions' final databases, which their threshold swap variant does not
-hold. It now reads the floorplan of each level's base run.
+beside the final databases of the partitions, which their threshold swap variant does
+not hold. It now reads the floorplan of the base run of each level.
 
 8 Design rules and hand-off
 ===========================
 
-The sign-off command's drc check ran alone on the same GDS (``--only drc``, three
-threads, 62 minutes) and passed its items. Its notes:
+The drc check of the sign-off command ran alone on the same GDS (``--only drc``, three
+threads, 62 minutes) and passed its items. It printed the following notes.
 
 .. code-block:: text
 
@@ -201,40 +209,43 @@ threads, 62 minutes) and passed its items. Its notes:
    note: the deck ran on 188 of the die's 936 windows; --seed draws others
    note: 296534 markers lie in 19 rules that stock blocks break too, and are not judged
 
-It failed only on the pending row of r014's drc, under which nothing failed, and that
-row was removed. Most of the unjudged markers are the via rules that want a cut as wide
-as its metal (V7.M8.AUX.2 240,078, V4.M5.AUX.2 33,671, V6.M7.AUX.2 25,383), which every
+It failed only on the pending drc row of r014, under which nothing failed, and that row
+was removed. Most of the unjudged markers are the via rules that want a cut as wide
+as its metal (V7.M8.AUX.2 240,078, V4.M5.AUX.2 33,671, V6.M7.AUX.2 25,383), which any
 via array in a wide strap breaks.
 
-``make top-abstract`` wrote the top's LEF and its timing views at the three corners, one
-corner a session, and ``make handoff`` then collected the hand-off from this layout and
-the partitions' signed-off databases: 34 files with their manifest, every view read back
-(``HANDOFF PASS``), with full load 88.372 mW and idle 11.166 mW. ``make handoff-bad``
-rejected both of its bad cases. The hand-off is of a top that is not signed off.
+``make top-abstract`` wrote the LEF of the top and its timing views at the three
+corners, one corner a session. ``make handoff`` then collected the hand-off from this
+layout and the signed-off databases of the partitions. It holds 34 files with their
+manifest, and each view was read back (``HANDOFF PASS``). Its power figures are
+88.372 mW at full load and 11.166 mW idle. ``make handoff-bad`` rejected both of its bad cases.
+The hand-off is of a top that is not signed off.
 
 8.1 Whole sign-off run
 ----------------------
 
 A whole run of the sign-off command on this layout (``signoff run -j 14
-signoff/ssp_top.toml``, own output folder, 25 minutes) ended:
+signoff/ssp_top.toml``, separate output folder, 25 minutes) ended as follows.
 
 .. code-block:: text
 
    SIGNOFF FAIL ssp_top (not signed off): 25 passed; failed: record; open: slack,
    clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
 
-Every group passed except the four open ones, whose items stand in ``signoff/pending``
-(setup, hold, slews and clock slew, and the die area goal), and the record check, whose
-figures in ``runs/signoff.csv`` were those of r014. The checks that own those figures
-were then run with ``--record`` on the same layout, which wrote 22 figures of this run
-to ``runs/signoff.csv``. The whole run was not repeated after that.
+All groups passed except the four open ones and the record check. The items of the open
+groups stand in ``signoff/pending`` (setup, hold, slews and clock slew, and the die area
+goal). The record check failed because the figures in ``runs/signoff.csv`` were those of
+r014. The checks that produce those figures were then run with ``--record`` on the same
+layout and wrote 22 figures of this run to ``runs/signoff.csv``. The whole run was not
+repeated after that.
 
 9 Repair round
 ==============
 
-The post-route repair round (``make top-eco``) was run twice on this layout at eight
+The post-route repair round (``make top-eco``) was run twice on this layout, at eight
 and ten threads. Its repairs, on placement estimates for the nets that they change and
-the routed parasitics for the rest, were the same both times:
+the routed parasitics for the rest, were the same both times. They are given in the
+following table.
 
 =============================== ============= ==================== ===================
 Figure (the round's own timer)  before        after repair         after reroute
@@ -248,18 +259,18 @@ capacitance violations          1             0                    0
 
 The repairs added 1,276 cells (773 of them hold buffers) and changed 252, and 2,938 nets
 were routed again. In the first run the incremental global route took up only the nets
-changed after it started, and the detailed route ended at 0 violations with 451 of the
-hold buffers' nets unrouted, so the round stopped on its check. In the second run the
-whole design was routed globally before the detailed route, which ended at one M2
-spacing marker beside the sensor's west edge (x 146.65 um, y 84.08 um) after 35.7
-minutes. The round's own extraction of the new wiring then read -252.4 ps, against the
--55.6 ps that its estimates had promised. The round was not taken, its final stage was
-stopped, and the top's final variant stays ``base`` (``flow/variants.mk``). Why the
-rerouted nets lost about 200 ps was not traced.
+changed after it started. The detailed route ended at 0 violations with 451 nets of the
+hold buffers unrouted, and the round stopped on its check. In the second run the whole
+design was routed globally before the detailed route, which ended at one M2 spacing
+marker beside the west edge of the sensor (x 146.65 um, y 84.08 um) after 35.7 minutes.
+The extraction of the new wiring in the round then read -252.4 ps, against the -55.6 ps
+that its estimates had predicted. The result of the round was not taken, its final stage
+was stopped, and the final variant of the top stays ``base`` (``flow/variants.mk``). Why
+the rerouted nets lost about 200 ps was not traced.
 
 10 Not run or not checked
 =========================
 
 - The drc deck on the 748 windows that the sampled run did not draw.
-- The grid variants of section 3 were compared with the estimate alone; only the
+- The grid variants of section 3 were compared with the estimate alone. Only the
   chosen one was routed.

@@ -7,19 +7,19 @@ r019 Top Repair Margins, Arbiter Fences and Clock Nets
 
 The partitions were those signed off in r016, and the top kept the synthesized netlist
 and floorplan of r017 and r018 (386.64 x 236.52 um). It was placed and routed again in
-``build/ssp_top`` from the placement on, pinned to seven CPUs at seven threads, flow at
-commit 7f02109. The reading of r018 gave the causes below.
+``build/ssp_top`` from the placement on, pinned to seven CPUs at seven threads, with the
+flow at commit 7f02109. The reading of r018 gave the following causes.
 
-- The repairs worked on estimates that were too kind. On the pins that sign-off found
-  over the slew limit, the global route's estimate of r018 read the slews 72 ps lower
-  on average than sign-off's extraction, and only 77 of the 1,398 pins were over the
+- The repairs worked on estimates that were too optimistic. On the pins that sign-off
+  found over the slew limit, the global-route estimate of r018 read the slews 72 ps
+  lower on average than the sign-off extraction. Only 77 of the 1,398 pins were over the
   limit at global route. Setup read -19.4 ps at global route and -74.6 ps at sign-off,
   hold +5.9 ps and -16.0 ps.
-- Of those 77 pins, 47 were on two buffers with 33 and 14 loads, on nets that the
-  timing repairs had changed after ``repair_design``. Nothing repaired slews after them.
-- The read data arbiter (from every bank's ``dat_out_valid`` and ``dat_out_dest`` to
-  every bank's ``dat_out_ready``) and the LLC request arbiter (from ``llc_req_valid`` and
-  ``llc_req`` to ``llc_req_ready``) were spread over the south region. They gave the
+- Of those 77 pins, 47 were on two buffers with 33 and 14 loads, on nets that the timing
+  repairs had changed after ``repair_design``. Nothing repaired slews after them.
+- The read data arbiter (from ``dat_out_valid`` and ``dat_out_dest`` of each bank to
+  ``dat_out_ready`` of each bank) and the LLC request arbiter (from ``llc_req_valid``
+  and ``llc_req`` to ``llc_req_ready``) were spread over the south region. They gave the
   worst path (-74.6 ps, bank 2 to bank 0) and 46 of the 227 failing endpoints.
 - The clock slew misses lay on nets of gated trees whose registers were spread over up
   to 130 um (18 nets over 60 um of half perimeter).
@@ -27,16 +27,16 @@ commit 7f02109. The reading of r018 gave the causes below.
 2 Fixes
 =======
 
-- ``config.mk``: repair margins of 40 ps (setup), 20 ps (hold), 25% (slew) and 20%
-  (capacitance), for the placement, clock tree and global route repairs.
-- ``route_layers.tcl``: ``repair_design`` runs again after the timing repairs at
+- ``config.mk`` sets repair margins of 40 ps (setup), 20 ps (hold), 25% (slew) and 20%
+  (capacitance) for the placement, clock tree and global route repairs.
+- In ``route_layers.tcl``, ``repair_design`` runs again after the timing repairs at
   global route.
-- ``column_fence.tcl``: the read data and LLC request arbiters are fenced during global
-  placement like the done arbiter, in 16 x 8 um regions below the ring stop's middle
-  (110 and 46 cells, 108 and 44 of them not already in a column fence).
-- ``cts_post.tcl``: each clock net whose sinks span more than 60 um is split between its
-  driver and a copy of it, each placed at the centre of its half of the sinks, so no
-  stage is added (18 nets on this run).
+- ``column_fence.tcl`` fences the read data and LLC request arbiters during global
+  placement like the done arbiter, in 16 x 8 um regions below the middle of the ring
+  stop (110 and 46 cells, 108 and 44 of them not already in a column fence).
+- ``cts_post.tcl`` splits each clock net whose sinks span more than 60 um between its
+  driver and a copy of the driver. Each is placed at the centre of its half of the
+  sinks, and no stage is added (18 nets on this run).
 
 3 Placement and global route
 ============================
@@ -59,8 +59,8 @@ slew pins after repairs              77              2
 
 The hold margin of 20 ps more than tripled the hold buffers of the clock tree stage.
 Most of them sit on scan and register-to-register paths that had between 10 and 20 ps
-of hold slack, so the margin is a blunt fix. A margin on the paths that sign-off reads
-worse than the estimate would cost far fewer.
+of hold slack. The margin is therefore a blunt fix. A margin on only the paths that
+sign-off reads worse than the estimate would cost far fewer buffers.
 
 4 Detailed route and final stage
 ================================
@@ -72,7 +72,7 @@ violations. The final stage merged the partitions' signed-off GDS.
 ==============
 
 The sign-off command was run on the routed top with the groups of r018 (without the
-function and drc groups, 14 threads, own output folder). It ended:
+function and drc groups, 14 threads, separate output folder). It ended as follows.
 
 .. code-block:: text
 
@@ -104,18 +104,18 @@ power                                142.3 mW                  143.2 mW
 router violations                    0                         0
 ==================================== ========================= =========================
 
-The five setup misses are the banks' ``wake`` inputs from the ring stop's lane outputs,
-the path that the global route read at -12.9 ps. The shift-mode hold misses run from
-the AXI4-Lite address and data inputs into the register block and fail in shift mode
-alone. The flow repairs hold with the functional constraints, and why these paths are
-faster against their clock in shift mode was not traced in this run. Hold in func mode
-passes at every corner.
+The five setup misses are at the ``wake`` inputs of the banks, driven from the lane
+outputs of the ring stop. The global route read this path at -12.9 ps. The shift-mode
+hold misses run from the AXI4-Lite address and data inputs into the register block and
+fail in shift mode alone. The flow repairs hold with the functional constraints. Why
+these paths are faster against their clock in shift mode was not traced in this run.
+Hold in func mode passes at all corners.
 
-6 Own checks
-============
+6 Project checks
+================
 
-The own checks (``make analysis-checks``) were run on this layout with the partitions'
-signed-off databases:
+The project checks (``make analysis-checks``) were run on this layout with the
+signed-off databases of the partitions:
 
 .. code-block:: text
 
@@ -127,24 +127,25 @@ signed-off databases:
    IR PASS: sensor pins drop 2.894 mV (VDD) and 2.968 mV (VSS), worst 0.42% of 0.7 V on VSS (limit 1%)
 
 Flat timing in r018 read -179.5 ps (setup) and -34.6 ps (hold). The worst flat setup
-paths now run from the top's LLC read data register into the banks' ``read_flit_data``
-registers through ``llc_rd_data``, which the top alone reads at +29.9 ps. The scan
-shift of every chain was not run on this layout.
+paths now run from the LLC read data register of the top into the ``read_flit_data``
+registers of the banks through ``llc_rd_data``. The top alone reads these paths
+at +29.9 ps. The scan shift simulation of the chains was not run on this layout.
 
 7 Repair round
 ==============
 
-The post-route repair round was rewritten and tried on a copy of r018's routed top,
-not on this run. It restores the global routes from the guides that the routed
-database holds, repairs slew and capacitance with a margin, setup by threshold swaps
-and sizing within the cell outline first, then hold, and routes again only the nets
-that it changed. Sign-off on its result read setup -30.2 ps (47 endpoints), hold +3.7 ps
-at FF and 13 slew pins, against -74.6 ps, -16.0 ps and 1,398 on r018. The old round's
-loss of about 200 ps came from its full global route, which moved the changed nets from
-M6 and M7 (35% to 17% of their length) to M2 and M3 (23% to 42%). One one-load net went
-from 141 um to 260 um, 118 um of it on M2 and M3, with 778 ps of slew at its load.
+The post-route repair round was rewritten and tried on a copy of the routed top of
+r018, not on this run. It restores the global routes from the guides held in the
+routed database and repairs slew and capacitance with a margin. It then repairs setup,
+by threshold swaps and sizing within the cell outline first, and then hold. Only the
+nets that it changed are routed again. Sign-off on its result read setup -30.2 ps
+(47 endpoints), hold +3.7 ps at FF and 13 slew pins, against -74.6 ps, -16.0 ps and
+1,398 on r018. The loss of about 200 ps in the old round came from its full global
+route, which moved the changed nets from M6 and M7 (35% to 17% of their length) to M2
+and M3 (23% to 42%). One net with a single load went from 141 um to 260 um, 118 um of
+it on M2 and M3, with 778 ps of slew at its load.
 
-That result failed sign-off's routing check (42,802 markers) because the round wrote
-its database after its own extraction, which had dropped the detailed router's 79,199
-patches. The write now comes first, but the corrected round was not run again, and an
-LVS difference of that result (three M2 shapes missing from the GDS) was not traced.
+That result failed the routing check of sign-off (42,802 markers), because the round
+wrote its database after its extraction, which had dropped the 79,199 patches of the
+detailed router. The write now comes first, but the corrected round was not run again.
+An LVS difference of that result (three M2 shapes missing from the GDS) was not traced.

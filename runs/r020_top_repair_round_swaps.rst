@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 r020 Top Repair Round, Threshold Swaps and Shift-mode Clocks
-==========================================================
+============================================================
 
 1 Run
 =====
@@ -9,14 +9,14 @@ The partitions were those signed off in r016, and the top started from the route
 database of r019 (``build/ssp_top``, variant base). Three changes were made and judged
 by the sign-off command:
 
-- the shift-mode constraints name the divided clocks (section 2);
-- the post-route repair round was run on r019 and then routed every net again from
-  the global route's guides (section 3, variant eco);
-- a round of threshold swaps in place followed it (section 4, variant swap), which is
-  now the top's final variant (``flow/variants.mk``).
+- The shift-mode constraints name the divided clocks (section 2).
+- The post-route repair round was run on r019 and then routed all nets again from the
+  guides of the global route (section 3, variant eco).
+- A round of threshold swaps in place followed it (section 4, variant swap). This
+  variant is now the final variant of the top (``flow/variants.mk``).
 
-The repair round ran at eight threads pinned to CPUs 0 to 7, at commit 747d886; the
-swap round at the same pinning, at commit a7d4412.
+The repair round ran at eight threads pinned to CPUs 0 to 7, at commit 747d886. The
+swap round used the same pinning, at commit a7d4412.
 
 2 Shift-mode hold on the AXI4-Lite inputs
 =========================================
@@ -31,26 +31,27 @@ AXI4-Lite inputs into the register block. The report of the worst path gave the 
    0.3893 ^ u_axi_regs.axi_bresp[1]$_SDFFE_PN0P_/CLK          (through the aclk gate's branch)
    -0.0261   slack (VIOLATED)
 
-In the functional mode the AXI4-Lite ports' budgets count from the mean arrival of the
-aclk registers. In shift mode the SDC declared no divided clock, so the budgets counted
-from the mean of all clk registers, which the AXI registers' branch (the aclk gate and
-its delay buffers) reaches about 70 ps later at FF. A zero minimum input delay then
-reads as a hold miss that no circuit has.
+In the functional mode the budgets of the AXI4-Lite ports count from the mean arrival
+of the aclk registers. In shift mode the SDC declared no divided clock, and the budgets
+counted from the mean of all clk registers. At FF the clock reaches the AXI registers
+about 70 ps after that mean, through their branch (the aclk gate and its delay
+buffers). A zero minimum input delay then reads as a hold miss that the circuit does
+not have.
 
-The fix: in shift mode every clock gate is open (Stork-LLC Interface Specification,
-section 1.4), and the SDC now declares aclk and sclk as clk itself at their gates'
-outputs (``-divide_by 1``). The AXI4-Lite budgets count from the aclk registers in both
-modes. The sign-off configuration gives the two clocks clk's shift-mode limits (10 ns,
-8 and 30 ps of uncertainty), since the locked limits name them for the functional mode
-only; without those entries the sdc check failed (``uncertainty/shift: aclk, sclk: no
-[[timing.clock]] gives uncertainty_ns``).
+All clock gates are open in shift mode (Stork-LLC Interface Specification, section
+1.4). The SDC therefore now declares aclk and sclk as clk itself at the outputs of
+their gates (``-divide_by 1``), and the AXI4-Lite budgets count from the aclk registers
+in both modes. The sign-off configuration gives the two clocks the shift-mode limits of clk
+(10 ns, 8 and 30 ps of uncertainty), because the locked limits name them for the
+functional mode only. Without those entries the sdc check failed (``uncertainty/shift:
+aclk, sclk: no [[timing.clock]] gives uncertainty_ns``).
 
-On r019's layout, ``signoff run --only timing`` then read shift-mode hold +18.2 ps at FF
-and +29.8 ps at TT, and ``--only sdc`` passed 22 of 22. The functional mode is
-unchanged, and the flow reads only the functional mode, so the flow's stage hashes of
-r019 were brought up to date for the new SDC without redoing a stage.
+On the layout of r019, ``signoff run --only timing`` then read shift-mode hold +18.2 ps
+at FF and +29.8 ps at TT, and ``--only sdc`` passed 22 of 22. The functional mode is
+unchanged, and the flow reads only the functional mode. The stage hashes of the flow
+for r019 were therefore brought up to date for the new SDC without redoing a stage.
 
-The scan shift check (``make scan-shift-top``) was run on r019's routed top:
+The scan shift check (``make scan-shift-top``) was run on the routed top of r019:
 
 .. code-block:: text
 
@@ -60,32 +61,33 @@ The scan shift check (``make scan-shift-top``) was run on r019's routed top:
 3 Repair round on r019 (variant eco)
 ====================================
 
-``make top-eco`` restores the global routes of r019 from the routed database's guides
-(the segments file of the global route did not match: 270 nets had been renamed by the
-repairs after it), repairs slew and capacitance with 20% margins, setup with a 5 ps
-margin (threshold swaps and sizing within the outline first), hold with a 10 ps margin,
-and slews once more. At the round's estimate it went from setup -32.6 ps to +9.1 ps,
-hold -17.5 to +9.3 ps and 258 slew pins to 1, with 603 cells added, 1,105 resized or
-moved and 25 swapped in place.
+``make top-eco`` restores the global routes of r019 from the guides in the routed
+database. The segments file of the global route did not match, because the repairs
+after it had renamed 270 nets. The round repairs slew and capacitance with 20% margins,
+setup with a 5 ps margin (threshold swaps and sizing within the outline first), hold
+with a 10 ps margin, and slews once more. By the estimate of the round, setup went from
+-32.6 ps to +9.1 ps, hold from -17.5 to +9.3 ps and slew pins from 258 to 1. The round
+added 603 cells, resized or moved 1,105 and swapped 25 in place.
 
-First attempt: the detailed router, started with the kept wires of 45,954 nets in place
-and 3,446 nets to route, reached 30,909 markers at 90% of its first pass and stopped:
+In the first attempt the detailed router started with the kept wires of 45,954 nets in
+place and 3,446 nets to route. It reached 30,909 markers at 90% of its first pass and
+stopped:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_data_route.head_data\[99\]$_DFFE_PP_/SE does not have access point
 
-That flop, its neighbours and its scan enable net were unchanged by the round (probe of
-the database written before the route), so the failure is in the router's incremental
-pin access, not in the round's placement.
+A probe of the database written before the route showed that the round had not changed
+that flop, its neighbours or its scan enable net. The failure therefore lies in the
+incremental pin access of the router, not in the placement of the round.
 
-Second attempt: the round now writes its database before the detailed route
-(``6_route_eco_pre.odb``) and, with ``ECO_ROUTE_ALL = 1`` (set by ``make top-eco``),
-takes every net's wires off and routes all 49,400 nets from their guides: the kept
-nets' guides are those of r019's own global route, and the touched nets' those of the
-incremental route. The detailed route went as r019's own did (26,923, 6,628, 5,760 ...
-markers) and ended at 0 violations and 0 antenna violations after 15 passes; the round
-took 82.8 min at eight threads (peak about 32 GB). Its report:
+For the second attempt the round writes its database before the detailed route
+(``6_route_eco_pre.odb``). With ``ECO_ROUTE_ALL = 1`` (set by ``make top-eco``), it
+removes the wires of all nets and routes all 49,400 nets from their guides. The kept
+nets take their guides from the global route of r019, and the changed nets from the
+incremental route. The detailed route progressed as in r019 (26,923, 6,628, 5,760 ...
+markers) and ended at 0 violations and 0 antenna violations after 15 passes. The round
+took 82.8 min at eight threads (peak about 32 GB). Its report reads:
 
 .. code-block:: text
 
@@ -97,43 +99,45 @@ took 82.8 min at eight threads (peak about 32 GB). Its report:
    nets routed again                 49400
    router violations                     0
 
-Sign-off on the result, without the function and drc groups (``-D variant=eco``,
-14 threads, own output folder), passed 16 checks, routing and LVS among them, and read
+Sign-off on the result, without the function and drc groups (``-D variant=eco``, 14
+threads, separate output folder), passed 16 checks, routing and LVS among them. It read
 setup -15.6 ps on 2 endpoints, hold +8.2 ps at FF in both modes, 26 slew pins at SS and
 a clock slew of 60.29 ps at one pin at TT.
 
 4 Threshold swaps in place (variant swap)
 =========================================
 
-The remaining misses were each at one or a few drivers, so a round that moves nothing
-was written (``flow/scripts/route_swap.tcl``, ``make top-swap``). It reads the repair
-round's database and extracted parasitics and swaps to the SLVT flavour, where the
-flavour's outline and pin shapes are the same:
+The remaining misses were each at one or a few drivers. A round that moves nothing was
+therefore written (``flow/scripts/route_swap.tcl``, ``make top-swap``). It reads the
+database and extracted parasitics of the repair round. Where the SLVT flavour of a cell
+has the same outline and pin shapes, it swaps the following cells to that flavour:
 
-- the driver of each pin over the slew limit, in up to three rounds;
-- the driver of each clock pin whose slew at the slow corner is over 65 ps (the one
-  pin over 60 ps at TT read 74.9 ps at the slow corner, the next 62.5 ps);
-- each data-path cell of the endpoints within 5 ps of setup, round by round.
+- The driver of each pin over the slew limit, in up to three rounds.
+- The driver of each clock pin whose slew at the slow corner is over 65 ps. The one pin
+  over 60 ps at TT read 74.9 ps at the slow corner, and the next pin read 62.5 ps.
+- Each data-path cell of the endpoints within 5 ps of setup, round by round.
 
 It then checks that no cell was added, removed, moved or given other pin shapes. The
-resizer's own swap move could not be used: on this database it crashed in the global
-router's callback (``grt::GlobalRouter::addDirtyNet``) until the router's routes were
-loaded, and then stopped on ``EST-0104 inconsistent parasitics state`` with the
-extracted parasitics read. Two tries counted the clock threshold in ns against slews in
-ps and swapped 734 clock buffers; they were stopped and not taken.
+swap move of the resizer could not be used. On this database it crashed in the callback
+of the global router (``grt::GlobalRouter::addDirtyNet``) until the routes of the router
+were loaded, and then stopped on ``EST-0104 inconsistent parasitics state`` with the
+extracted parasitics read. Two tries compared the clock threshold in ns with slews in
+ps and swapped 734 clock buffers. They were stopped and not taken.
 
 The round made 26 swaps: 24 slew drivers (mostly input buffers), the clock leaf buffer
-``clkbuf_leaf_29__24239_`` and one buffer on the worst setup path. By its own reading:
-setup -15.6 to -7.9 ps, 26 to 13 slew pins, hold +4.7 ps unchanged.
+``clkbuf_leaf_29__24239_`` and one buffer on the worst setup path. By the reading of
+the round, setup went from -15.6 to -7.9 ps and slew pins from 26 to 13, and hold stayed
+at +4.7 ps.
 
 5 Whole sign-off run
 ====================
 
 The whole sign-off run (``signoff run signoff/ssp_top.toml``, ten threads) on the swap
 variant passed 25 checks. It failed the clocks check only on its pending row, which no
-item matched any more (the clock slew now reads 57.7 ps), and the record check, whose
-figures were those of r018. The row was removed and the whole run was made again with
-``--record`` on the same layout, which wrote this run's figures to ``runs/signoff.csv``:
+item matched any more (the clock slew now reads 57.7 ps). It also failed the record
+check, whose figures were those of r018. The row was removed, and the whole run was
+repeated with ``--record`` on the same layout. That run wrote the figures of this run
+to ``runs/signoff.csv`` and ended as follows.
 
 .. code-block:: text
 
@@ -163,17 +167,19 @@ power                                143.2 mW              143.4 mW             
 router violations                    0                     0                     0
 ==================================== ===================== ===================== =====================
 
-The two setup misses run from the core reset synchronizer's last stage through bank 1's
-``dat_in_ready`` (a path through the bank's logic) to the enable of the clock gate
-``_46701_``, whose cell may not be swapped (clock gates are kept out of the repairs). The 13 slew pins
-sit on nets that a partition output or an input port drives over a long wire
-(``output2058/A`` is the worst at 0.446 ns), where no swap reaches: they need a buffer
-and a route, which the repair round's estimate did not show.
+The two setup misses run from the last stage of the core reset synchronizer through
+``dat_in_ready`` of bank 1 (a path through the bank logic) to the enable of the clock
+gate ``_46701_``. The cell of that gate may not be swapped, because clock gates are
+kept out of the repairs. The 13 slew pins sit on nets that a partition output or an
+input port drives over a long wire (``output2058/A`` is the worst at 0.446 ns). No swap
+reaches them. They need a buffer and a route, which the estimate of the repair round
+did not show.
 
-6 Own checks
-============
+6 Project checks
+================
 
-The own checks were run on the swap variant with the partitions' signed-off databases:
+The project checks were run on the swap variant with the signed-off databases of the
+partitions:
 
 .. code-block:: text
 
@@ -185,35 +191,35 @@ The own checks were run on the swap variant with the partitions' signed-off data
    IR PASS: sensor pins drop 2.900 mV (VDD) and 2.975 mV (VSS), worst 0.43% of 0.7 V on VSS (limit 1%)
 
 Flat setup improved from -111.5 ps (TNS -18.9 ns) to -107.1 ps (TNS -7.4 ns). Flat hold
-went from +0.1 ps to -2.1 ps on 9 endpoints from bank 3's ``snp_out`` and the ring
-stop's eject data into top registers, which the top alone reads at +11 to +16 ps: the
-repair round's full route changed these wires.
+went from +0.1 ps to -2.1 ps on 9 endpoints, on paths from ``snp_out`` of bank 3 and
+the eject data of the ring stop into top registers. The top alone reads these paths at
++11 to +16 ps. The full route of the repair round changed these wires.
 
 The flat setup misses have a cause that the top alone cannot see. The worst path leaves
-the top's register ``_46723_`` (its fanout tree reaches every bank's ``llc_rd_data``
-steering), and its last top buffer ``place14592`` (BUFx4) drives 65.6 fF to the pins of
-banks 1 and 3 with 242 ps of slew at its output in r019. The banks' timing views give
-their inputs scalar setup and hold figures, made with the SDC's BUFx4 driving cell at
-the pin, so a slow edge at a bank pin costs nothing at the top; in the flat run the
-bank's first buffer behind the pin takes 444 ps with the wire. The fix is a limit on
-the slew that the top delivers to partition inputs, near the one that the views were
-made with, in the top's repairs (or slew-dependent constraints in the views), which
-needs the top to be placed and routed again.
+the top register ``_46723_``, whose fanout tree reaches the ``llc_rd_data`` steering of
+all banks. Its last top buffer ``place14592`` (BUFx4) drives 65.6 fF to the pins of
+banks 1 and 3, with 242 ps of slew at its output in r019. The timing views of the banks
+give their inputs scalar setup and hold figures, made with the BUFx4 driving cell of
+the SDC at the pin. A slow edge at a bank pin therefore costs nothing in the timing of
+the top. In the flat run the first buffer of the bank behind the pin takes 444 ps with
+the wire. The fix would be a limit in the top repairs on the slew delivered to
+partition inputs, near the slew with which the views were made (or slew-dependent
+constraints in the views). It needs the top to be placed and routed again.
 
 7 Hand-off and CI
-================
+=================
 
-``make top-abstract`` wrote the top's LEF and timing views from the swap variant (one
-corner a session), and ``make handoff`` collected 34 files from the final variants and
-read each back (``HANDOFF PASS: every view collected and read back``). A CI dry run
-on a clean clone of commit e45cec4 with an empty HOME passed 12 of 12 checks in
-13 min 10 s on five CPUs, while the sign-off run held the other ten.
+``make top-abstract`` wrote the LEF and timing views of the top from the swap variant
+(one corner a session). ``make handoff`` collected 34 files from the final variants and
+read each back (``HANDOFF PASS: every view collected and read back``). A CI dry run on
+a clean clone of commit e45cec4 with an empty HOME passed 12 of 12 checks in 13 min
+10 s on five CPUs, while the sign-off run used the other ten.
 
 8 Open
 ======
 
-- Setup -7.9 ps on 2 endpoints and 13 slew pins at SS (section 5), with five attempts:
-  r017's repairs, r018's fences, r018's repair round, r019's margins and fences, and
-  this run's repair round with threshold swaps.
-- Flat timing: setup -107.1 ps (cause in section 6) and hold -2.1 ps.
+- Setup -7.9 ps on 2 endpoints and 13 slew pins at SS (section 5). Five attempts were
+  made at them: the repairs of r017, the fences of r018, the repair round of r018, the
+  margins and fences of r019, and the repair round with threshold swaps of this run.
+- Flat timing, with setup at -107.1 ps (cause in section 6) and hold at -2.1 ps.
 - The die area goal of 78,000 um2 (the die is 91,448 um2).
