@@ -34,8 +34,8 @@ step partitions make -j2 bank-signoff ring-signoff FLOW_CORES=4
 step partition_views make -j2 bank-abstract ring-abstract FLOW_CORES=4
 
 # ---------------------------------------------------------------- top
-step top make top-signoff TOP_CORES=8 TOP_CPUS=0-14
-step top_views make top-abstract TOP_CORES=8 TOP_CPUS=0-14
+step top make top-signoff TOP_CORES=14 TOP_CPUS=0-14
+step top_views make top-abstract TOP_CORES=14 TOP_CPUS=0-14
 
 # ---------------------------------------------------------------- project checks
 step scan_shift_bank make scan-shift-bank
