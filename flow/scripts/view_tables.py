@@ -8,10 +8,16 @@ write_timing_model gives an input's setup and hold as one number and a
 combinational arc as a table of the output load alone, both at the input slew
 of the constraints. Here they become tables of the data input's own slew, and
 each data input gets max_transition at the last slew, the end of the tables.
-Clock pins and clock-to-output arcs are taken from the first model. Models
-that differ in more than their numbers are refused.
+write_timing_model leaves the level's derates out, so with --derates each
+constraint takes the change of its input's slack that the derates make
+(pin,edge,check,slew,offset), except on inputs with combinational arcs,
+whose slack may be that of an output. With --early, the clock-to-output arcs take the earliest arrivals and slews
+of that file (pin,edge,load,arrival,slew) in place of the model's latest.
+Clock pins and clock-to-output arcs are otherwise taken from the first
+model. Models that differ in more than their numbers are refused.
 
-Usage: view_tables.py --slews 0,40,80 --out VIEW.lib MODEL_0.lib MODEL_40.lib MODEL_80.lib
+Usage: view_tables.py --slews 0,40 --out VIEW.lib [--derates DERATES.csv] [--early EARLY.csv]
+                      MODEL_0.lib MODEL_40.lib
 """
 
 import argparse
@@ -23,6 +29,7 @@ HEADER = re.compile(r"^(\s*)(\w+)\s*\((.*)\)\s*\{\s*$")
 CONSTRAINT_TYPES = re.compile(r"^(setup|hold|recovery|removal)_(rising|falling)$")
 COMBINATIONAL_TYPES = {"combinational", "combinational_rise", "combinational_fall",
                        "three_state_enable", "three_state_disable"}
+CLOCK_ARC_TYPES = {"rising_edge", "falling_edge"}
 CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
 DELAY_TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition"}
 
@@ -83,15 +90,19 @@ def table_values(lines, start, end):
 
 
 class Merger:
-    def __init__(self, slews, models):
+    def __init__(self, slews, models, early, derates):
         self.slews = slews
         self.models = models
         self.base = models[0]
+        self.early = early
+        self.derates = derates
+        self.combinational_inputs = set()
         self.clocks = clock_pins(self.base)
         self.load_templates = {}
         self.used_constraint = False
         self.used_delay = False
-        self.counts = {"constraint tables": 0, "delay tables": 0, "limited pins": 0}
+        self.counts = {"constraint tables": 0, "derated tables": 0, "delay tables": 0, "early tables": 0,
+                       "clock arcs without an early arrival": 0, "limited pins": 0}
 
     def slew_index(self):
         return ", ".join(f"{slew:g}" for slew in self.slews)
@@ -109,7 +120,7 @@ class Merger:
         if len(units) != 1 or '"1ps"' not in units[0]:
             raise ViewError(f"time unit is not 1ps: {units}")
 
-    def merged_table(self, start, end, kind):
+    def merged_table(self, start, end, kind, pin=None, timing_type=None):
         """Lines of one table of a timing group, merged over the slews."""
         indent, name, template = HEADER.match(self.base[start]).groups()
         per_slew = [table_values(model, start, end) for model in self.models]
@@ -122,9 +133,21 @@ class Merger:
                 raise ViewError(f"constraint table at line {start + 1} is not scalar")
             self.used_constraint = True
             self.counts["constraint tables"] += 1
+            values = [float(entry[1]) for entry in per_slew]
+            check = "hold" if timing_type.startswith(("hold", "removal")) else "setup"
+            edge = "rise" if name == "rise_constraint" else "fall"
+            offsets = None
+            if self.derates is not None and pin not in self.combinational_inputs:
+                offsets = self.derates.get((pin, edge, check))
+            if offsets is not None:
+                missing = [slew for slew in self.slews if slew not in offsets]
+                if missing:
+                    raise ViewError(f"no derate offset of {pin} ({edge} {check}) at {missing} ps")
+                values = [value + offsets[slew] for value, slew in zip(values, self.slews)]
+                self.counts["derated tables"] += 1
             return [f"{indent}{name}(view_slew_constraint) {{",
                     f'{inner}index_1("{self.slew_index()}");',
-                    f'{inner}values("{", ".join(entry[1] for entry in per_slew)}");',
+                    f'{inner}values("{", ".join(f"{value:.5f}" for value in values)}");',
                     f"{indent}}}"]
         self.counts["delay tables"] += 1
         if index_1 is None:
@@ -157,6 +180,8 @@ class Merger:
             if " " in related:
                 raise ViewError(f"timing group at line {start + 1} has several related pins: {related}")
             kind = "delay"
+        if kind is None and self.early is not None and timing_type in CLOCK_ARC_TYPES:
+            return self.early_group(start, end, pin)
         if kind is None:
             return self.base[start:end + 1]
         tables = CONSTRAINT_TABLES if kind == "constraint" else DELAY_TABLES
@@ -167,7 +192,7 @@ class Merger:
             if header:
                 table_end = block_end(self.base, index)
                 if header.group(2) in tables:
-                    out.extend(self.merged_table(index, table_end, kind))
+                    out.extend(self.merged_table(index, table_end, kind, pin, timing_type))
                 else:
                     raise ViewError(f"unexpected group {header.group(2)} in a {timing_type} arc "
                                     f"at line {index + 1}")
@@ -176,6 +201,47 @@ class Merger:
             out.append(self.base[index])
             index += 1
         out.append(self.base[end])
+        return out
+
+    def early_group(self, start, end, pin):
+        """Clock-to-output arc of pin with the earliest arrivals and slews."""
+        out = []
+        index = start
+        found = 0
+        while index <= end:
+            header = HEADER.match(self.base[index])
+            if index > start and header:
+                table_end = block_end(self.base, index)
+                name = header.group(2)
+                edge = "rise" if name in ("cell_rise", "rise_transition") else "fall"
+                figures = self.early.get((pin, edge))
+                if name not in DELAY_TABLES:
+                    raise ViewError(f"unexpected group {name} in a clock arc at line {index + 1}")
+                if figures is None:
+                    out.extend(self.base[index:table_end + 1])
+                else:
+                    index_1, _ = table_values(self.base, index, table_end)
+                    if index_1 is None:
+                        raise ViewError(f"clock arc table at line {index + 1} has no load index")
+                    column = 0 if name.startswith("cell") else 1
+                    values = []
+                    for load in index_1.split(","):
+                        key = round(float(load), 2)
+                        if key not in figures:
+                            raise ViewError(f"no earliest arrival of {pin} ({edge}) at {load.strip()} fF")
+                        values.append(f"{figures[key][column]:.5f}")
+                    inner = header.group(1) + "  "
+                    out += [self.base[index], f'{inner}index_1("{index_1}");',
+                            f'{inner}values("{",".join(values)}");', self.base[table_end]]
+                    found += 1
+                index = table_end + 1
+                continue
+            out.append(self.base[index])
+            index += 1
+        if found:
+            self.counts["early tables"] += found
+        else:
+            self.counts["clock arcs without an early arrival"] += 1
         return out
 
     def templates(self, indent):
@@ -199,8 +265,21 @@ class Merger:
                       f"{indent}}}"]
         return lines
 
+    def find_combinational_inputs(self):
+        related = None
+        for line in self.base:
+            if re.match(r"^\s*timing\(\)\s*\{", line):
+                related = None
+            match = re.match(r"^\s*related_pin\s*:\s*(.*?)\s*;", line)
+            if match:
+                related = quoted(match.group(1))
+            match = re.match(r"^\s*timing_type\s*:\s*(\w+)\s*;", line)
+            if match and match.group(1) in COMBINATIONAL_TYPES and related:
+                self.combinational_inputs.add(related)
+
     def merge(self):
         self.check_alike()
+        self.find_combinational_inputs()
         body = []
         cell_line = None
         pin = None
@@ -233,10 +312,48 @@ class Merger:
         return body[:cell_line] + self.templates(indent) + body[cell_line:]
 
 
+def read_early(path):
+    """Earliest arrival and slew by (pin, edge) and load, from write_views.tcl."""
+    early = {}
+    with open(path, encoding="utf-8") as handle:
+        header = handle.readline().strip()
+        if header != "pin,edge,load,arrival,slew":
+            raise ViewError(f"{path}: unexpected header {header!r}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.strip().split(",")
+            if len(fields) != 5 or fields[1] not in ("rise", "fall"):
+                raise ViewError(f"{path} line {number}: cannot read {line.strip()!r}")
+            pin, edge, load, arrival, slew = fields
+            early.setdefault((pin, edge), {})[round(float(load), 2)] = (float(arrival), float(slew))
+    if not early:
+        raise ViewError(f"{path} holds no arrival")
+    return early
+
+
+def read_derates(path):
+    """Constraint offsets by (pin, edge, check) and slew, from write_views.tcl."""
+    derates = {}
+    with open(path, encoding="utf-8") as handle:
+        header = handle.readline().strip()
+        if header != "pin,edge,check,slew,offset":
+            raise ViewError(f"{path}: unexpected header {header!r}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.strip().split(",")
+            if len(fields) != 5 or fields[1] not in ("rise", "fall") or fields[2] not in ("setup", "hold"):
+                raise ViewError(f"{path} line {number}: cannot read {line.strip()!r}")
+            pin, edge, check, slew, offset = fields
+            derates.setdefault((pin, edge, check), {})[float(slew)] = float(offset)
+    if not derates:
+        raise ViewError(f"{path} holds no offset")
+    return derates
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slews", required=True, help="input slews in ps, comma-separated, rising")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--early")
+    parser.add_argument("--derates")
     parser.add_argument("models", nargs="+")
     args = parser.parse_args()
     slews = [float(value) for value in args.slews.split(",")]
@@ -249,9 +366,11 @@ def main():
         for path in args.models:
             with open(path, encoding="utf-8") as handle:
                 models.append(handle.read().split("\n"))
-        merger = Merger(slews, models)
+        early = read_early(args.early) if args.early else None
+        derates = read_derates(args.derates) if args.derates else None
+        merger = Merger(slews, models, early, derates)
         lines = merger.merge()
-    except (ViewError, OSError) as error:
+    except (ViewError, OSError, ValueError) as error:
         print(f"view_tables: ERROR: {error}", file=sys.stderr)
         return 1
     with open(args.out, "w", encoding="utf-8") as handle:

@@ -20,14 +20,16 @@ if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
 
 # ---------------------------------------------------------------- constraints
 # write_timing_model would count the clock port's driving cell into every
-# arc, so the views are written from a copy of the constraints without it.
+# arc and the output load on top of its own load index (10 fF, about 11 ps
+# on a bank output), so the views are written from a copy of the
+# constraints without either.
 set source [open $::env(PARTITION_SDC)]
 set text [read $source]
 close $source
 set copy $::env(OBJECTS_DIR)/views.sdc
 set sink [open $copy w]
 foreach line [split $text \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
+  if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
     puts $sink $line
   }
 }
@@ -49,14 +51,85 @@ if {[sta::unit_suffix time] ne "s" || abs([sta::unit_scale time] - 1e-12) > 1e-1
 }
 set model_dir $::env(OBJECTS_DIR)/views_$view_corner
 file mkdir $model_dir
+
+# write_timing_model leaves out the level's derates, which the top applies
+# to the view's delays but cannot apply to its setup and hold. Each input's
+# constraint takes the change of its slack that the derates make instead.
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend slacks [get_property $port $property]
+    }
+  }
+  return $slacks
+}
+
 set models {}
+set derated {}
 foreach slew $slews {
   set_input_transition $slew [all_inputs -no_clocks]
   set model $model_dir/${level}_${view_corner}_$slew.lib
   write_timing_model -scene $view_corner $model
   lappend models $model
+  lappend derated [input_slacks]
 }
-exec python3 $script_dir/view_tables.py --slews [join $slews ,] \
+unset_timing_derate
+set offset_file $model_dir/${level}_${view_corner}_derates.csv
+set sink [open $offset_file w]
+puts $sink "pin,edge,check,slew,offset"
+foreach slew $slews slacks $derated {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set nominal [input_slacks]
+  set index 0
+  foreach port [all_inputs -no_clocks] {
+    foreach {check edge} {setup rise setup fall hold rise hold fall} {
+      set before [lindex $nominal $index]
+      set after [lindex $slacks $index]
+      incr index
+      if {[string is double -strict $before] && [string is double -strict $after] && abs($before) < 1e20} {
+        puts $sink "[get_full_name $port],$edge,$check,$slew,[expr {$before - $after}]"
+      }
+    }
+  }
+}
+close $sink
+
+# write_timing_model gives the latest clock-to-output arrival. The fast view
+# serves hold, so its arcs take the earliest one from the registers instead,
+# at every load of the model's tables, without the level's derates.
+set early_args {}
+if {$view_corner eq "fast"} {
+  set early_file $model_dir/${level}_fast_early.csv
+  set sink [open $early_file w]
+  puts $sink "pin,edge,load,arrival,slew"
+  set source [open [lindex $models 0]]
+  set loads {}
+  foreach {match index} [regexp -all -inline {index_1\("([^"]*)"\)} [read $source]] {
+    foreach load [split $index ,] {
+      lappend loads [format %.2f [string trim $load]]
+    }
+  }
+  close $source
+  foreach load [lsort -real -unique $loads] {
+    set_load $load [all_outputs]
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        foreach path [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 4 -endpoint_path_count 4] {
+          if {[llength [get_ports -quiet [get_full_name [[[$path path] start_path] pin]]]] == 0} {
+            set arrival [sta::time_sta_ui [$path data_arrival_time]]
+            puts $sink "$name,$edge,$load,$arrival,[get_property $port slew_min_$edge]"
+            break
+          }
+        }
+      }
+    }
+  }
+  close $sink
+  set early_args [list --early $early_file]
+}
+exec python3 $script_dir/view_tables.py --slews [join $slews ,] --derates $offset_file {*}$early_args \
   --out $::env(RESULTS_DIR)/${level}_$view_corner.lib {*}$models >@ stdout 2>@ stderr
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$level.lef
