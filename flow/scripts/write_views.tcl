@@ -66,12 +66,19 @@ proc input_slacks {} {
 }
 
 set models {}
-set derated {}
 foreach slew $slews {
   set_input_transition $slew [all_inputs -no_clocks]
   set model $model_dir/${level}_${view_corner}_$slew.lib
   write_timing_model -scene $view_corner $model
   lappend models $model
+}
+
+# The budgets count from a register's clock arrival, which the derates move
+# too, so the slacks are taken from the clock edge itself.
+set_input_delay 0 -clock [lindex [all_clocks] 0] [all_inputs -no_clocks]
+set derated {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
   lappend derated [input_slacks]
 }
 unset_timing_derate
