@@ -53,13 +53,20 @@ hold one corner. The Liberty views of the three levels carry the level name as t
 library name at all corners, and only one corner can be loaded at a time. They declare
 VDD and VSS as plain input pins.
 
+The setup, hold and combinational arcs of a data input are tables of that input's slew
+from 0 to 320 ps, and each data input carries a max_transition of 320 ps. Setup and hold
+include the level's 5% derates. Clock-to-output and combinational delays are written
+without derates, because the user's timer derates them. The clock-to-output arcs give
+the latest arrival in the slow and typical views and the earliest in the fast view, so
+the slow view serves setup and the fast view hold (run r021).
+
 The sensor model reads its temperature code from the testbench package ``ssp_tb_pkg``,
 which is handed over with it. ``make handoff-bad`` damages a collected hand-off (the
 ring stop's LEF cut to two fifths, the GDS without the bank's cell) and requires the
 read-back to reject each copy.
 
 The views are collected from the top's final variant of run r020 and the partitions'
-final variants of run r016. The top is not signed off, and its setup, slew and die
+final variants of run r016, before the views took the form above in run r021. The top is not signed off, and its setup, slew and die
 area items stay open. The collected views are therefore not a release.
 
 3 Physical

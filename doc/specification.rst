@@ -1189,8 +1189,11 @@ routing and sign-off                      13         bank and ring stop signed o
                                                      whole sign-off run leaves setup -7.9 ps on
                                                      2 endpoints and 13 slew pins open
 flat timing                               13         setup -107.1 ps and hold -2.1 ps with
-                                                     every level routed (run r020); the setup
-                                                     misses come from slow edges at the banks'
-                                                     llc_rd_data pins, which the banks' scalar
-                                                     timing views do not price
+                                                     every level routed on the earlier partition
+                                                     views (run r020); with the views corrected
+                                                     for input slew, derates, output load and
+                                                     the earliest arrival, +7.3 ps and +2.4 ps
+                                                     at the top's global route with estimated
+                                                     parasitics (run r021); not yet judged on a
+                                                     top routed on the corrected views
 ========================================= ========== ===============================================

@@ -34,6 +34,10 @@ The rows of r019 follow those of r018, with the hold of the sign-off row in shif
 In r020 the repair round's row is its sign-off run without the function and drc
 groups, and the sign-off row is the whole sign-off run of the top's final variant (the
 repair round followed by threshold swaps in place).
+In r021 the partitions' rows are their whole sign-off runs after a build from an empty
+folder, and the top's row is its global route on the partitions' new timing views, with
+timing after the repairs that follow it on the router's estimate. The flat row is the
+flat check on that global route database.
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -86,6 +90,10 @@ r019  all               flat, routed  -111.5    -18.94     +0.1      n/a        
 r020  ssp_top           repair round  -15.6     -0.02      +8.2      16         0     6253.1
 r020  ssp_top           sign-off      -7.9      -0.01      +8.2      16         0     6253.1
 r020  all               flat, routed  -107.1    -7.40      -2.1      n/a        n/a   see record
+r021  ssp_bank          sign-off      +12.4     0          +2.4      0          0     5238.7
+r021  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
+r021  ssp_top           global route  -32.6     -0.08      +11.2     15         n/a   see record
+r021  all               flat, est.    +7.3      0          +2.4      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -114,3 +122,4 @@ before and after.
 - r018 Top Cause Fixes: Done Arbiter, North Strips and Grid
 - r019 Top Repair Margins, Arbiter Fences and Clock Nets
 - r020 Top Repair Round, Threshold Swaps and Shift-mode Clocks
+- r021 Clean Rebuild of the Partitions and Their Timing Views

@@ -11,15 +11,19 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 ![Top, routed with the partitions in place (run r020, final variant)](runs/ssp_top_routed.png)
 
 **The design is not signed off.** Both partitions are: the bank and the ring stop
-ended SIGNOFF PASS in their whole sign-off runs of run r016, rebuilt from the committed
-flow on the two-stream RTL. The top is routed on these partitions on a 91,448 um2 die
+ended SIGNOFF PASS in their whole sign-off runs of run r016, and again in run r021,
+rebuilt from an empty build folder on a new machine with exactly the recorded figures.
+The top is routed on these partitions on a 91,448 um2 die
 (the outline goal of 78,000 um2 stays open). Its final variant (run r020) is the routed
 top of r019 after a post-route repair round, which routed every net again from the
 global route's guides, and a round of threshold swaps in place. Its whole sign-off run
 ended SIGNOFF OPEN: 26 checks passed (drc, lvs, routing, ir, gatesim, equiv, clocks and
 the bench among them), and setup -7.9 ps on 2 endpoints, 13 pins over the slew limit
-and the die area goal are open. The own flat timing check fails (setup -107.1 ps, hold
--2.1 ps).
+and the die area goal are open. The own flat timing check fails on it (setup -107.1 ps,
+hold -2.1 ps). Run r021 found the cause in the partitions' timing views and corrected
+them. The top was placed and globally routed again on the new views, and the flat check
+passed on that database (setup +7.3 ps, hold +2.4 ps, with the top's parasitics
+estimated). Its route, repair round and sign-off were not finished in that run.
 Every miss is listed in `signoff/pending` and in the specification, section 14. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
@@ -38,9 +42,9 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS); top -7.9 ps on 2 endpoints in func mode and +4.51 ns in shift mode, in its whole sign-off run (open) | bank, ring stop r016; top r020 | 64b6a5d; this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS, the same figures again in r021); top -7.9 ps on 2 endpoints in func mode and +4.51 ns in shift mode, in its whole sign-off run (open) | bank, ring stop r016, r021; top r020 | 64b6a5d; this record |
 | Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +8.2 ps in func and shift mode (+19.3 ps at TT) | bank, ring stop r016; top r020 | 64b6a5d; this record |
-| Flat timing across both levels | WNS >= 0 | setup -107.1 ps and hold -2.1 ps (both open) with every level routed; the worst setup from the top's register `_46723_` into the banks through `llc_rd_data`, whose pins the top drives with slow edges that the banks' scalar timing views do not price | r020 | this record |
+| Flat timing across both levels | WNS >= 0 | setup -107.1 ps and hold -2.1 ps (both open) with every level routed on the earlier partition views, which priced neither input slew nor derates (r020); setup +7.3 ps and hold +2.4 ps at the global route of the top rebuilt on the corrected views, with the top's parasitics estimated (r021) | r020; r021 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
 | Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 40.7 ps at SS (sign-off clocks checks); top clock slew under 60 ps at every clock pin at TT | r016; r020 | 64b6a5d; this record |
@@ -62,6 +66,13 @@ and the fast corner (hold) with 5% OCV.
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r021 (`runs/r021_clean_rebuild_partition_views.rst`):
+
+- On a new machine with an empty build folder, `make signoff` could not start: ORFS under a parallel make asked for `2_1_floorplan.sdc` before writing it. ORFS now runs with `-j1`. Both partitions were then rebuilt from the committed files and ended SIGNOFF PASS with exactly the figures of r016 (`runs/signoff.csv` unchanged); their scan shift checks passed again.
+- The partitions' timing views had four faults, each found by timing a block through its view and its netlist: one input slew for all constraints, a 10 fF load added to every output, no derates on setup and hold, and the latest clock-to-output arrival in the fast view. The views are now merged from models at five input slews (`flow/scripts/view_tables.py`), with derate offsets on setup and hold and the earliest arrivals in the fast view. On a small block they match the netlist within 0.33 ps.
+- On the corrected views the flat check passed at the top's global route (setup +7.3 ps, hold +2.4 ps), where the routed tops of r019 and r020 read -111.5 and -107.1 ps.
+- CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 9 min 56 s on twelve CPUs (commit 15857fc).
 
 Done in run r020 (`runs/r020_top_repair_round_swaps.rst`):
 
@@ -109,7 +120,8 @@ Open:
 
 - The top's setup: -7.9 ps on 2 endpoints, from the core reset synchronizer through bank 1's `dat_in_ready` to a clock gate's enable, with five attempts recorded (r017 to r020).
 - 13 pins over the slew limit at SS on long wires that a partition output or an input port drives (worst 0.446 ns against 0.32 ns).
-- Flat timing: setup -107.1 ps into the banks through `llc_rd_data` (cause above) and hold -2.1 ps on 9 endpoints that the top alone reads at +11 ps or more.
+- Flat timing on a routed top: it passed at the global route of r021 with estimated parasitics, but the top routed on the corrected views has no repair round, swaps or sign-off yet. The top alone still reads the banks' `wake` paths into their root clock gates 34 to 41 ps better than the flat design; the views take the partitions' clock pins at an ideal edge, which is the next suspect.
+- The top's figures in the target table are those of r020, built on the earlier partition views. The corrected views are stricter on setup into the partitions, and the top's global route of r021 read -32.6 ps on the flow's estimate after its repairs.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
 - `make top-signoff` and `make top-abstract` on a built tree run the repair round again (about 85 min), since its targets do not follow file dates; on a clean checkout this costs nothing extra.
@@ -119,12 +131,15 @@ Open:
 
 Release 1.0 has not been made. The top is not signed off: its whole sign-off run on the
 final variant (run r020) leaves setup (-7.9 ps on 2 endpoints), 13 slew pins and the die
-area goal open, and the own flat timing check fails. A release also needs `make
-signoff` from a clean checkout, which rebuilds every level (about 2.5 h for the bank
-and 2 h for the ring stop side by side, then about 5 h for the top with its repair
-round and sign-off). That is longer than one working session on this machine and has
-not been run. The hand-off views were collected by `make handoff` from the final
-variant of r020 (34 files, every view read back); they are not a release.
+area goal open, and the own flat timing check fails on it. A release also needs `make
+signoff` from a clean checkout. Its first part ran in r021 on an empty build folder:
+the partitions took 2 h 36 min side by side to their views (the bank's detailed route
+2 h 10 min) and 17 and 18 min for their whole sign-off runs, and both passed. The top
+takes about 2 h 20 min to its detailed route at fourteen threads, then its repair round,
+swaps and sign-off, so the whole run is longer than one working session on this machine
+and has not been run to its end. The hand-off views were collected by `make handoff`
+from the final variant of r020 (34 files, every view read back); they are not a
+release.
 
 ## Using the repository
 
