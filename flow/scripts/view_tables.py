@@ -1,23 +1,30 @@
 #!/usr/bin/env python3
 # ============================================================================
-# view_tables.py  --  Timing view priced by the slew at each data input
+# view_tables.py  --  Timing view priced by the slews at its pins
 # ============================================================================
-"""Merge timing models written at several input slews into one view.
+"""Merge timing models written at several pin slews into one view.
 
 write_timing_model gives an input's setup and hold as one number and a
-combinational arc as a table of the output load alone, both at the input slew
-of the constraints. Here they become tables of the data input's own slew, and
-each data input gets max_transition at the last slew, the end of the tables.
+clock-to-output or combinational arc as a table of the output load alone, all
+at the slews that the constraints set. The models given here were written with
+the clock pins at each clock slew and the data inputs at each data slew. In
+the view, setup and hold are tables of both slews, clock-to-output arcs of the
+clock slew and the load, and combinational arcs of the input slew and the load.
+Each data input carries max_transition at the last data slew and each clock
+pin at the last clock slew, the ends of the tables.
+
 write_timing_model leaves the level's derates out, so with --derates each
 constraint takes the change of its input's slack that the derates make
-(pin,edge,check,slew,offset), except on inputs with combinational arcs,
-whose slack may be that of an output. With --early, the clock-to-output arcs take the earliest arrivals and slews
-of that file (pin,edge,load,arrival,slew) in place of the model's latest.
-Clock pins and clock-to-output arcs are otherwise taken from the first
-model. Models that differ in more than their numbers are refused.
+(pin,edge,check,clock_slew,slew,offset), except on inputs with combinational
+arcs, whose slack may be that of an output. With --early, the clock-to-output
+arcs take the earliest arrivals and slews of that file
+(pin,edge,clock_slew,load,arrival,slew) in place of the model's latest.
+Everything else is taken from the first model. Models that differ in more than
+their numbers are refused.
 
-Usage: view_tables.py --slews 0,40 --out VIEW.lib [--derates DERATES.csv] [--early EARLY.csv]
-                      MODEL_0.lib MODEL_40.lib
+Usage: view_tables.py --clock-slews 0,60 --slews 0,40 --out VIEW.lib
+                      [--derates DERATES.csv] [--early EARLY.csv] MODEL...
+       with the models in the order clock slew, then data slew.
 """
 
 import argparse
@@ -46,6 +53,10 @@ def quoted(text):
     return text.strip().strip('"')
 
 
+def figures(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
+
 def block_end(lines, start):
     """Index of the line that closes the group opened at lines[start]."""
     depth = 0
@@ -70,7 +81,7 @@ def clock_pins(lines):
 
 
 def table_values(lines, start, end):
-    """index_1 and values strings of the table lines[start:end+1] (one values line)."""
+    """index_1 and values of the table lines[start:end+1] (one values line)."""
     index_1 = None
     values = None
     for line in lines[start + 1:end]:
@@ -81,7 +92,7 @@ def table_values(lines, start, end):
             continue
         match = re.match(r'^values\s*\(\s*"([^"]*)"\s*\)\s*;$', text)
         if match:
-            values = match.group(1)
+            values = [float(value) for value in match.group(1).split(",")]
             continue
         raise ViewError(f"unexpected line in a table: {text}")
     if values is None:
@@ -90,79 +101,138 @@ def table_values(lines, start, end):
 
 
 class Merger:
-    def __init__(self, slews, models, early, derates):
+    def __init__(self, clock_slews, slews, models, early, derates):
+        self.clock_slews = clock_slews
         self.slews = slews
         self.models = models
-        self.base = models[0]
+        self.base = models[0][0]
         self.early = early
         self.derates = derates
-        self.combinational_inputs = set()
         self.clocks = clock_pins(self.base)
-        self.load_templates = {}
-        self.used_constraint = False
-        self.used_delay = False
-        self.counts = {"constraint tables": 0, "derated tables": 0, "delay tables": 0, "early tables": 0,
+        self.combinational_inputs = set()
+        self.templates_used = {}
+        self.load_names = {}
+        self.counts = {"constraint tables": 0, "derated tables": 0, "delay tables": 0,
+                       "clock arc tables": 0, "early tables": 0,
                        "clock arcs without an early arrival": 0, "limited pins": 0}
 
-    def slew_index(self):
-        return ", ".join(f"{slew:g}" for slew in self.slews)
+    @staticmethod
+    def index(values):
+        return ", ".join(f"{value:g}" for value in values)
+
+    def template(self, name, variables, indices):
+        self.templates_used[name] = (variables, indices)
+        return name
 
     def check_alike(self):
         length = len(self.base)
-        for number, model in enumerate(self.models[1:], start=1):
-            if len(model) != length:
-                raise ViewError(f"model {number} has {len(model)} lines, model 0 {length}")
-            for index, (line_0, line_n) in enumerate(zip(self.base, model)):
-                if masked(line_0) != masked(line_n):
-                    raise ViewError(f"model {number} differs from model 0 at line {index + 1}: "
-                                    f"{line_n.strip()!r} against {line_0.strip()!r}")
+        for row, models in enumerate(self.models):
+            for column, model in enumerate(models):
+                if len(model) != length:
+                    raise ViewError(f"model ({row}, {column}) has {len(model)} lines, the first {length}")
+                for index, (line_0, line_n) in enumerate(zip(self.base, model)):
+                    if masked(line_0) != masked(line_n):
+                        raise ViewError(f"model ({row}, {column}) differs from the first at line {index + 1}: "
+                                        f"{line_n.strip()!r} against {line_0.strip()!r}")
         units = [line for line in self.base if re.match(r"^\s*time_unit\s*:", line)]
         if len(units) != 1 or '"1ps"' not in units[0]:
             raise ViewError(f"time unit is not 1ps: {units}")
 
-    def merged_table(self, start, end, kind, pin=None, timing_type=None):
-        """Lines of one table of a timing group, merged over the slews."""
+    def constraint_table(self, start, end, pin, timing_type):
         indent, name, template = HEADER.match(self.base[start]).groups()
-        per_slew = [table_values(model, start, end) for model in self.models]
-        index_1 = per_slew[0][0]
-        if any(entry[0] != index_1 for entry in per_slew):
-            raise ViewError(f"table at line {start + 1} has different indices across the models")
+        if template != "scalar":
+            raise ViewError(f"constraint table at line {start + 1} is not scalar")
+        check = "hold" if timing_type.startswith(("hold", "removal")) else "setup"
+        edge = "rise" if name == "rise_constraint" else "fall"
+        offsets = None
+        if self.derates is not None and pin not in self.combinational_inputs:
+            offsets = self.derates.get((pin, edge, check))
+        rows = []
+        for clock_slew, models in zip(self.clock_slews, self.models):
+            row = []
+            for slew, model in zip(self.slews, models):
+                index_1, values = table_values(model, start, end)
+                if index_1 is not None or len(values) != 1:
+                    raise ViewError(f"constraint table at line {start + 1} is not scalar")
+                value = values[0]
+                if offsets is not None:
+                    if (clock_slew, slew) not in offsets:
+                        raise ViewError(f"no derate offset of {pin} ({edge} {check}) at {clock_slew}, {slew} ps")
+                    value += offsets[(clock_slew, slew)]
+                row.append(value)
+            rows.append(row)
+        self.counts["constraint tables"] += 1
+        if offsets is not None:
+            self.counts["derated tables"] += 1
         inner = indent + "  "
-        if kind == "constraint":
-            if template != "scalar" or index_1 is not None:
-                raise ViewError(f"constraint table at line {start + 1} is not scalar")
-            self.used_constraint = True
-            self.counts["constraint tables"] += 1
-            values = [float(entry[1]) for entry in per_slew]
-            check = "hold" if timing_type.startswith(("hold", "removal")) else "setup"
-            edge = "rise" if name == "rise_constraint" else "fall"
-            offsets = None
-            if self.derates is not None and pin not in self.combinational_inputs:
-                offsets = self.derates.get((pin, edge, check))
-            if offsets is not None:
-                missing = [slew for slew in self.slews if slew not in offsets]
-                if missing:
-                    raise ViewError(f"no derate offset of {pin} ({edge} {check}) at {missing} ps")
-                values = [value + offsets[slew] for value, slew in zip(values, self.slews)]
-                self.counts["derated tables"] += 1
-            return [f"{indent}{name}(view_slew_constraint) {{",
-                    f'{inner}index_1("{self.slew_index()}");',
-                    f'{inner}values("{", ".join(f"{value:.5f}" for value in values)}");',
-                    f"{indent}}}"]
-        self.counts["delay tables"] += 1
-        if index_1 is None:
-            self.used_delay = True
-            return [f"{indent}{name}(view_slew_delay) {{",
-                    f'{inner}index_1("{self.slew_index()}");',
-                    f'{inner}values("{", ".join(entry[1] for entry in per_slew)}");',
-                    f"{indent}}}"]
-        template_name = self.load_templates.setdefault(index_1, f"view_slew_load_{len(self.load_templates) + 1}")
-        rows = ", ".join(f'"{entry[1]}"' for entry in per_slew)
-        return [f"{indent}{name}({template_name}) {{",
-                f'{inner}index_1("{self.slew_index()}");',
-                f'{inner}index_2("{index_1}");',
-                f"{inner}values({rows});",
+        name_t = self.template("view_constraint", ("related_pin_transition", "constrained_pin_transition"),
+                               (self.index(self.clock_slews), self.index(self.slews)))
+        return [f"{indent}{name}({name_t}) {{",
+                f'{inner}index_1("{self.index(self.clock_slews)}");',
+                f'{inner}index_2("{self.index(self.slews)}");',
+                f"{inner}values({', '.join(chr(34) + figures(row) + chr(34) for row in rows)});",
                 f"{indent}}}"]
+
+    def load_table(self, start, end, rows, first_index, variable):
+        """A table of (first_index, load) with one row of figures per first index value."""
+        indent, name, _ = HEADER.match(self.base[start]).groups()
+        loads, _ = table_values(self.base, start, end)
+        inner = indent + "  "
+        if loads is None:
+            name_t = self.template(f"view_{variable}", (variable,), (self.index(first_index),))
+            return [f"{indent}{name}({name_t}) {{",
+                    f'{inner}index_1("{self.index(first_index)}");',
+                    f'{inner}values("{figures(row[0] for row in rows)}");',
+                    f"{indent}}}"]
+        signature = (variable, self.index(first_index), loads)
+        key = self.load_names.setdefault(signature, f"view_{variable}_load_{len(self.load_names) + 1}")
+        name_t = self.template(key, (variable, "total_output_net_capacitance"), (self.index(first_index), loads))
+        return [f"{indent}{name}({name_t}) {{",
+                f'{inner}index_1("{self.index(first_index)}");',
+                f'{inner}index_2("{loads}");',
+                f"{inner}values({', '.join(chr(34) + figures(row) + chr(34) for row in rows)});",
+                f"{indent}}}"]
+
+    def delay_table(self, start, end):
+        """Combinational arc: rows by input slew, from the models at the first clock slew."""
+        loads, _ = table_values(self.base, start, end)
+        rows = []
+        for model in self.models[0]:
+            index_1, values = table_values(model, start, end)
+            if index_1 != loads:
+                raise ViewError(f"table at line {start + 1} has different indices across the models")
+            rows.append(values)
+        self.counts["delay tables"] += 1
+        return self.load_table(start, end, rows, self.slews, "input_net_transition")
+
+    def clock_table(self, start, end, pin):
+        """Clock-to-output arc: rows by clock slew, latest or (with --early) earliest."""
+        name = HEADER.match(self.base[start]).group(2)
+        loads, _ = table_values(self.base, start, end)
+        if loads is None:
+            raise ViewError(f"clock arc table at line {start + 1} has no load index")
+        edge = "rise" if name in ("cell_rise", "rise_transition") else "fall"
+        column = 0 if name.startswith("cell") else 1
+        early = self.early.get((pin, edge)) if self.early is not None else None
+        rows = []
+        for clock_slew, models in zip(self.clock_slews, self.models):
+            if early is None:
+                index_1, values = table_values(models[0], start, end)
+                if index_1 != loads:
+                    raise ViewError(f"table at line {start + 1} has different indices across the models")
+                rows.append(values)
+                continue
+            row = []
+            for load in loads.split(","):
+                key = (clock_slew, round(float(load), 2))
+                if key not in early:
+                    raise ViewError(f"no earliest arrival of {pin} ({edge}) at {clock_slew} ps, {load.strip()} fF")
+                row.append(early[key][column])
+            rows.append(row)
+        self.counts["clock arc tables"] += 1
+        if early is not None:
+            self.counts["early tables"] += 1
+        return self.load_table(start, end, rows, self.clock_slews, "input_net_transition"), early is not None
 
     def timing_group(self, start, end, pin):
         """Lines of the timing group self.base[start:end+1] of pin."""
@@ -173,96 +243,52 @@ class Merger:
                 attributes[match.group(1)] = quoted(match.group(2))
         timing_type = attributes.get("timing_type", "combinational")
         related = attributes.get("related_pin")
-        kind = None
         if CONSTRAINT_TYPES.match(timing_type) and pin not in self.clocks:
-            kind = "constraint"
+            kind, tables = "constraint", CONSTRAINT_TABLES
         elif timing_type in COMBINATIONAL_TYPES and related and related not in self.clocks:
             if " " in related:
                 raise ViewError(f"timing group at line {start + 1} has several related pins: {related}")
-            kind = "delay"
-        if kind is None and self.early is not None and timing_type in CLOCK_ARC_TYPES:
-            return self.early_group(start, end, pin)
-        if kind is None:
+            kind, tables = "delay", DELAY_TABLES
+        elif timing_type in CLOCK_ARC_TYPES and related in self.clocks:
+            kind, tables = "clock", DELAY_TABLES
+        else:
             return self.base[start:end + 1]
-        tables = CONSTRAINT_TABLES if kind == "constraint" else DELAY_TABLES
         out = [self.base[start]]
+        early_found = False
         index = start + 1
         while index < end:
             header = HEADER.match(self.base[index])
             if header:
                 table_end = block_end(self.base, index)
-                if header.group(2) in tables:
-                    out.extend(self.merged_table(index, table_end, kind, pin, timing_type))
-                else:
+                if header.group(2) not in tables:
                     raise ViewError(f"unexpected group {header.group(2)} in a {timing_type} arc "
                                     f"at line {index + 1}")
+                if kind == "constraint":
+                    out.extend(self.constraint_table(index, table_end, pin, timing_type))
+                elif kind == "delay":
+                    out.extend(self.delay_table(index, table_end))
+                else:
+                    lines, found = self.clock_table(index, table_end, pin)
+                    out.extend(lines)
+                    early_found = early_found or found
                 index = table_end + 1
                 continue
             out.append(self.base[index])
             index += 1
         out.append(self.base[end])
-        return out
-
-    def early_group(self, start, end, pin):
-        """Clock-to-output arc of pin with the earliest arrivals and slews."""
-        out = []
-        index = start
-        found = 0
-        while index <= end:
-            header = HEADER.match(self.base[index])
-            if index > start and header:
-                table_end = block_end(self.base, index)
-                name = header.group(2)
-                edge = "rise" if name in ("cell_rise", "rise_transition") else "fall"
-                figures = self.early.get((pin, edge))
-                if name not in DELAY_TABLES:
-                    raise ViewError(f"unexpected group {name} in a clock arc at line {index + 1}")
-                if figures is None:
-                    out.extend(self.base[index:table_end + 1])
-                else:
-                    index_1, _ = table_values(self.base, index, table_end)
-                    if index_1 is None:
-                        raise ViewError(f"clock arc table at line {index + 1} has no load index")
-                    column = 0 if name.startswith("cell") else 1
-                    values = []
-                    for load in index_1.split(","):
-                        key = round(float(load), 2)
-                        if key not in figures:
-                            raise ViewError(f"no earliest arrival of {pin} ({edge}) at {load.strip()} fF")
-                        values.append(f"{figures[key][column]:.5f}")
-                    inner = header.group(1) + "  "
-                    out += [self.base[index], f'{inner}index_1("{index_1}");',
-                            f'{inner}values("{",".join(values)}");', self.base[table_end]]
-                    found += 1
-                index = table_end + 1
-                continue
-            out.append(self.base[index])
-            index += 1
-        if found:
-            self.counts["early tables"] += found
-        else:
+        if kind == "clock" and self.early is not None and not early_found:
             self.counts["clock arcs without an early arrival"] += 1
         return out
 
     def templates(self, indent):
         lines = []
-        if self.used_constraint:
-            lines += [f"{indent}lu_table_template(view_slew_constraint) {{",
-                      f"{indent}  variable_1 : constrained_pin_transition;",
-                      f'{indent}  index_1("{self.slew_index()}");',
-                      f"{indent}}}"]
-        if self.used_delay:
-            lines += [f"{indent}lu_table_template(view_slew_delay) {{",
-                      f"{indent}  variable_1 : input_net_transition;",
-                      f'{indent}  index_1("{self.slew_index()}");',
-                      f"{indent}}}"]
-        for loads, name in self.load_templates.items():
-            lines += [f"{indent}lu_table_template({name}) {{",
-                      f"{indent}  variable_1 : input_net_transition;",
-                      f"{indent}  variable_2 : total_output_net_capacitance;",
-                      f'{indent}  index_1("{self.slew_index()}");',
-                      f'{indent}  index_2("{loads}");',
-                      f"{indent}}}"]
+        for name, (variables, indices) in self.templates_used.items():
+            lines.append(f"{indent}lu_table_template({name}) {{")
+            for number, variable in enumerate(variables, start=1):
+                lines.append(f"{indent}  variable_{number} : {variable};")
+            for number, values in enumerate(indices, start=1):
+                lines.append(f'{indent}  index_{number}("{values}");')
+            lines.append(f"{indent}}}")
         return lines
 
     def find_combinational_inputs(self):
@@ -297,78 +323,89 @@ class Merger:
             if header and header.group(2) == "cell" and cell_line is None:
                 cell_line = len(body)
             body.append(line)
-            if (pin is not None and pin not in self.clocks
-                    and re.match(r"^\s*direction\s*:\s*input\s*;", line)
-                    and HEADER.match(self.base[index - 1]) and HEADER.match(self.base[index - 1]).group(2) == "pin"):
+            previous = HEADER.match(self.base[index - 1]) if index else None
+            if (pin is not None and re.match(r"^\s*direction\s*:\s*input\s*;", line)
+                    and previous and previous.group(2) == "pin"):
                 indent = re.match(r"^(\s*)", line).group(1)
-                body.append(f"{indent}max_transition : {self.slews[-1]:g};")
+                limit = self.clock_slews[-1] if pin in self.clocks else self.slews[-1]
+                body.append(f"{indent}max_transition : {limit:g};")
                 self.counts["limited pins"] += 1
             index += 1
         if cell_line is None:
             raise ViewError("no cell group")
-        indent = re.match(r"^(\s*)", body[cell_line]).group(1)
         if self.counts["constraint tables"] == 0:
             raise ViewError("no data input constraint was found")
+        indent = re.match(r"^(\s*)", body[cell_line]).group(1)
         return body[:cell_line] + self.templates(indent) + body[cell_line:]
 
 
-def read_early(path):
-    """Earliest arrival and slew by (pin, edge) and load, from write_views.tcl."""
-    early = {}
+def read_csv(path, header, parse):
+    table = {}
     with open(path, encoding="utf-8") as handle:
-        header = handle.readline().strip()
-        if header != "pin,edge,load,arrival,slew":
-            raise ViewError(f"{path}: unexpected header {header!r}")
+        first = handle.readline().strip()
+        if first != header:
+            raise ViewError(f"{path}: unexpected header {first!r}")
         for number, line in enumerate(handle, start=2):
             fields = line.strip().split(",")
-            if len(fields) != 5 or fields[1] not in ("rise", "fall"):
-                raise ViewError(f"{path} line {number}: cannot read {line.strip()!r}")
-            pin, edge, load, arrival, slew = fields
-            early.setdefault((pin, edge), {})[round(float(load), 2)] = (float(arrival), float(slew))
-    if not early:
-        raise ViewError(f"{path} holds no arrival")
-    return early
+            try:
+                key, subkey, value = parse(fields)
+            except (ValueError, IndexError) as error:
+                raise ViewError(f"{path} line {number}: cannot read {line.strip()!r}") from error
+            table.setdefault(key, {})[subkey] = value
+    if not table:
+        raise ViewError(f"{path} holds no line")
+    return table
 
 
-def read_derates(path):
-    """Constraint offsets by (pin, edge, check) and slew, from write_views.tcl."""
-    derates = {}
-    with open(path, encoding="utf-8") as handle:
-        header = handle.readline().strip()
-        if header != "pin,edge,check,slew,offset":
-            raise ViewError(f"{path}: unexpected header {header!r}")
-        for number, line in enumerate(handle, start=2):
-            fields = line.strip().split(",")
-            if len(fields) != 5 or fields[1] not in ("rise", "fall") or fields[2] not in ("setup", "hold"):
-                raise ViewError(f"{path} line {number}: cannot read {line.strip()!r}")
-            pin, edge, check, slew, offset = fields
-            derates.setdefault((pin, edge, check), {})[float(slew)] = float(offset)
-    if not derates:
-        raise ViewError(f"{path} holds no offset")
-    return derates
+def parse_early(fields):
+    pin, edge, clock_slew, load, arrival, slew = fields
+    if edge not in ("rise", "fall"):
+        raise ValueError(edge)
+    return (pin, edge), (float(clock_slew), round(float(load), 2)), (float(arrival), float(slew))
+
+
+def parse_derate(fields):
+    pin, edge, check, clock_slew, slew, offset = fields
+    if edge not in ("rise", "fall") or check not in ("setup", "hold"):
+        raise ValueError(edge)
+    return (pin, edge, check), (float(clock_slew), float(slew)), float(offset)
+
+
+def slew_list(text, name):
+    slews = [float(value) for value in text.split(",")]
+    if any(later <= earlier for earlier, later in zip(slews, slews[1:])):
+        raise ViewError(f"{name} do not rise: {slews}")
+    return slews
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--slews", required=True, help="input slews in ps, comma-separated, rising")
+    parser.add_argument("--clock-slews", required=True, help="clock pin slews in ps, comma-separated, rising")
+    parser.add_argument("--slews", required=True, help="data input slews in ps, comma-separated, rising")
     parser.add_argument("--out", required=True)
     parser.add_argument("--early")
     parser.add_argument("--derates")
     parser.add_argument("models", nargs="+")
     args = parser.parse_args()
-    slews = [float(value) for value in args.slews.split(",")]
     try:
-        if len(slews) != len(args.models) or len(slews) < 2:
-            raise ViewError(f"{len(slews)} slews for {len(args.models)} models (at least two of each)")
-        if any(later <= earlier for earlier, later in zip(slews, slews[1:])):
-            raise ViewError(f"slews do not rise: {slews}")
+        clock_slews = slew_list(args.clock_slews, "clock slews")
+        slews = slew_list(args.slews, "slews")
+        if len(slews) < 2 or len(clock_slews) < 2 or len(args.models) != len(slews) * len(clock_slews):
+            raise ViewError(f"{len(args.models)} models for {len(clock_slews)} clock slews and "
+                            f"{len(slews)} slews (at least two of each)")
         models = []
-        for path in args.models:
-            with open(path, encoding="utf-8") as handle:
-                models.append(handle.read().split("\n"))
-        early = read_early(args.early) if args.early else None
-        derates = read_derates(args.derates) if args.derates else None
-        merger = Merger(slews, models, early, derates)
+        for row in range(len(clock_slews)):
+            models.append([])
+            for path in args.models[row * len(slews):(row + 1) * len(slews)]:
+                with open(path, encoding="utf-8") as handle:
+                    models[-1].append(handle.read().split("\n"))
+        early = None
+        if args.early:
+            early = read_csv(args.early, "pin,edge,clock_slew,load,arrival,slew", parse_early)
+        derates = None
+        if args.derates:
+            derates = read_csv(args.derates, "pin,edge,check,clock_slew,slew,offset", parse_derate)
+        merger = Merger(clock_slews, slews, models, early, derates)
         lines = merger.merge()
     except (ViewError, OSError, ValueError) as error:
         print(f"view_tables: ERROR: {error}", file=sys.stderr)
@@ -376,7 +413,8 @@ def main():
     with open(args.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines))
     counts = ", ".join(f"{value} {name}" for name, value in merger.counts.items())
-    print(f"view_tables: {args.out}: {counts}; slews {merger.slew_index()} ps")
+    print(f"view_tables: {args.out}: {counts}; clock slews {merger.index(clock_slews)} ps, "
+          f"data slews {merger.index(slews)} ps")
     return 0
 
 
