@@ -54,7 +54,9 @@ library name at all corners, and only one corner can be loaded at a time. They d
 VDD and VSS as plain input pins.
 
 The setup, hold and combinational arcs of a data input are tables of that input's slew
-from 0 to 320 ps, and each data input carries a max_transition of 320 ps. Setup and hold
+from 0 to 320 ps, and each data input carries a max_transition of 320 ps. Setup, hold
+and clock-to-output arcs are also tables of the clock pin's slew from 0 to 160 ps, and
+the clock pin carries a max_transition of 160 ps. Setup and hold
 include the level's 5% derates. Clock-to-output and combinational delays are written
 without derates, because the user's timer derates them. The clock-to-output arcs give
 the latest arrival in the slow and typical views and the earliest in the fast view, so

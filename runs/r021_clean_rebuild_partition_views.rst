@@ -96,6 +96,18 @@ d. Earliest arrival. The model's clock-to-output arc is the latest arrival, and 
    slow and typical views keep the latest arrival. The combinational arc of the bank
    (``rst_n`` to ``dat_in_ready``) keeps the latest delay in all views.
 
+e. Clock pin slew. The models took the partition's clock pin at an ideal edge. On
+   the routed bank alone, the setup slack of ``wake`` into the root clock gate falls
+   by 16.6 ps when the clock edge at the pin slows from 0 to 80 ps, because the clock
+   gate's setup time grows with its clock slew. After the top of section 5 had been
+   built, the views were extended (commit b4b5140): the models are written at clock
+   pin slews of 0, 40, 80 and 160 ps as well, setup and hold become tables of both
+   slews, and the clock-to-output arcs tables of the clock slew and the load. Each
+   clock pin carries ``max_transition`` 160 ps. On the small block below, with clock
+   slews of 30 and 90 ps, the views agreed with the netlist within 1.2 ps on the
+   optimistic side, and up to 5.4 ps on the pessimistic side between table points.
+   The bank's fast view took 3 min 46 s to write.
+
 The merged views were compared with the netlist of a small block (an input through a
 buffer into a flop, a flop to an output, and two combinational arcs), inside a wrapper
 with 5% derates and input slews of 20, 100 and 250 ps. The setup and hold of the data
@@ -151,9 +163,9 @@ The worst flat setup paths now run from the ring stop's lane registers through t
 banks' ``wake`` inputs into their root clock gates. There the top alone still reads
 34 to 41 ps more than the flat design (+41.3 against +7.3 ps). The views take the
 partition's clock pin at an ideal edge, while the top drives it with a slew, and the
-root clock gate is the first cell behind that pin. This was not traced further in this
-run. Bank 3's ``snp_out`` hold paths now read 4 ps lower at the top alone than in the
-flat design (+11.6 against +15.5 ps), where r020 read them 13 to 18 ps higher.
+root clock gate is the first cell behind that pin. On the bank alone this accounts for
+16.6 ps (fault e of section 4, which this top does not include). Bank 3's ``snp_out``
+hold paths now read 4 ps lower at the top alone than in the flat design (+11.6 against +15.5 ps), where r020 read them 13 to 18 ps higher.
 
 ROUTEDRESULTS
 

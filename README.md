@@ -70,7 +70,7 @@ and the fast corner (hold) with 5% OCV.
 Done in run r021 (`runs/r021_clean_rebuild_partition_views.rst`):
 
 - On a new machine with an empty build folder, `make signoff` could not start: ORFS under a parallel make asked for `2_1_floorplan.sdc` before writing it. ORFS now runs with `-j1`. Both partitions were then rebuilt from the committed files and ended SIGNOFF PASS with exactly the figures of r016 (`runs/signoff.csv` unchanged); their scan shift checks passed again.
-- The partitions' timing views had four faults, each found by timing a block through its view and its netlist: one input slew for all constraints, a 10 fF load added to every output, no derates on setup and hold, and the latest clock-to-output arrival in the fast view. The views are now merged from models at five input slews (`flow/scripts/view_tables.py`), with derate offsets on setup and hold and the earliest arrivals in the fast view. On a small block they match the netlist within 0.33 ps.
+- The partitions' timing views had four faults, each found by timing a block through its view and its netlist: one input slew for all constraints, a 10 fF load added to every output, no derates on setup and hold, and the latest clock-to-output arrival in the fast view. The views are now merged from models at five input slews (`flow/scripts/view_tables.py`), with derate offsets on setup and hold and the earliest arrivals in the fast view. On a small block they match the netlist within 0.33 ps. A fifth fault, the clock pin taken at an ideal edge, was corrected after the top was built (tables of the clock slew as well, within 1.2 ps on the small block).
 - On the corrected views the flat check passed at the top's global route (setup +7.3 ps, hold +2.4 ps), where the routed tops of r019 and r020 read -111.5 and -107.1 ps.
 - CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 9 min 56 s on twelve CPUs (commit 15857fc).
 
@@ -120,7 +120,7 @@ Open:
 
 - The top's setup: -7.9 ps on 2 endpoints, from the core reset synchronizer through bank 1's `dat_in_ready` to a clock gate's enable, with five attempts recorded (r017 to r020).
 - 13 pins over the slew limit at SS on long wires that a partition output or an input port drives (worst 0.446 ns against 0.32 ns).
-- Flat timing on a routed top: it passed at the global route of r021 with estimated parasitics, but the top routed on the corrected views has no repair round, swaps or sign-off yet. The top alone still reads the banks' `wake` paths into their root clock gates 34 to 41 ps better than the flat design; the views take the partitions' clock pins at an ideal edge, which is the next suspect.
+- Flat timing on a routed top: it passed at the global route of r021 with estimated parasitics, but the top routed on the corrected views has no repair round, swaps or sign-off yet. The top alone still reads the banks' `wake` paths into their root clock gates 34 to 41 ps better than the flat design; the views took the partitions' clock pins at an ideal edge, which on the bank alone accounts for 16.6 ps of it. The views now also price the clock pin's slew (commit b4b5140), after the top of r021 was built.
 - The top's figures in the target table are those of r020, built on the earlier partition views. The corrected views are stricter on setup into the partitions, and the top's global route of r021 read -32.6 ps on the flow's estimate after its repairs.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
