@@ -167,19 +167,43 @@ root clock gate is the first cell behind that pin. On the bank alone this accoun
 16.6 ps (fault e of section 4, which this top does not include). Bank 3's ``snp_out``
 hold paths now read 4 ps lower at the top alone than in the flat design (+11.6 against +15.5 ps), where r020 read them 13 to 18 ps higher.
 
-ROUTEDRESULTS
+The detailed route of this top ended at 0 violations after 8 passes (27,490, 6,850,
+5,920, 339, 39, 2, 2, 0) in 38 min 50 s at fourteen threads, with a peak of 35.3 GB.
+The final stage merged the partitions' GDS. The sign-off command was run on this routed
+database (variant base) with the slack, electrical, clocks and routing groups only
+(``-D variant=base``, eleven threads, separate output folder):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.11848 ns (at least 0), u_data_route.lookup_tid[3]$_DFFE_PP_/QN
+   to u_ring_stop/dat_ej_cw_ready; 41 of 14431 endpoints miss, by 0.8632 ns in all
+   fail hold/func/FF: -0.00281 ns (at least 0), u_data_route.head_data[282]$_DFFE_PP_/QN
+   to u_data_route.bank_in_data[26]$_DFFE_PP_/D; 2 of 14456 endpoints miss
+   fail slew/func/SS: 152 pins over; worst _36289_/A1 0.5171 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed
+
+The flat check on the routed top read setup -109.6 ps and hold -2.8 ps, with the top
+alone at -118.5 ps and -2.8 ps on the same paths. The views and the flat design now
+agree within 9 ps, and the top alone is the more pessimistic of the two, where r020
+differed by 99 ps the other way. The misses are the top's own. The worst setup paths
+run from the top's ``lookup_tid`` registers into the ring stop's ``dat_ej_cw_ready``
+input, which the flow's global route estimate read at -26.6 ps. That gap between the
+estimate and the extraction on this path was not traced in this run. The routed base of
+r019 read -32.6 ps and 258 slew pins before its repair round.
 
 6 CI
 ====
 
 A dry run of ``.ci/run`` on a clean clone of commit 15857fc with an empty HOME passed
 12 of 12 checks in 9 min 56 s, pinned to twelve CPUs while the top's global route ran.
+A second dry run on commit 80591cd, pinned to six CPUs beside the top's detailed route,
+passed 12 of 12 in 13 min 14 s.
 
 7 Not run
 =========
 
-The top's post-route repair round, its threshold swaps, its whole sign-off run, the
-hand-off views and the project checks other than flat timing were not run on this
-layout. The top's own Liberty view (``make top-abstract``) is written by the same
+The top's post-route repair round, threshold swaps, whole sign-off run, the hand-off views and the project checks other
+than flat timing were not run on this layout. The top must be built again from
+synthesis on the views with fault (e) corrected. The top's own Liberty view (``make top-abstract``) is written by the same
 script; it sets one clock on every input for the derate offsets, which serves the
 top's related clocks, and it was not written in this run.

@@ -36,8 +36,9 @@ groups, and the sign-off row is the whole sign-off run of the top's final varian
 repair round followed by threshold swaps in place).
 In r021 the partitions' rows are their whole sign-off runs after a build from an empty
 folder, and the top's row is its global route on the partitions' new timing views, with
-timing after the repairs that follow it on the router's estimate. The flat row is the
-flat check on that global route database.
+timing after the repairs that follow it on the router's estimate, and the flat rows
+are the flat check on that database and on the routed top. The routed row is the
+sign-off command's slack group on the routed top before any repair round.
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -94,6 +95,8 @@ r021  ssp_bank          sign-off      +12.4     0          +2.4      0          
 r021  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
 r021  ssp_top           global route  -32.6     -0.08      +11.2     15         n/a   see record
 r021  all               flat, est.    +7.3      0          +2.4      n/a        n/a   see record
+r021  ssp_top           routed        -118.5    -0.86      -2.8      15         0     see record
+r021  all               flat, routed  -109.6    -23.60     -2.8      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records

@@ -23,7 +23,10 @@ and the die area goal are open. The own flat timing check fails on it (setup -10
 hold -2.1 ps). Run r021 found the cause in the partitions' timing views and corrected
 them. The top was placed and globally routed again on the new views, and the flat check
 passed on that database (setup +7.3 ps, hold +2.4 ps, with the top's parasitics
-estimated). Its route, repair round and sign-off were not finished in that run.
+estimated). Routed to 0 violations but before any repair round, that top reads setup
+-118.5 ps into the ring stop's `dat_ej_cw_ready` and 152 slew pins in sign-off's slack
+and electrical groups; the flat check (-109.6 ps) now agrees with the top alone within
+9 ps.
 Every miss is listed in `signoff/pending` and in the specification, section 14. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
@@ -44,7 +47,7 @@ and the fast corner (hold) with 5% OCV.
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS, the same figures again in r021); top -7.9 ps on 2 endpoints in func mode and +4.51 ns in shift mode, in its whole sign-off run (open) | bank, ring stop r016, r021; top r020 | 64b6a5d; this record |
 | Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +8.2 ps in func and shift mode (+19.3 ps at TT) | bank, ring stop r016; top r020 | 64b6a5d; this record |
-| Flat timing across both levels | WNS >= 0 | setup -107.1 ps and hold -2.1 ps (both open) with every level routed on the earlier partition views, which priced neither input slew nor derates (r020); setup +7.3 ps and hold +2.4 ps at the global route of the top rebuilt on the corrected views, with the top's parasitics estimated (r021) | r020; r021 | this record |
+| Flat timing across both levels | WNS >= 0 | setup -107.1 ps and hold -2.1 ps (both open) with every level routed on the earlier partition views, which priced neither input slew nor derates (r020); setup +7.3 ps and hold +2.4 ps at the global route of the top rebuilt on the corrected views, with the top's parasitics estimated; -109.6 and -2.8 ps on that top routed, before its repair round, with the top alone within 9 ps (r021) | r020; r021 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
 | Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 40.7 ps at SS (sign-off clocks checks); top clock slew under 60 ps at every clock pin at TT | r016; r020 | 64b6a5d; this record |
@@ -71,8 +74,8 @@ Done in run r021 (`runs/r021_clean_rebuild_partition_views.rst`):
 
 - On a new machine with an empty build folder, `make signoff` could not start: ORFS under a parallel make asked for `2_1_floorplan.sdc` before writing it. ORFS now runs with `-j1`. Both partitions were then rebuilt from the committed files and ended SIGNOFF PASS with exactly the figures of r016 (`runs/signoff.csv` unchanged); their scan shift checks passed again.
 - The partitions' timing views had four faults, each found by timing a block through its view and its netlist: one input slew for all constraints, a 10 fF load added to every output, no derates on setup and hold, and the latest clock-to-output arrival in the fast view. The views are now merged from models at five input slews (`flow/scripts/view_tables.py`), with derate offsets on setup and hold and the earliest arrivals in the fast view. On a small block they match the netlist within 0.33 ps. A fifth fault, the clock pin taken at an ideal edge, was corrected after the top was built (tables of the clock slew as well, within 1.2 ps on the small block).
-- On the corrected views the flat check passed at the top's global route (setup +7.3 ps, hold +2.4 ps), where the routed tops of r019 and r020 read -111.5 and -107.1 ps.
-- CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 9 min 56 s on twelve CPUs (commit 15857fc).
+- On the corrected views the flat check passed at the top's global route (setup +7.3 ps, hold +2.4 ps). The routed top (0 router violations in 38 min 50 s at fourteen threads) reads -109.6 ps flat and -118.5 ps alone before its repair round: the views now agree with the flat design, and the miss is the top's own, on its path into the ring stop's `dat_ej_cw_ready`.
+- CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 9 min 56 s on twelve CPUs (commit 15857fc), and in 13 min 14 s on six CPUs beside the top's route (commit 80591cd).
 
 Done in run r020 (`runs/r020_top_repair_round_swaps.rst`):
 
@@ -120,7 +123,7 @@ Open:
 
 - The top's setup: -7.9 ps on 2 endpoints, from the core reset synchronizer through bank 1's `dat_in_ready` to a clock gate's enable, with five attempts recorded (r017 to r020).
 - 13 pins over the slew limit at SS on long wires that a partition output or an input port drives (worst 0.446 ns against 0.32 ns).
-- Flat timing on a routed top: it passed at the global route of r021 with estimated parasitics, but the top routed on the corrected views has no repair round, swaps or sign-off yet. The top alone still reads the banks' `wake` paths into their root clock gates 34 to 41 ps better than the flat design; the views took the partitions' clock pins at an ideal edge, which on the bank alone accounts for 16.6 ps of it. The views now also price the clock pin's slew (commit b4b5140), after the top of r021 was built.
+- Flat timing on a routed top: it passed at the global route of r021 with estimated parasitics; the top routed on the corrected views reads -109.6 ps flat (-118.5 ps alone) and -2.8 ps hold before any repair round, swaps or whole sign-off run. Its global route estimate read that path at -26.6 ps; the gap was not traced. The top alone still reads the banks' `wake` paths into their root clock gates 34 to 41 ps better than the flat design; the views took the partitions' clock pins at an ideal edge, which on the bank alone accounts for 16.6 ps of it. The views now also price the clock pin's slew (commit b4b5140), after the top of r021 was built.
 - The top's figures in the target table are those of r020, built on the earlier partition views. The corrected views are stricter on setup into the partitions, and the top's global route of r021 read -32.6 ps on the flow's estimate after its repairs.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
