@@ -390,8 +390,11 @@ foreach port $ports {
 # size drivers down after repair_design has passed their slews, so slew and
 # capacitance are repaired once more at the end.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Buffer removal merges two nets, and the incremental global route lost
+# track of a net that repair_design had just made (GRT-0013 on the top of
+# run r021), so this round keeps every buffer.
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set repaired [figures]

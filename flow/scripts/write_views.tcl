@@ -86,7 +86,21 @@ proc input_slacks {ports} {
   return $slacks
 }
 
-set_input_delay 0 -clock [lindex [all_clocks] 0] $data_ports
+# Each input keeps the clock of its budget. An input delay that names a
+# register's clock pin can be replaced only with the same clock, so the
+# clocks are tried in turn; an input without a budget takes the first clock.
+foreach port $data_ports {
+  set placed 0
+  foreach clock [all_clocks] {
+    if {![catch {set_input_delay 0 -clock $clock $port}]} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "write_views: no clock takes the input delay of [get_full_name $port]"
+  }
+}
 set derated {}
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew $clock_ports
