@@ -184,6 +184,23 @@ top-swap: top-eco
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_SWAP_RESULTS)/scan_chains.txt
 	@$(call top_commit_stamp,$(TOP_SWAP_RESULTS)/6_final.odb,$(TOP_SWAP_RESULTS)/commit_final.txt)
 
+# Route again the nets at the repair round's last router markers, with every
+# cell and every other wire kept, written as the variant fix (run r022: two
+# M2 spacing markers beside macro obstructions that 13 passes of the round's
+# detailed route left).
+TOP_FIX_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/fix
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/ssp_top/eco
+
+.PHONY: top-fix
+top-fix: top-swap
+	$(call top_orfs,FLOW_VARIANT=fix run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_fix.tcl \
+	  RUN_LOG_NAME_STEM=6_route_fix FIX_DB=$(TOP_SWAP_RESULTS)/6_final.odb \
+	  FIX_DRC_REPORT=$(TOP_ECO_REPORTS)/6_route_eco_drc.rpt FIX_HALO=1.0)
+	$(call top_orfs,FLOW_VARIANT=fix do-6_report do-gds)
+	cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_FIX_RESULTS)/scan_chains.txt
+	@$(call top_commit_stamp,$(TOP_FIX_RESULTS)/6_final.odb,$(TOP_FIX_RESULTS)/commit_final.txt)
+
 # The sign-off configuration's feed points must be those of this floorplan's
 # bumps (make top-power-sources writes them in).
 .PHONY: top-power-sources top-power-check

@@ -7,10 +7,11 @@ design   = "designs/ssp_top.json"
 patience = 3
 
 # The final variant of the top (flow/variants.mk): base, eco after the
-# post-route repair round, or swap after the threshold swaps in place that
-# follow it.
+# post-route repair round, swap after the threshold swaps in place that
+# follow it, or fix after the nets at the round's last router markers are
+# routed again.
 [vars]
-variant = "swap"
+variant = "fix"
 
 [files]
 synth = "build/ssp_top/results/asap7/ssp_top/base/1_2_yosys.v"
