@@ -1177,23 +1177,27 @@ die area                                  10.2       outline goal of 78,000 um2 
                                                      r016 and r017 (17,425 after five rounds with
                                                      the fence rule of run r017)
 ready paths of the data streams           12.2       the read data and LLC request arbiters are
-                                                     fenced below the ring stop (run r019); the
-                                                     worst top path (-7.9 ps, run r020) runs
-                                                     from the core reset synchronizer through
-                                                     bank 1's dat_in_ready to a clock gate
+                                                     fenced below the ring stop (run r019); on
+                                                     views that price the partitions' inputs
+                                                     fully (run r022) the worst top paths run
+                                                     from the ring stop's lane registers through
+                                                     a bank's wake into its root clock gate
+                                                     (-52.7 ps) and from the core reset
+                                                     synchronizer through bank 0's dat_in_ready
+                                                     and the same-cycle ready into the ring
+                                                     stop (-46.1 ps)
 routing and sign-off                      13         bank and ring stop signed off (SIGNOFF PASS,
                                                      run r016); the top's final variant (run
-                                                     r020: repair round routed again from its
-                                                     guides, then threshold swaps in place) has
-                                                     0 router violations and passes LVS; its
-                                                     whole sign-off run leaves setup -7.9 ps on
-                                                     2 endpoints and 13 slew pins open
-flat timing                               13         setup -107.1 ps and hold -2.1 ps with
-                                                     every level routed on the earlier partition
-                                                     views (run r020); with the views corrected
-                                                     for input slew, derates, output load and
-                                                     the earliest arrival, +7.3 ps and +2.4 ps
-                                                     at the top's global route with estimated
-                                                     parasitics (run r021); not yet judged on a
-                                                     top routed on the corrected views
+                                                     r022: repair round, threshold swaps in
+                                                     place, two nets routed again) has 0 router
+                                                     violations and passes the routing check;
+                                                     setup -52.7 ps on 3 endpoints, 39 slew pins
+                                                     and one clock pin at 146.9 ps of slew at
+                                                     TT are open; its whole sign-off run was not
+                                                     repeated on this layout
+flat timing                               13         setup -52.0 ps and hold +2.1 ps (passed)
+                                                     with every level routed on the corrected
+                                                     views (run r022), within 4 ps of the top
+                                                     alone; the setup misses are budgets between
+                                                     the levels
 ========================================= ========== ===============================================

@@ -39,6 +39,11 @@ folder, and the top's row is its global route on the partitions' new timing view
 timing after the repairs that follow it on the router's estimate, and the flat rows
 are the flat check on that database and on the routed top. The routed row is the
 sign-off command's slack group on the routed top before any repair round.
+In r022 the top was rebuilt on the views with the clock pin slew: its global route row
+gives timing after the repairs that follow it on the router's estimate, the routed row
+the flow's own report before the repair round, the sign-off row the slack, electrical,
+clocks and routing groups on the final variant (repair round, threshold swaps, two nets
+routed again), and the flat row the flat check on that variant.
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -97,6 +102,10 @@ r021  ssp_top           global route  -32.6     -0.08      +11.2     15         
 r021  all               flat, est.    +7.3      0          +2.4      n/a        n/a   see record
 r021  ssp_top           routed        -118.5    -0.86      -2.8      15         0     see record
 r021  all               flat, routed  -109.6    -23.60     -2.8      n/a        n/a   see record
+r022  ssp_top           global route  -14.3     -0.03      +8.0      9          n/a   see record
+r022  ssp_top           routed        -80.6     -2.47      -9.7      9          0     see record
+r022  ssp_top           sign-off      -52.7     -0.12      +2.6      9          0     6960.7
+r022  all               flat, routed  -52.0     -6.17      +2.1      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records

@@ -8,25 +8,24 @@ integrated thermal sensor. The design has three levels: a ring stop partition, a
 partition placed four times, and the top with dispatch, acknowledge merge, LLC port,
 AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM macros.
 
-![Top, routed with the partitions in place (run r020, final variant)](runs/ssp_top_routed.png)
+![Top, routed with the partitions in place (run r022, final variant)](runs/ssp_top_routed.png)
 
 **The design is not signed off.** Both partitions are: the bank and the ring stop
 ended SIGNOFF PASS in their whole sign-off runs of run r016, and again in run r021,
 rebuilt from an empty build folder on a new machine with exactly the recorded figures.
 The top is routed on these partitions on a 91,448 um2 die
-(the outline goal of 78,000 um2 stays open). Its final variant (run r020) is the routed
-top of r019 after a post-route repair round, which routed every net again from the
-global route's guides, and a round of threshold swaps in place. Its whole sign-off run
-ended SIGNOFF OPEN: 26 checks passed (drc, lvs, routing, ir, gatesim, equiv, clocks and
-the bench among them), and setup -7.9 ps on 2 endpoints, 13 pins over the slew limit
-and the die area goal are open. The own flat timing check fails on it (setup -107.1 ps,
-hold -2.1 ps). Run r021 found the cause in the partitions' timing views and corrected
-them. The top was placed and globally routed again on the new views, and the flat check
-passed on that database (setup +7.3 ps, hold +2.4 ps, with the top's parasitics
-estimated). Routed to 0 violations but before any repair round, that top reads setup
--118.5 ps into the ring stop's `dat_ej_cw_ready` and 152 slew pins in sign-off's slack
-and electrical groups; the flat check (-109.6 ps) now agrees with the top alone within
-9 ps.
+(the outline goal of 78,000 um2 stays open). Run r021 found four faults in the
+partitions' timing views and r022 a fifth (the clock pin's slew), all corrected; the top
+figures of r020 were made on the faulty views, which hid the budgets between the
+levels. In run r022 the top was built again from synthesis on the corrected views,
+routed to 0 violations, taken through its post-route repair round, threshold swaps in
+place and a route of the two nets at the round's last router markers (its final
+variant). Sign-off's slack, electrical, clocks and routing groups on it read setup
+-52.7 ps on 3 endpoints, hold met in both modes at every corner (+2.6 ps at FF), 39
+pins over the slew limit at SS, one clock pin at 146.9 ps of slew at TT (limit 60 ps),
+and routing passed. The own flat timing check now agrees with the top alone within
+4 ps (setup -52.0 ps, hold +2.1 ps, passed). The whole sign-off run was not repeated on
+this layout.
 Every miss is listed in `signoff/pending` and in the specification, section 14. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
@@ -45,30 +44,38 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS, the same figures again in r021); top -7.9 ps on 2 endpoints in func mode and +4.51 ns in shift mode, in its whole sign-off run (open) | bank, ring stop r016, r021; top r020 | 64b6a5d; this record |
-| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +8.2 ps in func and shift mode (+19.3 ps at TT) | bank, ring stop r016; top r020 | 64b6a5d; this record |
-| Flat timing across both levels | WNS >= 0 | setup -107.1 ps and hold -2.1 ps (both open) with every level routed on the earlier partition views, which priced neither input slew nor derates (r020); setup +7.3 ps and hold +2.4 ps at the global route of the top rebuilt on the corrected views, with the top's parasitics estimated; -109.6 and -2.8 ps on that top routed, before its repair round, with the top alone within 9 ps (r021) | r020; r021 | this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS, the same figures again in r021); top -52.7 ps on 3 endpoints in func mode and +4.585 ns in shift mode, in sign-off's slack group on the final variant built on the corrected views (open; r020 read -7.9 ps on the faulty views) | bank, ring stop r016, r021; top r022 | 64b6a5d; this record |
+| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +2.6 ps in func and shift mode (+18.6 ps at TT, +12.5 ps at SS) | bank, ring stop r016; top r022 | 64b6a5d; this record |
+| Flat timing across both levels | WNS >= 0 | setup -52.0 ps (open) and hold +2.1 ps (passed) with every level routed on the corrected partition views, within 4 ps of the top alone (r022); -107.1 and -2.1 ps on the faulty views (r020) | r022; r020 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 40.7 ps at SS (sign-off clocks checks); top clock slew under 60 ps at every clock pin at TT | r016; r020 | 64b6a5d; this record |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 38.0 ps (sign-off clocks checks); top clock slew 146.9 ps at one of 5,309 clock pins at TT against 60 ps (open) | r016; r022 | 64b6a5d; this record |
 | Acknowledge bound | <= 8 cycles | 8 at the bench's seed and at seeds 1 to 8 | r016, bench workload | 0b37729 |
 | Requests a cycle | >= 0.99 | 1.000 (seeds 1 to 8: 0.998 to 1.000) | r016, bench workload | 0b37729 |
 | Flits in, out a cycle | >= 0.99 | 0.9997 and 0.991 (seeds 1 to 8: 0.997 to 1.001 and 0.991 to 0.997) | r016, bench workload | 0b37729 |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
-| SLVT share | <= 25% | 6.3% of 235,121 cells with every level routed (top 9.3%) | r020 | this record |
+| SLVT share | <= 25% | 6.4% of 238,826 cells with every level routed (top 9.3%) | r022 | this record |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; this record |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations, routing and LVS checks passed in the whole sign-off run of the final variant | r016; r020 | 64b6a5d; this record |
-| Top global route | no overflow | 7 on the 91,448 um2 die before the repairs that follow global route (12 in r017) | r018 | this record |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations and the routing check passed on the final variant (r022; LVS passed in r020's whole sign-off run) | r016; r022 | 64b6a5d; this record |
+| Top global route | no overflow | 9 on the 91,448 um2 die before the repairs that follow global route (7 in r018, 15 in r021) | r022; r018 | this record |
 | Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r016; r020 | 64b6a5d; this record |
 | Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | this record |
-| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 850 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r020 | d83887a; this record |
+| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 852 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r022 | d83887a; this record |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r022 (`runs/r022_top_corrected_views.rst`):
+
+- The partitions' views were written again with the clock pin's slew (fault e of r021); their LEF abstracts did not change. The top was built again from synthesis on them at fourteen threads: overflow 9 before the repairs after global route (15 in r021), -14.3 ps on the flow's estimate after them (-32.6 ps), detailed route to 0 violations in 42 min 28 s.
+- Repair round, threshold swaps and a new scripted stage (`make top-fix`), which routes again the nets at the round's last router markers with every cell and other wire kept: two M2 spacing markers beside the sensor's and bank 1's obstructions, which the round's last six passes had left, went to 0 in 21 min. Routed setup went from -80.6 to -52.7 ps, hold from -9.7 to +2.6 ps; the routing check passed.
+- Flat timing agrees with the top alone within 4 ps (setup -52.0 ps, hold +2.1 ps, which passes flat for the first time on a routed top). The setup misses are budgets between the levels that the faulty views had hidden: a bank's `wake` into its root clock gate, and the reset through a bank's `dat_in_ready` and the data route's same-cycle ready into the ring stop.
+- The repair round stopped with GRT-0013 when its setup repair removed a buffer that the incremental global route did not know; it now keeps every buffer. The top's own timing views (`make top-abstract`) stopped on the AXI inputs' reference-pin budgets; each input now keeps the clock of its own budget, and the views were written for r021's routed top.
+- Scan shift through all 28 chains of the top passed on the final variant; SLVT share 6.4%. CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 12 min 9 s on twelve CPUs (commit 33d2659).
 
 Done in run r021 (`runs/r021_clean_rebuild_partition_views.rst`):
 
@@ -121,28 +128,29 @@ Done in run r016:
 
 Open:
 
-- The top's setup: -7.9 ps on 2 endpoints, from the core reset synchronizer through bank 1's `dat_in_ready` to a clock gate's enable, with five attempts recorded (r017 to r020).
-- 13 pins over the slew limit at SS on long wires that a partition output or an input port drives (worst 0.446 ns against 0.32 ns).
-- Flat timing on a routed top: it passed at the global route of r021 with estimated parasitics; the top routed on the corrected views reads -109.6 ps flat (-118.5 ps alone) and -2.8 ps hold before any repair round, swaps or whole sign-off run. Its global route estimate read that path at -26.6 ps; the gap was not traced. The top alone still reads the banks' `wake` paths into their root clock gates 34 to 41 ps better than the flat design; the views took the partitions' clock pins at an ideal edge, which on the bank alone accounts for 16.6 ps of it. The views now also price the clock pin's slew (commit b4b5140), after the top of r021 was built.
-- The top's figures in the target table are those of r020, built on the earlier partition views. The corrected views are stricter on setup into the partitions, and the top's global route of r021 read -32.6 ps on the flow's estimate after its repairs.
+- The top's setup: -52.7 ps on 3 endpoints on the corrected views (run r022): bank 0's `wake` into its root clock gate, launched by the ring stop, and the core reset through bank 0's `rst_n` to `dat_in_ready` arc and the data route's same-cycle ready into the ring stop. These are budgets between the levels; moving a budget between the partitions' SDC (and signing the partitions off again) or setting clock skew between the levels for these paths was not tried.
+- 39 pins over the slew limit at SS on long wires from a repair buffer to an output port's buffer (worst 0.508 ns against 0.32 ns).
+- One clock pin at 146.9 ps of slew at TT (limit 60 ps): a leaf net of the top's tree reaches a register 23.5 um away just above the sensor's routing obstruction, and its wire runs round the sensor.
+- Flat timing: setup -52.0 ps (the misses above); hold passes.
+- The top's whole sign-off run (function, power, ir, drc, lvs and the rest) was not repeated on the layout of r022; the hand-off views were not collected from it. The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
-- `make top-signoff` and `make top-abstract` on a built tree run the repair round again (about 85 min), since its targets do not follow file dates; on a clean checkout this costs nothing extra.
+- `make top-signoff` and `make top-abstract` on a built tree run the repair round, swaps and marker route again (about 90 min), since their targets do not follow file dates; on a clean checkout this costs nothing extra.
 - Release 1.0 (section Release).
 
 ## Release
 
-Release 1.0 has not been made. The top is not signed off: its whole sign-off run on the
-final variant (run r020) leaves setup (-7.9 ps on 2 endpoints), 13 slew pins and the die
-area goal open, and the own flat timing check fails on it. A release also needs `make
-signoff` from a clean checkout. Its first part ran in r021 on an empty build folder:
-the partitions took 2 h 36 min side by side to their views (the bank's detailed route
-2 h 10 min) and 17 and 18 min for their whole sign-off runs, and both passed. The top
-takes about 2 h 20 min to its detailed route at fourteen threads, then its repair round,
-swaps and sign-off, so the whole run is longer than one working session on this machine
-and has not been run to its end. The hand-off views were collected by `make handoff`
-from the final variant of r020 (34 files, every view read back); they are not a
-release.
+Release 1.0 has not been made. The top is not signed off: on the corrected partition
+views its final variant (run r022) leaves setup (-52.7 ps on 3 endpoints), 39 slew
+pins, one clock pin's slew and the die area goal open, and the own flat timing check
+fails on setup (-52.0 ps). A release also needs `make signoff` from a clean checkout.
+Its first part ran in r021 on an empty build folder: the partitions took 2 h 36 min side
+by side to their views and 17 and 18 min for their whole sign-off runs, and both
+passed. In r022 the top took 2 h 41 min from synthesis to its final stage at fourteen
+threads, then 64 min for its repair round, 7 min for the swaps and 27 min for the
+marker route, so the whole run is longer than one working session on this machine and
+has not been run to its end. The hand-off views were last collected by `make handoff`
+from the final variant of r020, on the faulty partition views; they are not a release.
 
 ## Using the repository
 
