@@ -304,7 +304,9 @@ top's tree does not yet do; neither was tried in this run.
 ====
 
 A dry run of ``.ci/run`` on a clean clone of commit 33d2659 with an empty HOME passed
-12 of 12 checks in 12 min 9 s, pinned to twelve CPUs beside the top's repair round.
+12 of 12 checks in 12 min 9 s, pinned to twelve CPUs beside the top's repair round. A
+second dry run on commit 8591230, with the final variant, the new stage and the pending
+rows in place, passed 12 of 12 in 10 min 27 s on all fifteen CPUs.
 
 7 Not run
 =========

@@ -75,7 +75,7 @@ Done in run r022 (`runs/r022_top_corrected_views.rst`):
 - Repair round, threshold swaps and a new scripted stage (`make top-fix`), which routes again the nets at the round's last router markers with every cell and other wire kept: two M2 spacing markers beside the sensor's and bank 1's obstructions, which the round's last six passes had left, went to 0 in 21 min. Routed setup went from -80.6 to -52.7 ps, hold from -9.7 to +2.6 ps; the routing check passed.
 - Flat timing agrees with the top alone within 4 ps (setup -52.0 ps, hold +2.1 ps, which passes flat for the first time on a routed top). The setup misses are budgets between the levels that the faulty views had hidden: a bank's `wake` into its root clock gate, and the reset through a bank's `dat_in_ready` and the data route's same-cycle ready into the ring stop.
 - The repair round stopped with GRT-0013 when its setup repair removed a buffer that the incremental global route did not know; it now keeps every buffer. The top's own timing views (`make top-abstract`) stopped on the AXI inputs' reference-pin budgets; each input now keeps the clock of its own budget, and the views were written for r021's routed top.
-- Scan shift through all 28 chains of the top passed on the final variant; SLVT share 6.4%. CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 12 min 9 s on twelve CPUs (commit 33d2659).
+- Scan shift through all 28 chains of the top passed on the final variant; SLVT share 6.4%. CI: a dry run on a clean clone with an empty HOME passed 12 of 12 checks in 12 min 9 s on twelve CPUs (commit 33d2659), and in 10 min 27 s on fifteen CPUs (commit 8591230).
 
 Done in run r021 (`runs/r021_clean_rebuild_partition_views.rst`):
 
