@@ -206,7 +206,8 @@ supply straps           the core's M8 straps are kept 5 um clear of it, and the 
 ======================= ===============================================================
 
 The sensor is clocked by sclk, needs 300 ps setup and 50 ps hold on EN and TRIM, gives
-CODE 1.8 ns after the edge and draws 1 mW (Stork-LLC Specification, section 9).
+CODE 1.8 ns after the edge at the latest, with its earliest change at the edge itself,
+and draws 1 mW (Stork-LLC Specification, section 9).
 
 4 Clocks and resets
 ===================

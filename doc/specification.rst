@@ -812,22 +812,27 @@ Pin        Direction   Timing and use
 CLK        input       sclk
 EN         input       setup 300 ps, hold 50 ps to CLK rise
 TRIM[3:0]  input       setup 300 ps, hold 50 ps to CLK rise
-CODE[9:0]  output      valid 1.8 ns after CLK rise, 0 while EN is low
+CODE[9:0]  output      may change from CLK rise, valid 1.8 ns after it, 0 while EN is low
 VDD, VSS   supply      core supply, pins on M8, strapped to the M8 and M9 grid
 ========== =========== ===========================================================
 
 The sensor draws 1 mW. The project writes its LEF, its Liberty views and its
 behavioural model. The LEF is a 16 x 16 um block that obstructs M1 to M6, with 16
 signal pins on M7 at its north edge and VDD and VSS straps on M8 across its full width.
-The slow, typical and fast Liberty views carry the same constraints, CODE delay and
-power (as leakage) and differ only in their operating conditions. The model drives CODE
+The slow, typical and fast Liberty views carry the same constraints and power (as
+leakage). The timer takes one delay an arc, so the slow and typical views give CODE its
+latest time (1.8 ns) and the fast view its earliest (0 ps): setup of the SENSOR_CODE
+capture is judged at the slow corner and its hold at the fast corner. The model drives CODE
 at every CLK rise, 0 while EN is low and otherwise the temperature code set by the
 testbench (ssp_tb_pkg::tsensor_temp_code) plus TRIM taken as a signed offset (-8 to +7),
 limited to 0 to 1023.
 
 The sensor interface drives EN and TRIM from sclk registers loaded from SENSOR_CTRL at
 every sclk edge, and it captures CODE into SENSOR_CODE at every sclk edge. A capture
-samples the code launched by the previous sclk edge, so CODE has 8.2 ns of margin.
+samples the code launched by the previous sclk edge at the edge that launches the next,
+so CODE has 8.2 ns of setup margin less its wire, and its hold margin is the sensor's
+CLK arrival less the capture registers' clock arrival and hold time, which the fast view
+prices.
 Because the sensor drives 0 while EN is low, SENSOR_CODE reads 0 once the sensor is
 disabled. A write to SENSOR_CTRL reaches SENSOR_CODE within three sclk periods of the
 aclk edge that takes it. The sensor's reading depends on its supply, which is why its

@@ -2,8 +2,11 @@
    ssp_tsensor_ff.lib  --  Thermal sensor timing view, fast corner
    ============================================================================ */
 
-/* The constraints and the code delay are the sensor's guaranteed limits and
-   are given unchanged at every corner. The supply current is static and is
+/* The constraints are the sensor's guaranteed limits, given unchanged at
+   every corner. CODE may change at any time after CLK rises and is valid
+   1.8 ns after it; the timer takes one delay an arc, so this view, which hold
+   is judged on, gives the earliest change (0 ps), and the slow and typical
+   views give the latest (1.8 ns). The supply current is static and is
    written as leakage, so that power and IR analysis see the full 1 mW. */
 
 library (ssp_tsensor_ff) {
@@ -141,8 +144,8 @@ library (ssp_tsensor_ff) {
         related_pin     : "CLK";
         timing_type     : rising_edge;
         timing_sense    : non_unate;
-        cell_rise (scalar)       { values ("1800"); }
-        cell_fall (scalar)       { values ("1800"); }
+        cell_rise (scalar)       { values ("0"); }
+        cell_fall (scalar)       { values ("0"); }
         rise_transition (scalar) { values ("40"); }
         fall_transition (scalar) { values ("40"); }
       }

@@ -2,9 +2,12 @@
    ssp_tsensor_tt.lib  --  Thermal sensor timing view, typical corner
    ============================================================================ */
 
-/* The constraints and the code delay are the sensor's guaranteed limits and
-   are given unchanged at every corner. The supply current is static and is
-   written as leakage, so that power and IR analysis see the full 1 mW. */
+/* The constraints are the sensor's guaranteed limits, given unchanged at
+   every corner. CODE may change at any time after CLK rises and is valid
+   1.8 ns after it; the timer takes one delay an arc, so this view gives the
+   latest (1.8 ns) and the fast view, which hold is judged on, the earliest
+   (0 ps). The supply current is static and is written as leakage, so that
+   power and IR analysis see the full 1 mW. */
 
 library (ssp_tsensor_tt) {
   technology (cmos);
