@@ -220,8 +220,10 @@ The array must meet the following obligations.
 
 The port decodes word addresses (bits [11:2] of axi_awaddr and axi_araddr) and ignores
 bits [1:0]. A write is taken when address and data are both valid. awready and wready
-then rise together for one aclk cycle, one aclk cycle after both valids are seen, and
-the response follows on B. arready rises one aclk cycle after arvalid. One write and
+are 1 together for the one aclk cycle that follows the first aclk edge that samples both
+valids with no write response pending (the edge of the B transfer still counts as
+pending), and the write is taken at the end of that cycle; the response follows on B.
+arready follows the same rule with arvalid and the read response. One write and
 one read may be outstanding, each until its B or R transfer. Every AXI output comes
 from an aclk flop.
 
@@ -251,8 +253,8 @@ Offset  Name             Access Reset         Contents
 0x00C   SENSOR_CTRL      RW     0x0000_0000   sensor enable and trim
 0x010   SENSOR_CODE      RO     0x0000_0000   last sensor code
 0x014   STATUS           RO     (state)       clear in progress, acknowledge queue
-0x020   ACCEPTS          RC     0x0000_0000   Accept acknowledges sent
-0x024   RETRIES          RC     0x0000_0000   Retry acknowledges sent (bank and dispatch)
+0x020   ACCEPTS          RC     0x0000_0000   Accept decisions
+0x024   RETRIES          RC     0x0000_0000   Retry decisions (bank and dispatch)
 0x028   PARITY_ERRORS    RC     0x0000_0000   victim-state parity errors
 0x02C   PROTOCOL_ERRORS  RC     0x0000_0000   protocol errors
 0x030   RESERVATIONS     RC     0x0000_0000   reservations marked
@@ -264,7 +266,9 @@ they coincide) and saturates at all ones. An event passes one clk register in th
 before it is counted, and an event of the ring stop reaches the top two cycles after it
 occurs. A clear takes effect at the first clk edge after the aclk edge that takes the
 write. Events that have reached the counter by that edge are cleared with it, and later
-events are counted. rst_n leaves the counters unchanged.
+events are counted. rst_n leaves the counters unchanged. Events of the last few cycles
+before a core reset may or may not be counted, and a decision whose acknowledge the
+reset loses may be counted.
 
 4.3 Fields
 ----------
@@ -285,7 +289,10 @@ STARVE          [7:0]   count         starvation count before a reservation
 SENSOR_CTRL     [0]     enable        drives the sensor's EN
 SENSOR_CTRL     [7:4]   trim          drives the sensor's TRIM
 SENSOR_CODE     [9:0]   code          code captured at the last sclk edge, 0 while the
-                                      sensor is disabled and after rst_n
+                                      sensor is disabled and after rst_n until the
+                                      third sclk edge at which the sensor interface
+                                      is out of reset, then following the sensor
+                                      again while it is enabled
 STATUS          [3:0]   clearing      bit n is 1 while bank n is in reset or clears
                                       its victim state
 STATUS          [8]     ack_empty     ack_queue_empty of the ring stop
@@ -465,7 +472,10 @@ Reset       Ports during the reset                              Unaffected
 rst_n       ring outputs carry empty untagged slots and ring    AXI port, registers and
             inputs are ignored. llc_req_valid, llc_wr_valid     counters, axi_phase, aclk
             and llc_rd_ready fall with rst_n and stay 0.        and sclk
-            SENSOR_CODE reads 0 afterwards.
+            SENSOR_CODE reads 0 afterwards, until the
+            third sclk edge at which the sensor interface
+            is out of reset, and then follows the sensor
+            again while it is enabled.
 rst_axi_n   awready, wready, arready, bvalid and rvalid fall    ring and LLC ports,
             with rst_axi_n and stay 0, and a pending response   axi_phase, aclk and sclk
             is dropped. Registers and counters hold their
@@ -590,7 +600,10 @@ out    done_valid, done_src[2:0], done_tid[3:0]    a Write has retired, from the
 in     done_ready                                  Done taken
 in     snp_in_valid, snp_in[38:0]                  bounced snoop
 out    snp_in_ready                                registered, 1 when a pool place is free
-                                                   after the current edge
+                                                   after the current edge; the replay
+                                                   register is not one of the pool's 16
+                                                   places, so a bank holds up to 17
+                                                   snoops
 out    snp_out_valid, snp_out[38:0]                replay register, the bounced word
                                                    unchanged, held until taken
 in     snp_out_ready                               replay taken

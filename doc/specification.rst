@@ -154,8 +154,10 @@ count exceeds STARVE.count, so with STARVE.count = N a mark follows N + 1 waitin
 A starved stop with no reservation outstanding on that ring and direction marks the
 slot in its ring-in register when that slot carries no tag and the stop does not inject
 into it. The outgoing slot gets rsv_valid = 1 and rsv_owner = stop_id, with its valid
-bit and message unchanged. The marked slot is full in practice, because an empty
-untagged slot would have been taken. Each marking is counted in RESERVATIONS. A slot
+bit and message unchanged. The marked slot is usually full, since an empty untagged slot
+would have been taken; but the starvation count is cleared one edge after the demand
+ends, so in that cycle a stop can mark an empty untagged slot, which then goes a lap
+unused. Each marking is counted in RESERVATIONS. A slot
 that carries a tag is never marked, so no reservation is overwritten, and a stop has at
 most one reservation outstanding per ring and direction.
 
@@ -782,7 +784,8 @@ Edge   Action
 
 Each macro has a write-back buffer of 4 words. A request is retried when, for the macro
 of its set, the buffered words and the accepted requests for that macro in the decision
-register and in both stages come to 4 or more. Writes that may drain before the word
+register and in both stages, counted in the cycle before the decision edge, come to 4 or
+more. Writes that may drain before the word
 lands are not credited.
 
 8.4 Parity repair and clear
@@ -796,8 +799,9 @@ word, so a parity error never yields a way in flight. The rebuilt word returns t
 macro through the normal write-back, which is the repair.
 
 After the bank's reset both macros are written with zero words, addresses 0 to 255 in
-parallel, in 256 cycles. The bank's clearing output is high during reset and for those
-256 cycles, STATUS shows it for each bank, and the bank retries every request until the
+parallel, one address at each of the first 256 clk edges at which the bank is out of
+reset. The bank's clearing output is high during reset and falls at the last of those
+edges, STATUS shows it for each bank, and the bank retries every request until the
 clear ends.
 
 9 Thermal sensor
