@@ -157,15 +157,24 @@ top-final: top-route
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/eco
 TOP_SEGMENTS    := $(TOP_BUILD)/objects/asap7/ssp_top/base/global_route_segments.txt
 
+# The three post-route stages are redone only when their inputs' content
+# changed (flow/scripts/top_stage.sh), not their dates.
+top_stage = bash $(TOP_FLOW_DIR)/scripts/top_stage.sh
+
+TOP_ECO_ARGS := RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SEGMENTS=$(TOP_SEGMENTS) \
+  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20 ECO_ROUTE_ALL=1 \
+  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
+TOP_ECO_INPUTS := $(TOP_FLOW_DIR)/scripts/route_eco.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+  $(TOP_SEGMENTS) $(TOP_REPORTS)/5_route_drc.rpt
+
 .PHONY: top-eco
 top-eco: top-final
-	$(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_route_eco ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SEGMENTS=$(TOP_SEGMENTS) \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20 ECO_ROUTE_ALL=1 \
-	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt)
-	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
+	$(top_stage) eco check "$(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS) || { \
+	  $(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_eco.tcl $(TOP_ECO_ARGS)) && \
+	  $(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds) && \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt && \
+	  $(top_stage) eco stamp "$(TOP_ECO_ARGS)" $(TOP_ECO_INPUTS); }
 	@$(call top_commit_stamp,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/commit_final.txt)
 
 # Threshold swaps in place on the repair round's result, written as the
@@ -174,14 +183,18 @@ top-eco: top-final
 # stay those of the layout.
 TOP_SWAP_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/swap
 
+TOP_SWAP_ARGS := RUN_LOG_NAME_STEM=6_route_swap SWAP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+  SWAP_SETUP_MARGIN=5 SWAP_CLOCK_SLEW=0.065 SWAP_VT=SL
+TOP_SWAP_INPUTS := $(TOP_FLOW_DIR)/scripts/route_swap.tcl $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc
+
 .PHONY: top-swap
 top-swap: top-eco
-	$(call top_orfs,FLOW_VARIANT=swap run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_swap.tcl \
-	  RUN_LOG_NAME_STEM=6_route_swap SWAP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
-	  SWAP_SETUP_MARGIN=5 SWAP_CLOCK_SLEW=0.065 SWAP_VT=SL)
-	$(call top_orfs,FLOW_VARIANT=swap do-6_report do-gds)
-	cp $(TOP_SWAP_RESULTS)/6_1_fill.sdc $(TOP_SWAP_RESULTS)/6_final.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_SWAP_RESULTS)/scan_chains.txt
+	$(top_stage) swap check "$(TOP_SWAP_ARGS)" $(TOP_SWAP_INPUTS) || { \
+	  $(call top_orfs,FLOW_VARIANT=swap run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_swap.tcl $(TOP_SWAP_ARGS)) && \
+	  $(call top_orfs,FLOW_VARIANT=swap do-6_report do-gds) && \
+	  cp $(TOP_SWAP_RESULTS)/6_1_fill.sdc $(TOP_SWAP_RESULTS)/6_final.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_SWAP_RESULTS)/scan_chains.txt && \
+	  $(top_stage) swap stamp "$(TOP_SWAP_ARGS)" $(TOP_SWAP_INPUTS); }
 	@$(call top_commit_stamp,$(TOP_SWAP_RESULTS)/6_final.odb,$(TOP_SWAP_RESULTS)/commit_final.txt)
 
 # Route again the nets at the repair round's last router markers, with every
@@ -191,14 +204,19 @@ top-swap: top-eco
 TOP_FIX_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/fix
 TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/ssp_top/eco
 
+TOP_FIX_ARGS := RUN_LOG_NAME_STEM=6_route_fix FIX_DB=$(TOP_SWAP_RESULTS)/6_final.odb \
+  FIX_DRC_REPORT=$(TOP_ECO_REPORTS)/6_route_eco_drc.rpt FIX_HALO=1.0
+TOP_FIX_INPUTS := $(TOP_FLOW_DIR)/scripts/route_fix.tcl $(TOP_SWAP_RESULTS)/6_final.odb $(TOP_SWAP_RESULTS)/6_final.sdc \
+  $(TOP_ECO_REPORTS)/6_route_eco_drc.rpt
+
 .PHONY: top-fix
 top-fix: top-swap
-	$(call top_orfs,FLOW_VARIANT=fix run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_fix.tcl \
-	  RUN_LOG_NAME_STEM=6_route_fix FIX_DB=$(TOP_SWAP_RESULTS)/6_final.odb \
-	  FIX_DRC_REPORT=$(TOP_ECO_REPORTS)/6_route_eco_drc.rpt FIX_HALO=1.0)
-	$(call top_orfs,FLOW_VARIANT=fix do-6_report do-gds)
-	cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_FIX_RESULTS)/scan_chains.txt
+	$(top_stage) fix check "$(TOP_FIX_ARGS)" $(TOP_FIX_INPUTS) || { \
+	  $(call top_orfs,FLOW_VARIANT=fix run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_fix.tcl $(TOP_FIX_ARGS)) && \
+	  $(call top_orfs,FLOW_VARIANT=fix do-6_report do-gds) && \
+	  cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_FIX_RESULTS)/scan_chains.txt && \
+	  $(top_stage) fix stamp "$(TOP_FIX_ARGS)" $(TOP_FIX_INPUTS); }
 	@$(call top_commit_stamp,$(TOP_FIX_RESULTS)/6_final.odb,$(TOP_FIX_RESULTS)/commit_final.txt)
 
 # The sign-off configuration's feed points must be those of this floorplan's
