@@ -2,7 +2,9 @@
 // ssp_clocking.sv  --  Divided clocks, axi_phase and reset synchronizers
 // ============================================================================
 
-module ssp_clocking (
+module ssp_clocking #(
+  parameter int PARTITIONS = 5
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic rst_axi_n,
@@ -13,6 +15,7 @@ module ssp_clocking (
   output logic aclk_phase,
   output logic axi_phase,
   output logic core_rst_n,
+  output logic [PARTITIONS-1:0] partition_rst_n,
   output logic axi_rst_n,
   output logic sensor_rst_n
 );
@@ -35,11 +38,13 @@ module ssp_clocking (
     .rst_out_n (divider_rst_n)
   );
 
-  ssp_reset_sync u_core_reset_sync (
+  // The top's own registers and each partition get a second stage of their
+  // own, so that no partition's reset passes the top's reset tree.
+  ssp_reset_sync #(.COPIES(PARTITIONS + 1)) u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n ({partition_rst_n, core_rst_n})
   );
 
   // ---------------------------------------------------------------- divider

@@ -75,6 +75,7 @@ module ssp_top
   logic                              sclk;
   logic                              aclk_phase;
   logic                              core_rst_n;
+  logic [4:0]                        partition_rst_n;
   logic                              axi_rst_n;
   logic                              sensor_rst_n;
 
@@ -213,18 +214,19 @@ module ssp_top
 
   // ================================================================ clocking
   ssp_clocking u_clocking (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .rst_axi_n    (rst_axi_n),
-    .scan_en      (scan_en),
-    .scan_mode    (scan_mode),
-    .aclk         (aclk),
-    .sclk         (sclk),
-    .aclk_phase   (aclk_phase),
-    .axi_phase    (axi_phase),
-    .core_rst_n   (core_rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .sensor_rst_n (sensor_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_axi_n       (rst_axi_n),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .aclk            (aclk),
+    .sclk            (sclk),
+    .aclk_phase      (aclk_phase),
+    .axi_phase       (axi_phase),
+    .core_rst_n      (core_rst_n),
+    .partition_rst_n (partition_rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .sensor_rst_n    (sensor_rst_n)
   );
 
   // ================================================================ scan chains
@@ -233,7 +235,7 @@ module ssp_top
   // ================================================================ ring stop
   ssp_ring_stop u_ring_stop (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[0]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[11:4]),
@@ -310,7 +312,7 @@ module ssp_top
   // ================================================================ banks
   ssp_bank u_bank0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[1]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[15:12]),
@@ -362,7 +364,7 @@ module ssp_top
 
   ssp_bank u_bank1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[2]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[19:16]),
@@ -414,7 +416,7 @@ module ssp_top
 
   ssp_bank u_bank2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[3]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[23:20]),
@@ -466,7 +468,7 @@ module ssp_top
 
   ssp_bank u_bank3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[4]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[27:24]),
