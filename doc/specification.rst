@@ -1095,7 +1095,8 @@ ssp_bank        snp_in_*, dat_in_*, llc_rd_* words                    600 ps    
 ssp_bank        readies from the top (dat_out, llc_wr, done, snp_out) 700 ps    (none)
 ssp_bank        dec_*, clearing, evt_*, done_*, snp_out_*, dat_out_*,  (none)    1,030 ps
                 llc_req_*, llc_wr_* (registers)
-ssp_bank        rst_n, scan_*                                         250 ps    (none)
+ssp_bank        rst_n (the top's reset register beside the bank)      400 ps    (none)
+ssp_bank        scan_*                                                250 ps    (none)
 =============== ===================================================== ========= ==========
 
 The dispatch path between edge 2 and edge 3 therefore has 580 ps in the top. Every
@@ -1103,7 +1104,9 @@ output of both partitions comes from a register, so an arrival at a partition pi
 clock to output plus wire. The accept readies (the bank's snp_in_ready, dat_in_ready and
 llc_rd_ready, the ring stop's inject readies) are the exception: each is a gate or two
 from its queue's full register and the reset input, within the 520 ps that the table
-leaves inside the partition. The bank's outputs are the head registers of small queues
+leaves inside the partition. In the bank the reset input's 400 ps leave 120 ps for its
+arc to each of these readies, since that arc continues through the top's eject stream
+readies into the ring stop in the same cycle. The bank's outputs are the head registers of small queues
 (three places for read data and write data, eight for Done), whose ready from the top
 only loads the head, and the ring stop's eject words come from an output register.
 

@@ -61,6 +61,10 @@ name = "*_ready"
 input_ns = [0.0, 0.7]
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
 name = "*"
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 1.03]

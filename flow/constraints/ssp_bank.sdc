@@ -49,10 +49,12 @@ set_load 10 [all_outputs]
 #
 #   group       direction  delay  bank  source or sink outside the bank
 #   request     in           800   420  lane register (220) and dispatch in the top (580)
-#   wake        in           400   820  wake register in the top, into the root clock gate
+#   wake        in           400   820  lane decode in the top, into the root clock gate
 #   transfer    in           600   620  snoop, data and LLC read words steered by the top
 #   ready       in           700   520  top arbitration of the bank's outputs
-#   control     in           250   970  reset synchronizer and scan input in the top
+#   reset       in           400   820  the top's reset register beside the bank, and
+#                                         through the bank to the readies
+#   control     in           250   970  scan enable, mode and input in the top
 #   decision    out         1030   220  edge-5 registers into the top's acknowledge lanes
 #   registered  out         1030   220  other output registers (done, snoop, data, LLC)
 #   accept      out          700   520  ready back to the top's steering
@@ -83,8 +85,12 @@ input_budget 600 [get_ports {llc_rd_valid llc_rd_data[*]}]
 # readies from the top
 input_budget 700 [get_ports {done_ready snp_out_ready dat_out_ready llc_req_ready llc_wr_ready}]
 
-# reset and scan
-input_budget 250 [get_ports {rst_n scan_en scan_mode scan_in[*]}]
+# reset: 400 ps outside leave 120 ps for the arc to each ready (run r022: the
+# reset through dat_in_ready into the ring stop missed at the top)
+input_budget 400 [get_ports rst_n]
+
+# scan
+input_budget 250 [get_ports {scan_en scan_mode scan_in[*]}]
 
 # decisions
 output_budget 1030 [get_ports {dec_valid dec_accept dec_write dec_src[*] dec_tid[*] dec_slot[*]}]
