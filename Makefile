@@ -13,6 +13,8 @@ help:
 	@echo "make model     protocol model checks (rumur; outside CI)"
 	@echo "make signoff   every level to GDS, the signoff command and the own checks (hours)"
 	@echo "make handoff   collect the hand-off views and read each back (make handoff-bad: its bad cases)"
+	@echo "make bank-port-tests  directed write data tests at the bank ports"
+	@echo "make workload-windows sustained rates in every window, read latencies 6 and 10"
 
 # ---------------------------------------------------------------- checks
 test ci:
@@ -41,6 +43,7 @@ include flow/top.mk
 # ---------------------------------------------------------------- own checks
 include scripts/sim_checks.mk
 include scripts/analysis_checks.mk
+include tb/bench_checks.mk
 
 # ---------------------------------------------------------------- sign-off and hand-off
 signoff:

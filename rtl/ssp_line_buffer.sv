@@ -128,11 +128,18 @@ module ssp_line_buffer
   // ================================================================ write data from cores
   // A two-place queue takes core flits while array read data holds the write
   // port, so that one busy bank does not stall the ring's single eject stream.
-  localparam int CORE_W = SLOT_W + 1 + FLIT_W;
+  // Each flit is judged against its slot at the take and carries the result,
+  // because the slot can pass to a new Write while the flit waits.
+  localparam int CORE_W = 2 + SLOT_W + 1 + FLIT_W;
 
+  logic              take;
+  logic              take_keep;
+  logic              take_load;
   logic              core_empty;
   logic              core_full;
   logic [CORE_W-1:0] core_head;
+  logic              core_keep;
+  logic              core_load;
   logic [SLOT_W-1:0] core_slot;
   logic              core_flit;
   logic [FLIT_W-1:0] core_data;
@@ -142,11 +149,15 @@ module ssp_line_buffer
 
   assign dat_in_ready = rst_n && !core_full;
 
+  assign take      = dat_in_valid && dat_in_ready;
+  assign take_keep = slot_expect[dat_in_slot];
+  assign take_load = take_keep && slot_flits[dat_in_slot][!dat_in_flit];
+
   ssp_fifo #(.WIDTH(CORE_W), .DEPTH(2)) u_core_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (dat_in_valid && dat_in_ready),
-    .push_data ({dat_in_slot, dat_in_flit, dat_in_data}),
+    .push      (take),
+    .push_data ({take_keep, take_load, dat_in_slot, dat_in_flit, dat_in_data}),
     .pop       (core_pop),
     .head      (core_head),
     .empty     (core_empty),
@@ -154,6 +165,8 @@ module ssp_line_buffer
     .count     (core_count_unused)
   );
 
+  assign core_keep = core_head[CORE_W-1];
+  assign core_load = core_head[CORE_W-2];
   assign core_slot = core_head[FLIT_W + 1 +: SLOT_W];
   assign core_flit = core_head[FLIT_W];
   assign core_data = core_head[FLIT_W-1:0];
@@ -161,7 +174,7 @@ module ssp_line_buffer
   // ================================================================ buffer write port
   // Array read data always has the port; a queued core flit takes it otherwise.
   assign core_pop        = !core_empty && !read_flit_valid;
-  assign core_flit_write = core_pop && slot_expect[core_slot];
+  assign core_flit_write = core_pop && core_keep;
 
   always_comb begin
     buffer_write_enable = read_flit_write || core_flit_write;
@@ -175,7 +188,9 @@ module ssp_line_buffer
   end
 
   // ================================================================ write data arrival
-  assign data_load  = core_flit_write && slot_flits[core_slot][!core_flit];
+  // The slot stops waiting at the take of its last flit. The table hears of
+  // the data once that flit is in the buffer.
+  assign data_load  = core_pop && core_load;
   assign data_index = slot_owner[core_slot];
 
   always_ff @(posedge clk) begin
@@ -183,15 +198,15 @@ module ssp_line_buffer
       slot_expect <= '0;
       slot_flits  <= '0;
     end else begin
+      if (take && take_keep) begin
+        slot_flits[dat_in_slot][dat_in_flit] <= 1'b1;
+        if (take_load) begin
+          slot_expect[dat_in_slot] <= 1'b0;
+        end
+      end
       if (alloc_valid) begin
         slot_expect[alloc_slot] <= alloc_write;
         slot_flits[alloc_slot]  <= 2'b00;
-      end
-      if (core_flit_write) begin
-        slot_flits[core_slot][core_flit] <= 1'b1;
-        if (data_load) begin
-          slot_expect[core_slot] <= 1'b0;
-        end
       end
     end
   end
