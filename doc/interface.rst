@@ -264,9 +264,9 @@ RC registers are read-only event counters that any write clears, whatever its da
 strobes. Each is 32 bits wide, counts every event of a clk cycle (several at once where
 they coincide) and saturates at all ones. An event passes one clk register in the top
 before it is counted, and an event of the ring stop reaches the top two cycles after it
-occurs. A clear takes effect at the first clk edge after the aclk edge that takes the
-write. Events that have reached the counter by that edge are cleared with it, and later
-events are counted. rst_n leaves the counters unchanged. Events of the last few cycles
+occurs. A write clears the events counted before the aclk edge that takes it, which are
+the events that a read taken at the same edge returns. Events counted at that edge and
+later remain. rst_n leaves the counters unchanged. Events of the last few cycles
 before a core reset may or may not be counted, and a decision whose acknowledge the
 reset loses may be counted.
 
@@ -397,7 +397,8 @@ Write and read of one register
    The read returns the value before the write (section 4.1).
 
 Counter clear and event
-   The clear takes effect at a fixed clk edge (section 4.2).
+   An event counts either in the read taken with the clear or after it, never in
+   neither (section 4.2).
 
 Two acknowledges in one cycle
    Both leave in one cycle when both acknowledge slots are free. The older takes its

@@ -25,6 +25,8 @@ module ssp_event_counters (
 
   logic [COUNTERS-1:0][3:0]  increment;
   logic [COUNTERS-1:0][3:0]  increment_q;
+  logic [COUNTERS-1:0][3:0]  increment_last;
+  logic [COUNTERS-1:0][4:0]  kept;
   logic [COUNTERS-1:0][31:0] count;
   logic [COUNTERS-1:0][31:0] sum;
   logic [COUNTERS-1:0]       carry;
@@ -39,18 +41,23 @@ module ssp_event_counters (
   // ---------------------------------------------------------------- event stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      increment_q <= '0;
+      increment_q    <= '0;
+      increment_last <= '0;
     end else begin
-      increment_q <= increment;
+      increment_q    <= increment;
+      increment_last <= increment_q;
     end
   end
 
   // ---------------------------------------------------------------- counters
   // A clear request is an aclk register held for a whole aclk period. It acts
   // in the first clk cycle of that period only, so a counter clears once.
+  // That is one clk edge after the aclk edge at which a read samples the
+  // count, so the cleared counter keeps the increments of both edges.
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
       {carry[index], sum[index]} = {1'b0, count[index]} + {29'd0, increment_q[index]};
+      kept[index]      = {1'b0, increment_last[index]} + {1'b0, increment_q[index]};
       clear_now[index] = clear[index] && !aclk_phase;
     end
   end
@@ -61,7 +68,7 @@ module ssp_event_counters (
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
         if (clear_now[index]) begin
-          count[index] <= 32'd0;
+          count[index] <= {27'd0, kept[index]};
         end else if (increment_q[index] != 4'd0) begin
           count[index] <= carry[index] ? 32'hFFFF_FFFF : sum[index];
         end

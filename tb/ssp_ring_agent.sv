@@ -77,6 +77,15 @@ package ssp_ring_agent;
     block_t        read_block [$];
     int            read_flit;
 
+    // Read flits that no Read owes. Each is offered once no Read is
+    // outstanding at the array, and the slice must drop and count it.
+    int            stray_reads;
+    logic [255:0]  stray_data;
+    bit            stray_offered;
+    int            stray_taken_cycle;
+    int            request_cycle;
+    int            request_waiting;
+
     function new(ssp_scoreboard scoreboard);
       board = scoreboard;
       latency = 4;
@@ -116,6 +125,11 @@ package ssp_ring_agent;
       writes_requested = 0;
       writes_committed = 0;
       read_flit = 0;
+      stray_reads = 0;
+      stray_offered = 0;
+      stray_taken_cycle = -1;
+      request_cycle = -1;
+      request_waiting = 0;
       req_ready = 0;
       wr_ready = 0;
       rd_valid = 0;
@@ -208,7 +222,9 @@ package ssp_ring_agent;
       end
 
       // request
+      request_waiting = (req_valid && !req_ready) ? request_waiting + 1 : 0;
       if (req_valid && req_ready) begin
+        request_cycle = cycle;
         opcode = int'(request[39:38]);
         line   = request[37:4];
         if (opcode > OP_WRITE) begin
@@ -268,7 +284,11 @@ package ssp_ring_agent;
       if (rd_valid && !rd_ready) begin
         read_stalls++;
       end
-      if (rd_valid && rd_ready) begin
+      if (rd_valid && rd_ready && stray_offered) begin
+        board.protocol_events++;
+        stray_taken_cycle = cycle;
+        stray_offered = 0;
+      end else if (rd_valid && rd_ready) begin
         int source;
         source = board.read_source(read_line[0]);
         if (source >= 0) begin
@@ -299,7 +319,12 @@ package ssp_ring_agent;
       req_ready = !stall() && !hold_requests;
       wr_ready  = !(stop_after_first && write_flits == 1) && !hold_writes;
       rd_valid  = 0;
-      if (read_line.size() > 0 && !hold_reads && read_ready[0] >= 0 && read_ready[0] <= cycle && (offered || !stall())) begin
+      if (stray_offered || (stray_reads > 0 && read_line.size() == 0)) begin
+        stray_reads -= stray_offered ? 0 : 1;
+        stray_offered = 1;
+        rd_valid = 1;
+        rd_data  = stray_data;
+      end else if (read_line.size() > 0 && !hold_reads && read_ready[0] >= 0 && read_ready[0] <= cycle && (offered || !stall())) begin
         rd_valid = 1;
         rd_data  = read_block[0][256*read_flit +: 256];
       end

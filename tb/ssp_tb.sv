@@ -739,9 +739,15 @@ module ssp_tb;
   // ==========================================================================
 
   // ---------------------------------------------------------------- workload
+  // The rates are judged in consecutive windows, long enough for the
+  // pending tables to fill when the array's ports fall behind. The figures
+  // are the lowest window's, and the first window also gives the power
+  // window, the stall table and the offered load.
   task automatic test_workload();
     int  warmup;
     int  window;
+    int  windows;
+    int  latency;
     int  accepts_start;
     int  flits_in_start;
     int  flits_out_start;
@@ -755,13 +761,26 @@ module ssp_tb;
     real idle_start;
     real idle_end;
     int  idle_cycle;
+    int  span_start;
+    int  span_accepts;
+    int  span_flits_in;
+    int  span_flits_out;
+    real rates [3];
+    real lowest [3];
+    string names [3] = '{"req_per_cycle", "flit_in_per_cycle", "flit_out_per_cycle"};
 
-    warmup = 600;
+    if (!$value$plusargs("llc_latency=%d", latency)) begin
+      latency = 6;
+    end
+    if (!$value$plusargs("windows=%d", windows)) begin
+      windows = 8;
+    end
+    warmup = 100 * latency;
     window = 3000;
     light_cycles = 800;
     light_rate = 0.25;
     start_slice();
-    env.llc.latency = 6;
+    env.llc.latency = latency;
     env.generate_rate = 1.0;
     env.generate_write_percent = 50;
     env.generate_exact_mix = 1;
@@ -770,18 +789,48 @@ module ssp_tb;
     ssp_tb_pkg::stall_last = ssp_tb_pkg::stall_first + window - 1;
     cycles(warmup);
 
-    full_start = $realtime;
-    accepts_start = env.total_accepts;
-    read_accepts_start = env.board.read_accepts;
-    flits_in_start = env.total_flits_in;
-    flits_out_start = env.total_flits_out;
-    cycles(window);
-    full_end = $realtime;
-    accepts_window = env.total_accepts - accepts_start;
-    read_accepts_window = env.board.read_accepts - read_accepts_start;
-    $display("FIGURE req_per_cycle %0.4f", rate(env.total_accepts - accepts_start, window));
-    $display("FIGURE flit_in_per_cycle %0.4f", rate(env.total_flits_in - flits_in_start, window));
-    $display("FIGURE flit_out_per_cycle %0.4f", rate(env.total_flits_out - flits_out_start, window));
+    lowest = '{default: 2.0};
+    span_start = env.cycle;
+    span_accepts = env.total_accepts;
+    span_flits_in = env.total_flits_in;
+    span_flits_out = env.total_flits_out;
+    for (int index = 0; index < windows; index++) begin
+      accepts_start = env.total_accepts;
+      read_accepts_start = env.board.read_accepts;
+      flits_in_start = env.total_flits_in;
+      flits_out_start = env.total_flits_out;
+      if (index == 0) begin
+        full_start = $realtime;
+      end
+      cycles(window);
+      if (index == 0) begin
+        full_end = $realtime;
+        accepts_window = env.total_accepts - accepts_start;
+        read_accepts_window = env.board.read_accepts - read_accepts_start;
+      end
+
+      rates[0] = rate(env.total_accepts - accepts_start, window);
+      rates[1] = rate(env.total_flits_in - flits_in_start, window);
+      rates[2] = rate(env.total_flits_out - flits_out_start, window);
+      $display("WINDOW %0d cycles %0d to %0d req_per_cycle %0.4f flit_in_per_cycle %0.4f flit_out_per_cycle %0.4f",
+               index + 1, env.cycle - window + 1, env.cycle, rates[0], rates[1], rates[2]);
+      foreach (rates[figure]) begin
+        if (rates[figure] < lowest[figure]) begin
+          lowest[figure] = rates[figure];
+        end
+        if (rates[figure] < 0.99) begin
+          bench_error($sformatf("%s %0.4f in window %0d (cycles %0d to %0d), under 0.99 at read latency %0d",
+                                names[figure], rates[figure], index + 1, env.cycle - window + 1, env.cycle, latency));
+        end
+      end
+    end
+    foreach (names[figure]) begin
+      $display("FIGURE %s %0.4f", names[figure], lowest[figure]);
+    end
+    $display("NOTE %0d windows of %0d cycles after a warm-up of %0d at read latency %0d; over all of them req %0.4f, in %0.4f, out %0.4f",
+             windows, window, warmup, latency, rate(env.total_accepts - span_accepts, env.cycle - span_start),
+             rate(env.total_flits_in - span_flits_in, env.cycle - span_start),
+             rate(env.total_flits_out - span_flits_out, env.cycle - span_start));
 
     env.generate_on = 0;
     drain();
@@ -797,6 +846,10 @@ module ssp_tb;
     drain();
 
     $display("FIGURE ack_latency_max %0d", env.board.ack_latency_max);
+    if (env.board.ack_latency_max > ACK_BOUND) begin
+      bench_error($sformatf("acknowledge %0d cycles after its request, over the bound of %0d",
+                            env.board.ack_latency_max, ACK_BOUND));
+    end
     $display("FIGURE full_start_ns %0.3f", full_start);
     $display("FIGURE full_end_ns %0.3f", full_end);
     cycles(100);
@@ -2388,12 +2441,230 @@ module ssp_tb;
     end
     repeated_flit_both_rings();
     table_entries_both_streams();
+    stray_read_flits();
+    counter_read_clear();
 
     for (int address = 12'h020; address <= 12'h030; address += 4) begin
       reg_write(address, 32'h0, (address == 12'h020) ? 4'b0000 : 4'b0110);
       reg_expect(address, 32'h0);
     end
     env.board.clear_counts();
+  endtask
+
+  // A read and a clearing write of one register, presented together so
+  // that both are taken at one aclk edge. The read returns the count from
+  // before the clear.
+  task automatic read_and_clear(input int address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [31:0] value);
+    int edges;
+    int read_edge;
+    int address_edge;
+    int data_edge;
+    bit read_done;
+    bit write_done;
+
+    read_edge = -1;
+    address_edge = -1;
+    data_edge = -1;
+    read_done = 0;
+    write_done = 0;
+    value = '0;
+    aclk_wait();
+    axi_awvalid = 1'b1;
+    axi_awaddr  = 12'(address);
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = strobe;
+    axi_bready  = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr  = 12'(address);
+    axi_rready  = 1'b1;
+    for (edges = 0; edges < 40 && !(read_done && write_done); edges++) begin
+      if (axi_arvalid && axi_arready) read_edge = edges;
+      if (axi_awvalid && axi_awready) address_edge = edges;
+      if (axi_wvalid && axi_wready) data_edge = edges;
+      if (axi_rvalid && axi_rready) begin
+        value = axi_rdata;
+        read_done = 1;
+        if (axi_rresp != 2'b00) begin
+          bench_error($sformatf("read of 0x%03h answered %0d", address, axi_rresp));
+        end
+      end
+      if (axi_bvalid && axi_bready) begin
+        write_done = 1;
+        if (axi_bresp != 2'b00) begin
+          bench_error($sformatf("write of 0x%03h answered %0d", address, axi_bresp));
+        end
+      end
+      @(negedge clk);
+      if (read_edge >= 0) axi_arvalid = 1'b0;
+      if (address_edge >= 0) axi_awvalid = 1'b0;
+      if (data_edge >= 0) axi_wvalid = 1'b0;
+      if (read_done) axi_rready = 1'b0;
+      if (write_done) axi_bready = 1'b0;
+      if (!(read_done && write_done)) aclk_wait();
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+    axi_bready  = 1'b0;
+    registers.write(address, data, strobe);
+    if (!(read_done && write_done)) begin
+      bench_error($sformatf("read and clear of 0x%03h not answered in %0d aclk cycles", address, edges));
+    end else if (read_edge != address_edge || read_edge != data_edge) begin
+      bench_error($sformatf("bench: read and clear of 0x%03h taken at aclk edges %0d (read), %0d and %0d (write)",
+                            address, read_edge, address_edge, data_edge));
+    end
+  endtask
+
+  // Each event counter is read and cleared at one aclk edge, over and over,
+  // while Accepts, Retries of one line from two stops, stray acknowledges,
+  // reservations on busy data rings and parity errors keep all five moving.
+  // Every event must be in exactly one read, so the reads, with a last
+  // plain read once the traffic has drained, add up to the events that the
+  // bench saw.
+  task automatic counter_read_clear();
+    int          addresses [5] = '{12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
+    string       names [5] = '{"ACCEPTS", "RETRIES", "PARITY_ERRORS", "PROTOCOL_ERRORS", "RESERVATIONS"};
+    longint      read_sum [5];
+    int          events [5];
+    int          pairs [5];
+    logic [31:0] value;
+    ssp_txn      reader;
+    int          parity_set;
+    int          stop;
+
+    drain();
+    reg_write(12'h008, 32'h0000_0001);
+    clear_counters();
+    read_sum = '{default: 0};
+    pairs = '{default: 0};
+    parity_set = 9'h0C1;
+    env.exact_acks = 0;
+    env.generate_rate = 0.8;
+    env.generate_write_percent = 50;
+    env.generate_on = 1;
+    flood(CW, RING_DAT, 80);
+    flood(CCW, RING_DAT, 80);
+
+    for (int pair = 0; pair < 150; pair++) begin
+      // two stops ask for one line, and the later request is retried
+      for (int request = 0; request < 2; request++) begin
+        stop = (home_stop + 1 + (pair + 3 * request) % 7) % 8;
+        if (env.can_issue(stop)) begin
+          void'(env.issue(stop, request ? OP_READ : OP_WRITE, line_of_bank(pair % 4, 5000 + pair)));
+        end
+      end
+
+      // an acknowledge for the home from another stop
+      if (pair % 2 == 0) begin
+        stop = (home_stop + 1 + (pair / 2) % 7) % 8;
+        env.queue[env.shortest(stop, home_stop)][RING_ACK][stop].push_back(make_ack(home_stop, KIND_ACCEPT, pair % 16));
+      end
+
+      // a victim-state word spoiled ahead of the Read that reads it
+      stop = (home_stop + 2 + pair % 7) % 8;
+      if (pair % 6 == 0 && ssp_tb_pkg::vstate_corrupt_match == "" && env.can_issue(stop)) begin
+        reader = env.issue(stop, OP_READ, line_in_set(pair % 4, parity_set, 0));
+        if (reader != null) begin
+          env.board.plru_forget((pair % 4) * 512 + parity_set);
+          ssp_tb_pkg::vstate_corrupt_addr = parity_set >> 1;
+          ssp_tb_pkg::vstate_corrupt_bit = 3;
+          ssp_tb_pkg::vstate_corrupt_match = $sformatf("u_bank%0d.u_vstate_%s", pair % 4, (parity_set % 2) ? "odd" : "even");
+          env.board.parity_expected++;
+          parity_set = (parity_set + 37) % 512;
+        end
+      end
+
+      read_and_clear(addresses[pair % 5], env.random32(), 4'(pair), value);
+      read_sum[pair % 5] += value;
+      pairs[pair % 5]++;
+      cycles(pair % 3);
+    end
+
+    env.generate_on = 0;
+    flood(CW, RING_DAT, 0);
+    flood(CCW, RING_DAT, 0);
+    drain();
+    env.exact_acks = 1;
+    reg_write(12'h008, 32'h0000_0010);
+    if (ssp_tb_pkg::vstate_corrupt_match != "") begin
+      bench_error("bench: a spoiled victim-state word was never read");
+      ssp_tb_pkg::vstate_corrupt_match = "";
+      env.board.parity_expected--;
+    end
+
+    events = '{env.board.accepts, env.board.retries, env.board.parity_expected, env.board.protocol_events,
+               env.board.reservations};
+    foreach (addresses[index]) begin
+      reg_read(addresses[index], value);
+      read_sum[index] += value;
+      $display("NOTE %s: %0d events, %0d in %0d read-and-clear pairs and the last read", names[index],
+               events[index], read_sum[index], pairs[index]);
+      if (read_sum[index] != longint'(events[index])) begin
+        bench_error($sformatf("%s read and cleared at one aclk edge: %0d events, %0d in the reads",
+                              names[index], events[index], read_sum[index]));
+      end
+      if (events[index] == 0) begin
+        bench_error($sformatf("bench: no %s event during the read-and-clear pairs", names[index]));
+      end
+    end
+    clear_counters();
+  endtask
+
+  // An LLC read flit that no Read owes, while a Read's request waits on
+  // llc_req with llc_req_ready low: first four cycles after the request
+  // appears, then at the edge at which it transfers. Either flit is dropped
+  // and counted, and the Read's core gets the array's own two flits.
+  task automatic stray_read_flits();
+    ssp_txn reader;
+    int     waited;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      drain();
+      @(negedge clk);
+      env.llc.stray_taken_cycle = -1;
+      env.llc.hold_requests = 1;
+      reader = must_issue(pick_core(), OP_READ, line_of_bank(trial + 1, 4300 + trial));
+      reader.expect_kind = KIND_ACCEPT;
+      waited = 0;
+      while (env.llc.request_waiting == 0 && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (env.llc.request_waiting == 0) begin
+        bench_error("bench: the Read's LLC request never appeared");
+      end
+      cycles(4);
+
+      @(negedge clk);
+      env.llc.stray_data = {8{32'h5EA0_0000 + 32'(trial)}};
+      env.llc.stray_reads = 1;
+      if (trial == 0) begin
+        waited = 0;
+        while (env.llc.stray_taken_cycle < 0 && waited < 50) begin
+          @(negedge clk);
+          waited++;
+        end
+        cycles(6);
+        @(negedge clk);
+      end
+      env.llc.hold_requests = 0;
+      wait_complete(reader);
+
+      if (env.llc.stray_taken_cycle < 0) begin
+        bench_error($sformatf("bench: stray read flit %0d was never taken", trial));
+      end else if (trial == 0 && env.llc.stray_taken_cycle >= reader.llc_req_cycle) begin
+        bench_error($sformatf("bench: stray read flit taken in cycle %0d, not before the request transfer in cycle %0d",
+                              env.llc.stray_taken_cycle, reader.llc_req_cycle));
+      end else if (trial == 1 && env.llc.stray_taken_cycle != env.llc.request_cycle) begin
+        bench_error($sformatf("bench: stray read flit taken in cycle %0d, the request transferred in cycle %0d",
+                              env.llc.stray_taken_cycle, env.llc.request_cycle));
+      end
+      drain();
+      check_counters();
+    end
   endtask
 
   // One flit number of a Write arrives on both ring inputs in one cycle,
