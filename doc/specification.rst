@@ -1090,7 +1090,8 @@ ssp_ring_stop   dat_inj_*, snp_inj_* words, their readies and         600 ps    
                 dat_inj_route
 ssp_ring_stop   dat_ej_*, snp_ej_* words and their readies            700 ps    800 ps
 ssp_bank        req_valid, req (lane 220 ps, dispatch 580 ps)         800 ps    (none)
-ssp_bank        wake                                                  400 ps    (none)
+ssp_bank        wake (from the clock at the pin, which the root gate  1,070 ps  (none)
+                takes)
 ssp_bank        snp_in_*, dat_in_*, llc_rd_* words                    600 ps    700 ps
 ssp_bank        readies from the top (dat_out, llc_wr, done, snp_out) 700 ps    (none)
 ssp_bank        dec_*, clearing, evt_*, done_*, snp_out_*, dat_out_*,  (none)    1,030 ps

@@ -39,7 +39,8 @@ input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "wake"
-input_ns = [0.0, 0.4]
+input_ns = [0.3, 1.07]
+against = "pin"
 
 [[timing.port]]
 name = "snp_in*"

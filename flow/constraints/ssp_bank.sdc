@@ -49,7 +49,8 @@ set_load 10 [all_outputs]
 #
 #   group       direction  delay  bank  source or sink outside the bank
 #   request     in           800   420  lane register (220) and dispatch in the top (580)
-#   wake        in           400   820  lane decode in the top, into the root clock gate
+#   wake        in          1070   180  lane decode in the top, into the root clock gate;
+#                                         from the clock at the pin, which the gate takes
 #   transfer    in           600   620  snoop, data and LLC read words steered by the top
 #   ready       in           700   520  top arbitration of the bank's outputs
 #   reset       in           400   820  the top's reset register beside the bank, and
@@ -75,8 +76,16 @@ proc output_budget {delay ports} {
 # requests from dispatch
 input_budget 800 [get_ports {req_valid req[*]}]
 
-# root clock gate
-input_budget 400 [get_ports wake]
+# root clock gate: the gate takes the clock at the pin, the bank's tree ahead
+# of the registers that the other budgets count from, so wake is timed from
+# the pin. On the placed bank its arc and the gate's setup took 288 ps under
+# a budget that left 540 (an inverter driving the gate's enable at 239 ps of
+# slew); the top's worst path of run r022 ended here. At 1,100 ps the tree
+# stage left -4.5 ps, most of it the gate's setup at the slew of the clock
+# wire from the pin. The earliest arrival is a register of the top, whose
+# clock comes with the registers' mean.
+set_input_delay -clock clk -max 1070 [get_ports wake]
+set_input_delay -clock clk -min 300 [get_ports wake]
 
 # snoop, data and LLC read transfers
 input_budget 600 [get_ports {snp_in_valid snp_in[*] dat_in_valid dat_in_slot[*] dat_in_flit dat_in_data[*]}]
