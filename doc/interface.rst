@@ -186,8 +186,8 @@ The slice keeps the following rules.
 * Every Write request is followed by its two flits on llc_wr, flit 0 first, each only
   after the request's transfer. Flits follow the order of the Write requests.
 * At most 16 Read requests are outstanding (request taken, second flit not yet
-  returned). At most 9 Write requests are outstanding (request taken, second flit not
-  yet taken), which is reached only while llc_wr_ready is 0: 8 open Writes and one
+  returned). At most 11 Write requests are outstanding (request taken, second flit not
+  yet taken), which is reached only while llc_wr_ready is 0: 10 open Writes and one
   whose flits wait in the port's write queue.
 * Requests of different banks are granted round robin among the banks whose head has
   the preferred type, Writes while fewer than 5 granted Writes still owe their second
@@ -195,11 +195,12 @@ The slice keeps the following rules.
   type (specification, section 2.5).
 * llc_rd_ready is 1 whenever the port's read queue has room, whatever llc_rd_valid
   holds. A read flit that arrives with no Read outstanding is taken, dropped and
-  counted as a protocol error.
+  counted as a protocol error. A Read is outstanding from the edge that transfers its
+  request, so a flit taken at that edge is not its data.
 * Requests for one line are issued in the order in which the slice accepted their
   transactions, because each bank holds one transaction per line and the port keeps
-  grant order. A Write retires when its second flit enters the port's write queue,
-  which can be before its request transfers, so a later request for the line can follow
+  grant order. A Write retires when the port takes its second flit from the bank into
+  the bank's staging queue, which can be before its request transfers, so a later request for the line can follow
   it on llc_req while the array still waits for its data. The array's request order then
   decides what a read sees.
 
@@ -383,7 +384,7 @@ Buffer slots exhausted
    At PT_DEPTH 24 the pending table fills before the 32 buffer slots of a bank, so this
    case cannot occur. At depths above 32, every request to a bank whose slots are all
    allocated is retried. A Read frees its slot when the top takes its second flit, and a
-   Write when the top's LLC port takes its second flit into its write queue.
+   Write when the top's LLC port takes its second flit into the bank's staging queue.
 
 Pending table full
    With PT_DEPTH valid entries in a bank, retired entries that still replay snoops
@@ -439,7 +440,8 @@ Read data on both rings in one cycle
    order.
 
 Done before the array takes the Write's request
-   A Write retires when the LLC port takes its second flit into the write queue. While
+   A Write retires when the LLC port takes its second flit into the bank's staging
+   queue. While
    llc_req_ready holds the Write's request in the port, its Done can reach the core
    before the request transfers. A later request for the line is issued behind the
    Write's, so the array's request order still makes a later Read see the Write.

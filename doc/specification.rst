@@ -250,7 +250,7 @@ Write (line L, from stop S, tid T)
    chosen and both flits are in the buffer slot. The bank then issues an LLC write
    request (opcode Write, line, victim way) and, once the top's LLC port grants it, the
    two flits, flit 0 first. The Write retires when the port takes the second flit into
-   its write queue, from which the array takes the flits in request order, each after
+   the bank's staging queue, from which the flits reach the array in request order, each after
    the Write's request transfer. The retire can therefore come before that transfer
    (section 2.5). Its Done (tid T, to S) then enters the bank's Done queue of 8 places in
    retire order. A Write starts
@@ -305,28 +305,34 @@ A Read does not wait for write data. The bank's request output is a register tha
 until the top takes it.
 
 The top's LLC port grants the banks round robin, starting after the bank granted last.
-A Read is granted only while the return-order queue of 16 Reads has room, and a Read
-counts from its grant until its second flit is taken at the port. A Write is granted
-only while fewer than 8 Writes are open, from grant until its second flit enters the
-write queue. The round robin first looks at the eligible banks whose head has the
-preferred type, and at every eligible bank when none has. Writes are preferred while
-fewer than 5 Writes owe data to the array (counted from grant until the array takes
-flit 1), and Reads otherwise. The array returns a Read only after the data of every
-earlier Write, so a Write granted early delays every Read behind it, and the threshold
-keeps just enough write data queued to feed the write port. Requests, write flits and read flits each pass a 2-entry queue at the port.
-The owner of write data is recorded at the grant, and the owner's two flits are taken
-from its bank before the next owner's, so a bank fetches a Write's data while its
-request waits in the request queue. A count of released Writes is raised when a Write
-request transfers and lowered when the array takes a Write's flit 1, whose number the
-port keeps with a toggle on the array side. The port offers a write flit while its
-write queue holds one and the count is not 0, so each flit follows the transfer of its
-request. The count reaches at most 9 (eight open Writes and one in the write queue).
-With both queues empty, a Write granted at edge G transfers at G+1, and its flit 0
-enters the write queue at G+3 and can be taken at G+4, because the bank reads it from
-its line buffer after the grant. The offer follows the
-transfer by one cycle only when the flit was fetched while the request waited. Each read
-flit goes to the bank at the head of the return order. A read flit that arrives with no
-Read outstanding is dropped and counted as a protocol error.
+A Read is granted only while fewer than 16 Reads are counted, from grant until the port
+takes the Read's second flit. A Write is granted only while fewer than 10 Writes are
+open, from grant until its second flit enters the write queue. The round robin first
+looks at the eligible banks whose head has the preferred type, and at every eligible
+bank when none has. Writes are preferred while fewer than 5 Writes owe data to the
+array (counted from grant until the array takes flit 1), and Reads otherwise. The array
+returns a Read only after the data of every earlier Write, so a Write granted early
+delays every Read behind it, and the threshold keeps just enough write data queued to
+feed the write port. Requests, write flits and read flits each pass a 2-entry queue at
+the port.
+
+The owner of write data is recorded at the grant. Each bank has a staging queue of 4
+flits at the port, which takes the bank's flits as soon as they are offered while a
+granted Write of that bank still owes flits, so a bank fetches ahead through a run of
+its own Writes while other banks own the write queue. Flits move from the staging
+queues to the write queue in owner order, both flits of one owner before the next
+owner's. A Write retires when its second flit is taken into the staging queue. A count
+of released Writes is raised when a Write request transfers and lowered when the array
+takes a Write's flit 1, whose number the port keeps with a toggle on the array side.
+The port offers a write flit while its write queue holds one and the count is not 0,
+so each flit follows the transfer of its request. The count reaches at most 11 (ten
+open Writes and one in the write queue). With all queues empty, a Write granted at edge
+G transfers at G+1; its flit 0 enters the staging queue at G+3 and the write queue at
+G+4, and can be taken at G+5, because the bank reads it from its line buffer after the
+grant. A Read enters the return order when its request transfers, and each read flit
+goes to the bank at the head of the return order. A read flit that arrives while no
+transferred Read is outstanding, including one taken at the edge of a Read's transfer,
+is dropped and counted as a protocol error.
 
 2.6 Bounced snoops and replay
 -----------------------------
@@ -481,28 +487,36 @@ carry up to two acknowledges a cycle against a mean of 1.5 at full load (one per
 and one Done per Write).
 
 The sustained workload (testbench run test=workload under signoff run --only bench)
-gives the following figures on the RTL with registered partition outputs. The bench's
-request mix moves with its seed. The bench's default seed is 0, and the mean over eight
-further seeds (1 to 8, the same testbench and RTL) is given
-beside it. The lowest figures of those eight seeds are 0.998 (req_per_cycle), 0.997
-(flit_in_per_cycle) and 0.991 (flit_out_per_cycle), and ack_latency_max is 8 in all.
+runs eight 3,000-cycle windows after a warm-up of 100 times the array's read latency (6
+cycles by default), long enough for the pending tables to fill when the port falls
+behind, and each figure is the lowest window's; each window must reach 0.99. The
+bench's request mix moves with its seed. The following figures are of the bench's
+default seed 0 and the mean over eight further seeds (1 to 8, the same testbench and
+RTL, run r023). The lowest figures of those eight seeds are 0.9927 (req_per_cycle),
+0.9927 (flit_in_per_cycle) and 0.9917 (flit_out_per_cycle), and ack_latency_max is 8
+in all.
 
 ==================== ============== ================ ========
 Figure               Bench seed     Mean of 8 seeds  Goal
 ==================== ============== ================ ========
-req_per_cycle        1.000          1.000            0.99
-flit_in_per_cycle    1.000          0.999            0.99
-flit_out_per_cycle   0.991          0.993            0.99
+req_per_cycle        0.9993         0.9979           0.99
+flit_in_per_cycle    0.9990         0.9976           0.99
+flit_out_per_cycle   0.9980         0.9965           0.99
 ack_latency_max      8              8                8
 ==================== ============== ================ ========
 
 The ring streams have spare capacity, and the losses that remain are at the LLC array
-port, whose three ports run at full load, so none of them can make up a lost cycle. At
-the bench's seed the request port idles 23 of 3,000 cycles, 22 of them with every
-bank's head a Write at the limit of eight open Writes. The write data port idles 21
-cycles while the owning bank's next flit is still being read from its line buffer, and
-the read data port idles 26 cycles, in every one of which the oldest Read waits for an
-earlier Write's data.
+port, whose three ports run at full load, so none of them can make up a lost cycle.
+make workload-windows runs the same eight windows at read latencies 6 and 10 and seeds
+0 to 3 (run r023 ran seeds 0 to 7). At latency 6 every window of seeds 0 to 7 reaches
+0.99. At latency 10 two windows of 64 do not: seed 3 (flit_in_per_cycle 0.9887) and
+seed 5 (0.9877, 0.9863 and 0.9843), so the check fails. In those windows a bank's
+pending table has filled, the retried requests raise the acknowledge load to about 1.9
+of the two lanes a cycle, Done acknowledges wait for a free lane, and the bank's Done
+queue of 8 fills. The bank starts a Write's data fetch only with a Done place, so the
+write data port idles behind that bank, and the Reads behind the Write and the request
+port follow. Before the staging queues of section 2.5, 79 of 128 such windows (seeds 0
+to 7) fell under 0.99, the lowest at 0.965.
 
 5 Protocol decisions
 ====================
@@ -516,7 +530,7 @@ rule in section 2.
 1. The home never waits for a snoop answer. If a retire waited for snoop answers, a
    snoop bounced back and queued behind its own line would wait for itself.
 2. A Read retires when the top takes its second flit from the bank, and a Write when the
-   top's LLC port takes its second flit. The array performs requests in order and a read
+   top's LLC port takes its second flit into its staging queue. The array performs requests in order and a read
    waits for every earlier write's data, so a later Read of the line sees the Write even
    when the Done reaches the core before the array has the data.
 3. Data flits of a Write are sent only after Accept and carry source, tid and flit

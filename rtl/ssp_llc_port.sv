@@ -35,8 +35,9 @@ module ssp_llc_port
 );
 
   localparam int READS_OPEN  = 16;
-  localparam int WRITES_OPEN = 8;
+  localparam int WRITES_OPEN = 10;
   localparam int WRITES_LOW  = 5;
+  localparam int STAGE_DEPTH = 4;
 
   logic [1:0]              req_pointer;
   logic [BANKS-1:0][1:0]   bank_opcode;
@@ -47,14 +48,16 @@ module ssp_llc_port
   logic                    grant_write;
   logic                    req_push;
   logic [LLC_REQ_W-1:0]    req_head;
+  logic [1:0]              req_head_bank;
   logic                    req_empty;
   logic                    req_full;
   logic                    req_handshake;
 
+  logic                    read_transfer;
+  logic [4:0]              reads_open;
   logic                    order_pop;
   logic [1:0]              order_head;
   logic                    order_empty;
-  logic                    order_full;
 
   logic                    owner_push;
   logic                    write_transfer;
@@ -62,6 +65,13 @@ module ssp_llc_port
   logic [1:0]              owner_head;
   logic                    owner_empty;
   logic [3:0]              writes_open;
+
+  logic [BANKS-1:0][4:0]        stage_owed;
+  logic [BANKS-1:0]             stage_take;
+  logic [BANKS-1:0]             stage_pop;
+  logic [BANKS-1:0][FLIT_W-1:0] stage_head;
+  logic [BANKS-1:0]             stage_empty;
+  logic [BANKS-1:0]             stage_full;
 
   logic                    wr_push;
   logic                    wr_flit;
@@ -81,11 +91,8 @@ module ssp_llc_port
   logic                    rd_pop;
 
   // ---------------------------------------------------------------- request arbitration
-  // Round robin over the banks. A read needs room in the return order FIFO,
-  // a Write needs one of the open-write places for its data. Eight open
-  // Writes let the banks fetch write data ahead into their own write FIFOs
-  // through a run of Writes, which the array's write port takes at one flit
-  // a cycle.
+  // Round robin over the banks. A Read needs one of the 16 read places, a
+  // Write one of the open-write places for its data.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_opcode
     assign bank_opcode[bank] = bank_req[bank][LQ_OP_LO +: 2];
   end
@@ -93,7 +100,7 @@ module ssp_llc_port
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_opcode[bank] == LLC_READ) begin
-        req_eligible[bank] = bank_req_valid[bank] && !order_full;
+        req_eligible[bank] = bank_req_valid[bank] && (reads_open < 5'(READS_OPEN));
       end else begin
         req_eligible[bank] = bank_req_valid[bank] && (writes_open < 4'(WRITES_OPEN));
       end
@@ -154,15 +161,15 @@ module ssp_llc_port
   // FIFO occupancy counts are not needed here.
   // verilator lint_off PINCONNECTEMPTY
   ssp_fifo #(
-    .WIDTH (LLC_REQ_W),
+    .WIDTH (LLC_REQ_W + 2),
     .DEPTH (2)
   ) u_request_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (req_push),
-    .push_data (bank_req[grant_bank]),
+    .push_data ({grant_bank, bank_req[grant_bank]}),
     .pop       (req_handshake),
-    .head      (req_head),
+    .head      ({req_head_bank, req_head}),
     .empty     (req_empty),
     .full      (req_full),
     .count     ()
@@ -172,27 +179,40 @@ module ssp_llc_port
   assign llc_req       = req_head;
   assign req_handshake = llc_req_valid && llc_req_ready;
   assign write_transfer = req_handshake && (req_head[LQ_OP_LO +: 2] != LLC_READ);
+  assign read_transfer  = req_handshake && (req_head[LQ_OP_LO +: 2] == LLC_READ);
 
   // ---------------------------------------------------------------- read return order
-  // Read flits come back in read request order, two per read.
+  // Reads count against the limit from the grant, but enter the return order
+  // only when their request transfers. A flit taken at the edge of that
+  // transfer is judged without the Read, since the array cannot owe it yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_open <= 5'd0;
+    end else begin
+      reads_open <= reads_open + (grant_read ? 5'd1 : 5'd0) - (order_pop ? 5'd1 : 5'd0);
+    end
+  end
+
   ssp_fifo #(
     .WIDTH (2),
     .DEPTH (READS_OPEN)
   ) u_order_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (grant_read),
-    .push_data (grant_bank),
+    .push      (read_transfer),
+    .push_data (req_head_bank),
     .pop       (order_pop),
     .head      (order_head),
     .empty     (order_empty),
-    .full      (order_full),
+    .full      (),
     .count     ()
   );
 
   // ---------------------------------------------------------------- Write data owner order
-  // The owner is recorded at the grant, so the bank's flits are fetched
-  // while the request waits in the request queue. The queue keeps request
+  // The owner is recorded at the grant. Each bank's flits are taken into its
+  // own staging queue as soon as it offers them, whoever owns the write
+  // queue, so that a bank keeps fetching ahead through a run of its own
+  // Writes. The owner order then moves them to the write queue in request
   // order, and the release count below keeps each flit behind its request.
   assign owner_push = grant_write;
 
@@ -211,13 +231,40 @@ module ssp_llc_port
     .count     ()
   );
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_wr_ready[bank] = !owner_empty && !wr_full && (owner_head == bank[1:0]);
+  // staging queues, one a bank
+  // A bank's flits are taken only while a granted Write of that bank still
+  // owes flits, so the port never takes a flit for a Write it has not granted.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_stage
+    assign bank_wr_ready[bank] = rst_n && !stage_full[bank] && (stage_owed[bank] != 5'd0);
+    assign stage_take[bank]    = bank_wr_valid[bank] && bank_wr_ready[bank];
+    assign stage_pop[bank]     = wr_push && (owner_head == 2'(bank));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_owed[bank] <= 5'd0;
+      end else begin
+        stage_owed[bank] <= stage_owed[bank] + ((grant_write && (grant_bank == 2'(bank))) ? 5'd2 : 5'd0)
+                                             - (stage_take[bank] ? 5'd1 : 5'd0);
+      end
     end
+
+    ssp_fifo #(
+      .WIDTH (FLIT_W),
+      .DEPTH (STAGE_DEPTH)
+    ) u_stage_fifo (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (stage_take[bank]),
+      .push_data (bank_wr_data[bank]),
+      .pop       (stage_pop[bank]),
+      .head      (stage_head[bank]),
+      .empty     (stage_empty[bank]),
+      .full      (stage_full[bank]),
+      .count     ()
+    );
   end
 
-  assign wr_push   = !owner_empty && !wr_full && bank_wr_valid[owner_head];
+  assign wr_push   = !owner_empty && !wr_full && !stage_empty[owner_head];
   assign owner_pop = wr_push && wr_flit;
 
   always_ff @(posedge clk) begin
@@ -240,7 +287,7 @@ module ssp_llc_port
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (wr_push),
-    .push_data (bank_wr_data[owner_head]),
+    .push_data (stage_head[owner_head]),
     .pop       (wr_take),
     .head      (llc_wr_data),
     .empty     (wr_empty),
@@ -251,7 +298,7 @@ module ssp_llc_port
   // Writes whose request has transferred (released) or been granted (owed)
   // and whose flit 1 the array has not taken yet. Flits leave in pairs and
   // in order, so a toggle on the take side gives the flit number at the
-  // head. At most nine each: eight open Writes and one whose flits wait in
+  // head. At most eleven each: ten open Writes and one whose flits wait in
   // the write queue.
   assign wr_take = llc_wr_valid && llc_wr_ready;
 
