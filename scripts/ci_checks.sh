@@ -109,14 +109,19 @@ top_job=$!
   echo "exit $?" >>"$LOGS/four_state_bad.log" ) &
 four_state_job=$!
 
+# Directed tests at the bank's ports, beside the others.
+( make bank-port-tests >"$LOGS/bank_port_tests.log" 2>&1
+  echo $? >"$LOGS/bank_port_tests.status" ) &
+bank_port_job=$!
+
 # The bench, its mutants and coverage take most cores while the flows are single-threaded.
 run_step top_function signoff run -j 10 signoff/ssp_top.toml --only lock,design,bench,mutants,coverage
 
-wait $bank_job $ring_job $top_job $four_state_job
+wait $bank_job $ring_job $top_job $four_state_job $bank_port_job
 
 # A step whose status file is missing did not run to its end, which fails it.
 for name in bank_place ring_synth top_synth bank_early ring_early top_early \
-            bank_floorplan bank_floorplan_rejects_bad_input; do
+            bank_floorplan bank_floorplan_rejects_bad_input bank_port_tests; do
   status=1
   if [ -f "$LOGS/$name.status" ]; then
     status=$(cat "$LOGS/$name.status")
