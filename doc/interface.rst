@@ -195,8 +195,8 @@ The slice keeps the following rules.
   type (specification, section 2.5).
 * llc_rd_ready is 1 whenever the port's read queue has room, whatever llc_rd_valid
   holds. A read flit that arrives with no Read outstanding is taken, dropped and
-  counted as a protocol error. A Read is outstanding from the edge that transfers its
-  request, so a flit taken at that edge is not its data.
+  counted as a protocol error. A Read is outstanding after the edge that transfers its
+  request, so a flit taken at that edge is dropped and counted too.
 * Requests for one line are issued in the order in which the slice accepted their
   transactions, because each bank holds one transaction per line and the port keeps
   grant order. A Write retires when the port takes its second flit from the bank into

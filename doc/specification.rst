@@ -530,7 +530,7 @@ rule in section 2.
 1. The home never waits for a snoop answer. If a retire waited for snoop answers, a
    snoop bounced back and queued behind its own line would wait for itself.
 2. A Read retires when the top takes its second flit from the bank, and a Write when the
-   top's LLC port takes its second flit into its staging queue. The array performs requests in order and a read
+   top's LLC port takes its second flit into the bank's staging queue at the port. The array performs requests in order and a read
    waits for every earlier write's data, so a later Read of the line sees the Write even
    when the Done reaches the core before the array has the data.
 3. Data flits of a Write are sent only after Accept and carry source, tid and flit
