@@ -21,14 +21,14 @@ ssp_bank,synth_cells,32302
 ssp_bank,timed_endpoints,27346
 ssp_bank,wire_length_um,245922
 ssp_ring_stop,bench_ack_latency_max,8
-ssp_ring_stop,bench_cycles,5567
-ssp_ring_stop,bench_flit_in_per_cycle,0.9997
-ssp_ring_stop,bench_flit_out_per_cycle,0.991
+ssp_ring_stop,bench_cycles,26567
+ssp_ring_stop,bench_flit_in_per_cycle,0.999
+ssp_ring_stop,bench_flit_out_per_cycle,0.998
 ssp_ring_stop,bench_full_end_ns,4880.62
 ssp_ring_stop,bench_full_start_ns,1130.62
-ssp_ring_stop,bench_idle_end_ns,6959.38
-ssp_ring_stop,bench_idle_start_ns,6209.38
-ssp_ring_stop,bench_req_per_cycle,1
+ssp_ring_stop,bench_idle_end_ns,33209.4
+ssp_ring_stop,bench_idle_start_ns,32459.4
+ssp_ring_stop,bench_req_per_cycle,0.9993
 ssp_ring_stop,cell_area_um2,5988.33
 ssp_ring_stop,core_area_um2,9802.43
 ssp_ring_stop,die_area_um2,10241.9
@@ -36,7 +36,7 @@ ssp_ring_stop,excepted_endpoints,0
 ssp_ring_stop,exceptions,2
 ssp_ring_stop,hold_slack_ns,0.0074
 ssp_ring_stop,period_ns,1.25
-ssp_ring_stop,power_mw,14.3584
+ssp_ring_stop,power_mw,17.2695
 ssp_ring_stop,setup_slack_ns,0.025933
 ssp_ring_stop,synth_cells,33166
 ssp_ring_stop,timed_endpoints,35498
