@@ -9,9 +9,11 @@ protocol added the findings R1 to R6. Row F1 is a floorplan change found at the 
 top placement, and row V1 a case raised against the RTL and shown not to occur. The
 change to two data streams each way between the ring stop and the top was reviewed in
 the same way. It found the fault S1, the risks S2 to S6, and the points S7 to S12 that
-the specification had to state. The LLC port's per-bank staging queues (run r023)
-were reviewed in the same way against the requirements and the specification as it
-then stood; the review found the faults P1 and P2 and the points P3 and P4. Every
+the specification had to state. The LLC port's per-bank staging queues, a first mend of the
+sustained rates in run r023, were reviewed in the same way against the requirements
+and the specification as it then stood; the review found the faults P1 and P2 and the
+points P3 and P4, and the staging queues gave way to the bank's deeper write data
+output (row P1). Every
 finding and its resolution are given in the following table. The last column gives the state of the covering test or run. All
 twelve testbench runs pass on the RTL, and the four-state reset simulation passes.
 
@@ -49,15 +51,15 @@ twelve testbench runs pass on the RTL, and the four-state reset simulation passe
    "S5", "The top has no root gate, and its new flit registers (two lookup, four bank and two inject registers) add flops on the free-running clock, which count against the idle power limit of 15% of full load.", "low", "Each flit register loads only when a flit moves in, so synthesis gives it a clock gate of its own. The ring stop's new queues stand behind its root gate.", "idle power script, from the windows of test=workload", "open, not yet measured on the changed design"
    "S6", "The second eject and inject streams put 1,072 signal pins on the ring stop's south edge, which may not fit its pin pitch on the outline of the present floorplan.", "medium", "None yet. The outline and the die are derived again from the new synthesis.", "placement of ssp_ring_stop, floorplan rules check in CI", "open until the ring stop is placed"
    "S7", "The reset list did not say what rst_axi_n alone does to the new streams.", "clarification", "Both inject readies fall with enable, the top's inject registers hold their flits with the direction that they were given, and the eject queues drain to the banks.", "test=resets (register_reset_in_full_buffers: both eject queues full and read data in the top at the reset, every Write with both flits ejected reaches the array while the stop is disabled)", "bench passes; the case fails when the inject readies ignore enable"
-   "S8", "The testbench's LLC expectations followed the old limit of 4 open Writes.", "clarification", "The bench takes the limit from the specification, now 10 open Writes (run r023; 8 before). Behind a stalled write port 11 Writes are at the array (10 open and one in the write queue), and the Writes whose second flit has entered the write queue or a staging queue have their Done.", "test=resources (write_backpressure, requests_held)", "bench passes"
+   "S8", "The testbench's LLC expectations followed the old limit of 4 open Writes.", "clarification", "The bench takes the limit from the specification, now 10 open Writes (run r023; 8 before). Behind a stalled write port 11 Writes are at the array (10 open and one in the write queue), and one Write has its Done.", "test=resources (write_backpressure, requests_held)", "bench passes"
    "S9", "The two flits of one Write can arrive on different streams, in one cycle or apart, and one flit number can arrive on both.", "clarification", "Flits for one bank in one cycle enter it one after the other under a priority flag that alternates. The Write completes when both flits are in its slot, and a repeated flit number is dropped and counted.", "test=conflicts (split_write_flits, same_bank_streams), test=axi (repeated_flit_both_rings, and table_entries_both_streams, in which every table entry takes one flit from each stream and every repeat is counted)", "bench passes"
    "S10", "Both data eject queues can be full at once.", "clarification", "A flit that finds its direction's queue full passes on for another lap, and the other direction carries on.", "test=starvation (full_buffers_both_ways, read_data_behind_busy_rings), test=resets", "bench passes"
    "S11", "Each reset can meet data in mid-transfer on the new streams.", "clarification", "Stated per reset domain. A core reset drops the work in the streams. A register reset disables the stop and keeps it (row S7).", "test=resets (reset_in_full_buffers for rst_n, register_reset_in_full_buffers for rst_axi_n, each followed by accesses in the first cycles after the reset)", "bench passes"
    "S12", "The acknowledge bound must hold while data pass in both directions.", "clarification", "The data paths share no register with the acknowledge path.", "test=pairs (pairs_with_data: every acknowledge at its predicted cycle with write data on both inputs, read data on both rings, Done acknowledges and passing snoop slots), test=ack_busy", "bench passes, ack_latency_max 8"
-   "P1", "The staging queues (4 banks x 4 flits of 256 bits, 4,096 flops) take the top's synthesized logic to 35,651 cells against the locked ceiling of 30,000 (24,468 before), the fault of row S1 again. A simulated alternative keeps the committed port's 2-entry write queue, raises the open Writes to 10 and deepens each bank's write data queue from 3 to 7 places: seeds 0 to 3 at read latency 6 then reach 0.996 or more in every window.", "high", "Open. The staging queues stay in the committed RTL, which the bank and ring stop sign-off runs of r023 were made on, and the size miss is a pending row. The fetch-ahead is to move into the bank's write data queue (the bank's own ceiling allows it) with the next layout of the bank, and the staging queues to leave the top.", "size check of signoff for ssp_top, make workload-windows", "open"
-   "P2", "At read latency 10 two windows of 64 (seeds 3 and 5) fall under 0.99 with the staging queues. A Done queue of 24 places (one per pending entry) only partly closes them (0.9893 and 0.9897), so the loss is not only the Done queue.", "high", "Open. The remaining loss is to be traced with the stall probe on seeds 3 and 5; the specification states the figures at both latencies.", "make workload-windows", "fails (listed miss)"
+   "P1", "The staging queues (4 banks x 4 flits of 256 bits, 4,096 flops) take the top's synthesized logic to 35,651 cells against the locked ceiling of 30,000 (24,468 before), the fault of row S1 again.", "high", "No flit storage in the top. The fetch-ahead is in each bank's write data output, 7 places deep (was 3), with 10 open Writes at the port; the top synthesizes to 24,896 logic cells. At read latencies 6 and 10, seeds 0 to 7, 5 of 128 windows stay under 0.99 (lowest 0.9877) against 2 of 128 with the staging queues (row P2).", "size check of signoff for ssp_top (make top-netlist), make workload-windows", "top under its ceiling; rates open (P2)"
+   "P2", "Some windows stay under 0.99 once a bank's table fills (run r023: 5 of 128 windows at read latencies 6 and 10, seeds 0 to 7, lowest 0.9877). With the staging queues a Done queue of 24 places (one per pending entry) closed such windows only in part (0.9893 and 0.9897), so the loss is not only the Done queue.", "high", "Open. The remaining loss is to be traced with the stall probe on the failing seeds; the specification states the figures at both latencies.", "make workload-windows, test=workload", "fails (listed miss)"
    "P3", "The interface said a Read is outstanding from the edge that transfers its request, which read literally makes a flit taken at that edge its data.", "clarification", "Outstanding after that edge; a flit taken at the edge is dropped and counted.", "test=axi (stray_read_flits, second trial)", "bench passes"
-   "P4", "The protocol decisions called the staging queue the port's own; rows S1 and S8 give the old limits.", "clarification", "Reworded: the bank's staging queue at the port. Row S8's limits are now 10 open Writes and 11 at the array behind a stalled write port (test=resources).", "test=resources (write_backpressure, requests_held)", "bench passes"
+   "P4", "Rows S1 and S8 give the old limits.", "clarification", "Row S8's limits are now 10 open Writes and 11 at the array behind a stalled write port (test=resources).", "test=resources (write_backpressure, requests_held)", "bench passes"
 
 Bench runs are named by their plusargs, and the cases in parentheses are the bench's
 tasks within a run. The message and bank pipeline models are run by make model. Flow

@@ -199,8 +199,8 @@ The slice keeps the following rules.
   request, so a flit taken at that edge is dropped and counted too.
 * Requests for one line are issued in the order in which the slice accepted their
   transactions, because each bank holds one transaction per line and the port keeps
-  grant order. A Write retires when the port takes its second flit from the bank into
-  the bank's staging queue, which can be before its request transfers, so a later request for the line can follow
+  grant order. A Write retires when its second flit enters the port's write queue,
+  which can be before its request transfers, so a later request for the line can follow
   it on llc_req while the array still waits for its data. The array's request order then
   decides what a read sees.
 
@@ -384,7 +384,7 @@ Buffer slots exhausted
    At PT_DEPTH 24 the pending table fills before the 32 buffer slots of a bank, so this
    case cannot occur. At depths above 32, every request to a bank whose slots are all
    allocated is retried. A Read frees its slot when the top takes its second flit, and a
-   Write when the top's LLC port takes its second flit into the bank's staging queue.
+   Write when the top's LLC port takes its second flit into its write queue.
 
 Pending table full
    With PT_DEPTH valid entries in a bank, retired entries that still replay snoops
@@ -440,8 +440,7 @@ Read data on both rings in one cycle
    order.
 
 Done before the array takes the Write's request
-   A Write retires when the LLC port takes its second flit into the bank's staging
-   queue. While
+   A Write retires when the LLC port takes its second flit into the write queue. While
    llc_req_ready holds the Write's request in the port, its Done can reach the core
    before the request transfers. A later request for the line is issued behind the
    Write's, so the array's request order still makes a later Read see the Write.

@@ -250,7 +250,7 @@ Write (line L, from stop S, tid T)
    chosen and both flits are in the buffer slot. The bank then issues an LLC write
    request (opcode Write, line, victim way) and, once the top's LLC port grants it, the
    two flits, flit 0 first. The Write retires when the port takes the second flit into
-   the bank's staging queue, from which the flits reach the array in request order, each after
+   its write queue, from which the array takes the flits in request order, each after
    the Write's request transfer. The retire can therefore come before that transfer
    (section 2.5). Its Done (tid T, to S) then enters the bank's Done queue of 8 places in
    retire order. A Write starts
@@ -316,20 +316,20 @@ delays every Read behind it, and the threshold keeps just enough write data queu
 feed the write port. Requests, write flits and read flits each pass a 2-entry queue at
 the port.
 
-The owner of write data is recorded at the grant. Each bank has a staging queue of 4
-flits at the port, which takes the bank's flits as soon as they are offered while a
-granted Write of that bank still owes flits, so a bank fetches ahead through a run of
-its own Writes while other banks own the write queue. Flits move from the staging
-queues to the write queue in owner order, both flits of one owner before the next
-owner's. A Write retires when its second flit is taken into the staging queue. A count
-of released Writes is raised when a Write request transfers and lowered when the array
-takes a Write's flit 1, whose number the port keeps with a toggle on the array side.
-The port offers a write flit while its write queue holds one and the count is not 0,
-so each flit follows the transfer of its request. The count reaches at most 11 (ten
-open Writes and one in the write queue). With all queues empty, a Write granted at edge
-G transfers at G+1; its flit 0 enters the staging queue at G+3 and the write queue at
-G+4, and can be taken at G+5, because the bank reads it from its line buffer after the
-grant. A Read enters the return order when its request transfers, and each read flit
+The owner of write data is recorded at the grant, and the owner's two flits are taken
+from its bank before the next owner's, so a bank fetches a Write's data while its
+request waits in the request queue. Each bank's write data output holds 7 flits
+(section 8.1), so a bank fetches ahead through a run of its own Writes while other
+banks own the write queue. A Write retires when its second flit enters the write
+queue. A count of released Writes is raised when a Write request transfers and lowered
+when the array takes a Write's flit 1, whose number the port keeps with a toggle on
+the array side. The port offers a write flit while its write queue holds one and the
+count is not 0, so each flit follows the transfer of its request. The count reaches at
+most 11 (ten open Writes and one in the write queue). With both queues empty, a Write
+granted at edge G transfers at G+1, and its flit 0 enters the write queue at G+3 and
+can be taken at G+4, because the bank reads it from its line buffer after the grant.
+The offer follows the transfer by one cycle only when the flit was fetched while the
+request waited. A Read enters the return order when its request transfers, and each read flit
 goes to the bank at the head of the return order. A read flit that arrives while no
 transferred Read is outstanding, including one taken at the edge of a Read's transfer,
 is dropped and counted as a protocol error.
@@ -492,31 +492,35 @@ cycles by default), long enough for the pending tables to fill when the port fal
 behind, and each figure is the lowest window's; each window must reach 0.99. The
 bench's request mix moves with its seed. The following figures are of the bench's
 default seed 0 and the mean over eight further seeds (1 to 8, the same testbench and
-RTL, run r023). The lowest figures of those eight seeds are 0.9927 (req_per_cycle),
-0.9927 (flit_in_per_cycle) and 0.9917 (flit_out_per_cycle), and ack_latency_max is 8
-in all.
+RTL, run r023). The lowest figures of those eight seeds are 0.9877 (req_per_cycle),
+0.9880 (flit_in_per_cycle) and 0.9903 (flit_out_per_cycle), under the goal at seeds 4
+and 6, and ack_latency_max is 8 in all.
 
 ==================== ============== ================ ========
 Figure               Bench seed     Mean of 8 seeds  Goal
 ==================== ============== ================ ========
-req_per_cycle        0.9993         0.9979           0.99
-flit_in_per_cycle    0.9990         0.9976           0.99
-flit_out_per_cycle   0.9980         0.9965           0.99
+req_per_cycle        0.9997         0.9947           0.99
+flit_in_per_cycle    0.9983         0.9955           0.99
+flit_out_per_cycle   0.9953         0.9944           0.99
 ack_latency_max      8              8                8
 ==================== ============== ================ ========
 
 The ring streams have spare capacity, and the losses that remain are at the LLC array
 port, whose three ports run at full load, so none of them can make up a lost cycle.
-make workload-windows runs the same eight windows at read latencies 6 and 10 and seeds
-0 to 3 (run r023 ran seeds 0 to 7). At latency 6 every window of seeds 0 to 7 reaches
-0.99. At latency 10 two windows of 64 do not: seed 3 (flit_in_per_cycle 0.9887) and
-seed 5 (0.9877, 0.9863 and 0.9843), so the check fails. In those windows a bank's
-pending table has filled, the retried requests raise the acknowledge load to about 1.9
-of the two lanes a cycle, Done acknowledges wait for a free lane, and the bank's Done
-queue of 8 fills. The bank starts a Write's data fetch only with a Done place, so the
-write data port idles behind that bank, and the Reads behind the Write and the request
-port follow. Before the staging queues of section 2.5, 79 of 128 such windows (seeds 0
-to 7) fell under 0.99, the lowest at 0.965.
+A bank fetches the data of its granted Writes into its write data output of 7 flits
+(section 8.1), so that a run of one bank's Writes, or a bank whose line buffer's read
+port is busy with read data for the ring, does not leave the write port idle, and 10
+open Writes keep the request port from stalling behind Writes. make workload-windows
+runs the same eight windows at read latencies 6 and 10 and seeds 0 to 3 (run r023 ran
+seeds 0 to 7, and 8 at latency 6). Five windows of 128 stay under 0.99: at latency 6
+seeds 4 and 6 (0.9880 and 0.9877), at latency 10 seed 4 twice (0.9887) and seed 5
+(0.9887); the check fails. In such windows a bank's pending table has filled, the
+retried requests raise the acknowledge load to nearly the two lanes a cycle, Done
+acknowledges wait for a free lane and the bank's Done queue of 8 fills; the bank starts
+a Write's data fetch only with a Done place, so the write data port idles behind that
+bank, and the Reads behind the Write and the request port follow. With the earlier
+port (8 open Writes, write data outputs of 3 flits) 79 of 128 windows fell under 0.99,
+the lowest at 0.965.
 
 5 Protocol decisions
 ====================
@@ -530,7 +534,7 @@ rule in section 2.
 1. The home never waits for a snoop answer. If a retire waited for snoop answers, a
    snoop bounced back and queued behind its own line would wait for itself.
 2. A Read retires when the top takes its second flit from the bank, and a Write when the
-   top's LLC port takes its second flit into the bank's staging queue at the port. The array performs requests in order and a read
+   top's LLC port takes its second flit. The array performs requests in order and a read
    waits for every earlier write's data, so a later Read of the line sees the Write even
    when the Done reaches the core before the array has the data.
 3. Data flits of a Write are sent only after Accept and carry source, tid and flit
@@ -738,8 +742,10 @@ ssp_lbuf_ram, whose macro instance is u_mem. The bank instances are u_lbuf0 to u
 
 Each port moves one flit a cycle. The write port takes array read data first and core
 write data from the bank's two-place queue otherwise. The read port serves read data
-for the ring and write data for the array. Each of these outputs has a three-place
-queue whose head is a register. A read starts when its queue has room, counting the
+for the ring and write data for the array. Each of these outputs has a queue whose
+head is a register, three places toward the ring and seven toward the array, so that a
+bank fetches ahead through a run of its own Writes while another bank's flits hold the
+LLC port's write queue. A read starts when its queue has room, counting the
 read in flight but not the ready of the same cycle, so the ready from the top only
 loads the head. When both outputs wait, one that already holds two flits yields the
 port, and otherwise they alternate. Either output can stream one flit a cycle alone.
@@ -1122,7 +1128,7 @@ from its queue's full register and the reset input, within the 520 ps that the t
 leaves inside the partition. In the bank the reset input's 400 ps leave 120 ps for its
 arc to each of these readies, since that arc continues through the top's eject stream
 readies into the ring stop in the same cycle. The bank's outputs are the head registers of small queues
-(three places for read data and write data, eight for Done), whose ready from the top
+(three places for read data, seven for write data, eight for Done), whose ready from the top
 only loads the head, and the ring stop's eject words come from an output register.
 
 Two readies from the top are formed in the same cycle as the word that they answer.

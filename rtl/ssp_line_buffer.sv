@@ -218,10 +218,13 @@ module ssp_line_buffer
   end
 
   // ================================================================ buffer read port
-  // Each output has a three-place FIFO with a registered head. A read is
-  // started when its FIFO has room for it, counting the read in flight but no
-  // pop in this cycle, so that the grant and the read address never depend on
-  // the ready inputs. Three places keep one flit a cycle on each output.
+  // Each output has a FIFO with a registered head, three places toward the
+  // cores and seven toward the array. A read is started when its FIFO has
+  // room for it, counting the read in flight but no pop in this cycle, so
+  // that the grant and the read address never depend on the ready inputs.
+  // Three places keep one flit a cycle on each output; the array's seven let
+  // a bank fetch ahead through a run of its Writes while other banks own the
+  // LLC port's write queue.
   logic               send_flit;
   logic               write_flit;
   logic               favor_write;
@@ -237,7 +240,7 @@ module ssp_line_buffer
 
   logic [1:0]         out_count;
   logic [OUT_W-1:0]   out_head;
-  logic [1:0]         wr_count;
+  logic [2:0]         wr_count;
   logic [OUT_W-1:0]   wr_head;
 
   logic               out_room;
@@ -252,7 +255,7 @@ module ssp_line_buffer
   logic [5:0]         write_address;
 
   assign out_room = (3'(out_count) + 3'(flight_valid && !flight_to_array)) <= 3'd2;
-  assign wr_room  = (3'(wr_count) + 3'(flight_valid && flight_to_array)) <= 3'd2;
+  assign wr_room  = (4'(wr_count) + 4'(flight_valid && flight_to_array)) <= 4'd6;
 
   // a write starts only with a Done place reserved for it
   assign want_send  = send_valid && out_room;
@@ -264,7 +267,7 @@ module ssp_line_buffer
   logic write_low;
 
   assign send_low  = (3'(out_count) + 3'(flight_valid && !flight_to_array)) <= 3'd1;
-  assign write_low = (3'(wr_count) + 3'(flight_valid && flight_to_array)) <= 3'd1;
+  assign write_low = (4'(wr_count) + 4'(flight_valid && flight_to_array)) <= 4'd1;
 
   assign grant_write = want_write && (!want_send || (write_low && !send_low) || (favor_write && (write_low == send_low)));
   assign grant_send  = want_send && !grant_write;
@@ -327,7 +330,7 @@ module ssp_line_buffer
     .count     (out_count)
   );
 
-  ssp_head_fifo #(.WIDTH(OUT_W), .DEPTH(3)) u_wr_fifo (
+  ssp_head_fifo #(.WIDTH(OUT_W), .DEPTH(7)) u_wr_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (flight_valid && flight_to_array),

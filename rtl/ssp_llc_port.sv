@@ -37,7 +37,6 @@ module ssp_llc_port
   localparam int READS_OPEN  = 16;
   localparam int WRITES_OPEN = 10;
   localparam int WRITES_LOW  = 5;
-  localparam int STAGE_DEPTH = 4;
 
   logic [1:0]              req_pointer;
   logic [BANKS-1:0][1:0]   bank_opcode;
@@ -66,13 +65,6 @@ module ssp_llc_port
   logic                    owner_empty;
   logic [3:0]              writes_open;
 
-  logic [BANKS-1:0][4:0]        stage_owed;
-  logic [BANKS-1:0]             stage_take;
-  logic [BANKS-1:0]             stage_pop;
-  logic [BANKS-1:0][FLIT_W-1:0] stage_head;
-  logic [BANKS-1:0]             stage_empty;
-  logic [BANKS-1:0]             stage_full;
-
   logic                    wr_push;
   logic                    wr_flit;
   logic                    wr_empty;
@@ -92,7 +84,9 @@ module ssp_llc_port
 
   // ---------------------------------------------------------------- request arbitration
   // Round robin over the banks. A Read needs one of the 16 read places, a
-  // Write one of the open-write places for its data.
+  // Write one of the open-write places for its data. Ten open Writes let the
+  // banks fetch write data ahead into their own write queues through a run
+  // of Writes, which the array's write port takes at one flit a cycle.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_opcode
     assign bank_opcode[bank] = bank_req[bank][LQ_OP_LO +: 2];
   end
@@ -209,10 +203,8 @@ module ssp_llc_port
   );
 
   // ---------------------------------------------------------------- Write data owner order
-  // The owner is recorded at the grant. Each bank's flits are taken into its
-  // own staging queue as soon as it offers them, whoever owns the write
-  // queue, so that a bank keeps fetching ahead through a run of its own
-  // Writes. The owner order then moves them to the write queue in request
+  // The owner is recorded at the grant, so the bank's flits are fetched
+  // while the request waits in the request queue. The queue keeps request
   // order, and the release count below keeps each flit behind its request.
   assign owner_push = grant_write;
 
@@ -231,40 +223,13 @@ module ssp_llc_port
     .count     ()
   );
 
-  // staging queues, one a bank
-  // A bank's flits are taken only while a granted Write of that bank still
-  // owes flits, so the port never takes a flit for a Write it has not granted.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_stage
-    assign bank_wr_ready[bank] = rst_n && !stage_full[bank] && (stage_owed[bank] != 5'd0);
-    assign stage_take[bank]    = bank_wr_valid[bank] && bank_wr_ready[bank];
-    assign stage_pop[bank]     = wr_push && (owner_head == 2'(bank));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_owed[bank] <= 5'd0;
-      end else begin
-        stage_owed[bank] <= stage_owed[bank] + ((grant_write && (grant_bank == 2'(bank))) ? 5'd2 : 5'd0)
-                                             - (stage_take[bank] ? 5'd1 : 5'd0);
-      end
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_wr_ready[bank] = !owner_empty && !wr_full && (owner_head == bank[1:0]);
     end
-
-    ssp_fifo #(
-      .WIDTH (FLIT_W),
-      .DEPTH (STAGE_DEPTH)
-    ) u_stage_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (stage_take[bank]),
-      .push_data (bank_wr_data[bank]),
-      .pop       (stage_pop[bank]),
-      .head      (stage_head[bank]),
-      .empty     (stage_empty[bank]),
-      .full      (stage_full[bank]),
-      .count     ()
-    );
   end
 
-  assign wr_push   = !owner_empty && !wr_full && !stage_empty[owner_head];
+  assign wr_push   = !owner_empty && !wr_full && bank_wr_valid[owner_head];
   assign owner_pop = wr_push && wr_flit;
 
   always_ff @(posedge clk) begin
@@ -287,7 +252,7 @@ module ssp_llc_port
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (wr_push),
-    .push_data (stage_head[owner_head]),
+    .push_data (bank_wr_data[owner_head]),
     .pop       (wr_take),
     .head      (llc_wr_data),
     .empty     (wr_empty),

@@ -23,12 +23,10 @@ package ssp_ref_model;
 
   localparam int ACK_BOUND  = 8;
 
-  // LLC port: places of the request queue, flits of the write queue and of
-  // each bank's staging queue, and Writes open from grant until their second
-  // flit enters the write queue
+  // LLC port: places of the request queue, flits of the write queue, and
+  // Writes open from grant until their second flit enters the write queue
   localparam int LLC_REQUEST_PLACES = 2;
   localparam int LLC_WRITE_FLITS    = 2;
-  localparam int LLC_STAGING_FLITS  = 4;
   localparam int LLC_OPEN_WRITES    = 10;
 
   // A write flit on a ring input in cycle 0 reaches its bank's write-data
@@ -809,13 +807,12 @@ package ssp_ref_model;
 
     // Earliest cycle in which a transaction may have retired, or -1 while it
     // cannot have. A Read's retire is seen at the port. A Write retires when
-    // the LLC port takes its second flit into the bank's staging queue, which
-    // happens only after the port has granted the Write's request into the
-    // request queue, and possibly long before that request transfers. The
-    // queue takes a grant only while it has a free place, so the grant
-    // follows the transfer of the request LLC_REQUEST_PLACES ahead. While the
-    // Write's request has not transferred, every transfer seen so far is
-    // ahead of it.
+    // the LLC port takes its second flit, which it fetches only after it has
+    // granted the Write's request into the request queue, and possibly long
+    // before that request transfers. The queue takes a grant only while it
+    // has a free place, so the grant follows the transfer of the request
+    // LLC_REQUEST_PLACES ahead. While the Write's request has not transferred,
+    // every transfer seen so far is ahead of it.
     function int retire_earliest(ssp_txn txn);
       int place;
       int grant;

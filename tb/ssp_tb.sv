@@ -1452,20 +1452,18 @@ module ssp_tb;
   endtask
 
   // Requests held at the array (llc_req_ready low): the port grants two
-  // Writes of different banks into its request queue and takes their flits
-  // behind them, the first Write's into the write queue and the second's
-  // into its bank's staging queue, so both get their Done before the array
-  // sees their requests. A Read of such a Write's line, accepted after the
-  // Done, is granted behind both and returns the Write's data. Once requests
-  // move again, the flits follow their requests from the next cycle on
-  // without a gap, which the LLC model checks.
+  // requests into its request queue and fetches the Writes' data behind
+  // them, so the first Writes get their Done before the array sees their
+  // requests, as many as the write queue holds. A Read of such a Write's
+  // line, accepted after the Done, is granted behind both and returns the
+  // Write's data. Once requests move again, the flits follow their requests
+  // from the next cycle on without a gap, which the LLC model checks.
   task automatic requests_held();
     ssp_txn writes [2];
     ssp_txn front;
     ssp_txn reader;
     int     requested;
     int     done;
-    int     expected;
     int     waited;
 
     env.llc.hold_requests = 1;
@@ -1493,10 +1491,9 @@ module ssp_tb;
     if (env.llc.read_requests + env.llc.write_requests != requested) begin
       bench_error("bench: an LLC request transferred while llc_req_ready was low");
     end
-    expected = (LLC_WRITE_FLITS >= 4 || LLC_STAGING_FLITS >= 2) ? 2 : LLC_WRITE_FLITS / 2;
-    if (done != expected) begin
+    if (done != ((LLC_WRITE_FLITS >= 4) ? 2 : LLC_WRITE_FLITS / 2)) begin
       bench_error($sformatf("%0d of two Writes got their Done with llc_req_ready held low, expected %0d",
-                            done, expected));
+                            done, (LLC_WRITE_FLITS >= 4) ? 2 : LLC_WRITE_FLITS / 2));
     end
     if (front == null) begin
       front = writes[0];
@@ -1516,15 +1513,13 @@ module ssp_tb;
     end
   endtask
 
-  // A Write retires when the LLC port takes its second flit into its bank's
-  // staging queue of LLC_STAGING_FLITS flits. With llc_wr_ready low, the
-  // flits of the first Writes in request order fill the write queue of
-  // LLC_WRITE_FLITS flits, and behind them each bank's staging queue takes
-  // the flits of its next Writes in request order until it is full. Those
-  // Writes get their Done while the array has taken nothing. Every later
-  // Write waits in its bank with its request sent, up to LLC_OPEN_WRITES
-  // open Writes. A Read of the first line after its Done still returns the
-  // written data, because the array keeps request order.
+  // A Write retires when the LLC port takes its second flit into its write
+  // queue of LLC_WRITE_FLITS flits. With llc_wr_ready low, the flits of the
+  // first Writes in request order fill that queue, so they get their Done
+  // while the array has taken nothing, and every later Write waits for the
+  // array with its request sent, up to LLC_OPEN_WRITES open Writes. A Read
+  // of the first line after its Done still returns the written data, because
+  // the array keeps request order.
   task automatic write_backpressure();
     ssp_txn writes [$];
     ssp_txn ordered [$];
@@ -1533,8 +1528,6 @@ module ssp_tb;
     int     taken;
     int     queued;
     int     place;
-    int     staged [4];
-    int     bank;
 
     queued = LLC_WRITE_FLITS / 2;
     env.llc.hold_writes = 1;
@@ -1567,23 +1560,13 @@ module ssp_tb;
     if (env.llc.writes_committed != taken) begin
       bench_error("bench: the array took write data while llc_wr_ready was low");
     end
-    // retired Writes by place of their flits
-    staged = '{default: 0};
     foreach (ordered[rank]) begin
-      bank = bank_of(ordered[rank].line);
-      if (rank < queued) begin
-        if (!ordered[rank].complete) begin
-          bench_error($sformatf("%s got no Done with both flits in the port's write queue", ordered[rank].name()));
-        end
-      end else if (staged[bank] < LLC_STAGING_FLITS / 2) begin
-        if (!ordered[rank].complete) begin
-          bench_error($sformatf("%s got no Done behind %0d earlier Writes of bank %0d in its staging queue of %0d flits",
-                                ordered[rank].name(), staged[bank], bank, LLC_STAGING_FLITS));
-        end
-        staged[bank]++;
-      end else if (ordered[rank].complete) begin
-        bench_error($sformatf("%s got its Done while the staging queue of bank %0d held the flits of %0d earlier Writes",
-                              ordered[rank].name(), bank, staged[bank]));
+      if (rank < queued && !ordered[rank].complete) begin
+        bench_error($sformatf("%s got no Done with both flits in the port's write queue", ordered[rank].name()));
+      end
+      if (rank >= queued && ordered[rank].complete) begin
+        bench_error($sformatf("%s got its Done while the write queue held the flits of %0d earlier Writes",
+                              ordered[rank].name(), queued));
       end
     end
     if (env.llc.writes_outstanding_max != LLC_OPEN_WRITES + queued) begin
@@ -1990,14 +1973,13 @@ module ssp_tb;
 
   // Reads of bank 2 for cores on both sides wait at the array, Writes of
   // bank 2 are accepted with their data held, and two Writes of bank 0 put
-  // their flits into the LLC port's write queue and bank 0's staging queue,
-  // which the array does not drain. The array then returns the Reads back
-  // to back, which holds bank 2's line-buffer write port for sixteen cycles,
-  // while the write flits arrive on both inputs in every cycle, a third of
-  // the Writes with their two flits on different inputs. The bank's
-  // register, both lookup registers and both eject queues fill, and later
-  // flits for this stop go round the ring on both inputs. Returns once both
-  // inputs have seen a lap.
+  // their flits into the LLC port's write queue, which the array does not
+  // drain. The array then returns the Reads back to back, which holds bank
+  // 2's line-buffer write port for sixteen cycles, while the write flits
+  // arrive on both inputs in every cycle, a third of the Writes with their
+  // two flits on different inputs. The bank's register, both lookup
+  // registers and both eject queues fill, and later flits for this stop go
+  // round the ring on both inputs. Returns once both inputs have seen a lap.
   task automatic fill_both_ways(ref ssp_txn txns [$]);
     int     cores [4] = '{(home_stop + 1) % 8, (home_stop + 7) % 8, (home_stop + 2) % 8, (home_stop + 6) % 8};
     ssp_txn writes [$];
@@ -2845,9 +2827,9 @@ module ssp_tb;
   endtask
 
   // Core reset alone while both eject queues, the lookup and bank registers,
-  // read data for both sides and the LLC port's write and staging queues
-  // are occupied, and a Write's request has transferred without its data.
-  // Nothing of that work leaves the slice after the reset.
+  // read data for both sides and the LLC port's write queue are occupied,
+  // and a Write's request has transferred without its data. Nothing of that
+  // work leaves the slice after the reset.
   task automatic reset_in_full_buffers();
     ssp_txn txns [$];
     fill_both_ways(txns);
