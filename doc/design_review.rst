@@ -56,8 +56,8 @@ twelve testbench runs pass on the RTL, and the four-state reset simulation passe
    "S10", "Both data eject queues can be full at once.", "clarification", "A flit that finds its direction's queue full passes on for another lap, and the other direction carries on.", "test=starvation (full_buffers_both_ways, read_data_behind_busy_rings), test=resets", "bench passes"
    "S11", "Each reset can meet data in mid-transfer on the new streams.", "clarification", "Stated per reset domain. A core reset drops the work in the streams. A register reset disables the stop and keeps it (row S7).", "test=resets (reset_in_full_buffers for rst_n, register_reset_in_full_buffers for rst_axi_n, each followed by accesses in the first cycles after the reset)", "bench passes"
    "S12", "The acknowledge bound must hold while data pass in both directions.", "clarification", "The data paths share no register with the acknowledge path.", "test=pairs (pairs_with_data: every acknowledge at its predicted cycle with write data on both inputs, read data on both rings, Done acknowledges and passing snoop slots), test=ack_busy", "bench passes, ack_latency_max 8"
-   "P1", "The staging queues (4 banks x 4 flits of 256 bits, 4,096 flops) take the top's synthesized logic to 35,651 cells against the locked ceiling of 30,000 (24,468 before), the fault of row S1 again.", "high", "No flit storage in the top. The fetch-ahead is in each bank's write data output, 7 places deep (was 3), with 10 open Writes at the port; the top synthesizes to 24,896 logic cells. At read latencies 6 and 10, seeds 0 to 7, 5 of 128 windows stay under 0.99 (lowest 0.9877) against 2 of 128 with the staging queues (row P2).", "size check of signoff for ssp_top (make top-netlist), make workload-windows", "top under its ceiling; rates open (P2)"
-   "P2", "Some windows stay under 0.99 once a bank's table fills (run r023: 5 of 128 windows at read latencies 6 and 10, seeds 0 to 7, lowest 0.9877). With the staging queues a Done queue of 24 places (one per pending entry) closed such windows only in part (0.9893 and 0.9897), so the loss is not only the Done queue.", "high", "Open. The remaining loss is to be traced with the stall probe on the failing seeds; the specification states the figures at both latencies.", "make workload-windows, test=workload", "fails (listed miss)"
+   "P1", "The staging queues (4 banks x 4 flits of 256 bits, 4,096 flops) take the top's synthesized logic to 35,651 cells against the locked ceiling of 30,000 (24,468 before), the fault of row S1 again.", "high", "No flit storage in the top. The fetch-ahead is in each bank's write data output with 10 open Writes at the port; the top synthesizes to 24,896 logic cells. The review simulated 7 places (5 of 128 windows under 0.99 at read latencies 6 and 10, seeds 0 to 7), which took the bank to 58.2% of its rows at the floorplan against 53% (tolerance 3%); the design has 5 places (55.1%; 12 of 128 windows, lowest 0.9817), against 2 of 128 with the staging queues (row P2).", "size check of signoff for ssp_top (make top-netlist), the bank's floorplan check, make workload-windows", "top under its ceiling; rates open (P2)"
+   "P2", "Some windows stay under 0.99 once a bank's table fills (run r023: 12 of 128 windows at read latencies 6 and 10, seeds 0 to 7, lowest 0.9817). With the staging queues a Done queue of 24 places (one per pending entry) closed such windows only in part (0.9893 and 0.9897), so the loss is not only the Done queue.", "high", "Open. The remaining loss is to be traced with the stall probe on the failing seeds; the specification states the figures at both latencies.", "make workload-windows, test=workload", "fails (listed miss)"
    "P3", "The interface said a Read is outstanding from the edge that transfers its request, which read literally makes a flit taken at that edge its data.", "clarification", "Outstanding after that edge; a flit taken at the edge is dropped and counted.", "test=axi (stray_read_flits, second trial)", "bench passes"
    "P4", "Rows S1 and S8 give the old limits.", "clarification", "Row S8's limits are now 10 open Writes and 11 at the array behind a stalled write port (test=resources).", "test=resources (write_backpressure, requests_held)", "bench passes"
 

@@ -318,7 +318,7 @@ the port.
 
 The owner of write data is recorded at the grant, and the owner's two flits are taken
 from its bank before the next owner's, so a bank fetches a Write's data while its
-request waits in the request queue. Each bank's write data output holds 7 flits
+request waits in the request queue. Each bank's write data output holds 5 flits
 (section 8.1), so a bank fetches ahead through a run of its own Writes while other
 banks own the write queue. A Write retires when its second flit enters the write
 queue. A count of released Writes is raised when a Write request transfers and lowered
@@ -492,29 +492,32 @@ cycles by default), long enough for the pending tables to fill when the port fal
 behind, and each figure is the lowest window's; each window must reach 0.99. The
 bench's request mix moves with its seed. The following figures are of the bench's
 default seed 0 and the mean over eight further seeds (1 to 8, the same testbench and
-RTL, run r023). The lowest figures of those eight seeds are 0.9877 (req_per_cycle),
-0.9880 (flit_in_per_cycle) and 0.9903 (flit_out_per_cycle), under the goal at seeds 4
-and 6, and ack_latency_max is 8 in all.
+RTL, run r023). The lowest figures of those eight seeds are 0.9860 (req_per_cycle),
+0.9863 (flit_in_per_cycle) and 0.9860 (flit_out_per_cycle), under the goal at seeds 4,
+5 and 7, and ack_latency_max is 8 in all.
 
 ==================== ============== ================ ========
 Figure               Bench seed     Mean of 8 seeds  Goal
 ==================== ============== ================ ========
-req_per_cycle        0.9997         0.9947           0.99
-flit_in_per_cycle    0.9983         0.9955           0.99
-flit_out_per_cycle   0.9953         0.9944           0.99
+req_per_cycle        0.9997         0.9948           0.99
+flit_in_per_cycle    0.9983         0.9948           0.99
+flit_out_per_cycle   0.9953         0.9930           0.99
 ack_latency_max      8              8                8
 ==================== ============== ================ ========
 
 The ring streams have spare capacity, and the losses that remain are at the LLC array
 port, whose three ports run at full load, so none of them can make up a lost cycle.
-A bank fetches the data of its granted Writes into its write data output of 7 flits
+A bank fetches the data of its granted Writes into its write data output of 5 flits
 (section 8.1), so that a run of one bank's Writes, or a bank whose line buffer's read
 port is busy with read data for the ring, does not leave the write port idle, and 10
 open Writes keep the request port from stalling behind Writes. make workload-windows
 runs the same eight windows at read latencies 6 and 10 and seeds 0 to 3 (run r023 ran
-seeds 0 to 7, and 8 at latency 6). Five windows of 128 stay under 0.99: at latency 6
-seeds 4 and 6 (0.9880 and 0.9877), at latency 10 seed 4 twice (0.9887) and seed 5
-(0.9887); the check fails. In such windows a bank's pending table has filled, the
+seeds 0 to 7, and 8 at latency 6). Twelve windows of 128 stay under 0.99: at latency 6
+seeds 4, 5 (three windows) and 7, at latency 10 seeds 3, 4 (two), 5 (two) and 7 (two),
+the lowest 0.9817; the check fails. An output of 7 flits left 5 windows of 128 under
+0.99 (lowest 0.9877) but took the bank's cells to 58.2% of its rows at the floorplan,
+against the specification's 53% and the floorplan check's 3% of tolerance, and 5 flits
+give 55.1%. In such windows a bank's pending table has filled, the
 retried requests raise the acknowledge load to nearly the two lanes a cycle, Done
 acknowledges wait for a free lane and the bank's Done queue of 8 fills; the bank starts
 a Write's data fetch only with a Done place, so the write data port idles behind that
@@ -743,7 +746,7 @@ ssp_lbuf_ram, whose macro instance is u_mem. The bank instances are u_lbuf0 to u
 Each port moves one flit a cycle. The write port takes array read data first and core
 write data from the bank's two-place queue otherwise. The read port serves read data
 for the ring and write data for the array. Each of these outputs has a queue whose
-head is a register, three places toward the ring and seven toward the array, so that a
+head is a register, three places toward the ring and five toward the array, so that a
 bank fetches ahead through a run of its own Writes while another bank's flits hold the
 LLC port's write queue. A read starts when its queue has room, counting the
 read in flight but not the ready of the same cycle, so the ready from the top only
@@ -1128,7 +1131,7 @@ from its queue's full register and the reset input, within the 520 ps that the t
 leaves inside the partition. In the bank the reset input's 400 ps leave 120 ps for its
 arc to each of these readies, since that arc continues through the top's eject stream
 readies into the ring stop in the same cycle. The bank's outputs are the head registers of small queues
-(three places for read data, seven for write data, eight for Done), whose ready from the top
+(three places for read data, five for write data, eight for Done), whose ready from the top
 only loads the head, and the ring stop's eject words come from an output register.
 
 Two readies from the top are formed in the same cycle as the word that they answer.
@@ -1221,9 +1224,22 @@ ready paths of the data streams           12.2       the read data and LLC reque
                                                      (-52.7 ps) and from the core reset
                                                      synchronizer through bank 0's dat_in_ready
                                                      and the same-cycle ready into the ring
-                                                     stop (-46.1 ps)
-routing and sign-off                      13         bank and ring stop signed off (SIGNOFF PASS,
-                                                     run r016); the top's final variant (run
+                                                     stop (-46.1 ps); run r023 moved both
+                                                     budgets into the bank and gave each
+                                                     partition its own reset register, not
+                                                     yet measured at the top
+sustained rates                           4          12 of 128 windows under 0.99 at read
+                                                     latencies 6 and 10, seeds 0 to 7 (lowest
+                                                     0.9817, run r023); the bench's own run
+                                                     passes at its seed 0
+sensor code hold                          9          judged at the fast corner only; the slow
+                                                     and typical views keep the latest time
+routing and sign-off                      13         ring stop signed off again on the RTL of
+                                                     run r023; the bank signed off in run r021
+                                                     on the earlier RTL, laid out to global
+                                                     route on the present one (run r023); the
+                                                     top's last layout is of the earlier RTL;
+                                                     the top's final variant (run
                                                      r022: repair round, threshold swaps in
                                                      place, two nets routed again) has 0 router
                                                      violations and passes the routing check;

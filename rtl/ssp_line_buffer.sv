@@ -219,10 +219,10 @@ module ssp_line_buffer
 
   // ================================================================ buffer read port
   // Each output has a FIFO with a registered head, three places toward the
-  // cores and seven toward the array. A read is started when its FIFO has
+  // cores and five toward the array. A read is started when its FIFO has
   // room for it, counting the read in flight but no pop in this cycle, so
   // that the grant and the read address never depend on the ready inputs.
-  // Three places keep one flit a cycle on each output; the array's seven let
+  // Three places keep one flit a cycle on each output; the array's five let
   // a bank fetch ahead through a run of its Writes while other banks own the
   // LLC port's write queue.
   logic               send_flit;
@@ -255,7 +255,7 @@ module ssp_line_buffer
   logic [5:0]         write_address;
 
   assign out_room = (3'(out_count) + 3'(flight_valid && !flight_to_array)) <= 3'd2;
-  assign wr_room  = (4'(wr_count) + 4'(flight_valid && flight_to_array)) <= 4'd6;
+  assign wr_room  = (4'(wr_count) + 4'(flight_valid && flight_to_array)) <= 4'd4;
 
   // a write starts only with a Done place reserved for it
   assign want_send  = send_valid && out_room;
@@ -330,7 +330,7 @@ module ssp_line_buffer
     .count     (out_count)
   );
 
-  ssp_head_fifo #(.WIDTH(OUT_W), .DEPTH(7)) u_wr_fifo (
+  ssp_head_fifo #(.WIDTH(OUT_W), .DEPTH(5)) u_wr_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (flight_valid && flight_to_array),
