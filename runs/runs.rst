@@ -44,6 +44,9 @@ gives timing after the repairs that follow it on the router's estimate, the rout
 the flow's own report before the repair round, the sign-off row the slack, electrical,
 clocks and routing groups on the final variant (repair round, threshold swaps, two nets
 routed again), and the flat row the flat check on that variant.
+In r023 the ring stop's row is its whole sign-off run, laid out again from an empty
+build folder, and the bank's row its flow's report after the repairs that follow
+global route, on the RTL of r023 (not routed further in that run).
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -106,6 +109,8 @@ r022  ssp_top           global route  -14.3     -0.03      +8.0      9          
 r022  ssp_top           routed        -80.6     -2.47      -9.7      9          0     see record
 r022  ssp_top           sign-off      -52.7     -0.12      +2.6      9          0     6960.7
 r022  all               flat, routed  -52.0     -6.17      +2.1      n/a        n/a   see record
+r023  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
+r023  ssp_bank          global route  +10.3     0          +4.7      0          n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -135,3 +140,5 @@ before and after.
 - r019 Top Repair Margins, Arbiter Fences and Clock Nets
 - r020 Top Repair Round, Threshold Swaps and Shift-mode Clocks
 - r021 Clean Rebuild of the Partitions and Their Timing Views
+- r022 Top Rebuilt on the Corrected Views, Its Own Views
+- r023 RTL Mends, Budgets Moved Between the Levels, Partitions Again

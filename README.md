@@ -10,29 +10,29 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 ![Top, routed with the partitions in place (run r022, final variant)](runs/ssp_top_routed.png)
 
-**The design is not signed off.** Both partitions are: the bank and the ring stop
-ended SIGNOFF PASS in their whole sign-off runs of run r016, and again in run r021,
-rebuilt from an empty build folder on a new machine with exactly the recorded figures.
-The top is routed on these partitions on a 91,448 um2 die
-(the outline goal of 78,000 um2 stays open). Run r021 found four faults in the
-partitions' timing views and r022 a fifth (the clock pin's slew), all corrected; the top
-figures of r020 were made on the faulty views, which hid the budgets between the
-levels. In run r022 the top was built again from synthesis on the corrected views,
-routed to 0 violations, taken through its post-route repair round, threshold swaps in
-place and a route of the two nets at the round's last router markers (its final
-variant). Sign-off's slack, electrical, clocks and routing groups on it read setup
--52.7 ps on 3 endpoints, hold met in both modes at every corner (+2.6 ps at FF), 39
-pins over the slew limit at SS, one clock pin at 146.9 ps of slew at TT (limit 60 ps),
-and routing passed. The own flat timing check now agrees with the top alone within
-4 ps (setup -52.0 ps, hold +2.1 ps, passed). The whole sign-off run was not repeated on
-this layout.
+**The design is not signed off.** In run r023 four faults of the RTL found by directed
+tests were mended (a stray LLC read flit taken as data, a stray write flit kept by a
+bank, events lost by a read and clear of a counter, and sustained rates under 0.99 once
+the backlog builds), two weakened checks restored (the sensor's earliest code change,
+and `make signoff` failing on any level that is not signed off), and two budgets
+between the levels moved into the bank's constraints. The ring stop, whose RTL did not
+change, was laid out again from an empty build folder and ended SIGNOFF PASS with the
+layout figures of r016 and r021. The bank's RTL changed (line buffer), so its sign-off
+of r021 is of the earlier RTL; its layout on the final RTL reached global route in this
+run. The top's RTL changed too (LLC port, event counters, core reset), and its last
+layout (r022: setup -52.7 ps on 3 endpoints, hold met, 39 slew pins, one clock pin's
+slew) is of the earlier RTL; it was not laid out again. The sustained rates reach 0.99
+in every window of the bench's own run at its seed, but 12 of 128 windows of the wider
+seed and latency check stay under it (lowest 0.9817).
 Every miss is listed in `signoff/pending` and in the specification, section 14. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
 
-RTL freeze: the RTL is frozen at commit 0b37729, which gave the slice two data streams
+RTL freeze: the RTL was frozen at commit 0b37729, which gave the slice two data streams
 each way between the ring stop and the top (run r016). A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit. Run r023
+changed it for four failing tests (commits e17a677, 1aba89e, 1d3c49e, 2043fc3) and for
+two setup misses of r022 (commit 3d40a56, the core reset's second stage per partition).
 
 ## Targets and results
 
@@ -44,15 +44,15 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | bank +12.4 ps and ring stop +25.9 ps in their whole sign-off runs (both SIGNOFF PASS, the same figures again in r021); top -52.7 ps on 3 endpoints in func mode and +4.585 ns in shift mode, in sign-off's slack group on the final variant built on the corrected views (open; r020 read -7.9 ps on the faulty views) | bank, ring stop r016, r021; top r022 | 64b6a5d; this record |
-| Hold at FF | >= 0 | bank +2.4 ps, ring stop +7.4 ps; top +2.6 ps in func and shift mode (+18.6 ps at TT, +12.5 ps at SS) | bank, ring stop r016; top r022 | 64b6a5d; this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps in its whole sign-off run (SIGNOFF PASS, the figure of r016 and r021); bank +12.4 ps in its sign-off runs of r016 and r021 on the RTL before r023, and +10.3 ps on the RTL of r023 after the repairs that follow global route (flow estimate; not routed, not signed off); top -52.7 ps on 3 endpoints in func mode and +4.585 ns in shift mode on the RTL before r023, in sign-off's slack group on its final variant (open) | ring stop r023; bank r021, r023; top r022 | this record; 64b6a5d; 8591230 |
+| Hold at FF | >= 0 | ring stop +7.4 ps (r023); bank +2.4 ps (r021, RTL before r023); top +2.6 ps in func and shift mode (+18.6 ps at TT, +12.5 ps at SS; r022, RTL before r023) | ring stop r023; bank r021; top r022 | this record; 64b6a5d; 8591230 |
 | Flat timing across both levels | WNS >= 0 | setup -52.0 ps (open) and hold +2.1 ps (passed) with every level routed on the corrected partition views, within 4 ps of the top alone (r022); -107.1 and -2.1 ps on the faulty views (r020) | r022; r020 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
 | Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 38.0 ps (sign-off clocks checks); top clock slew 146.9 ps at one of 5,309 clock pins at TT against 60 ps (open) | r016; r022 | 64b6a5d; this record |
-| Acknowledge bound | <= 8 cycles | 8 at the bench's seed and at seeds 1 to 8 | r016, bench workload | 0b37729 |
-| Requests a cycle | >= 0.99 | 1.000 (seeds 1 to 8: 0.998 to 1.000) | r016, bench workload | 0b37729 |
-| Flits in, out a cycle | >= 0.99 | 0.9997 and 0.991 (seeds 1 to 8: 0.997 to 1.001 and 0.991 to 0.997) | r016, bench workload | 0b37729 |
+| Acknowledge bound | <= 8 cycles | 8 at the bench's seed, at seeds 1 to 8 and at read latency 10 with seeds 0 to 7 | r023, bench workload and make workload-windows | this record |
+| Requests a cycle | >= 0.99 in every 3,000-cycle window | 0.9997 in the lowest of eight windows at the bench's seed; seeds 1 to 8: 0.9860 to 0.9997 (under 0.99 at seeds 4, 5 and 7); make workload-windows at read latencies 6 and 10, seeds 0 to 7: 12 of 128 windows under 0.99 (open) | r023, bench workload | this record |
+| Flits in, out a cycle | >= 0.99 in every window | 0.9983 and 0.9953 in the lowest window at the bench's seed; seeds 1 to 8: 0.9863 to 0.9993 and 0.9860 to 0.9980 (open, with the row above) | r023, bench workload | this record |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
@@ -68,6 +68,38 @@ and the fast corner (hold) with 5% OCV.
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r023 (`runs/r023_rtl_mends_budgets_partitions.rst`):
+
+- Four RTL faults mended, each with a test written from the documents that failed before
+  its mend: a stray LLC read flit was taken as data of a Read whose request had not
+  transferred (LLC port; test=axi); a bank kept a write flit for a slot with no Write
+  waiting and gave it to the slot's next Write (line buffer; `make bank-port-tests`, a
+  new directed bench at the bank's ports, now in CI); a read and a clear of a counter at
+  one aclk edge lost the events between them (event counters; test=axi); the sustained
+  rates fell to 0.965 once the backlog built (each bank's write data output is now 5
+  flits deep and 10 Writes may be open; the workload run judges eight windows, and
+  `make workload-windows` runs read latencies 6 and 10).
+- A first mend of the rates put staging queues in the LLC port; its design review
+  (rows P1 to P4) found that they took the top to 35,651 synthesized logic cells
+  against its ceiling of 30,000, and the fetch-ahead moved into the banks (24,896); a
+  7-flit bank output would have taken the bank's floorplan to 58.2% of its rows against
+  53% (tolerance 3%), so it has 5 (55.1%).
+- The sensor's fast view gives CODE its earliest change (0 ps), so the hold of the
+  SENSOR_CODE capture is judged; `make signoff` fails unless every level it signs off
+  ends SIGNOFF PASS; `make top-eco`, `top-swap` and `top-fix` are redone only when the
+  content of their inputs changed.
+- The bank's `rst_n` (400 ps outside) and `wake` (1,070 ps from the clock at the pin,
+  which its root gate takes) have budgets of their own, and the core reset's second
+  stage is kept once per partition: r022's two kinds of top setup miss started there.
+  On the bank's tree stage the reset's arc to `dat_in_ready` fell from 241 to 85 ps and
+  the wake arc and gate setup from 288 to 175 ps.
+- Seven statements of the specification and the interface were made exact.
+- The ring stop was laid out again from an empty build folder on a new machine and
+  ended SIGNOFF PASS with the layout figures of r016 and r021. The bank on the final RTL
+  reached global route: setup +10.3 ps, hold +4.7 ps, overflow 0 on the flow's estimate.
+- CI: a dry run on a clean clone with an empty HOME passed 13 of 13 checks in 19 min 1 s
+  on eleven CPUs beside the bank's flow (commit 217f02c).
 
 Done in run r022 (`runs/r022_top_corrected_views.rst`):
 
@@ -128,29 +160,43 @@ Done in run r016:
 
 Open:
 
-- The top's setup: -52.7 ps on 3 endpoints on the corrected views (run r022): bank 0's `wake` into its root clock gate, launched by the ring stop, and the core reset through bank 0's `rst_n` to `dat_in_ready` arc and the data route's same-cycle ready into the ring stop. These are budgets between the levels; moving a budget between the partitions' SDC (and signing the partitions off again) or setting clock skew between the levels for these paths was not tried.
-- 39 pins over the slew limit at SS on long wires from a repair buffer to an output port's buffer (worst 0.508 ns against 0.32 ns).
-- One clock pin at 146.9 ps of slew at TT (limit 60 ps): a leaf net of the top's tree reaches a register 23.5 um away just above the sensor's routing obstruction, and its wire runs round the sensor.
-- Flat timing: setup -52.0 ps (the misses above); hold passes.
+- The bank and the top are not laid out on the RTL of r023. The bank's sign-off of r021
+  is of the earlier line buffer and budgets; its layout on the final RTL reached global
+  route in r023 (setup +10.3 ps, hold +4.7 ps, overflow 0 on the flow's estimate). The top's last layout (r022) is of the earlier LLC port,
+  event counters and core reset, and its figures below are of that layout.
+- Sustained rates: `make workload-windows` (read latencies 6 and 10, eight windows)
+  fails on 12 of 128 windows of seeds 0 to 7 (lowest 0.9817), and the bench's workload
+  run fails at seeds 4, 5 and 7 of seeds 1 to 8 (it passes at its own seed 0). In those
+  windows a bank's table has filled, retries load the acknowledge lanes and the bank's
+  Done queue fills, which stops its write data fetch; not traced further (design review
+  row P2). CI does not run the failing check.
+- The top's setup: -52.7 ps on 3 endpoints in r022 (bank 0's `wake` into its root clock
+  gate, and the core reset through bank 0's `rst_n` to `dat_in_ready` arc into the ring
+  stop). r023 moved both budgets into the bank and gave each partition its own reset
+  register; the gain at the top is not measured.
+- 39 pins over the slew limit at SS on long wires from a repair buffer to an output port's buffer (worst 0.508 ns against 0.32 ns, r022).
+- One clock pin at 146.9 ps of slew at TT (limit 60 ps, r022): a leaf net of the top's tree reaches a register 23.5 um away just above the sensor's routing obstruction, and its wire runs round the sensor.
+- Flat timing: setup -52.0 ps (the misses above, r022); hold passes.
+- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only; no layout has been timed on the new fast view yet.
 - The top's whole sign-off run (function, power, ir, drc, lvs and the rest) was not repeated on the layout of r022; the hand-off views were not collected from it. The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
-- `make top-signoff` and `make top-abstract` on a built tree run the repair round, swaps and marker route again (about 90 min), since their targets do not follow file dates; on a clean checkout this costs nothing extra.
+- A constraint edit is detected by a partition's flow at its tree stage, which keeps the placement made on the old constraints; a clean rebuild places on the new ones. r023's partitions were started from an empty build folder after each budget change.
 - Release 1.0 (section Release).
 
 ## Release
 
-Release 1.0 has not been made. The top is not signed off: on the corrected partition
-views its final variant (run r022) leaves setup (-52.7 ps on 3 endpoints), 39 slew
-pins, one clock pin's slew and the die area goal open, and the own flat timing check
-fails on setup (-52.0 ps). A release also needs `make signoff` from a clean checkout.
-Its first part ran in r021 on an empty build folder: the partitions took 2 h 36 min side
-by side to their views and 17 and 18 min for their whole sign-off runs, and both
-passed. In r022 the top took 2 h 41 min from synthesis to its final stage at fourteen
-threads, then 64 min for its repair round, 7 min for the swaps and 27 min for the
-marker route, so the whole run is longer than one working session on this machine and
-has not been run to its end. The hand-off views were last collected by `make handoff`
-from the final variant of r020, on the faulty partition views; they are not a release.
+Release 1.0 has not been made. The bank and the top are not signed off on the RTL of
+r023 (the bank not laid out past global route, the top not laid out), the sustained
+rates miss in 12 of 128 windows of the wider check, and the top's last layout (r022)
+left setup, slew, a clock pin's slew and the die area goal open. A release needs `make
+signoff` from a clean checkout, which now fails unless every level ends SIGNOFF PASS.
+On this run's machine the ring stop took 4 h from an empty folder to the end of its
+sign-off run (detailed route 2 h 45 min at four threads beside the bank's flow, sign-off
+31 min), so the partitions and the top (2 h 41 min to its final stage and about 100 min
+of repair round, swaps and marker route in r022) together are longer than one working
+session. The hand-off views were last collected by `make handoff` from the final
+variant of r020, on the faulty partition views; they are not a release.
 
 ## Using the repository
 
@@ -162,13 +208,14 @@ installs from Debian's packages when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (the test command): lock, design, bench, mutants and coverage on the RTL, the four-state reset simulation and its bad case, the bank through placement, early sign-off of every level, floorplan rules |
-| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI) |
+| `make test` | the CI checks (the test command): lock, design, bench, mutants and coverage on the RTL, the bank port tests, the four-state reset simulation and its bad case, the bank through placement, early sign-off of every level, floorplan rules |
+| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI); it exits non-zero unless every level ends SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures, each read back by a tool that consumes it; it fails while the top has no final database (`make handoff-bad`: its bad cases) |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again) and the threshold swaps in place after it (variant swap, the top's final variant, run r020); its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020) and the route of the nets at the round's last router markers (variant fix, the top's final variant, run r022), each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
+| `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports (in CI); the sustained rates in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (fails on the committed RTL, a listed miss, outside CI) |
 | `make scan-shift-bank`, `scan-shift-ring`, `scan-shift-top`, `four-state`, `sim-checks-bad` | scan shift simulation of every chain, four-state reset simulation, and their bad cases |
 | `make slvt`, `utilization`, `power-idle`, `ir-sensor`, `flat-timing`, `analysis-checks-bad` | SLVT share, utilization, idle against full-load power, static drop at the sensor's pins, flat timing across both levels, and their bad cases |
 
