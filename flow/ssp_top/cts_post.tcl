@@ -73,7 +73,8 @@ proc view_of {master corner} {
 # The tree builder left the partitions on the register tree, so their internal
 # trees (about 400 ps at the slow corner) came on top of the top's. Each
 # partition's clock pin therefore moves to a separate branch, made of a
-# buffer beside the clk port and one halfway to the pin.
+# buffer beside the clk port, one halfway to the pin and, for a distant pin,
+# one beside it.
 set port [$block findBTerm clk]
 set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -174,6 +175,15 @@ foreach inst [$block getInsts] {
   lassign [$pin getAvgXY] found pin_x pin_y
   lassign [off_blocks [expr {($port_x + $pin_x) / 2}] [expr {($port_y + $pin_y) / 2}]] x y
   set net [clock_buffer $root_master clk_partition_[$inst getName] $x $y $branch]
+
+  # The halfway buffers stood 50 to 100 um from the banks' clock pins, whose
+  # slews at the slow corner reached 198 ps against the bank view's limit of
+  # 160 ps, and the root gate's setup on wake rose with them (206 ps, against
+  # 177 ps at 31 ps of slew). A pin more than 40 um away gets a buffer beside it.
+  if {abs($x - $pin_x) + abs($y - $pin_y) > [$block micronsToDbu 40.0]} {
+    lassign [off_blocks $pin_x $pin_y] near_x near_y
+    set net [clock_buffer $root_master clk_partition_pin_[$inst getName] $near_x $near_y $net]
+  }
   $pin disconnect
   $pin connect $net
   set master [[$inst getMaster] getName]
@@ -512,6 +522,25 @@ foreach entry $groups {
     $name $side [llength $sinks] [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}] \
     [expr {[mean_arrival $sinks arrival_max_rise] - $main_late}] \
     [expr {[mean_arrival $sinks arrival_min_rise] - $main_early}]]
+}
+
+# ---------------------------------------------------------------- sensor clock pin
+# The sensor's CLK pin is on M7 at the north edge of its routing obstruction,
+# and it shared a leaf with the sensor interface's registers east and south
+# of the sensor. The global router keeps a net that clocks registers on the
+# signal layers, and it took that leaf round the sensor on M2 and M3 (98 um
+# of wire for 47 um between its pins, 83 ps of slew at the pin at the slow
+# corner). The pin gets a buffer of its own just north of the keep-out.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ssp_tsensor"} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set y [expr {[[$inst getBBox] yMax] + [$block micronsToDbu 5.5]}]
+  set net [clock_buffer $delay_master clk_sensor $pin_x $y [$pin getNet]]
+  $pin disconnect
+  $pin connect $net
 }
 
 # ---------------------------------------------------------------- budgets

@@ -109,3 +109,21 @@ proc repair_timing_helper {args} {
   repair_design_helper
   puts "route layers: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the repairs"
 }
+
+# ---------------------------------------------------------------- slews after the last routes
+# The incremental routes that follow the repairs move nets that the slew
+# repair judged on their earlier routes. Long nets past the sensor, along the
+# corridor below the ring stop and through the bank channels came out of the
+# last route detoured to twice their length, and eight pins stood over the
+# slew limit at the end of the stage (worst 582 ps against 320 ps). The slews
+# are therefore repaired once more after the power recovery's changes are
+# routed, and the flow's last incremental route takes the new buffers.
+rename recover_power_helper recover_power_helper_stock
+proc recover_power_helper {args} {
+  uplevel 1 [list recover_power_helper_stock {*}$args]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+}
