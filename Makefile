@@ -14,7 +14,7 @@ help:
 	@echo "make signoff   every level to GDS, the signoff command and the own checks (hours)"
 	@echo "make handoff   collect the hand-off views and read each back (make handoff-bad: its bad cases)"
 	@echo "make bank-port-tests  directed write data tests at the bank ports"
-	@echo "make workload-windows sustained rates in every window, read latencies 6 and 10"
+	@echo "make workload-windows sustained rates in every window, read latencies 6 and 10 (in CI)"
 
 # ---------------------------------------------------------------- checks
 test ci:

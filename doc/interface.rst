@@ -189,20 +189,26 @@ The slice keeps the following rules.
   returned). At most 11 Write requests are outstanding (request taken, second flit not
   yet taken), which is reached only while llc_wr_ready is 0: 10 open Writes and one
   whose flits wait in the port's write queue.
-* Requests of different banks are granted round robin among the banks whose head has
-  the preferred type, Writes while fewer than 5 granted Writes still owe their second
-  flit to the array and Reads otherwise, and among all banks when no head has that
-  type (specification, section 2.5).
+* Requests are granted one a cycle, round robin over the banks. The port keeps a held
+  register for each bank beside the bank's own request register, so each bank offers at
+  most one Read and one Write, the oldest of each type. Writes are preferred while fewer
+  than 5 granted Writes still owe their second flit to the array, and Reads otherwise.
+  The round robin looks at the banks that offer an eligible request of the preferred
+  type, and at those that offer one of the other type when none does (specification,
+  section 2.5).
+* Reads of one bank are issued in the bank's order, and so are its Writes. A Read and a
+  Write of one bank may be issued in either order, since they are never for the same
+  line.
 * llc_rd_ready is 1 whenever the port's read queue has room, whatever llc_rd_valid
   holds. A read flit that arrives with no Read outstanding is taken, dropped and
   counted as a protocol error. A Read is outstanding after the edge that transfers its
   request, so a flit taken at that edge is dropped and counted too.
 * Requests for one line are issued in the order in which the slice accepted their
-  transactions, because each bank holds one transaction per line and the port keeps
-  grant order. A Write retires when its second flit enters the port's write queue,
-  which can be before its request transfers, so a later request for the line can follow
-  it on llc_req while the array still waits for its data. The array's request order then
-  decides what a read sees.
+  transactions, because each bank holds one transaction per line and retires it only
+  after its request is granted, and the port keeps grant order. A Write retires when
+  its second flit enters the port's write queue, which can be before its request
+  transfers, so a later request for the line can follow it on llc_req while the array
+  still waits for its data. The array's request order then decides what a read sees.
 
 The array must meet the following obligations.
 
@@ -458,9 +464,10 @@ Unexpected messages
    is dropped. Each is counted in PROTOCOL_ERRORS. A snoop addressed to this stop is
    taken as a bounced snoop whatever its bounced flag.
 
-LLC requests of several banks
-   The banks are granted round robin. Write flits follow their requests' order, and
-   read flits return to the banks in the order of the Read requests.
+LLC requests of one bank and of several banks
+   The banks are granted round robin, and a Read and a Write of one bank may be issued
+   in either order (section 3). Write flits follow their requests' order, and read
+   flits return to the banks in the order of the Read requests.
 
 7 Resets
 ========
@@ -619,7 +626,8 @@ out    dat_out_valid, dat_out_dest[2:0],           read data flit for the ring, 
 in     dat_out_ready                               flit taken
 out    llc_req_valid, llc_req[39:0]                LLC request register of this bank, held
                                                    until taken
-in     llc_req_ready                               request taken
+in     llc_req_ready                               request taken by the top's LLC port, into
+                                                   its held register or by a grant
 out    llc_wr_valid, llc_wr_data[255:0]            LLC write flit of this bank
 in     llc_wr_ready                                flit taken
 in     llc_rd_valid, llc_rd_data[255:0]            LLC read flit for this bank
@@ -639,7 +647,10 @@ dropped without a count, because the top already filters both.
 
 The top routes each LLC read flit to the bank whose Read is oldest, from a return-order
 queue of 16 entries, and sends write flits to the array in the order of the Write
-requests that it passed on. It routes write data flits to the bank and slot held in its
+requests that it passed on. The bank starts to fetch a Write's flits at the edge that
+takes its request, and the top takes them only after it has granted the Write and taken
+the flits of every Write granted before it, so llc_wr_ready can stay 0 for any number
+of cycles after that edge. It routes write data flits to the bank and slot held in its
 transaction table for the flit's source and tid. Each bank's dat_in port is driven by a
 separate register in the top. A bank takes at most one write flit and gives at most
 one read flit a cycle.

@@ -248,14 +248,13 @@ Write (line L, from stop S, tid T)
    with its source stop, tid and flit number. The flits may arrive in either order, and
    a repeated flit number overwrites the earlier flit. The Write is ready when its way is
    chosen and both flits are in the buffer slot. The bank then issues an LLC write
-   request (opcode Write, line, victim way) and, once the top's LLC port grants it, the
-   two flits, flit 0 first. The Write retires when the port takes the second flit into
-   its write queue, from which the array takes the flits in request order, each after
-   the Write's request transfer. The retire can therefore come before that transfer
-   (section 2.5). Its Done (tid T, to S) then enters the bank's Done queue of 8 places in
-   retire order. A Write starts
-   to send its flits only when a Done place is reserved for it, so a stalled Done output
-   stalls Writes and never loses a Done.
+   request (opcode Write, line, victim way) and, once the top's LLC port takes the
+   request, the two flits, flit 0 first. The Write retires when the port takes the
+   second flit into its write queue, from which the array takes the flits in request
+   order, each after the Write's request transfer. The retire can therefore come before
+   that transfer (section 2.5). Its Done (tid T, to S) then enters the bank's Done queue
+   of 8 places in retire order. A Write starts to send its flits only when a Done place
+   is reserved for it, so a stalled Done output stalls Writes and never loses a Done.
 
 The buffer slot is freed at retire. The entry stays valid until its snoop queue is empty
 and no snoop is being matched against it, and it is freed one cycle after retire at the
@@ -302,34 +301,52 @@ Inside a bank, Reads wait for the array in the order in which their ways were ch
 and Writes in the order in which they became ready, the lowest entry first among Writes
 that become ready in one cycle. When both wait, the bank alternates a read and a write.
 A Read does not wait for write data. The bank's request output is a register that holds
-until the top takes it.
+until the top's LLC port takes it.
 
-The top's LLC port grants the banks round robin, starting after the bank granted last.
-A Read is granted only while fewer than 16 Reads are counted, from grant until the port
-takes the Read's second flit. A Write is granted only while fewer than 10 Writes are
-open, from grant until its second flit enters the write queue. The round robin first
-looks at the eligible banks whose head has the preferred type, and at every eligible
-bank when none has. Writes are preferred while fewer than 5 Writes owe data to the
-array (counted from grant until the array takes flit 1), and Reads otherwise. The array
-returns a Read only after the data of every earlier Write, so a Write granted early
-delays every Read behind it, and the threshold keeps just enough write data queued to
-feed the write port. Requests, write flits and read flits each pass a 2-entry queue at
-the port.
+The port has a held register for each bank, which holds one request (40 bits and a
+valid bit). It takes the request in a bank's register in every cycle in which the
+bank's held register is empty or one of the bank's requests is granted, and the bank's
+llc_req_ready is 1 in those cycles only. A request that is taken and not granted in the
+same cycle moves into the held register, and the bank loads its next request, which is
+of the other type when one waits. A bank therefore offers the port its held request and,
+when the held register is empty or holds the other type, the request in its register.
+That is at most one Read and one Write, each the oldest of its type. A held request is
+granted before a request of its type in the bank's register, so Reads keep the bank's
+order and so do Writes. A Read and a Write of one bank may be granted in either order.
+The order is free because the bank holds one transaction per line, so they are never
+for the same line.
+
+The port grants one request a cycle, round robin over the banks, starting after the
+bank granted last. A Read is granted only while fewer than 16 Reads are counted, from
+grant until the port takes the Read's second flit. A Write is granted only while fewer
+than 10 Writes are open, from grant until its second flit enters the write queue. A held
+request counts against neither limit. Writes are preferred while fewer than 5 Writes owe
+data to the array (counted from grant until the array takes flit 1), and Reads
+otherwise. The round robin looks at the banks that offer an eligible request of the
+preferred type, and at the banks that offer an eligible request of the other type when
+none does. The granted bank gives its request of the chosen type. The array returns a
+Read only after the data of every earlier Write, so a Write granted early delays every
+Read behind it, and the threshold keeps just enough write data queued to feed the write
+port. Requests, write flits and read flits each pass a 2-entry queue at the port, and
+requests leave on llc_req in grant order.
 
 The owner of write data is recorded at the grant, and the owner's two flits are taken
-from its bank before the next owner's, so a bank fetches a Write's data while its
-request waits in the request queue. Each bank's write data output holds 5 flits
-(section 8.1), so a bank fetches ahead through a run of its own Writes while other
-banks own the write queue. A Write retires when its second flit enters the write
-queue. A count of released Writes is raised when a Write request transfers and lowered
-when the array takes a Write's flit 1, whose number the port keeps with a toggle on
-the array side. The port offers a write flit while its write queue holds one and the
-count is not 0, so each flit follows the transfer of its request. The count reaches at
-most 11 (ten open Writes and one in the write queue). With both queues empty, a Write
-granted at edge G transfers at G+1, and its flit 0 enters the write queue at G+3 and
-can be taken at G+4, because the bank reads it from its line buffer after the grant.
-The offer follows the transfer by one cycle only when the flit was fetched while the
-request waited. A Read enters the return order when its request transfers, and each read flit
+from its bank before the next owner's. The bank starts to fetch a Write's data from its
+line buffer at the edge at which the port takes the request, into the held register or
+by a grant, so the data are fetched while the request waits in the held register or in
+the request queue. Each bank's write data output holds 5 flits (section 8.1), so a bank
+fetches ahead through a run of its own Writes while other banks own the write queue. A
+held Write has no owner place, so its flits stay in the bank and it cannot retire before
+its grant. A Write retires when its second flit enters the write queue. A count of
+released Writes is raised when a Write request transfers and lowered when the array
+takes a Write's flit 1, whose number the port keeps with a toggle on the array side. The
+port offers a write flit while its write queue holds one and the count is not 0, so each
+flit follows the transfer of its request. The count reaches at most 11 (ten open Writes
+and one in the write queue). With both queues empty, a Write that is granted at the edge
+G that takes it transfers at G+1, and its flit 0 enters the write queue at G+3 and can
+be taken at G+4, because the bank starts to read it from its line buffer at G. The offer
+follows the transfer by one cycle only when the flit was fetched while the request
+waited. A Read enters the return order when its request transfers, and each read flit
 goes to the bank at the head of the return order. A read flit that arrives while no
 transferred Read is outstanding, including one taken at the edge of a Read's transfer,
 is dropped and counted as a protocol error.
@@ -371,7 +388,7 @@ first. Decisions that find no lane wait in a queue of 4 entries. At most three
 decisions arise in one cycle and two on average, so at most two wait. An overflow is
 counted as a protocol error.
 
-Done acknowledges wait in a queue of 4 in the top, which takes one from a bank each
+Done acknowledges wait in a queue of 16 in the top, which takes one from a bank each
 cycle, round robin. At most one Done a cycle enters a lane, lane 0 when no request
 acknowledge is placed and lane 1 when one is. It enters only while the ring stop reports
 its acknowledge queue empty (ack_queue_empty), so Done traffic cannot fill that
@@ -481,49 +498,55 @@ PT_DEPTH / 0.25 = 96 cycles (24 entries) on average before the table fills. The 
 line buffer would allow 128. This time covers the LLC latency, the data flits' trip on
 the ring, and for a Write the acknowledge's trip to the core and the data's return. The
 cores' 112 tids likewise allow a tid to be held for about 113 cycles at 0.99 requests a
-cycle. At full load the testbench measures a tid held for 67.3 cycles on average (38.2
+cycle. At full load the testbench measures a tid held for 53.4 cycles on average (38.2
 at a quarter of the load), so neither table limits the rate. The acknowledge rings
 carry up to two acknowledges a cycle against a mean of 1.5 at full load (one per request
 and one Done per Write).
 
 The sustained workload (testbench run test=workload under signoff run --only bench)
 runs eight 3,000-cycle windows after a warm-up of 100 times the array's read latency (6
-cycles by default), long enough for the pending tables to fill when the port falls
-behind, and each figure is the lowest window's; each window must reach 0.99. The
-bench's request mix moves with its seed. The following figures are of the bench's
-default seed 0 and the mean over eight further seeds (1 to 8, the same testbench and
-RTL, run r023). The lowest figures of those eight seeds are 0.9860 (req_per_cycle),
-0.9863 (flit_in_per_cycle) and 0.9860 (flit_out_per_cycle), under the goal at seeds 4,
-5 and 7, and ack_latency_max is 8 in all.
+cycles by default). Each figure is the lowest window's, and each window must reach 0.99.
+The bench's request mix moves with its seed. make workload-windows runs the same windows
+at read latencies 6 and 10, for seeds 0 to 3 unless WORKLOAD_SEEDS names others. The
+following table gives the bench's own run at seed 0 and the lowest window of seeds 0 to
+7 at both latencies (run r024). None of those 128 windows is under 0.99. The runs at
+seeds 0 to 7 had the top's Done queue at 4 places, and the bench's own run gives the
+same figures with 4 and with 16.
 
 ==================== ============== ================ ========
-Figure               Bench seed     Mean of 8 seeds  Goal
+Figure               Bench seed 0   Seeds 0 to 7     Goal
 ==================== ============== ================ ========
-req_per_cycle        0.9997         0.9948           0.99
-flit_in_per_cycle    0.9983         0.9948           0.99
-flit_out_per_cycle   0.9953         0.9930           0.99
+req_per_cycle        0.9993         0.9993           0.99
+flit_in_per_cycle    0.9990         0.9983           0.99
+flit_out_per_cycle   0.9973         0.9973           0.99
 ack_latency_max      8              8                8
 ==================== ============== ================ ========
 
-The ring streams have spare capacity, and the losses that remain are at the LLC array
-port, whose three ports run at full load, so none of them can make up a lost cycle.
-A bank fetches the data of its granted Writes into its write data output of 5 flits
-(section 8.1), so that a run of one bank's Writes, or a bank whose line buffer's read
-port is busy with read data for the ring, does not leave the write port idle, and 10
-open Writes keep the request port from stalling behind Writes. make workload-windows
-runs the same eight windows at read latencies 6 and 10 and seeds 0 to 3 (run r023 ran
-seeds 0 to 7, and 8 at latency 6). Twelve windows of 128 stay under 0.99: at latency 6
-seeds 4, 5 (three windows) and 7, at latency 10 seeds 3, 4 (two), 5 (two) and 7 (two),
-the lowest 0.9817; the check fails. An output of 7 flits left 5 windows of 128 under
-0.99 (lowest 0.9877) but took the bank's cells to 58.2% of its rows at the floorplan,
-against the specification's 53% and the floorplan check's 3% of tolerance, and 5 flits
-give 55.1%. In such windows a bank's pending table has filled, the
-retried requests raise the acknowledge load to nearly the two lanes a cycle, Done
-acknowledges wait for a free lane and the bank's Done queue of 8 fills; the bank starts
-a Write's data fetch only with a Done place, so the write data port idles behind that
-bank, and the Reads behind the Write and the request port follow. With the earlier
-port (8 open Writes, write data outputs of 3 flits) 79 of 128 windows fell under 0.99,
-the lowest at 0.965.
+The ring streams have spare capacity, and the losses are at the LLC array port, whose
+three ports (request, write data, read data) run at full load, so none of them can make
+up a lost cycle. Each bank offers the port a Read and a Write through its held register
+in the port and its own request register (section 2.5), so the type preference reaches a
+waiting request of either type and the grants do not come in runs of one type. A run of
+Writes holds the Reads behind their data and idles the read data port, and a run of
+Reads fills the 16 read places and idles the request and write data ports. A bank
+fetches the data of its taken Writes into its write data output of 5 flits (section
+8.1), so that a run of one bank's Writes, or a bank whose line buffer's read port is
+busy with read data for the ring, does not leave the write port idle, and 10 open Writes
+keep the request port from stalling behind Writes. Five flits take the bank's cells to
+55.1% of its rows at the floorplan, within the floorplan check's 3% of tolerance over
+53%, and seven would take them to 58.2%.
+
+The workload offers the port's full capacity, so every lost cycle leaves one more
+transaction pending, and over a long run the pending tables fill. Runs of 60 windows
+(run r024, seeds 4 and 7 at read latency 10 and seed 5 at latency 6, on a build of the
+testbench with its watchdog limit raised) fill the tables after 19 to 35 windows. From
+then on cycles are lost when every request that the banks offer is of a type at its
+limit, when a write flit reaches the port a cycle late, and when a bank runs out of Done
+places. The retried requests raise the acknowledge load to nearly the two lanes a cycle,
+Done acknowledges wait for a free lane, and a bank whose Done queue of 8 is full starts
+no Write's data fetch, so the write data port idles behind that bank. The top's Done
+queue has 16 places for this reason. With it, 0 to 3 windows of each 60-window run fall
+under 0.99, the lowest at 0.9867. With 4 places 10 to 16 did, the lowest at 0.9730.
 
 5 Protocol decisions
 ====================
@@ -1227,11 +1250,17 @@ ready paths of the data streams           12.2       the read data and LLC reque
                                                      stop (-46.1 ps); run r023 moved both
                                                      budgets into the bank and gave each
                                                      partition its own reset register, not
-                                                     yet measured at the top
-sustained rates                           4          12 of 128 windows under 0.99 at read
+                                                     yet measured at the top; the LLC port's
+                                                     ready to the banks (llc_req_ready, 700 ps
+                                                     at the bank) follows its choice among the
+                                                     held and register requests of all banks
+                                                     and has not been timed on this RTL
+sustained rates                           4          0 of 128 windows under 0.99 at read
                                                      latencies 6 and 10, seeds 0 to 7 (lowest
-                                                     0.9817, run r023); the bench's own run
-                                                     passes at its seed 0
+                                                     0.9973, run r024); in runs of 60 windows
+                                                     the pending tables fill after 19 to 35
+                                                     windows, and 0 to 3 windows of 60 fall
+                                                     under 0.99 (lowest 0.9867, run r024)
 sensor code hold                          9          judged at the fast corner only; the slow
                                                      and typical views keep the latest time
 routing and sign-off                      13         ring stop signed off again on the RTL of

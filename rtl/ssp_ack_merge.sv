@@ -256,7 +256,7 @@ module ssp_ack_merge
   // verilator lint_off PINCONNECTEMPTY
   ssp_fifo #(
     .WIDTH (STOP_W + TID_W),
-    .DEPTH (4)
+    .DEPTH (16)
   ) u_done_queue (
     .clk       (clk),
     .rst_n     (rst_n),

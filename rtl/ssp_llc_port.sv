@@ -39,8 +39,6 @@ module ssp_llc_port
   localparam int WRITES_LOW  = 5;
 
   logic [1:0]              req_pointer;
-  logic [BANKS-1:0][1:0]   bank_opcode;
-  logic [BANKS-1:0]        req_eligible;
   logic [BANKS-1:0]        req_grant;
   logic [1:0]              grant_bank;
   logic                    grant_read;
@@ -82,22 +80,50 @@ module ssp_llc_port
   logic                    rd_full;
   logic                    rd_pop;
 
+  // ---------------------------------------------------------------- held requests
+  // A bank's request register holds one request, and the bank alternates
+  // Reads and Writes in it. A request that is not granted at once moves into
+  // the bank's held register once that is free, so that the bank loads its
+  // next one. A Read at the read limit then does not hide the Write behind
+  // it, nor a Write at the open-write limit the Read behind it, and either
+  // type may pass the other. This is safe because a held Write has no owner
+  // place, so its flits are not taken and it cannot retire, and a Read
+  // retires only after its data return. No request for the same line can
+  // wait behind either.
+  //
+  // The held register keeps the request's type as one bit and the fields
+  // below the opcode, so that it takes no register from the opcode's upper
+  // bit, which the bank ties off and whose view gives it no timing arc.
+  logic [BANKS-1:0]                held_valid;
+  logic [BANKS-1:0][LQ_OP_LO-1:0]  held_fields;
+  logic [BANKS-1:0]                held_read;
+  logic [BANKS-1:0]                offer_read;
+  logic [BANKS-1:0]                bank_take;
+  logic [BANKS-1:0]                grant_held;
+  logic [BANKS-1:0]                held_load;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_opcode
+    assign offer_read[bank] = (bank_req[bank][LQ_OP_LO +: 2] == LLC_READ);
+  end
+
   // ---------------------------------------------------------------- request arbitration
   // Round robin over the banks. A Read needs one of the 16 read places, a
-  // Write one of the open-write places for its data. Ten open Writes let the
-  // banks fetch write data ahead into their own write queues through a run
-  // of Writes, which the array's write port takes at one flit a cycle.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_opcode
-    assign bank_opcode[bank] = bank_req[bank][LQ_OP_LO +: 2];
-  end
+  // Write one of the open-write places for its data. Each type keeps its
+  // order within a bank, so the bank's register competes only with a held
+  // request of the other type.
+  logic [BANKS-1:0] read_waiting;
+  logic [BANKS-1:0] write_waiting;
+  logic [BANKS-1:0] read_eligible;
+  logic [BANKS-1:0] write_eligible;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (bank_opcode[bank] == LLC_READ) begin
-        req_eligible[bank] = bank_req_valid[bank] && (reads_open < 5'(READS_OPEN));
-      end else begin
-        req_eligible[bank] = bank_req_valid[bank] && (writes_open < 4'(WRITES_OPEN));
-      end
+      read_waiting[bank]   = held_valid[bank] ? (held_read[bank] || (bank_req_valid[bank] && offer_read[bank]))
+                                              : (bank_req_valid[bank] && offer_read[bank]);
+      write_waiting[bank]  = held_valid[bank] ? (!held_read[bank] || (bank_req_valid[bank] && !offer_read[bank]))
+                                              : (bank_req_valid[bank] && !offer_read[bank]);
+      read_eligible[bank]  = read_waiting[bank] && (reads_open < 5'(READS_OPEN));
+      write_eligible[bank] = write_waiting[bank] && (writes_open < 4'(WRITES_OPEN));
     end
   end
 
@@ -105,20 +131,14 @@ module ssp_llc_port
   // Write granted early holds up every Read behind it. Reads go first while
   // at least WRITES_LOW Writes owe data to the array, which keeps the write
   // port fed, and Writes go first below that. Either type is granted when
-  // no head of the preferred type is eligible.
+  // no bank has an eligible request of the preferred type.
   logic             prefer_write;
-  logic [BANKS-1:0] req_preferred;
+  logic             choose_write;
   logic [BANKS-1:0] req_candidate;
 
-  assign prefer_write = (writes_owed < 4'(WRITES_LOW));
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      req_preferred[bank] = req_eligible[bank] && ((bank_opcode[bank] != LLC_READ) == prefer_write);
-    end
-  end
-
-  assign req_candidate = (req_preferred != '0) ? req_preferred : req_eligible;
+  assign prefer_write  = (writes_owed < 4'(WRITES_LOW));
+  assign choose_write  = (write_eligible != '0) && (prefer_write || (read_eligible == '0));
+  assign req_candidate = choose_write ? write_eligible : read_eligible;
 
   always_comb begin
     req_grant = '0;
@@ -138,10 +158,46 @@ module ssp_llc_port
     end
   end
 
-  assign req_push       = (req_grant != '0) && !req_full;
-  assign bank_req_ready = req_full ? '0 : req_grant;
-  assign grant_read     = req_push && (bank_opcode[grant_bank] == LLC_READ);
-  assign grant_write    = req_push && !grant_read;
+  assign req_push    = (req_grant != '0) && !req_full;
+  assign grant_read  = req_push && !choose_write;
+  assign grant_write = req_push && choose_write;
+
+  // ---------------------------------------------------------------- held register loads
+  // A granted bank gives its held request when that has the chosen type and
+  // its register's request otherwise. Either way the bank's register is
+  // free at the edge, as it is whenever the held register is empty. The
+  // ready is 0 in reset, as is every ready that the top drives into a bank.
+  logic [LLC_REQ_W-1:0] grant_req;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_take[bank]  = req_push && req_grant[bank];
+      grant_held[bank] = held_valid[bank] && (held_read[bank] != choose_write);
+      held_load[bank]  = bank_req_valid[bank] && bank_req_ready[bank] && !(bank_take[bank] && !grant_held[bank]);
+    end
+  end
+
+  assign bank_req_ready = {BANKS{rst_n}} & (~held_valid | bank_take);
+  assign grant_req      = grant_held[grant_bank]
+                        ? {(held_read[grant_bank] ? LLC_READ : LLC_WRITE), held_fields[grant_bank]}
+                        : bank_req[grant_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= (held_valid & ~(bank_take & grant_held)) | held_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (held_load[bank]) begin
+        held_fields[bank] <= bank_req[bank][LQ_OP_LO-1:0];
+        held_read[bank]   <= offer_read[bank];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +217,7 @@ module ssp_llc_port
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (req_push),
-    .push_data ({grant_bank, bank_req[grant_bank]}),
+    .push_data ({grant_bank, grant_req}),
     .pop       (req_handshake),
     .head      ({req_head_bank, req_head}),
     .empty     (req_empty),
@@ -203,9 +259,10 @@ module ssp_llc_port
   );
 
   // ---------------------------------------------------------------- Write data owner order
-  // The owner is recorded at the grant, so the bank's flits are fetched
-  // while the request waits in the request queue. The queue keeps request
-  // order, and the release count below keeps each flit behind its request.
+  // The owner is recorded at the grant. The bank fetches its flits once the
+  // port has taken the request, into the held register or at the grant, so
+  // they are fetched while the request waits. The queue keeps request order,
+  // and the release count below keeps each flit behind its request.
   assign owner_push = grant_write;
 
   ssp_fifo #(

@@ -114,14 +114,19 @@ four_state_job=$!
   echo $? >"$LOGS/bank_port_tests.status" ) &
 bank_port_job=$!
 
+# Sustained rates in every window after the warm-up, read latencies 6 and 10.
+( make workload-windows >"$LOGS/workload_windows.log" 2>&1
+  echo $? >"$LOGS/workload_windows.status" ) &
+workload_job=$!
+
 # The bench, its mutants and coverage take most cores while the flows are single-threaded.
 run_step top_function signoff run -j 10 signoff/ssp_top.toml --only lock,design,bench,mutants,coverage
 
-wait $bank_job $ring_job $top_job $four_state_job $bank_port_job
+wait $bank_job $ring_job $top_job $four_state_job $bank_port_job $workload_job
 
 # A step whose status file is missing did not run to its end, which fails it.
 for name in bank_place ring_synth top_synth bank_early ring_early top_early \
-            bank_floorplan bank_floorplan_rejects_bad_input bank_port_tests; do
+            bank_floorplan bank_floorplan_rejects_bad_input bank_port_tests workload_windows; do
   status=1
   if [ -f "$LOGS/$name.status" ]; then
     status=$(cat "$LOGS/$name.status")
