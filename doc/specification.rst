@@ -509,9 +509,7 @@ cycles by default). Each figure is the lowest window's, and each window must rea
 The bench's request mix moves with its seed. make workload-windows runs the same windows
 at read latencies 6 and 10, for seeds 0 to 3 unless WORKLOAD_SEEDS names others. The
 following table gives the bench's own run at seed 0 and the lowest window of seeds 0 to
-7 at both latencies (run r024). None of those 128 windows is under 0.99. The runs at
-seeds 0 to 7 had the top's Done queue at 4 places, and the bench's own run gives the
-same figures with 4 and with 16.
+7 at both latencies (run r024). None of those 128 windows is under 0.99.
 
 ==================== ============== ================ ========
 Figure               Bench seed 0   Seeds 0 to 7     Goal
