@@ -535,12 +535,11 @@ keep the request port from stalling behind Writes. Five flits take the bank's ce
 53%, and seven would take them to 58.2%.
 
 The workload offers the port's full capacity, so every lost cycle leaves one more
-transaction pending, and over a long run the pending tables fill. Runs of 60 windows
-(run r024, seeds 4 and 7 at read latency 10 and seed 5 at latency 6, on a build of the
-testbench with its watchdog limit raised) fill the tables after 19 to 35 windows. From
-then on cycles are lost when every request that the banks offer is of a type at its
-limit, when a write flit reaches the port a cycle late, and when a bank runs out of Done
-places. The retried requests raise the acknowledge load to nearly the two lanes a cycle,
+transaction pending, and over a long run the pending tables fill. make workload-long
+runs 60 windows for seeds 4 and 7 at read latency 10 and seed 5 at latency 6, and in
+these runs the tables fill after 19 to 35 windows (run r024). From then on cycles are
+lost when every request that the banks offer is of a type at its limit, when a write
+flit reaches the port a cycle late, and when a bank runs out of Done places. The retried requests raise the acknowledge load to nearly the two lanes a cycle,
 Done acknowledges wait for a free lane, and a bank whose Done queue of 8 is full starts
 no Write's data fetch, so the write data port idles behind that bank. The top's Done
 queue has 16 places for this reason. With it, 0 to 3 windows of each 60-window run fall

@@ -10,7 +10,7 @@ BENCH_RTL_DIR      ?= $(BENCH_CHECKS_ROOT)/rtl
 WORKLOAD_LATENCIES ?= 6 10
 WORKLOAD_SEEDS     ?= 0 1 2 3
 
-.PHONY: bank-port-tests workload-windows
+.PHONY: bank-port-tests workload-windows workload-long
 
 # ---------------------------------------------------------------- bank ports
 bank-port-tests:
@@ -21,3 +21,8 @@ bank-port-tests:
 workload-windows:
 	bash $(BENCH_CHECKS_ROOT)/tb/workload_seeds.sh $(BENCH_CHECKS_DIR)/workload_windows --rtl $(BENCH_RTL_DIR) \
 	  $(foreach latency,$(WORKLOAD_LATENCIES),--latency $(latency)) $(WORKLOAD_SEEDS)
+
+# Sixty windows, past the point where the pending tables fill (outside CI)
+workload-long:
+	bash $(BENCH_CHECKS_ROOT)/tb/workload_seeds.sh $(BENCH_CHECKS_DIR)/workload_long --rtl $(BENCH_RTL_DIR) \
+	  --windows 60 --run 10:4 --run 10:7 --run 6:5

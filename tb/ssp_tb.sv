@@ -13,6 +13,10 @@ module ssp_tb;
   localparam int TABLE_DEPTH = 24;
   localparam int BANK_SRAMS  = 6;
 
+  // The workload's watchdog sits past its last window, which leaves room for
+  // two full drains, the light load and the idle window after it.
+  localparam int WORKLOAD_TAIL = 14000;
+
   // A bank's gate may pass edges for the wake's three cycles after a transfer
   // into the bank and the work flag's one cycle after its last activity.
   localparam int GATE_HOLD   = 4;
@@ -151,6 +155,7 @@ module ssp_tb;
   logic        phase_last;
   int          both_reset_rise;
   int          axi_reset_age = 0;
+  int          watchdog_cycles = MAX_CYCLES;
 
   // The parity run takes stop 2, whose number differs from stop 5 in every
   // bit, and the disable run stop 0, so that logic decoding the stop's
@@ -226,8 +231,8 @@ module ssp_tb;
     end
     axi_reset_age = rst_axi_n ? 0 : axi_reset_age + 1;
 
-    if (env.cycle > MAX_CYCLES) begin
-      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, MAX_CYCLES);
+    if (env.cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
       $finish;
     end
   end
@@ -779,7 +784,14 @@ module ssp_tb;
     window = 3000;
     light_cycles = 800;
     light_rate = 0.25;
+    if (windows < 1) begin
+      bench_error($sformatf("%0d windows asked for, so no rate is judged", windows));
+    end
     start_slice();
+    watchdog_cycles = env.cycle + warmup + windows * window + WORKLOAD_TAIL;
+    if (watchdog_cycles < MAX_CYCLES) begin
+      watchdog_cycles = MAX_CYCLES;
+    end
     env.llc.latency = latency;
     env.generate_rate = 1.0;
     env.generate_write_percent = 50;

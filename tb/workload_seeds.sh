@@ -3,45 +3,65 @@
 # workload_seeds.sh  --  Sustained workload with the stall probe, by seed
 # ============================================================================
 #
-# Usage: tb/workload_seeds.sh WORK_DIR [--rtl DIR] [--latency CYCLES ...] [SEED ...]
+# Usage: tb/workload_seeds.sh WORK_DIR [--rtl DIR] [--windows COUNT]
+#          [--latency CYCLES ...] [--run CYCLES:SEED ...] [SEED ...]
 #
 # DIR stands in for rtl/. Seed 0, the default, is the bench's own, and so
-# is the array's read latency of 6 cycles. Every seed runs at every latency given. Each run's
-# log is left in WORK_DIR/workload_latency_CYCLES_seed_SEED.log. Exit 1 when
-# a run fails or a window misses 0.99, 2 when the bench cannot be built or a
-# run gives no verdict.
+# are the array's read latency of 6 cycles and its 8 windows. Every seed runs
+# at every latency given, and each --run adds one seed at one latency. Each
+# run's log is left in WORK_DIR/workload_latency_CYCLES_seed_SEED.log. Exit 1
+# when a run fails or a window misses 0.99, 2 when the bench cannot be built
+# or a run gives no verdict.
 
 set -uo pipefail
 
 if [ $# -lt 1 ]; then
-  echo "usage: $0 WORK_DIR [--rtl DIR] [--latency CYCLES ...] [SEED ...]" >&2
+  echo "usage: $0 WORK_DIR [--rtl DIR] [--windows COUNT] [--latency CYCLES ...] [--run CYCLES:SEED ...] [SEED ...]" >&2
   exit 2
 fi
 work=$(realpath -m "$1")
 shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$root/rtl
+windows=8
 latencies=()
 seeds=()
+runs=()
 while [ $# -gt 0 ]; do
   if [ "$1" = "--rtl" ] && [ $# -ge 2 ]; then
     rtl_dir=$(realpath -m "$2")
     shift 2
+  elif [ "$1" = "--windows" ] && [ $# -ge 2 ]; then
+    windows=$2
+    shift 2
   elif [ "$1" = "--latency" ] && [ $# -ge 2 ]; then
     latencies+=("$2")
+    shift 2
+  elif [ "$1" = "--run" ] && [ $# -ge 2 ]; then
+    if ! [[ $2 =~ ^[0-9]+:[0-9]+$ ]]; then
+      echo "--run takes CYCLES:SEED, not '$2'" >&2
+      exit 2
+    fi
+    runs+=("$2")
     shift 2
   else
     seeds+=("$1")
     shift
   fi
 done
-if [ ${#latencies[@]} -eq 0 ]; then
-  latencies=(6)
+if [ ${#runs[@]} -eq 0 ] || [ ${#latencies[@]} -gt 0 ] || [ ${#seeds[@]} -gt 0 ]; then
+  [ ${#latencies[@]} -gt 0 ] || latencies=(6)
+  [ ${#seeds[@]} -gt 0 ] || seeds=(0)
+  for latency in "${latencies[@]}"; do
+    for seed in "${seeds[@]}"; do
+      runs+=("$latency:$seed")
+    done
+  done
 fi
-if [ ${#seeds[@]} -eq 0 ]; then
-  seeds=(0)
+if ! [[ $windows =~ ^[1-9][0-9]*$ ]]; then
+  echo "--windows takes a whole number of windows from 1, not '$windows'" >&2
+  exit 2
 fi
-windows=8
 cd "$root"
 mkdir -p "$work" || exit 2
 
@@ -77,24 +97,47 @@ verilator --binary --timing --timescale 1ns/1ps --top-module ssp_tb -o bench \
 
 # ---------------------------------------------------------------- runs
 # A run passes with BENCH PASS and every window judged. The bench fails a
-# window under 0.99 and an acknowledge later than 8 cycles.
+# window under 0.99 and an acknowledge later than 8 cycles. A run that
+# stops early, at the watchdog for one, fails with the windows it judged.
 failed=0
 unjudged=0
-for latency in "${latencies[@]}"; do
-  for seed in "${seeds[@]}"; do
-    log="$work/workload_latency_${latency}_seed_$seed.log"
-    "$work/obj/bench" +verilator+seed+1 +test=workload +seed="$seed" +llc_latency="$latency" \
-      +windows="$windows" +period_ns=1.25 > "$log" 2>&1
-    echo "== read latency $latency, seed $seed"
-    grep -E '^(WINDOW|FIGURE (req_per_cycle|flit_in_per_cycle|flit_out_per_cycle|ack_latency_max)|NOTE ([0-9]+ windows|offered|retries|credits|at )|STALL|BENCH)' "$log"
-    judged=$(grep -c '^WINDOW ' "$log")
-    if grep -q 'BENCH FAIL' "$log"; then
-      failed=1
-    elif ! grep -q '^BENCH PASS$' "$log" || [ "$judged" -ne "$windows" ]; then
-      echo "no verdict: $judged of $windows windows judged (log $log)"
-      unjudged=1
+for run in "${runs[@]}"; do
+  latency=${run%:*}
+  seed=${run#*:}
+  log="$work/workload_latency_${latency}_seed_$seed.log"
+  "$work/obj/bench" +verilator+seed+1 +test=workload +seed="$seed" +llc_latency="$latency" \
+    +windows="$windows" +period_ns=1.25 > "$log" 2>&1
+  echo "== read latency $latency, seed $seed"
+  grep -E '^(WINDOW|FIGURE (req_per_cycle|flit_in_per_cycle|flit_out_per_cycle|ack_latency_max)|NOTE ([0-9]+ windows|offered|retries|credits|at )|STALL|BENCH)' "$log"
+  judged=$(grep -c '^WINDOW ' "$log")
+  awk -v windows="$windows" '
+    /^WINDOW / {
+      judged++
+      low = $8 + 0
+      low = ($10 + 0 < low) ? $10 + 0 : low
+      low = ($12 + 0 < low) ? $12 + 0 : low
+      under += (low < 0.99)
+      if (judged == 1 || low < lowest) {
+        lowest = low
+        at = $2
+      }
+    }
+    END {
+      if (judged == 0) {
+        print "windows: 0 of " windows " judged"
+      } else {
+        printf "windows: %d of %d judged, %d under 0.99, lowest %.4f in window %d\n", judged, windows, under, lowest, at
+      }
+    }' "$log"
+  if grep -q 'BENCH FAIL' "$log"; then
+    if [ "$judged" -ne "$windows" ]; then
+      echo "stopped after $judged of $windows windows (log $log)"
     fi
-  done
+    failed=1
+  elif ! grep -q '^BENCH PASS$' "$log" || [ "$judged" -ne "$windows" ]; then
+    echo "no verdict: $judged of $windows windows judged (log $log)"
+    unjudged=1
+  fi
 done
 
 if [ $failed -ne 0 ]; then

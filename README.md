@@ -215,7 +215,8 @@ installs from Debian's packages when it is missing.
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020) and the route of the nets at the round's last router markers (variant fix, the top's final variant, run r022), each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
-| `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports (in CI); the sustained rates in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (fails on the committed RTL, a listed miss, outside CI) |
+| `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports; the sustained rates and the acknowledge bound in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (both in CI) |
+| `make workload-long` | the sustained rates and the acknowledge bound in each of 60 windows, past the point where the pending tables fill, for seeds 4 and 7 at read latency 10 and seed 5 at read latency 6 (fails on the committed RTL, 6 of 180 windows under 0.99, lowest 0.9867, run r024; a listed miss, outside CI) |
 | `make scan-shift-bank`, `scan-shift-ring`, `scan-shift-top`, `four-state`, `sim-checks-bad` | scan shift simulation of every chain, four-state reset simulation, and their bad cases |
 | `make slvt`, `utilization`, `power-idle`, `ir-sensor`, `flat-timing`, `analysis-checks-bad` | SLVT share, utilization, idle against full-load power, static drop at the sensor's pins, flat timing across both levels, and their bad cases |
 
