@@ -67,8 +67,8 @@ twelve testbench runs pass on the RTL, and the four-state reset simulation passe
    "P6", "A bank's Write waits in its held register at 10 open Writes and the bank's next request, a Read, is granted first, or a held Read at 16 Reads lets a Write pass. The bank's requests then reach llc_req out of the order in which the bank handed them over.", "clarification", "None needed. Two requests of one bank that wait in the port together are never for one line, because a bank holds one transaction per line and neither can retire before its grant (a held Write has no owner place, and a Read retires after its data). The in-flight bits keep them off one way of a set for the same reason. Reads keep the bank's order and so do Writes, because a held request is granted before a request of its type in the bank's register. One grant pushes both the request queue and the write data owner queue, so write flits follow llc_req order, and the return order is pushed at each Read's transfer, so every bank receives its read flits in its own order. The interface (sections 3 and 6) states that a Read and a Write of one bank may be issued in either order.", "every bench run (the scoreboard checks each read against the array in llc_req order), port simulation of this review", "bench passes (signoff run --only lock,design,bench, 15 of 15 items); the port simulation (four bank models that alternate Reads and Writes as the bank does, an array model, random stalls) checked each bank's Read and Write order on llc_req, every write flit against llc_req order and every read flit against its bank's order in 12 runs of 400,000 cycles without an error, and it caught three altered copies of the port (held request ignored at the grant, held request granted for either type, ready taken from the grant without the request queue's full flag)"
    "P7", "Cases worked through for deadlock: a held Write at 10 open Writes with a Read behind it, a held Read at 16 Reads with a Write behind it, the request queue full, and a held Write whose flits the bank has already fetched into its write data output of 5 flits, with a Done place reserved for it.", "clarification", "None needed. In the first two cases the request of the other type is granted from the bank's register. A limit falls as granted Writes' flits and Reads' data move, and neither waits on a held request. With the request queue full nothing is granted, and a bank waits with its held register full. A bank takes its next Write only when its held Write is granted, so the held Write is the bank's youngest taken Write. Its flits stand behind every granted Write's flits of that bank and never block the head that the owner queue waits on, and it keeps two output places and one Done place until its grant. No document bounds the wait of a held request, and none is needed, since the port acts after the acknowledge.", "test=resources (write_backpressure, requests_held), port simulation of this review", "bench passes; in the port simulation, with phases of a stalled write port, stalled read data, a stalled request port and one bank fetching nothing, no run stood still for 3,000 cycles, Reads passed a held Write at 10 open Writes 5,261 to 8,943 times a run and Writes passed a held Read at 16 Reads 11,817 to 16,126 times, and with random stalls alone a held request waited at most 26 cycles"
    "P8", "The top's Done queue grows from 4 to 16 places. Done acknowledges then leave the banks sooner and might take lanes or ring slots that request acknowledges need, or fill the ring stop's acknowledge queue.", "clarification", "None needed. A Done still enters a lane only when no request acknowledge is placed and ack_queue_empty is 1, so request acknowledges keep the lanes, at most two Done acknowledges pass a falling flag whatever the depth, and the acknowledge queue holds at most 30 of its 32 entries (specification, section 2.8). The requirements bound Accept and Retry only, and no document bounds Done. A Done can now wait behind 15 others in the top instead of 3, but it leaves its bank's Done queue sooner, which frees that bank's Write fetch (specification, section 4). The depth changes no order, and a Done still follows its Write's Accept.", "test=pairs, test=ack_busy, test=workload, make workload-windows", "ack_latency_max 8 in the bench run and in all 16 runs of make workload-windows (seeds 0 to 7, read latencies 6 and 10)"
-   "P9", "The change made three statements false: the port grants among the banks whose head has the preferred type (interface, section 3, and specification, section 2.5), a bank reads a Write's flit 0 from its line buffer after the grant (specification, section 2.5), and the top's Done queue has 4 places (specification, section 2.7). Specification, section 12.2 also names two readies that the top forms in the same cycle as the word that they answer, but llc_req_ready is a third, which the change makes deeper.", "clarification", "Interface, sections 3, 6 and 8.3, and specification, sections 2.4, 2.5, 2.7 and 4 now state a held register for each bank, at most one Read and one Write offered by a bank, a free order between a bank's Reads and Writes, the fetch from the edge that takes the request with llc_wr_ready 0 for any time after it, and 16 Done places. Read against the RTL, these statements hold. Section 12.2 must add llc_req_ready and its path (row P10).", "reading of the documents against the RTL", "stated, except specification, section 12.2"
-   "P10", "A bank's llc_req_ready is due at the bank 700 ps after the edge, and the bank's llc_req_valid and llc_req leave it at about 220 ps. Between them lie the wire to the LLC port in the south region and back (about 130 um each way from a north bank), the choice between the held and the register request for each type, the OR over the banks and the type choice, the round robin over four banks, the request queue's full flag, the held valid bit and the core reset.", "medium", "None yet. If the top's timing misses on this path, the grant can be taken out of the ready, for example with one held register per type in each bank and a ready that is 1 while the held register of the offered type is empty (about 160 more flops).", "timing of ssp_top in signoff, flat timing", "open, not yet timed in the top's flow; a stand-alone synthesis of the port in this review (yosys and ABC with the SS RVT cells, repair without wires, an estimate only) gave 12 gate levels and 679 ps from the request pins to the ready, against 10 levels and 670 ps before the change, so it shows the added depth, but both versions miss the 480 ps that the budgets leave the top, and the result rests on the top's flow"
+   "P9", "The change made three statements false: the port grants among the banks whose head has the preferred type (interface, section 3, and specification, section 2.5), a bank reads a Write's flit 0 from its line buffer after the grant (specification, section 2.5), and the top's Done queue has 4 places (specification, section 2.7). Specification, section 12.2 also names two readies that the top forms in the same cycle as the word that they answer, but llc_req_ready is a third, which the change makes deeper.", "clarification", "Interface, sections 3, 6 and 8.3, and specification, sections 2.4, 2.5, 2.7 and 4 now state a held register for each bank, at most one Read and one Write offered by a bank, a free order between a bank's Reads and Writes, the fetch from the edge that takes the request with llc_wr_ready 0 for any time after it, and 16 Done places. Read against the RTL, these statements hold. Section 12.2 must add llc_req_ready and its path (row P10).", "reading of the documents against the RTL", "stated; specification, section 12.2 now names llc_req_ready as a third same-cycle ready, with its budget and path"
+   "P10", "A bank's llc_req_ready is due at the bank 700 ps after the edge, and the bank's llc_req_valid and llc_req leave it at about 220 ps. Between them lie the wire to the LLC port in the south region and back (about 130 um each way from a north bank), the choice between the held and the register request for each type, the OR over the banks and the type choice, the round robin over four banks, the request queue's full flag, the held valid bit and the core reset.", "medium", "None yet. If the top's timing misses on this path, the grant can be taken out of the ready, for example with one held register per type in each bank and a ready that is 1 while the held register of the offered type is empty (about 160 more flops).", "timing of ssp_top in signoff, flat timing", "open, not yet timed in the top's flow; a stand-alone synthesis of the port in this review (yosys and ABC with the SS RVT cells, repair without wires, an estimate only) gave 12 gate levels and 679 ps from the request pins to the ready, against 10 levels and 670 ps before the change, so it shows the added depth, but both versions miss the 480 ps that the budgets leave the top, and the result rests on the top's flow. The top's trial placement on the bank's early views (run r024, ideal clocks, wires estimated from placement) gives the four readies 60.9 to 152.3 ps of slack, the worst at bank 1 (749.6 ps arrival through 13 cells from writes_owed). Routed timing is open"
    "P11", "The held registers (4 x 40 flops, with the type kept as one bit) and 12 more Done places (84 flops) add to the top's own logic, whose locked ceiling is 30,000 cells.", "low", "None needed.", "size check of signoff for ssp_top, make top-netlist", "28,107 logic cells and 5,531 flops with both parts, against 27,395 and 5,275 before the change in the same flow on one machine (run r024; run r023 gave 24,896 for the earlier RTL); the top was not synthesized again in this review, and a stand-alone synthesis of the port grew by 939 cells"
    "P12", "make workload-windows and test=workload judge eight 3,000-cycle windows after a warm-up of 100 times the read latency, about 25,000 cycles in all. The workload offers the port's full capacity, so each lost cycle leaves one more transaction pending, the backlog grows through those windows, and the tables fill only after 19 to 35 windows (run r024). Both checks therefore judge a transient and not the steady state of specification, section 4, and the bench's watchdog of 40,000 cycles stops any run before the tables fill.", "medium", "Open. The specification states the long-run loss and its figures, but they come from a testbench copy with a larger watchdog that is not in the repository, no check judges them, and signoff/pending does not list them. A transaction is held 53.4 cycles at full load against the 96 cycles that the tables allow, so the tables fill from the slice's own backlog, and the clause of the requirements on outstanding lines that fit in the table does not cover these windows. The bench's watchdog should follow its windows plusarg, a check of 60 windows at the three named seeds should run outside CI, and its miss should stand in signoff/pending until it passes.", "make workload-windows (8 windows); a 60-window check still to be added", "make workload-windows passes; the review repeated the 60-window runs with the Done queue of 16 on a testbench copy with the watchdog raised and got the same figures: seed 4 at read latency 10 has 3 windows under 0.99 (24, 36 and 49, lowest 0.9887), seed 7 at latency 10 none (lowest 0.9900) and seed 5 at latency 6 three (33, 43 and 59, lowest 0.9867), while the mean over all 60 windows is at least 0.9975 in each"
 

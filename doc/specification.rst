@@ -1136,7 +1136,8 @@ ssp_bank        req_valid, req (lane 220 ps, dispatch 580 ps)         800 ps    
 ssp_bank        wake (from the clock at the pin, which the root gate  1,070 ps  (none)
                 takes)
 ssp_bank        snp_in_*, dat_in_*, llc_rd_* words                    600 ps    700 ps
-ssp_bank        readies from the top (dat_out, llc_wr, done, snp_out) 700 ps    (none)
+ssp_bank        readies from the top (dat_out, llc_req, llc_wr, done, 700 ps    (none)
+                snp_out)
 ssp_bank        dec_*, clearing, evt_*, done_*, snp_out_*, dat_out_*,  (none)    1,030 ps
                 llc_req_*, llc_wr_* (registers)
 ssp_bank        rst_n (the top's reset register beside the bank)      400 ps    (none)
@@ -1154,7 +1155,13 @@ readies into the ring stop in the same cycle. The bank's outputs are the head re
 (three places for read data, five for write data, eight for Done), whose ready from the top
 only loads the head, and the ring stop's eject words come from an output register.
 
-Two readies from the top are formed in the same cycle as the word that they answer.
+Three readies from the top are formed in the same cycle as the word that they answer.
+A bank's llc_req_valid and the opcode of its request register reach the top about
+190 ps after the edge, and its llc_req_ready is due at the bank 700 ps after the edge.
+In between, the LLC port chooses the type from the open counts, grants round robin
+among the four banks' held and register requests (section 2.5) and frees the held
+register, which is a gate after the grant.
+
 A bank's dat_out_valid and dat_out_dest reach the top about 190 ps after the edge, and
 its dat_out_ready is due at the bank 700 ps after the edge. In between, the top selects
 the route bit of the head's destination from dat_inj_route (a registered 8-to-1
@@ -1162,8 +1169,8 @@ select), grants round robin per direction, and crosses about 2 x 130 um between 
 bank and the south region. The eject stream readies (dat_ej_cw_ready, dat_ej_ccw_ready)
 follow the table lookup of the stream's register and the free state of the target
 bank's register, which depends on that bank's dat_in_ready, and are due at the ring
-stop 700 ps after the edge. Both paths start from registers of the top or of the bank,
-and neither passes through the ring stop and back.
+stop 700 ps after the edge. The three paths start from registers of the top or of the
+bank, and none passes through the ring stop and back.
 
 13 Timing targets and sign-off
 ==============================
