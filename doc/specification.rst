@@ -1253,25 +1253,31 @@ ready paths of the data streams           12.2       the read data and LLC reque
                                                      and the same-cycle ready into the ring
                                                      stop (-46.1 ps); run r023 moved both
                                                      budgets into the bank and gave each
-                                                     partition its own reset register, not
-                                                     yet measured at the top; the LLC port's
-                                                     ready to the banks (llc_req_ready, 700 ps
-                                                     at the bank) follows its choice among the
-                                                     held and register requests of all banks
-                                                     and has not been timed on this RTL
+                                                     partition its own reset register; on
+                                                     the top's trial to global route on the
+                                                     bank's early views (run r024) they are
+                                                     met (+69.5, +134.0 and +39.2 ps, flow
+                                                     estimate), and llc_req_ready has +60.9
+                                                     ps at its placement; not routed
 sustained rates                           4          0 of 128 windows under 0.99 at read
                                                      latencies 6 and 10, seeds 0 to 7 (lowest
                                                      0.9973, run r024); in runs of 60 windows
                                                      the pending tables fill after 19 to 35
                                                      windows, and 0 to 3 windows of 60 fall
-                                                     under 0.99 (lowest 0.9867, run r024)
+                                                     under 0.99 (lowest 0.9867, run r024), so
+                                                     make workload-long fails
 sensor code hold                          9          judged at the fast corner only; the slow
-                                                     and typical views keep the latest time
+                                                     and typical views keep the latest time;
+                                                     +40.3 ps on the top's trial to global
+                                                     route (run r024), not yet routed
 routing and sign-off                      13         ring stop signed off again on the RTL of
-                                                     run r023; the bank signed off in run r021
-                                                     on the earlier RTL, laid out to global
-                                                     route on the present one (run r023); the
-                                                     top's last layout is of the earlier RTL;
+                                                     run r023, which is its present RTL; the
+                                                     bank signed off in run r021 on the
+                                                     earlier RTL, and routed on the present
+                                                     one in run r024 with one router marker,
+                                                     which its fix stage routes again; not
+                                                     signed off on it;
+                                                     the top's last layout is of earlier RTL;
                                                      the top's final variant (run
                                                      r022: repair round, threshold swaps in
                                                      place, two nets routed again) has 0 router

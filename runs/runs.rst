@@ -47,6 +47,10 @@ routed again), and the flat row the flat check on that variant.
 In r023 the ring stop's row is its whole sign-off run, laid out again from an empty
 build folder, and the bank's row its flow's report after the repairs that follow
 global route, on the RTL of r023 (not routed further in that run).
+In r024 the bank's row is its routed threshold swap variant on the flow's extraction,
+with the detailed router's count after its 20 passes, and the top's row its trial on
+the bank's early views at global route, with timing after the repairs that follow it
+on the router's estimate and the overflow before them.
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -111,6 +115,8 @@ r022  ssp_top           sign-off      -52.7     -0.12      +2.6      9          
 r022  all               flat, routed  -52.0     -6.17      +2.1      n/a        n/a   see record
 r023  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
 r023  ssp_bank          global route  +10.3     0          +4.7      0          n/a   see record
+r024  ssp_bank          routed        +13.6     0          +2.2      n/a        1     see record
+r024  ssp_top (trial)   global route  +32.6     0          +14.7     37         n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -142,3 +148,4 @@ before and after.
 - r021 Clean Rebuild of the Partitions and Their Timing Views
 - r022 Top Rebuilt on the Corrected Views, Its Own Views
 - r023 RTL Mends, Budgets Moved Between the Levels, Partitions Again
+- r024 Held LLC Requests, Bank Routed Again, Top Trial on Early Views

@@ -10,20 +10,21 @@ AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM 
 
 ![Top, routed with the partitions in place (run r022, final variant)](runs/ssp_top_routed.png)
 
-**The design is not signed off.** In run r023 four faults of the RTL found by directed
-tests were mended (a stray LLC read flit taken as data, a stray write flit kept by a
-bank, events lost by a read and clear of a counter, and sustained rates under 0.99 once
-the backlog builds), two weakened checks restored (the sensor's earliest code change,
-and `make signoff` failing on any level that is not signed off), and two budgets
-between the levels moved into the bank's constraints. The ring stop, whose RTL did not
-change, was laid out again from an empty build folder and ended SIGNOFF PASS with the
-layout figures of r016 and r021. The bank's RTL changed (line buffer), so its sign-off
-of r021 is of the earlier RTL; its layout on the final RTL reached global route in this
-run. The top's RTL changed too (LLC port, event counters, core reset), and its last
-layout (r022: setup -52.7 ps on 3 endpoints, hold met, 39 slew pins, one clock pin's
-slew) is of the earlier RTL; it was not laid out again. The sustained rates reach 0.99
-in every window of the bench's own run at its seed, but 12 of 128 windows of the wider
-seed and latency check stay under it (lowest 0.9817).
+**The design is not signed off.** In run r024 the last loss of the sustained rates
+was traced to each bank's single LLC request register, which hid a waiting request of
+the other type from the LLC port, and mended in the port (a held request per bank);
+every window of `make workload-windows` now reaches 0.99 (lowest 0.9973, 0 of 128 under,
+was 12), and the check runs in CI. Over 60 windows the pending tables still fill and 6
+of 180 windows fall under 0.99 (`make workload-long`, a listed miss). The mend is in the
+top, so neither partition's RTL changed. The bank was routed on its present RTL (20
+passes, one M3 spacing marker left, which a new scripted stage routes again), but it
+is not signed off on it: that stage had not ended with the run. The top was laid out only as a
+trial, to global route on the bank's early views: r022's setup misses across the bank
+pins are met there (worst setup slack +32.6 ps, on the flow's estimate), the SENSOR_CODE capture
+meets hold on the sensor's fast view (+40.3 ps), and three causes of slew misses found
+there are mended in the top's flow for its next run. The top's last routed layout
+(r022: setup -52.7 ps on 3 endpoints, 39 slew pins, one clock pin's slew) is of earlier
+RTL.
 Every miss is listed in `signoff/pending` and in the specification, section 14. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
@@ -33,6 +34,8 @@ each way between the ring stop and the top (run r016). A later RTL change needs 
 reason from a report, a review or a failing test, named in its commit. Run r023
 changed it for four failing tests (commits e17a677, 1aba89e, 1d3c49e, 2043fc3) and for
 two setup misses of r022 (commit 3d40a56, the core reset's second stage per partition).
+Run r024 changed the LLC port and the acknowledge merge for the failing rate check
+`make workload-windows` (commit 4b826d9, design review rows P5 to P12).
 
 ## Targets and results
 
@@ -44,30 +47,62 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps in its whole sign-off run (SIGNOFF PASS, the figure of r016 and r021); bank +12.4 ps in its sign-off runs of r016 and r021 on the RTL before r023, and +10.3 ps on the RTL of r023 after the repairs that follow global route (flow estimate; not routed, not signed off); top -52.7 ps on 3 endpoints in func mode and +4.585 ns in shift mode on the RTL before r023, in sign-off's slack group on its final variant (open) | ring stop r023; bank r021, r023; top r022 | this record; 64b6a5d; 8591230 |
-| Hold at FF | >= 0 | ring stop +7.4 ps (r023); bank +2.4 ps (r021, RTL before r023); top +2.6 ps in func and shift mode (+18.6 ps at TT, +12.5 ps at SS; r022, RTL before r023) | ring stop r023; bank r021; top r022 | this record; 64b6a5d; 8591230 |
-| Flat timing across both levels | WNS >= 0 | setup -52.0 ps (open) and hold +2.1 ps (passed) with every level routed on the corrected partition views, within 4 ps of the top alone (r022); -107.1 and -2.1 ps on the faulty views (r020) | r022; r020 | this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps in its whole sign-off run (SIGNOFF PASS, the figure of r016 and r021); bank +12.4 ps in its sign-off runs of r016 and r021 on the RTL before r023, and +13.6 ps on the RTL of r023 routed, after the threshold swaps, on the flow's extraction (r024; one router marker left, not signed off); top -52.7 ps on 3 endpoints in func mode and +4.585 ns in shift mode on the RTL before r023, in sign-off's slack group on its final variant (open) | ring stop r023; bank r021, r024; top r022 | c2a4252; 64b6a5d, this record; 8591230 |
+| Hold at FF | >= 0 | ring stop +7.4 ps (r023); bank +2.4 ps (r021, RTL before r023) and +2.2 ps routed on the RTL of r023 on the flow's extraction (r024, not signed off); top +2.6 ps in func and shift mode (+18.6 ps at TT, +12.5 ps at SS; r022, RTL before r023) | ring stop r023; bank r021, r024; top r022 | c2a4252; 64b6a5d, this record; 8591230 |
+| Flat timing across both levels | WNS >= 0 | setup -52.0 ps (open) and hold +2.1 ps (passed) with every level routed on the corrected partition views, within 4 ps of the top alone (r022); -107.1 and -2.1 ps on the faulty views (r020) | r022; r020 | 8591230; b3e7bd7 |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 38.0 ps (sign-off clocks checks); top clock slew 146.9 ps at one of 5,309 clock pins at TT against 60 ps (open) | r016; r022 | 64b6a5d; this record |
-| Acknowledge bound | <= 8 cycles | 8 at the bench's seed, at seeds 1 to 8 and at read latency 10 with seeds 0 to 7 | r023, bench workload and make workload-windows | this record |
-| Requests a cycle | >= 0.99 in every 3,000-cycle window | 0.9997 in the lowest of eight windows at the bench's seed; seeds 1 to 8: 0.9860 to 0.9997 (under 0.99 at seeds 4, 5 and 7); make workload-windows at read latencies 6 and 10, seeds 0 to 7: 12 of 128 windows under 0.99 (open) | r023, bench workload | this record |
-| Flits in, out a cycle | >= 0.99 in every window | 0.9983 and 0.9953 in the lowest window at the bench's seed; seeds 1 to 8: 0.9863 to 0.9993 and 0.9860 to 0.9980 (open, with the row above) | r023, bench workload | this record |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 38.0 ps (sign-off clocks checks); top clock slew 146.9 ps at one of 5,309 clock pins at TT against 60 ps (open) | r016; r022 | 64b6a5d; 8591230 |
+| Acknowledge bound | <= 8 cycles | 8 in every run: the bench's seed, make workload-windows at read latencies 6 and 10 with seeds 0 to 7, and the three 60-window runs of make workload-long | r024, bench workload, make workload-windows, make workload-long | this record |
+| Requests a cycle | >= 0.99 in every 3,000-cycle window | 0.9993 in the lowest of eight windows at the bench's seed; make workload-windows at read latencies 6 and 10, seeds 0 to 7: 0 of 128 windows under 0.99, lowest 0.9973 (any figure); make workload-long, 60 windows at three seeds: 6 of 180 windows under 0.99, lowest 0.9867, once the pending tables fill (open) | r024, bench workload | this record |
+| Flits in, out a cycle | >= 0.99 in every window | 0.9990 and 0.9973 in the lowest window at the bench's seed; make workload-windows: lowest 0.9983 and 0.9973; make workload-long: under 0.99 in the windows of the row above (open) | r024, bench workload | this record |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
-| SLVT share | <= 25% | 6.4% of 238,826 cells with every level routed (top 9.3%) | r022 | this record |
-| Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; this record |
+| SLVT share | <= 25% | 6.4% of 238,826 cells with every level routed (top 9.3%) | r022 | 8591230 |
+| Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; 06e7bae |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations and the routing check passed on the final variant (r022; LVS passed in r020's whole sign-off run) | r016; r022 | 64b6a5d; this record |
-| Top global route | no overflow | 9 on the 91,448 um2 die before the repairs that follow global route (7 in r018, 15 in r021) | r022; r018 | this record |
-| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r016; r020 | 64b6a5d; this record |
-| Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | this record |
-| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 852 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r022 | d83887a; this record |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations and the routing check passed on the final variant (r022; LVS passed in r020's whole sign-off run) | r016; r022 | 64b6a5d; 8591230 |
+| Top global route | no overflow | 9 on the 91,448 um2 die before the repairs that follow global route (7 in r018, 15 in r021) | r022; r018 | 8591230; 06e7bae |
+| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r016; r020 | 64b6a5d; b3e7bd7 |
+| Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | b3e7bd7 |
+| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 852 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r022 | d83887a; 8591230 |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
 | Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
 
 ## Closed and open
+
+Done in run r024 (`runs/r024_held_requests_bank_route_top_trial.rst`):
+
+- Sustained rates: each bank offered the LLC port one request at a time and alternated
+  Reads and Writes in it, so the port's type preference could not reach the request of
+  the other type behind it, requests came in runs of one type, and the array ports lost
+  cycles. A request that is not granted at once now moves into a held register of the
+  port, and a bank's Read and Write may pass each other (never the same line); the Done
+  queue of the acknowledge merge holds 16. `make workload-windows` passes (0 of 128
+  windows under 0.99, was 12) and runs in CI; the bench's watchdog follows its windows,
+  and `make workload-long` judges 60 windows (fails, 6 of 180).
+- Design review rows P5 to P12 of the change: `llc_req_ready` was 1 in reset (mended),
+  no ordering or deadlock fault, the ready's path timed at the top's trial placement
+  (+60.9 ps), and the rate checks judged only a transient (now `make workload-long`).
+- The top's synthesized logic: 28,873 cells in sign-off's size check against the
+  ceiling of 30,000 (27,395 for the RTL of r023, whose record gave 24,896, a figure
+  that could not be reproduced).
+- The ring stop's timing views were written from its signed-off layout, the bank's early
+  views from its tree stage, and the top was laid out to global route on them: r022's
+  misses across the bank pins met (worst setup slack +32.6 ps, hold +14.7 ps, flow
+  estimate), the SENSOR_CODE capture's hold met on the sensor's fast view (+40.3 ps).
+  Three causes found there are mended in the top's flow (commit cdc713c): buffers beside
+  distant partition clock pins (199.5 ps against 160 ps) and beside the sensor's CLK pin
+  (a leaf routed round the sensor, since the global router keeps clock nets that reach
+  registers on the signal layers), and a second slew repair after the last routes.
+- The bank routed on the RTL of r023: 20 detailed route passes in 4 h 35 min at four
+  threads left one M3 spacing marker beside a line buffer SRAM; the threshold swaps
+  read setup +13.6 ps and hold +2.2 ps on the flow's extraction. `make bank-fix` (the
+  bank's new final variant) routes the markers' nets again with every cell and other
+  wire kept, as the top's fix stage does; it had not ended with the run.
+- CI: a dry run on a clean clone with an empty HOME passed 14 of 14 checks in 34 min 3 s
+  on three CPUs beside the bank's and the top's flows (commit ef9c24a).
 
 Done in run r023 (`runs/r023_rtl_mends_budgets_partitions.rst`):
 
@@ -160,24 +195,25 @@ Done in run r016:
 
 Open:
 
-- The bank and the top are not laid out on the RTL of r023. The bank's sign-off of r021
-  is of the earlier line buffer and budgets; its layout on the final RTL reached global
-  route in r023 (setup +10.3 ps, hold +4.7 ps, overflow 0 on the flow's estimate). The top's last layout (r022) is of the earlier LLC port,
-  event counters and core reset, and its figures below are of that layout.
-- Sustained rates: `make workload-windows` (read latencies 6 and 10, eight windows)
-  fails on 12 of 128 windows of seeds 0 to 7 (lowest 0.9817), and the bench's workload
-  run fails at seeds 4, 5 and 7 of seeds 1 to 8 (it passes at its own seed 0). In those
-  windows a bank's table has filled, retries load the acknowledge lanes and the bank's
-  Done queue fills, which stops its write data fetch; not traced further (design review
-  row P2). CI does not run the failing check.
+- The bank is not signed off on its present RTL: its fix stage and sign-off run did not
+  end within r024 (its last sign-off, r021, is of the earlier line buffer). The top is not laid out on the present RTL with final views; its figures
+  below are of r022's layout, on earlier RTL.
+- Sustained rates over 60 windows: `make workload-long` fails (3, 0 and 3 windows of 60
+  under 0.99, lowest 0.9867). The workload offers the port's full capacity, so each lost
+  cycle leaves a transaction pending, and the tables fill after 19 to 35 windows; then
+  cycles are lost when every offered request is of a type at its limit, when a write
+  flit is a cycle late, and when a bank runs out of Done places (design review row P12).
 - The top's setup: -52.7 ps on 3 endpoints in r022 (bank 0's `wake` into its root clock
   gate, and the core reset through bank 0's `rst_n` to `dat_in_ready` arc into the ring
-  stop). r023 moved both budgets into the bank and gave each partition its own reset
-  register; the gain at the top is not measured.
-- 39 pins over the slew limit at SS on long wires from a repair buffer to an output port's buffer (worst 0.508 ns against 0.32 ns, r022).
-- One clock pin at 146.9 ps of slew at TT (limit 60 ps, r022): a leaf net of the top's tree reaches a register 23.5 um away just above the sensor's routing obstruction, and its wire runs round the sensor.
+  stop). On r024's trial to global route on early views these paths are met (+69.5,
+  +134.0 and +39.2 ps), which is no proof of the routed top; the flow's pin buffers gave
+  -5.2 ps on 3 other endpoints in a trial of their own.
+- The top's tree stage added 5,052 hold buffers in r024's trial (1,964 in r022), 2,797
+  of them on scan inputs; not looked into.
+- 39 pins over the slew limit at SS on long wires from a repair buffer to an output port's buffer (worst 0.508 ns against 0.32 ns, r022). r024's trial had 10 at global route; a second slew repair after the last routes, now in the flow, took them to 2 by hand.
+- One clock pin at 146.9 ps of slew at TT (limit 60 ps, r022): a leaf net of the top's tree reaches a register 23.5 um away just above the sensor's routing obstruction, and its wire runs round the sensor. r024 found that the global router keeps a clock net that reaches registers on the signal layers (M2 and M3), whatever the clock layer range; only the sensor's own leaf is mended.
 - Flat timing: setup -52.0 ps (the misses above, r022); hold passes.
-- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only; no layout has been timed on the new fast view yet.
+- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only; on the new fast view it was timed only on r024's trial to global route (+40.3 ps).
 - The top's whole sign-off run (function, power, ir, drc, lvs and the rest) was not repeated on the layout of r022; the hand-off views were not collected from it. The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
@@ -186,17 +222,16 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. The bank and the top are not signed off on the RTL of
-r023 (the bank not laid out past global route, the top not laid out), the sustained
-rates miss in 12 of 128 windows of the wider check, and the top's last layout (r022)
-left setup, slew, a clock pin's slew and the die area goal open. A release needs `make
-signoff` from a clean checkout, which now fails unless every level ends SIGNOFF PASS.
-On this run's machine the ring stop took 4 h from an empty folder to the end of its
-sign-off run (detailed route 2 h 45 min at four threads beside the bank's flow, sign-off
-31 min), so the partitions and the top (2 h 41 min to its final stage and about 100 min
-of repair round, swaps and marker route in r022) together are longer than one working
-session. The hand-off views were last collected by `make handoff` from the final
-variant of r020, on the faulty partition views; they are not a release.
+Release 1.0 has not been made. The bank is not signed off on its present RTL. The top is not laid out on the present
+RTL with final views, the sustained rates miss in 6 of 180 windows of the 60-window
+check, and the top's last layout (r022) left setup, slew, a clock pin's slew and the
+die area goal open. A release needs `make signoff` from a clean checkout, which fails
+unless every level ends SIGNOFF PASS. On this machine a partition takes about 4 h from
+an empty folder to the end of its sign-off run at four threads (r023, r024), and the
+top about 2 h 41 min to its final stage and 100 min of repair round, swaps and marker
+route (r022, fourteen threads), so the bank and the top together are longer than one
+working session. The hand-off views were last collected by `make handoff` from the
+final variant of r020, on the faulty partition views; they are not a release.
 
 ## Using the repository
 
@@ -208,11 +243,11 @@ installs from Debian's packages when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (the test command): lock, design, bench, mutants and coverage on the RTL, the bank port tests, the four-state reset simulation and its bad case, the bank through placement, early sign-off of every level, floorplan rules |
+| `make test` | the CI checks (the test command): lock, design, bench, mutants and coverage on the RTL, the bank port tests, the sustained rates in every window (`make workload-windows`), the four-state reset simulation and its bad case, the bank through placement, early sign-off of every level, floorplan rules |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI); it exits non-zero unless every level ends SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures, each read back by a tool that consumes it; it fails while the top has no final database (`make handoff-bad`: its bad cases) |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
-| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
+| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-fix`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the ring stop's final variant (`flow/variants.mk`, run r015); `bank-fix` routes again the nets at the router's last markers on it, the bank's final variant (run r024); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020) and the route of the nets at the round's last router markers (variant fix, the top's final variant, run r022), each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
 | `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports; the sustained rates and the acknowledge bound in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (both in CI) |
