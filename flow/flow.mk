@@ -61,6 +61,19 @@ vt = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check vt || { \
     bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp vt; } && \
     $(call commit_stamp,$(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/commit_final.txt)
 
+# Route again the nets at the detailed router's last markers on the threshold
+# swap variant, with every cell and every other wire kept, written as the
+# variant fix: the bank's 20 passes left one M3 spacing marker beside a line
+# buffer SRAM in run r024. With no marker the variant is the vt database.
+fix = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check fix || { \
+    $(call orfs,$(1),FLOW_VARIANT=fix run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_fix.tcl RUN_LOG_NAME_STEM=6_route_fix \
+      FIX_DB=$(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_final.odb FIX_HALO=1.0 \
+      FIX_DRC_REPORT=$(BUILD_DIR)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt) && \
+    $(call orfs,$(1),FLOW_VARIANT=fix do-6_report do-gds) && \
+    cp $(BUILD_DIR)/$(1)/results/asap7/$(1)/fix/6_1_fill.sdc $(BUILD_DIR)/$(1)/results/asap7/$(1)/fix/6_final.sdc && \
+    bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp fix; } && \
+    $(call commit_stamp,$(BUILD_DIR)/$(1)/results/asap7/$(1)/fix/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/fix/commit_final.txt)
+
 include $(FLOW_DIR)/variants.mk
 
 # Timing views one corner a session, from the level's final variant: with both
@@ -93,7 +106,7 @@ signoff_run = taskset -c $(cpus_$(1)) signoff run -j $(FLOW_CORES) $(SIGNOFF_FLA
 # ---------------------------------------------------------------- bank
 .PHONY: bank-synth bank-size bank-settings bank-floorplan bank-global-place bank-place bank-check bank-early
 .PHONY: bank-early-views ring-early-views
-.PHONY: bank-cts bank-grt bank-route bank-final bank-abstract bank-report bank-signoff bank-eco bank-vt bank-clean
+.PHONY: bank-cts bank-grt bank-route bank-final bank-abstract bank-report bank-signoff bank-eco bank-vt bank-fix bank-clean
 bank-synth:
 	$(call orfs,ssp_bank,synth)
 
@@ -134,16 +147,16 @@ bank-route: bank-settings
 bank-final: bank-settings
 	$(call orfs,ssp_bank,finish)
 
-bank-abstract: bank-vt
+bank-abstract: bank-fix
 	$(call views,ssp_bank)
 
 bank-early-views:
 	$(call early_views,ssp_bank)
 
-bank-report: bank-vt
+bank-report: bank-fix
 	$(call orfs,ssp_bank,FLOW_VARIANT=$(final_variant_ssp_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-bank-signoff: bank-vt
+bank-signoff: bank-fix
 	$(call signoff_run,ssp_bank)
 
 bank-eco: bank-final
@@ -151,6 +164,9 @@ bank-eco: bank-final
 
 bank-vt: bank-final
 	@$(call vt,ssp_bank)
+
+bank-fix: bank-vt
+	@$(call fix,ssp_bank)
 
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank

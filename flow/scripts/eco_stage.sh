@@ -7,6 +7,7 @@
 #   stamp  record the inputs of a finished round
 #   eco    the repair round with reroute (route_eco.tcl), the default
 #   vt     the threshold swap round (vt_swap.tcl)
+#   fix    the route of the nets at the router's last markers (route_fix.tcl)
 
 set -euo pipefail
 level=$1
@@ -30,6 +31,11 @@ case $variant in
   vt)
     names="VT_HOLD_MARGIN VT_SETUP_MARGIN CORNERS"
     inputs="$flow_dir/scripts/vt_swap.tcl $base/6_final.spef"
+    ;;
+  fix)
+    names="DETAILED_ROUTE_END_ITERATION"
+    inputs="$flow_dir/scripts/route_fix.tcl $build/reports/asap7/$level/base/5_route_drc.rpt
+      $build/results/asap7/$level/vt/6_final.odb $build/results/asap7/$level/vt/6_final.sdc"
     ;;
   *)
     echo "eco_stage.sh: unknown variant $variant" >&2
