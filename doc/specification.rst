@@ -1275,8 +1275,8 @@ routing and sign-off                      13         ring stop signed off again 
                                                      bank signed off in run r021 on the
                                                      earlier RTL, and routed on the present
                                                      one in run r024 with one router marker,
-                                                     which its fix stage routes again; not
-                                                     signed off on it;
+                                                     which its fix stage did not clear
+                                                     (DRT-1231); not signed off on it;
                                                      the top's last layout is of earlier RTL;
                                                      the top's final variant (run
                                                      r022: repair round, threshold swaps in

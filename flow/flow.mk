@@ -64,7 +64,9 @@ vt = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check vt || { \
 # Route again the nets at the detailed router's last markers on the threshold
 # swap variant, with every cell and every other wire kept, written as the
 # variant fix: the bank's 20 passes left one M3 spacing marker beside a line
-# buffer SRAM in run r024. With no marker the variant is the vt database.
+# buffer SRAM in run r024. With no marker the variant is the vt database. On
+# that bank its detailed route stopped with DRT-1231 (a pin without access
+# point on a net it had not touched), so the flow does not take it yet.
 fix = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check fix || { \
     $(call orfs,$(1),FLOW_VARIANT=fix run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_fix.tcl RUN_LOG_NAME_STEM=6_route_fix \
       FIX_DB=$(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_final.odb FIX_HALO=1.0 \
@@ -147,16 +149,16 @@ bank-route: bank-settings
 bank-final: bank-settings
 	$(call orfs,ssp_bank,finish)
 
-bank-abstract: bank-fix
+bank-abstract: bank-vt
 	$(call views,ssp_bank)
 
 bank-early-views:
 	$(call early_views,ssp_bank)
 
-bank-report: bank-fix
+bank-report: bank-vt
 	$(call orfs,ssp_bank,FLOW_VARIANT=$(final_variant_ssp_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-bank-signoff: bank-fix
+bank-signoff: bank-vt
 	$(call signoff_run,ssp_bank)
 
 bank-eco: bank-final

@@ -5,12 +5,13 @@
 VARIANTS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # The partitions take their threshold swap round (vt, run r015); the bank's
-# repair round with reroute (eco) left rule violations in run r014. The bank
-# then routes again the nets at its router's last markers (fix, run r024). The top
+# repair round with reroute (eco) left rule violations in run r014, and its
+# route of the nets at the router's last markers (fix) stopped with DRT-1231
+# in run r024. The top
 # takes its post-route repair round (eco), the threshold swaps in place that
 # follow it (swap, run r020), and the route of the nets at the round's last
 # router markers (fix, run r022).
-final_variant_ssp_bank      = fix
+final_variant_ssp_bank      = vt
 final_variant_ssp_ring_stop = vt
 final_variant_ssp_top       = fix
 

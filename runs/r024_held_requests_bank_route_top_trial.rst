@@ -166,7 +166,8 @@ them on scan inputs; this was not looked into.
 5 Open and not run
 ==================
 
-- The bank's sign-off on its present RTL (section 6).
+- The bank's sign-off on its present RTL: one router marker, and the fix stage's
+  DRT-1231 (section 6).
 - The top's hold buffers: a separate analysis of the trial's tree stage (its buffers
   taken out and hold timed again at the fast corner) put 2,757 of the 3,705 endpoints
   under the 20 ps margin on scan inputs with +16.5 ps of their own (median, skew about
@@ -204,14 +205,25 @@ The threshold swap round then read, on the flow's extraction:
    vt_swap: after 6 swaps, setup 13.6 ps, hold 2.2 ps
 
 A sign-off run on the swap variant was started and stopped, since its routing check
-could not pass with the marker. The nets at the router's last markers are now routed
-again on the swap variant, with every cell and every other wire kept, as the top's fix
-stage does (``make bank-fix``, the bank's new final variant fix; ``route_fix.tcl``
-found the one marker's net, ``net5887``). Its detailed route walks the whole bank even
-for one net, and at the end of this run it had not finished (no violation at 20% of its
-first pass), so the bank's sign-off run on it, and its views, are not part of this
-record. The bank is therefore not signed off on its present RTL. Its picture
-(``runs/ssp_bank_routed.png``) is of the routed database before the swap round.
+could not pass with the marker. A new stage routes again the nets at the router's last
+markers on the swap variant, with every cell and every other wire kept, as the top's
+fix stage does (``make bank-fix``, variant fix, ``route_fix.tcl``). It found the one
+marker's net (``net5887``), but its detailed route, which walks the whole bank even for
+one net, stopped after 12 min:
+
+.. code-block:: text
+
+   route_fix: 1 markers, 1 nets routed again: net5887
+       Completing 30% with 114 violations.
+   [ERROR DRT-1231] Pin u_table.entry_line\[289\]$_DFFE_PP_/D does not have access point
+   Error: route_fix.tcl, 123 DRT-1231
+
+The pin belongs to a net that the stage had not touched. The flow therefore keeps vt as
+the bank's final variant, and the bank is not signed off on its present RTL.
+``signoff help closing`` gives a cure for this error (destroy the wires of the nets it
+names too, and route again); it is not yet in the stage, and why the
+first pass raised 114 violations in untouched regions was not looked into. The bank's
+picture (``runs/ssp_bank_routed.png``) is of the routed database before the swap round.
 
 7 CI
 ====
@@ -219,6 +231,6 @@ record. The bank is therefore not signed off on its present RTL. Its picture
 CI runs ``make workload-windows`` beside the other checks. A dry run of ``.ci/run`` on
 a clean clone of commit ef9c24a with an empty HOME passed 14 of 14 checks in 34 min
 3 s on three CPUs beside the bank's and the top's flows. The later commits of this run
-change the bank's final variant, its flow target and the documents; CI builds no
-layout past placement, so they were checked with ``make -n`` and ``signoff validate``
-only.
+add the bank's fix target and change the documents; CI builds no layout past
+placement, so they were checked with ``make -n``, ``signoff validate`` and the early
+sign-off runs of the bank and the top only.

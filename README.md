@@ -17,8 +17,8 @@ every window of `make workload-windows` now reaches 0.99 (lowest 0.9973, 0 of 12
 was 12), and the check runs in CI. Over 60 windows the pending tables still fill and 6
 of 180 windows fall under 0.99 (`make workload-long`, a listed miss). The mend is in the
 top, so neither partition's RTL changed. The bank was routed on its present RTL (20
-passes, one M3 spacing marker left, which a new scripted stage routes again), but it
-is not signed off on it: that stage had not ended with the run. The top was laid out only as a
+passes, one M3 spacing marker left), but it is not signed off on it: a new scripted
+stage that routes the marker's net again stopped with a router error (DRT-1231). The top was laid out only as a
 trial, to global route on the bank's early views: r022's setup misses across the bank
 pins are met there (worst setup slack +32.6 ps, on the flow's estimate), the SENSOR_CODE capture
 meets hold on the sensor's fast view (+40.3 ps), and three causes of slew misses found
@@ -98,9 +98,11 @@ Done in run r024 (`runs/r024_held_requests_bank_route_top_trial.rst`):
   registers on the signal layers), and a second slew repair after the last routes.
 - The bank routed on the RTL of r023: 20 detailed route passes in 4 h 35 min at four
   threads left one M3 spacing marker beside a line buffer SRAM; the threshold swaps
-  read setup +13.6 ps and hold +2.2 ps on the flow's extraction. `make bank-fix` (the
-  bank's new final variant) routes the markers' nets again with every cell and other
-  wire kept, as the top's fix stage does; it had not ended with the run.
+  read setup +13.6 ps and hold +2.2 ps on the flow's extraction. `make bank-fix` (new)
+  routes the markers' nets again with every cell and other
+  wire kept, as the top's fix stage does; on this bank its detailed route stopped after
+  12 min with DRT-1231 (a pin without access point on a net it had not touched) and 114
+  violations at 40% of its first pass, so the flow keeps vt as the bank's final variant.
 - CI: a dry run on a clean clone with an empty HOME passed 14 of 14 checks in 34 min 3 s
   on three CPUs beside the bank's and the top's flows (commit ef9c24a).
 
@@ -195,8 +197,11 @@ Done in run r016:
 
 Open:
 
-- The bank is not signed off on its present RTL: its fix stage and sign-off run did not
-  end within r024 (its last sign-off, r021, is of the earlier line buffer). The top is not laid out on the present RTL with final views; its figures
+- The bank is not signed off on its present RTL: one router marker is left after 20
+  passes and its fix stage stopped with DRT-1231, so no sign-off run was made on it (its
+  last sign-off, r021, is of the earlier line buffer). The cure that `signoff help
+  closing` gives for DRT-1231 (destroy the wires of the nets it names too, and route
+  again) is not yet in the stage. The top is not laid out on the present RTL with final views; its figures
   below are of r022's layout, on earlier RTL.
 - Sustained rates over 60 windows: `make workload-long` fails (3, 0 and 3 windows of 60
   under 0.99, lowest 0.9867). The workload offers the port's full capacity, so each lost
@@ -247,7 +252,7 @@ installs from Debian's packages when it is missing.
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI); it exits non-zero unless every level ends SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures, each read back by a tool that consumes it; it fails while the top has no final database (`make handoff-bad`: its bad cases) |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
-| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-fix`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the ring stop's final variant (`flow/variants.mk`, run r015); `bank-fix` routes again the nets at the router's last markers on it, the bank's final variant (run r024); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
+| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-fix`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-fix` routes again the nets at the router's last markers on it (run r024, where it stopped with DRT-1231, so the flow does not take it); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020) and the route of the nets at the round's last router markers (variant fix, the top's final variant, run r022), each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
 | `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports; the sustained rates and the acknowledge bound in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (both in CI) |
