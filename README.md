@@ -62,7 +62,7 @@ and the fast corner (hold) with 5% OCV.
 | SLVT share | <= 25% | 6.4% of 238,826 cells with every level routed (top 9.3%) | r022 | 8591230 |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; 06e7bae |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both; top on M2 to M7: 0 router violations and the routing check passed on the final variant (r022; LVS passed in r020's whole sign-off run) | r016; r022 | 64b6a5d; 8591230 |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both (on the RTL of r023 the bank has one marker left after 20 passes, r024, open); top on M2 to M7: 0 router violations and the routing check passed on the final variant (r022; LVS passed in r020's whole sign-off run) | r016; r022; r024 | 64b6a5d; 8591230; this record |
 | Top global route | no overflow | 9 on the 91,448 um2 die before the repairs that follow global route (7 in r018, 15 in r021) | r022; r018 | 8591230; 06e7bae |
 | Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.59% (4.1 mV), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r016; r020 | 64b6a5d; b3e7bd7 |
 | Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | b3e7bd7 |
