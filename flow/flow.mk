@@ -64,10 +64,13 @@ vt = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check vt || { \
 # Route again the nets at the detailed router's last markers on the threshold
 # swap variant, with every cell and every other wire kept, written as the
 # variant fix: the bank's 20 passes left one M3 spacing marker beside a line
-# buffer SRAM in run r024. With no marker the variant is the vt database. On
-# that bank its detailed route stopped with DRT-1231 (a pin without access
-# point on a net it had not touched), so the flow does not take it yet.
+# buffer SRAM in run r024. With no marker the variant is the vt database. A
+# detailed route that stops with DRT-1231 (a pin without access point on a
+# net it had not been given) is run again with that pin's net routed again
+# too, at most FIX_ATTEMPTS times (flow/scripts/fix_attempts.sh).
+FIX_ATTEMPTS ?= 6
 fix = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check fix || { \
+    bash $(FLOW_DIR)/scripts/fix_attempts.sh $(BUILD_DIR)/$(1)/logs/asap7/$(1)/fix/6_route_fix.log $(FIX_ATTEMPTS) \
     $(call orfs,$(1),FLOW_VARIANT=fix run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_fix.tcl RUN_LOG_NAME_STEM=6_route_fix \
       FIX_DB=$(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_final.odb FIX_HALO=1.0 \
       FIX_DRC_REPORT=$(BUILD_DIR)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt) && \

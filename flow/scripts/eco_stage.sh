@@ -34,7 +34,7 @@ case $variant in
     ;;
   fix)
     names="DETAILED_ROUTE_END_ITERATION"
-    inputs="$flow_dir/scripts/route_fix.tcl $build/reports/asap7/$level/base/5_route_drc.rpt
+    inputs="$flow_dir/scripts/route_fix.tcl $flow_dir/scripts/fix_attempts.sh $build/reports/asap7/$level/base/5_route_drc.rpt
       $build/results/asap7/$level/vt/6_final.odb $build/results/asap7/$level/vt/6_final.sdc"
     ;;
   *)

@@ -12,6 +12,11 @@
 # FIX_DB          routed database (with its .sdc beside it)
 # FIX_DRC_REPORT  the router's marker report of that database
 # FIX_HALO        microns around each marker whose cells' nets are routed again
+# FIX_ACCESS_FILE optional file of pins (instance/pin, one a line) whose nets
+#                 are routed again too: a detailed route on a routed database
+#                 can stop with DRT-1231 (a pin without access point) on a net
+#                 that it had not been given, and stops less once that net's
+#                 wires are taken off as well (flow/scripts/fix_attempts.sh)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set start_time [clock seconds]
@@ -94,6 +99,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set access_pins {}
+if {[env_var_exists_and_non_empty FIX_ACCESS_FILE]} {
+  set channel [open $::env(FIX_ACCESS_FILE)]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set split [string last / $line]
+    set inst_name [string range $line 0 [expr {$split - 1}]]
+    set pin_name [string range $line [expr {$split + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$split < 1 || $inst eq "NULL"} {
+      error "route_fix: access pin $line: no such instance"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route_fix: access pin $line: no such pin or no net on it"
+    }
+    dict set nets [[$iterm getNet] getName] 1
+    lappend access_pins $line
+  }
+  close $channel
+}
 set unguided {}
 foreach name [dict keys $nets] {
   set net [$block findNet $name]
@@ -108,7 +140,7 @@ foreach name [dict keys $nets] {
 if {[llength $unguided] > 0} {
   error "route_fix: nets without global route guides: $unguided"
 }
-puts "route_fix: [llength $boxes] markers, [dict size $nets] nets routed again: [dict keys $nets]"
+puts "route_fix: [llength $boxes] markers, [llength $access_pins] access pins, [dict size $nets] nets routed again: [dict keys $nets]"
 
 # ---------------------------------------------------------------- detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_route_fix_drc.rpt -verbose 1]
@@ -137,6 +169,7 @@ file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sd
 set summary [open $report_file w]
 puts $summary "source              $source_db"
 puts $summary "markers             [llength $boxes] in $drc_report"
+puts $summary "access pins         [llength $access_pins]: $access_pins"
 puts $summary "nets routed again   [dict size $nets]: [dict keys $nets]"
 puts $summary "router violations   $drc_count"
 puts $summary "antenna violations  $antenna_count"
