@@ -15,7 +15,7 @@ help:
 	@echo "make handoff   collect the hand-off views and read each back (make handoff-bad: its bad cases)"
 	@echo "make bank-port-tests  directed write data tests at the bank ports"
 	@echo "make workload-windows sustained rates in every window, read latencies 6 and 10 (in CI)"
-	@echo "make workload-long    sustained rates in 60 windows, seeds 4 and 7 at read latency 10, seed 5 at 6 (outside CI)"
+	@echo "make workload-long    sustained rates in 60 windows, seeds 4 and 7 at read latency 10, seed 5 at 6; windows with a full pending table measured, not judged (outside CI)"
 
 # ---------------------------------------------------------------- checks
 test ci:

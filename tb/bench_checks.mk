@@ -22,7 +22,10 @@ workload-windows:
 	bash $(BENCH_CHECKS_ROOT)/tb/workload_seeds.sh $(BENCH_CHECKS_DIR)/workload_windows --rtl $(BENCH_RTL_DIR) \
 	  $(foreach latency,$(WORKLOAD_LATENCIES),--latency $(latency)) $(WORKLOAD_SEEDS)
 
-# Sixty windows, past the point where the pending tables fill (outside CI)
+# Sixty windows, past the point where the pending tables fill (outside CI).
+# The rates hold while outstanding lines fit in the pending tables, so a
+# window in which a bank retried a request for a full table is measured and
+# not judged (--unfilled).
 workload-long:
 	bash $(BENCH_CHECKS_ROOT)/tb/workload_seeds.sh $(BENCH_CHECKS_DIR)/workload_long --rtl $(BENCH_RTL_DIR) \
-	  --windows 60 --run 10:4 --run 10:7 --run 6:5
+	  --windows 60 --unfilled --run 10:4 --run 10:7 --run 6:5

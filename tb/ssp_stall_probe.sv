@@ -44,6 +44,13 @@ module ssp_stall_probe;
                                    ssp_tb.dut.u_bank1.u_buffer.want_send && ssp_tb.dut.u_bank1.u_buffer.grant_write,
                                    ssp_tb.dut.u_bank0.u_buffer.want_send && ssp_tb.dut.u_bank0.u_buffer.grant_write};
 
+  // a bank's decision of a request while its pending table has no free
+  // entry, so that the request is retried (specification, section 2.3)
+  wire [3:0]  table_full_decision = {ssp_tb.dut.u_bank3.u_decision.s4_valid && !ssp_tb.dut.u_bank3.u_decision.entry_ok,
+                                     ssp_tb.dut.u_bank2.u_decision.s4_valid && !ssp_tb.dut.u_bank2.u_decision.entry_ok,
+                                     ssp_tb.dut.u_bank1.u_decision.s4_valid && !ssp_tb.dut.u_bank1.u_decision.entry_ok,
+                                     ssp_tb.dut.u_bank0.u_decision.s4_valid && !ssp_tb.dut.u_bank0.u_decision.entry_ok};
+
   // ==========================================================================
   // Counting
   // ==========================================================================
@@ -89,6 +96,7 @@ module ssp_stall_probe;
       buffer_read_waits += $countones(read_port_wait);
     end
     reads_owed += (array_read ? 1 : 0) - $countones(inject_valid & inject_ready);
+    table_full_retries += $countones(table_full_decision);
   end
 
 endmodule

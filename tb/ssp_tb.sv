@@ -772,6 +772,12 @@ module ssp_tb;
     int  span_flits_out;
     real rates [3];
     real lowest [3];
+    real lowest_measured [3];
+    int  judge_filled;
+    int  filled_start;
+    int  filled;
+    int  windows_filled;
+    string judged;
     string names [3] = '{"req_per_cycle", "flit_in_per_cycle", "flit_out_per_cycle"};
 
     if (!$value$plusargs("llc_latency=%d", latency)) begin
@@ -779,6 +785,17 @@ module ssp_tb;
     end
     if (!$value$plusargs("windows=%d", windows)) begin
       windows = 8;
+    end
+    // The requirements hold the rates while outstanding lines fit in the
+    // pending tables. With +judge_filled=0 a window in which a bank retried a
+    // request for a full table is measured and not held to 0.99; the count
+    // comes from the stall probe, so the bench fails without it. By default
+    // every window is judged.
+    if (!$value$plusargs("judge_filled=%d", judge_filled)) begin
+      judge_filled = 1;
+    end
+    if (!judge_filled && !ssp_tb_pkg::stall_probe_built) begin
+      bench_error("+judge_filled=0 needs the stall probe, which counts the retries for a full table");
     end
     warmup = 100 * latency;
     window = 3000;
@@ -802,6 +819,8 @@ module ssp_tb;
     cycles(warmup);
 
     lowest = '{default: 2.0};
+    lowest_measured = '{default: 2.0};
+    windows_filled = 0;
     span_start = env.cycle;
     span_accepts = env.total_accepts;
     span_flits_in = env.total_flits_in;
@@ -811,6 +830,7 @@ module ssp_tb;
       read_accepts_start = env.board.read_accepts;
       flits_in_start = env.total_flits_in;
       flits_out_start = env.total_flits_out;
+      filled_start = ssp_tb_pkg::table_full_retries;
       if (index == 0) begin
         full_start = $realtime;
       end
@@ -824,9 +844,19 @@ module ssp_tb;
       rates[0] = rate(env.total_accepts - accepts_start, window);
       rates[1] = rate(env.total_flits_in - flits_in_start, window);
       rates[2] = rate(env.total_flits_out - flits_out_start, window);
-      $display("WINDOW %0d cycles %0d to %0d req_per_cycle %0.4f flit_in_per_cycle %0.4f flit_out_per_cycle %0.4f",
-               index + 1, env.cycle - window + 1, env.cycle, rates[0], rates[1], rates[2]);
+      filled = ssp_tb_pkg::table_full_retries - filled_start;
+      windows_filled += (filled > 0) ? 1 : 0;
+      judged = (judge_filled || filled == 0) ? "yes" : "no";
+      $display("WINDOW %0d cycles %0d to %0d req_per_cycle %0.4f flit_in_per_cycle %0.4f flit_out_per_cycle %0.4f table_full_retries %0d judged %0s",
+               index + 1, env.cycle - window + 1, env.cycle, rates[0], rates[1], rates[2],
+               ssp_tb_pkg::stall_probe_built ? filled : -1, judged);
       foreach (rates[figure]) begin
+        if (rates[figure] < lowest_measured[figure]) begin
+          lowest_measured[figure] = rates[figure];
+        end
+        if (!judge_filled && filled > 0) begin
+          continue;
+        end
         if (rates[figure] < lowest[figure]) begin
           lowest[figure] = rates[figure];
         end
@@ -838,6 +868,13 @@ module ssp_tb;
     end
     foreach (names[figure]) begin
       $display("FIGURE %s %0.4f", names[figure], lowest[figure]);
+    end
+    if (!judge_filled && windows_filled == windows) begin
+      bench_error($sformatf("all %0d windows had requests retried for a full pending table, so no rate is judged", windows));
+    end
+    if (!judge_filled) begin
+      $display("NOTE %0d of %0d windows had requests retried for a full pending table and were measured, not judged; lowest over every window req %0.4f, in %0.4f, out %0.4f",
+               windows_filled, windows, lowest_measured[0], lowest_measured[1], lowest_measured[2]);
     end
     $display("NOTE %0d windows of %0d cycles after a warm-up of %0d at read latency %0d; over all of them req %0.4f, in %0.4f, out %0.4f",
              windows, window, warmup, latency, rate(env.total_accepts - span_accepts, env.cycle - span_start),

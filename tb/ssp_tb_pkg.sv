@@ -72,6 +72,11 @@ package ssp_tb_pkg;
   int          buffer_write_waits   = 0;
   int          buffer_read_waits    = 0;
 
+  // requests that the banks decided while their pending table had no free
+  // entry, so that they were retried for a full table, from the probe over
+  // the whole run
+  int          table_full_retries   = 0;
+
   function automatic bit stall_counted(input int cycle);
     return cycle >= stall_first && cycle <= stall_last;
   endfunction

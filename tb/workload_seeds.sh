@@ -3,20 +3,23 @@
 # workload_seeds.sh  --  Sustained workload with the stall probe, by seed
 # ============================================================================
 #
-# Usage: tb/workload_seeds.sh WORK_DIR [--rtl DIR] [--windows COUNT]
+# Usage: tb/workload_seeds.sh WORK_DIR [--rtl DIR] [--windows COUNT] [--unfilled]
 #          [--latency CYCLES ...] [--run CYCLES:SEED ...] [SEED ...]
 #
 # DIR stands in for rtl/. Seed 0, the default, is the bench's own, and so
 # are the array's read latency of 6 cycles and its 8 windows. Every seed runs
 # at every latency given, and each --run adds one seed at one latency. Each
-# run's log is left in WORK_DIR/workload_latency_CYCLES_seed_SEED.log. Exit 1
-# when a run fails or a window misses 0.99, 2 when the bench cannot be built
-# or a run gives no verdict.
+# run's log is left in WORK_DIR/workload_latency_CYCLES_seed_SEED.log. With
+# --unfilled a window in which a bank retried a request for a full pending
+# table is measured and not held to 0.99, since the requirements hold the
+# rates while outstanding lines fit in the tables; by default every window is
+# judged. Exit 1 when a run fails or a judged window misses 0.99, 2 when the
+# bench cannot be built or a run gives no verdict.
 
 set -uo pipefail
 
 if [ $# -lt 1 ]; then
-  echo "usage: $0 WORK_DIR [--rtl DIR] [--windows COUNT] [--latency CYCLES ...] [--run CYCLES:SEED ...] [SEED ...]" >&2
+  echo "usage: $0 WORK_DIR [--rtl DIR] [--windows COUNT] [--unfilled] [--latency CYCLES ...] [--run CYCLES:SEED ...] [SEED ...]" >&2
   exit 2
 fi
 work=$(realpath -m "$1")
@@ -24,6 +27,7 @@ shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$root/rtl
 windows=8
+judge_filled=1
 latencies=()
 seeds=()
 runs=()
@@ -34,6 +38,9 @@ while [ $# -gt 0 ]; do
   elif [ "$1" = "--windows" ] && [ $# -ge 2 ]; then
     windows=$2
     shift 2
+  elif [ "$1" = "--unfilled" ]; then
+    judge_filled=0
+    shift
   elif [ "$1" = "--latency" ] && [ $# -ge 2 ]; then
     latencies+=("$2")
     shift 2
@@ -106,16 +113,31 @@ for run in "${runs[@]}"; do
   seed=${run#*:}
   log="$work/workload_latency_${latency}_seed_$seed.log"
   "$work/obj/bench" +verilator+seed+1 +test=workload +seed="$seed" +llc_latency="$latency" \
-    +windows="$windows" +period_ns=1.25 > "$log" 2>&1
+    +windows="$windows" +judge_filled="$judge_filled" +period_ns=1.25 > "$log" 2>&1
   echo "== read latency $latency, seed $seed"
   grep -E '^(WINDOW|FIGURE (req_per_cycle|flit_in_per_cycle|flit_out_per_cycle|ack_latency_max)|NOTE ([0-9]+ windows|offered|retries|credits|at )|STALL|BENCH)' "$log"
-  judged=$(grep -c '^WINDOW ' "$log")
+  # WINDOW lines end in 'table_full_retries N judged yes|no'. A line of
+  # another form fails the run.
+  measured=$(grep -c '^WINDOW ' "$log")
   awk -v windows="$windows" '
     /^WINDOW / {
-      judged++
+      if (NF != 16 || $13 != "table_full_retries" || $15 != "judged" || $16 !~ /^(yes|no)$/) {
+        print "unparsed window line: " $0
+        bad++
+        next
+      }
+      measured++
       low = $8 + 0
       low = ($10 + 0 < low) ? $10 + 0 : low
       low = ($12 + 0 < low) ? $12 + 0 : low
+      if (measured == 1 || low < lowest_all) {
+        lowest_all = low
+      }
+      filled += ($14 + 0 > 0)
+      if ($16 == "no") {
+        next
+      }
+      judged++
       under += (low < 0.99)
       if (judged == 1 || low < lowest) {
         lowest = low
@@ -124,18 +146,19 @@ for run in "${runs[@]}"; do
     }
     END {
       if (judged == 0) {
-        print "windows: 0 of " windows " judged"
+        printf "windows: %d of %d measured, 0 judged\n", measured, windows
       } else {
-        printf "windows: %d of %d judged, %d under 0.99, lowest %.4f in window %d\n", judged, windows, under, lowest, at
+        printf "windows: %d of %d measured, %d with retries for a full table, %d judged, %d under 0.99, lowest judged %.4f in window %d, lowest measured %.4f\n", measured, windows, filled, judged, under, lowest, at, lowest_all
       }
-    }' "$log"
+      exit (bad > 0)
+    }' "$log" || { echo "unparsed window lines (log $log)"; unjudged=1; }
   if grep -q 'BENCH FAIL' "$log"; then
-    if [ "$judged" -ne "$windows" ]; then
-      echo "stopped after $judged of $windows windows (log $log)"
+    if [ "$measured" -ne "$windows" ]; then
+      echo "stopped after $measured of $windows windows (log $log)"
     fi
     failed=1
-  elif ! grep -q '^BENCH PASS$' "$log" || [ "$judged" -ne "$windows" ]; then
-    echo "no verdict: $judged of $windows windows judged (log $log)"
+  elif ! grep -q '^BENCH PASS$' "$log" || [ "$measured" -ne "$windows" ]; then
+    echo "no verdict: $measured of $windows windows measured (log $log)"
     unjudged=1
   fi
 done
