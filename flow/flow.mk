@@ -79,6 +79,18 @@ fix = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check fix || { \
     bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp fix; } && \
     $(call commit_stamp,$(BUILD_DIR)/$(1)/results/asap7/$(1)/fix/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/fix/commit_final.txt)
 
+# Metal-only ECO on the threshold swap variant, written as the variant wire:
+# the nets named in LEVEL/wire_edit.def get the routing that it gives, with
+# every cell and every other wire kept (run r025: the bank's one M3 spacing
+# marker, which the fix stage could not clear).
+wire = bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) check wire || { \
+    $(call orfs,$(1),FLOW_VARIANT=wire run RUN_SCRIPT=$(FLOW_DIR)/scripts/wire_edit.tcl RUN_LOG_NAME_STEM=6_wire_edit \
+      WIRE_DB=$(BUILD_DIR)/$(1)/results/asap7/$(1)/vt/6_final.odb WIRE_EDIT_FILE=$(FLOW_DIR)/$(1)/wire_edit.def) && \
+    $(call orfs,$(1),FLOW_VARIANT=wire do-6_report do-gds) && \
+    cp $(BUILD_DIR)/$(1)/results/asap7/$(1)/wire/6_1_fill.sdc $(BUILD_DIR)/$(1)/results/asap7/$(1)/wire/6_final.sdc && \
+    bash $(FLOW_DIR)/scripts/eco_stage.sh $(1) stamp wire; } && \
+    $(call commit_stamp,$(BUILD_DIR)/$(1)/results/asap7/$(1)/wire/6_final.odb,$(BUILD_DIR)/$(1)/results/asap7/$(1)/wire/commit_final.txt)
+
 include $(FLOW_DIR)/variants.mk
 
 # Timing views one corner a session, from the level's final variant: with both
@@ -111,7 +123,7 @@ signoff_run = taskset -c $(cpus_$(1)) signoff run -j $(FLOW_CORES) $(SIGNOFF_FLA
 # ---------------------------------------------------------------- bank
 .PHONY: bank-synth bank-size bank-settings bank-floorplan bank-global-place bank-place bank-check bank-early
 .PHONY: bank-early-views ring-early-views
-.PHONY: bank-cts bank-grt bank-route bank-final bank-abstract bank-report bank-signoff bank-eco bank-vt bank-fix bank-clean
+.PHONY: bank-cts bank-grt bank-route bank-final bank-abstract bank-report bank-signoff bank-eco bank-vt bank-fix bank-wire bank-clean
 bank-synth:
 	$(call orfs,ssp_bank,synth)
 
@@ -152,16 +164,16 @@ bank-route: bank-settings
 bank-final: bank-settings
 	$(call orfs,ssp_bank,finish)
 
-bank-abstract: bank-vt
+bank-abstract: bank-$(final_variant_ssp_bank)
 	$(call views,ssp_bank)
 
 bank-early-views:
 	$(call early_views,ssp_bank)
 
-bank-report: bank-vt
+bank-report: bank-$(final_variant_ssp_bank)
 	$(call orfs,ssp_bank,FLOW_VARIANT=$(final_variant_ssp_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_report.tcl RUN_LOG_NAME_STEM=routed_report)
 
-bank-signoff: bank-vt
+bank-signoff: bank-$(final_variant_ssp_bank)
 	$(call signoff_run,ssp_bank)
 
 bank-eco: bank-final
@@ -172,6 +184,9 @@ bank-vt: bank-final
 
 bank-fix: bank-vt
 	@$(call fix,ssp_bank)
+
+bank-wire: bank-vt
+	@$(call wire,ssp_bank)
 
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank

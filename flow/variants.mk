@@ -4,14 +4,17 @@
 
 VARIANTS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# The partitions take their threshold swap round (vt, run r015); the bank's
+# The partitions take their threshold swap round (vt, run r015). The bank's
 # repair round with reroute (eco) left rule violations in run r014, and its
 # route of the nets at the router's last markers (fix) stopped with DRT-1231
-# in run r024. The top
+# in run r024; run again past it in run r025, its first pass left 348
+# violations and its fifth 36, at 25 minutes a pass, and it was stopped. The
+# bank takes the metal-only ECO of its one marker on vt instead (wire, run
+# r025). The top
 # takes its post-route repair round (eco), the threshold swaps in place that
 # follow it (swap, run r020), and the route of the nets at the round's last
 # router markers (fix, run r022).
-final_variant_ssp_bank      = vt
+final_variant_ssp_bank      = wire
 final_variant_ssp_ring_stop = vt
 final_variant_ssp_top       = fix
 

@@ -7,8 +7,8 @@ design = "designs/ssp_bank.json"
 
 [files]
 synth = "build/ssp_bank/results/asap7/ssp_bank/base/1_2_yosys.v"
-odb   = "build/ssp_bank/results/asap7/ssp_bank/vt/6_final.odb"
-gds   = "build/ssp_bank/results/asap7/ssp_bank/vt/6_final.gds"
+odb   = "build/ssp_bank/results/asap7/ssp_bank/wire/6_final.odb"
+gds   = "build/ssp_bank/results/asap7/ssp_bank/wire/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -30,9 +30,9 @@ sdc  = ["flow/constraints/ssp_top.sdc"]
 # ---------------------------------------------------------------- hardened partitions
 [[macro]]
 name = "ssp_bank"
-lef  = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank.lef"
-gds  = "build/ssp_bank/results/asap7/ssp_bank/vt/6_final.gds"
-lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/vt/ssp_bank_fast.lib" }
+lef  = "build/ssp_bank/results/asap7/ssp_bank/wire/ssp_bank.lef"
+gds  = "build/ssp_bank/results/asap7/ssp_bank/wire/6_final.gds"
+lib  = { slow = "build/ssp_bank/results/asap7/ssp_bank/wire/ssp_bank_slow.lib", typical = "build/ssp_bank/results/asap7/ssp_bank/wire/ssp_bank_typ.lib", fast = "build/ssp_bank/results/asap7/ssp_bank/wire/ssp_bank_fast.lib" }
 
 [[macro]]
 name = "ssp_ring_stop"

@@ -8,6 +8,7 @@
 #   eco    the repair round with reroute (route_eco.tcl), the default
 #   vt     the threshold swap round (vt_swap.tcl)
 #   fix    the route of the nets at the router's last markers (route_fix.tcl)
+#   wire   the metal-only ECO of LEVEL/wire_edit.def on vt (wire_edit.tcl)
 
 set -euo pipefail
 level=$1
@@ -35,6 +36,11 @@ case $variant in
   fix)
     names="DETAILED_ROUTE_END_ITERATION"
     inputs="$flow_dir/scripts/route_fix.tcl $flow_dir/scripts/fix_attempts.sh $build/reports/asap7/$level/base/5_route_drc.rpt
+      $build/results/asap7/$level/vt/6_final.odb $build/results/asap7/$level/vt/6_final.sdc"
+    ;;
+  wire)
+    names="WIRE_EDIT_FILE"
+    inputs="$flow_dir/scripts/wire_edit.tcl $flow_dir/$level/wire_edit.def
       $build/results/asap7/$level/vt/6_final.odb $build/results/asap7/$level/vt/6_final.sdc"
     ;;
   *)
