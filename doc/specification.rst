@@ -1275,13 +1275,16 @@ sensor code hold                          9          judged at the fast corner o
                                                      route (run r024), not yet routed
 routing and sign-off                      13         ring stop signed off again on the RTL of
                                                      run r023, which is its present RTL; the
-                                                     bank signed off in run r021 on the
-                                                     earlier RTL, and routed on the present
-                                                     one in run r024 with one router marker,
-                                                     which its fix stage did not clear
-                                                     (DRT-1231); not signed off on it;
-                                                     the top's last layout is of earlier RTL;
-                                                     the top's final variant (run
+                                                     bank's whole sign-off run on its present
+                                                     RTL (run r025) passes every check but
+                                                     routing, one M3 spacing marker beside a
+                                                     line buffer SRAM, which neither its fix
+                                                     stage nor a metal-only ECO cleared; the
+                                                     top laid out on the present RTL and final
+                                                     views to its final stage in run r025
+                                                     (setup -22.0 ps before its repair round,
+                                                     flow's extraction), not yet signed off;
+                                                     the top's final variant of earlier RTL (run
                                                      r022: repair round, threshold swaps in
                                                      place, two nets routed again) has 0 router
                                                      violations and passes the routing check;

@@ -51,6 +51,10 @@ In r024 the bank's row is its routed threshold swap variant on the flow's extrac
 with the detailed router's count after its 20 passes, and the top's row its trial on
 the bank's early views at global route, with timing after the repairs that follow it
 on the router's estimate and the overflow before them.
+In r025 the bank's row is its whole sign-off run on the wire variant (not signed off:
+one routing marker), and the top's rows are the flow's own reports on the final views:
+after the repairs that follow global route, with the overflow before them, and routed
+before its repair round.
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -117,6 +121,9 @@ r023  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          
 r023  ssp_bank          global route  +10.3     0          +4.7      0          n/a   see record
 r024  ssp_bank          routed        +13.6     0          +2.2      n/a        1     see record
 r024  ssp_top (trial)   global route  +32.6     0          +14.7     37         n/a   see record
+r025  ssp_bank          sign-off      +12.9     0          +2.2      0          1     5603.2
+r025  ssp_top           global route  +14.0     0          +8.9      8          n/a   see record
+r025  ssp_top           routed        -22.0     -0.15      +1.0      8          0     see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -149,3 +156,4 @@ before and after.
 - r022 Top Rebuilt on the Corrected Views, Its Own Views
 - r023 RTL Mends, Budgets Moved Between the Levels, Partitions Again
 - r024 Held LLC Requests, Bank Routed Again, Top Trial on Early Views
+- r025 Rates While the Tables Fit, Bank Marker Routed Again, Top on Final Views
