@@ -196,5 +196,8 @@ were still running when this record was written; the top's sign-off was not run.
 * The top's repair round, swaps, marker route and whole sign-off run, flat timing, the
   top's views and the hand-off. The pending rows of the top are still r022's.
 * The bank's last marker (above). The bank is not signed off on its present RTL.
-* CI was not run on a clean clone in this run; the bench under sign-off and make
-  workload-windows were run on the changed testbench.
+* The top's flat timing and SLVT share on this layout.
+
+CI: a dry run of ``.ci/run`` on a clean clone of commit 71edc74 with an empty HOME
+passed 14 of 14 checks in 21 min 59 s on five CPUs (0 to 3 and 14) beside the top's
+repair round.

@@ -89,6 +89,8 @@ Done in run r025 (`runs/r025_rates_bank_marker_top_final_views.rst`):
   before its repairs, 0 router violations in 9 passes (1 h 44 min at ten threads), setup
   -22.0 ps into bank 0's `req[31]` and 105 slew pins on the flow's extraction before the
   repair round.
+- CI: a dry run on a clean clone with an empty HOME passed 14 of 14 checks in 21 min
+  59 s on five CPUs beside the top's repair round (commit 71edc74).
 
 Done in run r024 (`runs/r024_held_requests_bank_route_top_trial.rst`):
 
