@@ -188,6 +188,15 @@ bank-fix: bank-vt
 bank-wire: bank-vt
 	@$(call wire,ssp_bank)
 
+# The free-track search that wrote the new lines of ssp_bank/wire_edit.def,
+# run again on the swap variant (prints them; five minutes, one CPU).
+.PHONY: bank-track-search
+bank-track-search: bank-vt
+	TRACK_DB=$(BUILD_DIR)/ssp_bank/results/asap7/ssp_bank/vt/6_final.odb TRACK_BOX="30000 64000 72100 105840" \
+	  TRACK_OUT=$(BUILD_DIR)/ssp_bank/track_shapes.tsv openroad -exit $(FLOW_DIR)/scripts/track_shapes.tcl
+	python3 $(FLOW_DIR)/scripts/track_search.py $(BUILD_DIR)/ssp_bank/track_shapes.tsv net5887 \
+	  M4:41985-44973:71436 M3:63945:87804,M4:61322-63945:87804 --window 34000,66000,72000,105800
+
 bank-clean:
 	rm -rf $(BUILD_DIR)/ssp_bank
 

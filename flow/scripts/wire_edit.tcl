@@ -82,10 +82,10 @@ dict for {name items} $edits {
     error "wire_edit: no net $name"
   }
   set old [$net getWire]
-  set old_length [expr {$old eq "NULL" ? 0 : [$old getLength]}]
   if {$old ne "NULL"} {
     odb::dbWire_destroy $old
   }
+  set drawn 0
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
@@ -100,6 +100,7 @@ dict for {name items} $edits {
           $encoder addPoint $x1 $y1
         }
         $encoder addPoint $x2 $y2
+        incr drawn [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
       }
       via {
         lassign $item kind layer x y via_name
@@ -120,7 +121,8 @@ dict for {name items} $edits {
     }
   }
   $encoder end
-  lappend summary "$name: [llength $items] shapes, wire length [$wire getLength] (was $old_length)"
+  lappend summary [format "%s: %d shapes, %.3f um of wire between via centres" $name [llength $items] \
+    [expr {$drawn / double([$block getDbUnitsPerMicron])}]]
 }
 
 # ---------------------------------------------------------------- result
