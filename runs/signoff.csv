@@ -1,25 +1,25 @@
 name,figure,value
 ssp_bank,bench_ack_latency_max,8
-ssp_bank,bench_cycles,5567
-ssp_bank,bench_flit_in_per_cycle,0.9997
-ssp_bank,bench_flit_out_per_cycle,0.991
+ssp_bank,bench_cycles,26565
+ssp_bank,bench_flit_in_per_cycle,0.999
+ssp_bank,bench_flit_out_per_cycle,0.9973
 ssp_bank,bench_full_end_ns,4880.62
 ssp_bank,bench_full_start_ns,1130.62
-ssp_bank,bench_idle_end_ns,6959.38
-ssp_bank,bench_idle_start_ns,6209.38
-ssp_bank,bench_req_per_cycle,1
-ssp_bank,cell_area_um2,5238.73
+ssp_bank,bench_idle_end_ns,33206.9
+ssp_bank,bench_idle_start_ns,32456.9
+ssp_bank,bench_req_per_cycle,0.9993
+ssp_bank,cell_area_um2,5603.15
 ssp_bank,core_area_um2,11152.7
 ssp_bank,die_area_um2,11613.6
 ssp_bank,excepted_endpoints,0
 ssp_bank,exceptions,2
-ssp_bank,hold_slack_ns,0.002422
+ssp_bank,hold_slack_ns,0.002226
 ssp_bank,period_ns,1.25
-ssp_bank,power_mw,27.2338
-ssp_bank,setup_slack_ns,0.012439
-ssp_bank,synth_cells,32302
-ssp_bank,timed_endpoints,27346
-ssp_bank,wire_length_um,245922
+ssp_bank,power_mw,33.0664
+ssp_bank,setup_slack_ns,0.012851
+ssp_bank,synth_cells,34175
+ssp_bank,timed_endpoints,29622
+ssp_bank,wire_length_um,251654
 ssp_ring_stop,bench_ack_latency_max,8
 ssp_ring_stop,bench_cycles,26567
 ssp_ring_stop,bench_flit_in_per_cycle,0.999
