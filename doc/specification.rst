@@ -1253,48 +1253,41 @@ die area                                  10.2       outline goal of 78,000 um2 
                                                      r016 and r017 (17,425 after five rounds with
                                                      the fence rule of run r017)
 ready paths of the data streams           12.2       the read data and LLC request arbiters are
-                                                     fenced below the ring stop (run r019); on
-                                                     views that price the partitions' inputs
-                                                     fully (run r022) the worst top paths run
-                                                     from the ring stop's lane registers through
-                                                     a bank's wake into its root clock gate
-                                                     (-52.7 ps) and from the core reset
-                                                     synchronizer through bank 0's dat_in_ready
-                                                     and the same-cycle ready into the ring
-                                                     stop (-46.1 ps); run r023 moved both
-                                                     budgets into the bank and gave each
-                                                     partition its own reset register; on
-                                                     the top's trial to global route on the
-                                                     bank's early views (run r024) they are
-                                                     met (+69.5, +134.0 and +39.2 ps, flow
-                                                     estimate), and llc_req_ready has +60.9
-                                                     ps at its placement; not routed
-sensor code hold                          9          judged at the fast corner only; the slow
-                                                     and typical views keep the latest time;
-                                                     +40.3 ps on the top's trial to global
-                                                     route (run r024), not yet routed
-routing and sign-off                      13         ring stop signed off again on the RTL of
-                                                     run r023, which is its present RTL; the
-                                                     bank's whole sign-off run on its present
-                                                     RTL (run r025) passes every check but
-                                                     routing, one M3 spacing marker beside a
-                                                     line buffer SRAM, which neither its fix
-                                                     stage nor a metal-only ECO cleared; the
-                                                     top laid out on the present RTL and final
-                                                     views to its final stage in run r025
-                                                     (setup -22.0 ps before its repair round,
-                                                     flow's extraction), not yet signed off;
-                                                     the top's final variant of earlier RTL (run
-                                                     r022: repair round, threshold swaps in
-                                                     place, two nets routed again) has 0 router
-                                                     violations and passes the routing check;
-                                                     setup -52.7 ps on 3 endpoints, 39 slew pins
-                                                     and one clock pin at 146.9 ps of slew at
-                                                     TT are open; its whole sign-off run was not
-                                                     repeated on this layout
-flat timing                               13         setup -52.0 ps and hold +2.1 ps (passed)
-                                                     with every level routed on the corrected
-                                                     views (run r022), within 4 ps of the top
-                                                     alone; the setup misses are budgets between
-                                                     the levels
+                                                     fenced below the ring stop (run r019); run r023
+                                                     moved the budgets of a bank's wake and of its
+                                                     rst_n to dat_in_ready arc into the bank and
+                                                     gave each partition its own reset register; the
+                                                     top laid out on the present RTL and final views
+                                                     meets setup in its sign-off slack group (+0.8
+                                                     ps at SS, run r026)
+sensor code hold                          9          judged at the fast corner only; the slow and
+                                                     typical views keep the latest time; met in the
+                                                     top's sign-off slack group of run r026 (hold
+                                                     +11.1 ps worst over all endpoints at FF)
+core reset synchronizer                   6.2        the first stage feeds the six copies of the
+                                                     second stage (run r023), so a metastable first
+                                                     stage can release the copies a cycle apart;
+                                                     found by the top's crossings check in run r026;
+                                                     a third stage moves the first slot after reset
+                                                     one clk edge later than the interface gives, so
+                                                     the mend needs a review and a new layout of the
+                                                     top
+routing and sign-off                      13         ring stop and bank signed off on the present
+                                                     RTL (run r026), the bank after a
+                                                     metal-only ECO routed its last marker's net
+                                                     over its line buffer SRAMs; the top on the
+                                                     present RTL and final views (run r026: repair
+                                                     round, threshold swaps in place, no marker
+                                                     left) has 0 router violations; its whole
+                                                     sign-off run leaves open 17 slew pins, one port
+                                                     register 73.4 ps from the mean arrival at SS,
+                                                     1.81% static drop on VSS against 1.75%, the
+                                                     die area goal and the reset synchronizer
+                                                     above
+flat timing                               13         setup -0.6 ps and hold -6.8 ps across both
+                                                     levels on the top of run r026 (top alone +0.8
+                                                     and +11.1 ps); the hold misses are the top's
+                                                     llc_rd_data inputs, which cross no partition
+                                                     pin, launched in the flat session at that
+                                                     session's mean port register arrival
 ========================================= ========== ===============================================

@@ -55,6 +55,10 @@ In r025 the bank's row is its whole sign-off run on the wire variant (not signed
 one routing marker), and the top's rows are the flow's own reports on the final views:
 after the repairs that follow global route, with the overflow before them, and routed
 before its repair round.
+In r026 the bank's and the ring stop's rows are their whole sign-off runs (SIGNOFF PASS),
+the top's repair round row the round's own report after its reroute, the top's sign-off
+row its whole sign-off run on the final variant (swaps and marker route after the round;
+the overflow is that of r025's global route), and the flat row the own flat check on it.
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -124,6 +128,11 @@ r024  ssp_top (trial)   global route  +32.6     0          +14.7     37         
 r025  ssp_bank          sign-off      +12.9     0          +2.2      0          1     5603.2
 r025  ssp_top           global route  +14.0     0          +8.9      8          n/a   see record
 r025  ssp_top           routed        -22.0     -0.15      +1.0      8          0     see record
+r026  ssp_bank          sign-off      +12.9     0          +2.2      0          0     5603.2
+r026  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
+r026  ssp_top           repair round  -23.6     -0.13      +10.8     8          0     see record
+r026  ssp_top           sign-off      +0.8      0          +11.1     8          0     6981.2
+r026  all               flat, routed  -0.6      -0.00      -6.8      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -157,3 +166,4 @@ before and after.
 - r023 RTL Mends, Budgets Moved Between the Levels, Partitions Again
 - r024 Held LLC Requests, Bank Routed Again, Top Trial on Early Views
 - r025 Rates While the Tables Fit, Bank Marker Routed Again, Top on Final Views
+- r026 Bank Signed Off on Its Present RTL, Top Through Its Repair Round

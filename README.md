@@ -8,19 +8,21 @@ integrated thermal sensor. The design has three levels: a ring stop partition, a
 partition placed four times, and the top with dispatch, acknowledge merge, LLC port,
 AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM macros.
 
-![Top, routed with the partitions in place (run r022, final variant)](runs/ssp_top_routed.png)
+![Top, routed with the partitions in place (run r026, final variant)](runs/ssp_top_routed.png)
 
-**The design is not signed off.** Run r025 narrowed the rate check to the
-requirements' condition: the rates hold while the outstanding lines fit in the pending
-tables, so `make workload-long` now judges only the windows in which no request was
-retried for a full table (it passes; the eight-window checks still judge every window).
-The bank's whole sign-off run on its present RTL passes every check but routing: one
-M3 spacing marker beside a line buffer SRAM. A metal-only ECO of that net (`make
-bank-wire`) moved the marker to the neighbouring SRAM rather than clearing it, and a new
-detailed route of the net reworked every region of the bank and was stopped. The top was laid
-out on the partitions' final views: 0 router violations, setup -22.0 ps on the flow's
-extraction before its repair round, which was still running when r025 was recorded; the
-top's sign-off was not run, and its pending rows are still those of r022's layout.
+**The design is not signed off.** The ring stop and the bank are signed off on the
+present RTL: each ends its whole sign-off run with SIGNOFF PASS (run r026, the ring stop
+again since its bench runs RTL that r024 changed). In r026 the bank's last router marker
+was cleared by a metal-only ECO that routes the net over its line buffer SRAMs (`make
+bank-wire`, found by `make bank-track-search`). The top went through its repair round,
+threshold swaps and marker route on the present RTL and final views. Its whole sign-off
+run meets setup (+0.8 ps) and hold (+11.1 ps) in every mode and corner, clock slew (31.5
+ps), routing, DRC and LVS. Open at the top: 17 pins over the slew limit, one port
+register 73.4 ps from the mean arrival (limit 62.5 ps), the static drop on VSS (1.81%
+against 1.75%), the die area goal, flat timing (-0.6 ps setup, -6.8 ps hold on the
+top's LLC read data inputs), and a fault that its whole run found in the RTL of r023:
+the core reset synchronizer's first stage feeds six second-stage copies.
+
 Every miss is listed in `signoff/pending` and in the specification, section 14. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
@@ -43,30 +45,53 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps in its whole sign-off run (SIGNOFF PASS, the figure of r016 and r021); bank +12.9 ps in its whole sign-off run on its present RTL (r025; not signed off, one routing marker); top -52.7 ps on 3 endpoints in func mode and +4.585 ns in shift mode on the RTL before r023, in sign-off's slack group on its final variant (open); on the present RTL and final views -22.0 ps routed, before its repair round, on the flow's extraction (r025) | ring stop r023; bank r025; top r022, r025 | c2a4252; this record; 8591230, this record |
-| Hold at FF | >= 0 | ring stop +7.4 ps (r023); bank +2.2 ps in its whole sign-off run on its present RTL (r025, not signed off); top +2.6 ps in func and shift mode (+18.6 ps at TT, +12.5 ps at SS; r022, RTL before r023) | ring stop r023; bank r025; top r022 | c2a4252; this record; 8591230 |
-| Flat timing across both levels | WNS >= 0 | setup -52.0 ps (open) and hold +2.1 ps (passed) with every level routed on the corrected partition views, within 4 ps of the top alone (r022); -107.1 and -2.1 ps on the faulty views (r020) | r022; r020 | 8591230; b3e7bd7 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps in its whole sign-off run (SIGNOFF PASS, r026; the figure of r016, r021 and r023); bank +12.9 ps in its whole sign-off run on its present RTL (SIGNOFF PASS, r026); top +0.8 ps in func mode and +4.605 ns in shift mode in its whole sign-off run on the present RTL and final views (r026; the top is not signed off) | ring stop r026; bank r026; top r026 | this record |
+| Hold at FF | >= 0 | ring stop +7.4 ps (r023, r026); bank +2.2 ps in its whole sign-off run (SIGNOFF PASS, r026); top +11.1 ps in func and shift mode (+22.2 ps at TT, +36.8 ps at SS), the sensor code capture included (r026) | ring stop r026; bank r026; top r026 | this record |
+| Flat timing across both levels | WNS >= 0 | setup -0.6 ps and hold -6.8 ps (open) with every level routed on the present RTL (r026; the top alone +0.8 and +11.1 ps); the hold misses are the top's `llc_rd_data` inputs, which cross no partition pin | r026 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 10.0 ps, ring stop 17.8 ps, top 38.0 ps (sign-off clocks checks); top clock slew 146.9 ps at one of 5,309 clock pins at TT against 60 ps (open) | r016; r022 | 64b6a5d; 8591230 |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 13.9 ps (r026), ring stop 17.8 ps (r016) in their sign-off clocks checks; top 73.4 ps at SS and 63.2 ps at TT at one of 1,189 port registers, the top's own copy of the core reset synchronizer's second stage (open); top clock slew 31.5 ps (met; 146.9 ps at one pin in r022) | r026; r016 | this record; 64b6a5d |
 | Acknowledge bound | <= 8 cycles | 8 in every run: the bench's seed, make workload-windows at read latencies 6 and 10 with seeds 0 to 7 (r024), and the three 60-window runs of make workload-long (r025) | r024, r025 | 3accddb, this record |
 | Requests a cycle | >= 0.99 in every 3,000-cycle window while the outstanding lines fit in the pending tables | 0.9993 in the lowest of eight windows at the bench's seed; make workload-windows at read latencies 6 and 10, seeds 0 to 7: 0 of 128 windows under 0.99, lowest 0.9973 (any figure, every window judged; r024); make workload-long, 60 windows at three seeds: the 42 windows without a retry for a full table at 0.9973 or more (any figure); measured over all 180 windows, 6 under 0.99 (lowest 0.9867), each with over 1,100 requests retried for a full table (r025) | r024, r025 | 3accddb, this record |
 | Flits in, out a cycle | >= 0.99 in every window while the outstanding lines fit in the pending tables | 0.9990 and 0.9973 in the lowest window at the bench's seed; make workload-windows: lowest 0.9983 and 0.9973 (r024); make workload-long: within the row above (r025) | r024, r025 | 3accddb, this record |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
-| SLVT share | <= 25% | 6.4% of 238,826 cells with every level routed (top 9.3%) | r022 | 8591230 |
+| SLVT share | <= 25% | 6.0% of 249,256 cells with every level routed on the present RTL (top 7.0%) | r026 | this record |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; 06e7bae |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations in both (on its present RTL the bank has one M3 spacing marker beside a line buffer SRAM in its sign-off routing check, r025, open); top on M2 to M7: 0 router violations and the routing check passed on the final variant (r022; LVS passed in r020's whole sign-off run) | r016; r022; r025 | 64b6a5d; 8591230; this record |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations and the routing check passed in both (the bank after a metal-only ECO that routes one net over its line buffer SRAMs, r026); top on M2 to M7: 0 router violations and the routing check passed on the final variant (r026) | r016; r026 | 64b6a5d; this record |
 | Top global route | no overflow | 8 on the 91,448 um2 die on the final views before the repairs that follow global route, and 8 congestion markers after them (r025; 9 in r022, 7 in r018) | r025; r022; r018 | this record; 8591230; 06e7bae |
-| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.70% (4.9 mV, present RTL, r025), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: 1.49% (10.4 mV) at the worst rail, partitions' supply nodes included, against the top's 1.75%; sensor pins 0.43% (3.0 mV) in the own check | r025; r016; r020 | this record; 64b6a5d; b3e7bd7 |
+| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.70% (4.9 mV, r026), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: VSS 1.81% (12.7 mV) at bank 3 against the top's 1.75% (open), VDD passed, partitions' supply nodes included (r026; 1.49% in r020); sensor pins 0.43% (3.0 mV) in the own check (r020) | r026; r016; r020 | this record; 64b6a5d; b3e7bd7 |
 | Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | b3e7bd7 |
 | Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 852 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r022 | d83887a; 8591230 |
 | Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
-| Placed cells | about 115,000, corrected to about 217,000 | 217,370 with every level routed (r014); bank 36,919 and ring stop 42,639 routed | r014; r016 | 15e7aaf; 64b6a5d |
+| Placed cells | about 115,000, corrected to about 217,000 | 249,256 with every level routed on the present RTL: top 49,525, each bank 39,273, ring stop 42,639 (r026); 217,370 on the RTL of r014 | r026; r014 | this record; 15e7aaf |
 
 ## Closed and open
+
+Done in run r026 (`runs/r026_bank_signed_off_top_repair_round.rst`):
+
+- The bank is signed off on its present RTL (SIGNOFF PASS, 27 checks; setup +12.9 ps,
+  hold +2.2 ps, static drop 0.70%). Its last router marker, net5887 under the two
+  abutting line buffer SRAMs, is routed over them on M5 and M4 by the metal-only ECO
+  stage (`make bank-wire`, `flow/ssp_bank/wire_edit.def`). The route was found by a
+  free-track search on the routed shapes (`make bank-track-search`), which finds no legal
+  path through the band below the SRAMs. The stage's report gives the edit's wire length
+  in um.
+- The top on the present RTL and final views went through its repair round (setup -23.6
+  ps after its reroute), threshold swaps (+0.8 ps) and marker route (no marker left). Its
+  whole sign-off run meets setup (+0.8 ps) and hold (+11.1 ps) in both modes at every
+  corner and clock slew (31.5 ps), and passes routing. It leaves open 17 slew pins, one
+  port register's skew, the static drop on VSS (1.81% against 1.75%) and the die area
+  goal, and found the reset synchronizer fault below (section Open). Its levels check
+  failed on the ring stop's sign-off report and passed after the ring stop's run below.
+- The ring stop's whole sign-off run again (SIGNOFF PASS), since its bench runs RTL that
+  r024 changed; the top's levels check then passed.
+- Own checks on the layout of r026: SLVT 6.0% of 249,256 cells (top 7.0%), utilization
+  61.0% and 61.1%; flat timing fails (-0.6 ps setup, -6.8 ps hold).
+- CI: a dry run on a clean clone with an empty HOME passed 14 of 14 checks in 26 min 54
+  s on three CPUs beside the top's sign-off run (commit 253ff12).
 
 Done in run r025 (`runs/r025_rates_bank_marker_top_final_views.rst`):
 
@@ -217,34 +242,40 @@ Done in run r016:
 
 Open:
 
-- The bank is not signed off on its present RTL: its whole sign-off run of r025 fails
-  only the routing check, on one M3 spacing marker (net5887's VIA23 13 nm below the
-  M3 obstruction of a line buffer SRAM). The two line buffer SRAMs abut and cover that
-  M2 track, and no free M3 track reaches it from beyond them; a route of the net clear of
-  the SRAMs' bottom edge is not found yet. `make bank-wire`'s report prints wire lengths
-  as pointers, not numbers.
-- The top was laid out on the present RTL and final views in r025 (setup -22.0 ps, 105
-  slew pins before its repair round, flow's extraction); its repair round, swaps, marker
-  route and whole sign-off run were not finished in that run, and the figures below
-  and the top's pending rows are of r022's layout, on earlier RTL. The top's stage stamps
-  were written for the bank's wire views after its placement had been made on the swap
-  variant's views, which differ by at most 0.0015 ps.
+- The core reset synchronizer (specification, section 6.2): its first stage feeds the six
+  copies of its second stage that commit 3d40a56 (r023) made, one for the top and one for
+  each partition, so a metastable first stage can release the copies a cycle apart. The
+  top's crossings check found it in r026, its first whole run on the RTL of r023. A third
+  stage behind one second stage would move the first slot after reset one clk edge later
+  than interface section 7, rule 8 gives, and six whole synchronizers keep the same risk,
+  so the mend needs a review and a new layout of the top.
+- The top's layout of r026 was placed on the bank's wire views of r025, which differ from
+  those of r026 by at most 0.13 ps; sign-off times it with those of r026. The top's copies
+  of the bank's views were not replaced, so the next `make top-*` copies them and its stage
+  stamps then remove the top's placement.
 - `make workload-long` judges only the windows without retries for a full table, so it
   is weak: the RTL of r023, whose eight-window check failed in 12 of 128 windows, passes
   it too (its tables fill in the first windows and only 2 to 5 are judged). The
   eight-window checks catch such a loss.
-- The top's setup: -52.7 ps on 3 endpoints in r022 (bank 0's `wake` into its root clock
-  gate, and the core reset through bank 0's `rst_n` to `dat_in_ready` arc into the ring
-  stop). On r024's trial to global route on early views these paths are met (+69.5,
-  +134.0 and +39.2 ps), which is no proof of the routed top; the flow's pin buffers gave
-  -5.2 ps on 3 other endpoints in a trial of their own.
-- The top's tree stage added 5,052 hold buffers in r024's trial (1,964 in r022), 2,797
-  of them on scan inputs; not looked into.
-- 39 pins over the slew limit at SS on long wires from a repair buffer to an output port's buffer (worst 0.508 ns against 0.32 ns, r022). r024's trial had 10 at global route; a second slew repair after the last routes, now in the flow, took them to 2 by hand.
-- One clock pin at 146.9 ps of slew at TT (limit 60 ps, r022): a leaf net of the top's tree reaches a register 23.5 um away just above the sensor's routing obstruction, and its wire runs round the sensor. r024 found that the global router keeps a clock net that reaches registers on the signal layers (M2 and M3), whatever the clock layer range; only the sensor's own leaf is mended.
-- Flat timing: setup -52.0 ps (the misses above, r022); hold passes.
-- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only; on the new fast view it was timed only on r024's trial to global route (+40.3 ps).
-- The top's whole sign-off run (function, power, ir, drc, lvs and the rest) was not repeated on the layout of r022; the hand-off views were not collected from it. The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
+- 17 pins over the slew limit at SS (worst 0.407 ns against 0.32 ns at `place18118/A`), 15
+  at TT and 14 at FF, at the far end of long wires from a repair buffer; the worst two are
+  driven by BUFx16f buffers that the threshold swaps of r026 already took to SLVT, so a
+  buffer inside the wire is needed (39 in r022).
+- One port register 73.4 ps from the mean arrival at SS and 63.2 ps at TT (limit 62.5
+  ps): the top's own copy of the core reset synchronizer's second stage, on a branch of
+  its own (r026). Clock slew is met (31.5 ps; 146.9 ps at one pin in r022).
+- Flat timing: setup -0.6 ps and hold -6.8 ps (TNS -635.6 ps) across both levels (r026;
+  the top alone +0.8 and +11.1 ps). The hold misses are the top's `llc_rd_data` inputs
+  into the LLC port's read FIFO, which cross no partition pin; the flat session launches
+  them at its own mean port register arrival (288.3 ps), and how the top-alone figure
+  differs was not looked into.
+- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only (met in the top's sign-off of r026).
+- The top's tree stage added 5,286 hold buffers on the layout of r025 and r026 (5,052 in
+  r024's trial, 2,797 of them on scan inputs; 1,964 in r022); not looked into.
+- The static drop on VSS at the top: 1.81% (12.7 mV) at bank 3 against 1.75% in the top's
+  whole sign-off run of r026 (1.49% in r020), with each bank at its own run's 33.07 mW.
+- The hand-off views were not collected from the layout of r026, and the top's own timing
+  views not written from it. The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
 - A constraint edit is detected by a partition's flow at its tree stage, which keeps the placement made on the old constraints; a clean rebuild places on the new ones. r023's partitions were started from an empty build folder after each budget change.
@@ -252,16 +283,17 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. The bank is not signed off on its present RTL (one routing
-marker). The top's layout on the present RTL with final views was not finished through its
-repair round and sign-off, and the top's last layout through its repair round (r022) left setup, slew, a
-clock pin's slew and the die area goal open. A release needs `make signoff` from a clean checkout, which fails
-unless every level ends SIGNOFF PASS. On this machine a partition takes about 4 h from
-an empty folder to the end of its sign-off run at four threads (r023, r024), and the
-top about 2 h 41 min to its final stage and 100 min of repair round, swaps and marker
-route (r022, fourteen threads), so the bank and the top together are longer than one
-working session. The hand-off views were last collected by `make handoff` from the
-final variant of r020, on the faulty partition views; they are not a release.
+Release 1.0 has not been made. The ring stop and the bank are signed off on the present
+RTL; the top is not: its whole sign-off run of r026 leaves slew, one port register's skew,
+the static drop on VSS and the die area goal open, and found the core reset synchronizer
+fault, whose mend needs a review and a new layout of the top. A release needs `make
+signoff` from a clean checkout, which fails unless every level ends SIGNOFF PASS. On
+this machine a partition takes about 4 h from an empty folder to the end of its sign-off
+run at four threads (r023, r024); the top took about 4 h 6 min from synthesis to its
+final stage at ten threads (r025) and about 3 h more for its repair round, swaps and
+marker route (r026), so the partitions and the top together are longer than one working
+session. The hand-off views were last collected by `make handoff` from the final variant
+of r020, on the faulty partition views; they are not a release.
 
 ## Using the repository
 
@@ -277,7 +309,7 @@ installs from Debian's packages when it is missing.
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each level (partitions first), the own checks below and the hand-off (hours; outside CI); it exits non-zero unless every level ends SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures, each read back by a tool that consumes it; it fails while the top has no final database (`make handoff-bad`: its bad cases) |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
-| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-fix`, `bank-wire`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-fix` routes again the nets at the router's last markers on it, again after each DRT-1231 (runs r024, r025; the flow does not take it); `bank-wire` is the metal-only ECO of `flow/ssp_bank/wire_edit.def` on it, the bank's final variant (run r025); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
+| `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-fix`, `bank-wire`, `bank-track-search`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-fix` routes again the nets at the router's last markers on it, again after each DRT-1231 (runs r024, r025; the flow does not take it); `bank-wire` is the metal-only ECO of `flow/ssp_bank/wire_edit.def` on it, the bank's final variant (runs r025, r026); `bank-track-search` prints again the new routing of that file from a free-track search on the swap variant's shapes (`flow/scripts/track_shapes.tcl`, `flow/scripts/track_search.py`, run r026); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020) and the route of the nets at the round's last router markers (variant fix, the top's final variant, run r022), each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
 | `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports; the sustained rates and the acknowledge bound in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (both in CI) |
