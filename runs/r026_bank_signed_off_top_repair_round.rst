@@ -12,8 +12,8 @@ top's copies of the bank's views were newer than it (they had been switched to t
 variant's views in r025). It was stopped before synthesis proper. The copies' dates and
 that file's date were set back to before the top's synthesis (2026-12-25 05:56 and
 06:12); ORFS then found the top up to date to its final stage, and its repair round
-(variant eco) began again from the top of r025, since the round of r025 had been cut off
-by the end of that session. The top ran at ten threads on CPUs 4 to 13; the bank's stages
+(variant eco) began again from the top of r025, since the round of r025 had stopped
+unfinished when its machine was stopped. The top ran at ten threads on CPUs 4 to 13; the bank's stages
 and sign-off at four threads on CPUs 0 to 3.
 
 2 The bank's last router marker
