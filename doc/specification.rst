@@ -691,10 +691,11 @@ axi        aclk    rst_axi_n is low                 register block, event counte
 sensor     sclk    rst_n is low                     sensor interface
 ========== ======= ================================ ====================================
 
-The core synchronizer's second stage is kept six times, one copy for the top's own
-logic and one for each partition, so that a partition's reset starts beside it and
-does not pass the top's reset tree; the copies share the first stage and change at the
-same edges. Functional flops reset synchronously. The divided domains synchronize on their
+The core synchronizer has one first and one second stage, so every partition and the
+top's own logic leave reset at the same clk edge. Its output is given six times, one
+for the top's own logic and one for each partition, and the layout drives each from the
+second stage through a branch of its own, so that a partition's reset does not pass the
+top's reset tree. Functional flops reset synchronously. The divided domains synchronize on their
 clocks, so their flops see at least one edge in reset after the divider starts at
 power-up. Either reset alone leaves aclk, sclk and axi_phase running. A reset of each
 domain alone acts as follows.

@@ -38,9 +38,9 @@ module ssp_clocking #(
     .rst_out_n (divider_rst_n)
   );
 
-  // The top's own registers and each partition get a second stage of their
-  // own, so that no partition's reset passes the top's reset tree.
-  ssp_reset_sync #(.COPIES(PARTITIONS + 1)) u_core_reset_sync (
+  // The top's own registers and each partition get an output of their own,
+  // so that no partition's reset passes the top's reset tree.
+  ssp_reset_sync #(.OUTPUTS(PARTITIONS + 1)) u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),

@@ -87,12 +87,10 @@ reason = "the register port decodes word addresses and ignores address bits [1:0
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_clocking.u_core_reset_sync.stage1_n", "u_clocking.u_core_reset_sync.stage2_n[0]",
-          "u_clocking.u_core_reset_sync.stage2_n[1]", "u_clocking.u_core_reset_sync.stage2_n[2]",
-          "u_clocking.u_core_reset_sync.stage2_n[3]", "u_clocking.u_core_reset_sync.stage2_n[4]",
-          "u_clocking.u_core_reset_sync.stage2_n[5]", "u_clocking.u_divider_reset_sync.stage1_n", "u_clocking.u_divider_reset_sync.stage2_n",
+to     = ["u_clocking.u_core_reset_sync.stage1_n", "u_clocking.u_core_reset_sync.stage2_n",
+          "u_clocking.u_divider_reset_sync.stage1_n", "u_clocking.u_divider_reset_sync.stage2_n",
           "u_clocking.u_sensor_reset_sync.stage1_n", "u_clocking.u_sensor_reset_sync.stage2_n"]
-reason = "the asynchronous core reset enters through its two-stage synchronizers in the clock block, whose second stage is kept once for the top and once for each partition (Stork-LLC Interface Specification, section 1.4)"
+reason = "the asynchronous core reset enters through its two-stage synchronizers in the clock block; the core synchronizer's second stage drives the top's own reset and each partition's (Stork-LLC Interface Specification, section 1.4)"
 
 [[crossing]]
 scheme = "reset"
