@@ -59,7 +59,8 @@ analysis-views:
 
 # ---------------------------------------------------------------- flat timing
 # Setup at the slow corner and hold at the fast one, each in its own flat
-# session, then the top alone over the same boundary pins.
+# session with the top's port budgets, then the top alone over the same
+# boundary pins.
 FLAT_CORNERS     ?= slow fast
 FLAT_SDC         ?=
 FLAT_IDEAL_CLOCKS ?= 0
@@ -71,13 +72,14 @@ flat-timing: analysis-views
 	      FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
 	      FLAT_BANK_LIB=$(dir $(BANK_ODB))ssp_bank_$$corner.lib FLAT_RING_LIB=$(dir $(RING_ODB))ssp_ring_stop_$$corner.lib; \
 	    mkdir -p $$FLAT_WORK; \
+	    FLAT_ROLE=reference sta -no_splash -exit $(ANALYSIS_PROJECT)/scripts/flat_timing.tcl > $$FLAT_WORK/reference_$$corner.log 2>&1 && \
 	    FLAT_ROLE=flat sta -no_splash -exit $(ANALYSIS_PROJECT)/scripts/flat_timing.tcl > $$FLAT_WORK/flat_$$corner.log 2>&1 && \
 	    FLAT_ROLE=top sta -no_splash -exit $(ANALYSIS_PROJECT)/scripts/flat_timing.tcl > $$FLAT_WORK/top_$$corner.log 2>&1 ) & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for corner in $(FLAT_CORNERS); do \
 	  cat $(ANALYSIS_DIR)/flat/flat_timing_$$corner.txt 2>/dev/null || \
-	    { grep -h "FAIL" $(ANALYSIS_DIR)/flat/flat_$$corner.log $(ANALYSIS_DIR)/flat/top_$$corner.log; \
+	    { grep -h "FAIL" $(ANALYSIS_DIR)/flat/reference_$$corner.log $(ANALYSIS_DIR)/flat/flat_$$corner.log $(ANALYSIS_DIR)/flat/top_$$corner.log; \
 	      echo "FLAT TIMING FAIL: the $$corner session stopped (logs in $(ANALYSIS_DIR)/flat)"; status=1; }; \
 	done; \
 	cat $(foreach corner,$(FLAT_CORNERS),$(ANALYSIS_DIR)/flat/flat_timing_$(corner).txt) > $(ANALYSIS_DIR)/flat_timing.txt 2>/dev/null; \

@@ -3,9 +3,12 @@
 # ============================================================================
 # Run as: sta -exit scripts/flat_timing.tcl, with FLAT_CORNER (slow: setup,
 # fast: hold), FLAT_ROLE, FLAT_WORK and the FLAT_* netlists and SPEF files.
-# FLAT_ROLE = flat times every level from its netlist. FLAT_ROLE = top
-# then times the top alone on the partitions' Liberty views, over the same
-# boundary pins as the flat session's worst paths, and writes the verdict.
+# FLAT_ROLE = reference reads the top alone and writes the registers from
+# which its SDC counts the port budgets. FLAT_ROLE = flat then times every
+# level from its netlist with the budgets counted from those registers.
+# FLAT_ROLE = top times the top alone on the partitions' Liberty views, over
+# the same boundary pins as the flat session's worst paths, and writes the
+# verdict.
 
 source [file dirname [info script]]/flat_design.tcl
 
@@ -23,13 +26,14 @@ set corner $::env(FLAT_CORNER)
 set role $::env(FLAT_ROLE)
 array set check_of {slow max fast min}
 array set check_name {max setup min hold}
-if {![info exists check_of($corner)] || $role ni {flat top}} {
-  stop "FLAT_CORNER must be slow or fast and FLAT_ROLE flat or top"
+if {![info exists check_of($corner)] || $role ni {reference flat top}} {
+  stop "FLAT_CORNER must be slow or fast and FLAT_ROLE reference, flat or top"
 }
 set check $check_of($corner)
 set path_count 10
 set pairs_file $::env(FLAT_WORK)/pairs_$corner.txt
 set flat_file $::env(FLAT_WORK)/flat_$corner.txt
+set reference_file $::env(FLAT_WORK)/reference_$corner.txt
 file mkdir $::env(FLAT_WORK)
 
 # ---------------------------------------------------------------- design
@@ -56,8 +60,41 @@ set sdc $::analysis_project/flow/constraints/ssp_top.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
 }
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival of the design it reads. In the flat netlist that mean takes in the
+# partitions' registers too, so the flat session counts from the registers
+# that the top alone chose (run r027: 25 ps earlier launch at the fast
+# corner otherwise).
+if {$role eq "flat"} {
+  if {![file exists $reference_file]} {
+    stop "the reference session of the $corner corner wrote no result"
+  }
+  set handle [open $reference_file]
+  set ::top_reference_pins [string trim [read $handle]]
+  close $handle
+  if {[dict size $::top_reference_pins] == 0} {
+    stop "$reference_file names no register"
+  }
+}
 if {[catch {read_sdc $sdc} message]} {
   stop "$sdc: $message"
+}
+if {$role eq "reference"} {
+  set chosen {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set split [string first , $key]
+    dict set chosen [string range $key 0 [expr {$split - 1}]] [string range $key [expr {$split + 1}] end]
+  }
+  if {[dict size $chosen] == 0} {
+    stop "the SDC chose no reference register"
+  }
+  set handle [open $reference_file w]
+  dict for {clock pin} $chosen {
+    puts $handle [list $clock $pin]
+    puts "flat_timing: port budgets of $clock count from $pin"
+  }
+  close $handle
+  exit 0
 }
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

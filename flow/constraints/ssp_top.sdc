@@ -80,7 +80,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+
+# Budgets count from the register nearest the mean arrival of the top's own
+# registers. A flat session of the slice also holds the partitions'
+# registers, so it names the register that the top alone chose instead.
+proc port_reference {clock} {
+  if {[info exists ::top_reference_pins] && [dict exists $::top_reference_pins $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::top_reference_pins $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+
+set core [port_reference clk]
 
 # ---------------------------------------------------------------- ring, west and east
 set ring_in  [get_ports {ring_w_i_* ring_e_i_*}]
@@ -99,7 +110,7 @@ set_output_delay {*}$core -max 500 $llc_out
 set_output_delay {*}$core -min 0   $llc_out
 
 # ---------------------------------------------------------------- AXI4-Lite, north
-set axi [at_mean_arrival aclk]
+set axi [port_reference aclk]
 set axi_in  [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_input_delay  {*}$axi -max 1100 $axi_in
