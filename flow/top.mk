@@ -219,6 +219,67 @@ top-fix: top-swap
 	  $(top_stage) fix stamp "$(TOP_FIX_ARGS)" $(TOP_FIX_INPUTS); }
 	@$(call top_commit_stamp,$(TOP_FIX_RESULTS)/6_final.odb,$(TOP_FIX_RESULTS)/commit_final.txt)
 
+# Merge the core reset synchronizer's second-stage copies of the routed top
+# into one register, as the RTL now has it, written as the variant reset: the
+# copy on the branch of least setup slack stays, the other branches are
+# driven from it through one buffer, and only the changed nets are routed
+# again (run r027).
+TOP_RESET_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/reset
+
+TOP_RESET_ARGS := RUN_LOG_NAME_STEM=6_reset_merge RESET_DB=$(TOP_FIX_RESULTS)/6_final.odb \
+  RESET_BUFFER=BUFx6f_ASAP7_75t_SL
+TOP_RESET_INPUTS := $(TOP_FLOW_DIR)/ssp_top/reset_merge.tcl $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.sdc \
+  $(TOP_FIX_RESULTS)/6_final.spef
+
+.PHONY: top-reset
+top-reset: top-fix
+	$(top_stage) reset check "$(TOP_RESET_ARGS)" $(TOP_RESET_INPUTS) || { \
+	  $(call top_orfs,FLOW_VARIANT=reset run RUN_SCRIPT=$(TOP_FLOW_DIR)/ssp_top/reset_merge.tcl $(TOP_RESET_ARGS)) && \
+	  $(call top_orfs,FLOW_VARIANT=reset do-6_report do-gds) && \
+	  cp $(TOP_RESET_RESULTS)/6_1_fill.sdc $(TOP_RESET_RESULTS)/6_final.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_RESET_RESULTS)/scan_chains.txt && \
+	  $(top_stage) reset stamp "$(TOP_RESET_ARGS)" $(TOP_RESET_INPUTS); }
+	@$(call top_commit_stamp,$(TOP_RESET_RESULTS)/6_final.odb,$(TOP_RESET_RESULTS)/commit_final.txt)
+
+# Threshold swaps in place after the merge, written as the variant
+# reset_swap: the merged stage's output carries the fan-out buffer's input
+# too, which cost bank 1's branch 12.5 ps (setup -1.4 ps in run r027).
+TOP_RESET_SWAP_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/reset_swap
+
+TOP_RESET_SWAP_ARGS := RUN_LOG_NAME_STEM=6_route_swap SWAP_DB=$(TOP_RESET_RESULTS)/6_final.odb \
+  SWAP_SETUP_MARGIN=5 SWAP_CLOCK_SLEW=0.065 SWAP_VT=SL
+TOP_RESET_SWAP_INPUTS := $(TOP_FLOW_DIR)/scripts/route_swap.tcl $(TOP_RESET_RESULTS)/6_final.odb \
+  $(TOP_RESET_RESULTS)/6_final.sdc $(TOP_RESET_RESULTS)/6_final.spef
+
+.PHONY: top-reset-swap
+top-reset-swap: top-reset
+	$(top_stage) reset_swap check "$(TOP_RESET_SWAP_ARGS)" $(TOP_RESET_SWAP_INPUTS) || { \
+	  $(call top_orfs,FLOW_VARIANT=reset_swap run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/route_swap.tcl $(TOP_RESET_SWAP_ARGS)) && \
+	  $(call top_orfs,FLOW_VARIANT=reset_swap do-6_report do-gds) && \
+	  cp $(TOP_RESET_SWAP_RESULTS)/6_1_fill.sdc $(TOP_RESET_SWAP_RESULTS)/6_final.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_RESET_SWAP_RESULTS)/scan_chains.txt && \
+	  $(top_stage) reset_swap stamp "$(TOP_RESET_SWAP_ARGS)" $(TOP_RESET_SWAP_INPUTS); }
+	@$(call top_commit_stamp,$(TOP_RESET_SWAP_RESULTS)/6_final.odb,$(TOP_RESET_SWAP_RESULTS)/commit_final.txt)
+
+# Ground straps added on M7 over the south banks, a metal-only change written
+# as the variant grid (run r027: static drop on VSS at bank 3).
+TOP_GRID_RESULTS := $(TOP_BUILD)/results/asap7/ssp_top/grid
+
+TOP_GRID_ARGS := RUN_LOG_NAME_STEM=6_grid_edit GRID_DB=$(TOP_RESET_SWAP_RESULTS)/6_final.odb \
+  GRID_BANKS="u_bank2 u_bank3" GRID_CLEARANCE=1.0
+TOP_GRID_INPUTS := $(TOP_FLOW_DIR)/ssp_top/grid_edit.tcl $(TOP_RESET_SWAP_RESULTS)/6_final.odb \
+  $(TOP_RESET_SWAP_RESULTS)/6_final.sdc
+
+.PHONY: top-grid
+top-grid: top-reset-swap
+	$(top_stage) grid check '$(TOP_GRID_ARGS)' $(TOP_GRID_INPUTS) || { \
+	  $(call top_orfs,FLOW_VARIANT=grid run RUN_SCRIPT=$(TOP_FLOW_DIR)/ssp_top/grid_edit.tcl $(TOP_GRID_ARGS)) && \
+	  $(call top_orfs,FLOW_VARIANT=grid do-6_report do-gds) && \
+	  cp $(TOP_GRID_RESULTS)/6_1_fill.sdc $(TOP_GRID_RESULTS)/6_final.sdc && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_GRID_RESULTS)/scan_chains.txt && \
+	  $(top_stage) grid stamp '$(TOP_GRID_ARGS)' $(TOP_GRID_INPUTS); }
+	@$(call top_commit_stamp,$(TOP_GRID_RESULTS)/6_final.odb,$(TOP_GRID_RESULTS)/commit_final.txt)
+
 # The sign-off configuration's feed points must be those of this floorplan's
 # bumps (make top-power-sources writes them in).
 .PHONY: top-power-sources top-power-check

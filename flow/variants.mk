@@ -13,10 +13,13 @@ VARIANTS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # r025). The top
 # takes its post-route repair round (eco), the threshold swaps in place that
 # follow it (swap, run r020), and the route of the nets at the round's last
-# router markers (fix, run r022).
+# router markers (fix, run r022). Run r027 merged the core reset
+# synchronizer's second-stage copies on the routed top (reset), swapped the
+# thresholds that the merge cost again (reset_swap) and added ground straps
+# on M7 over the south banks (grid).
 final_variant_ssp_bank      = wire
 final_variant_ssp_ring_stop = vt
-final_variant_ssp_top       = fix
+final_variant_ssp_top       = grid
 
 final_results = $(VARIANTS_PROJECT)/build/$(1)/results/asap7/$(1)/$(final_variant_$(1))
 

@@ -8,10 +8,12 @@ patience = 3
 
 # The final variant of the top (flow/variants.mk): base, eco after the
 # post-route repair round, swap after the threshold swaps in place that
-# follow it, or fix after the nets at the round's last router markers are
-# routed again.
+# follow it, fix after the nets at the round's last router markers are
+# routed again, reset after the core reset synchronizer's second-stage
+# copies are merged, reset_swap after the threshold swaps that follow the
+# merge, or grid after the ground straps over the south banks are added.
 [vars]
-variant = "fix"
+variant = "grid"
 
 [files]
 synth = "build/ssp_top/results/asap7/ssp_top/base/1_2_yosys.v"

@@ -3,7 +3,7 @@
 # top_stage.sh  --  Up-to-date test of one of the top's post-route stages
 # ============================================================================
 # Usage: top_stage.sh VARIANT check|stamp SETTINGS FILE...
-#   VARIANT   eco, swap or fix (results/asap7/ssp_top/VARIANT)
+#   VARIANT   eco, swap, fix or reset (results/asap7/ssp_top/VARIANT)
 #   check     exit 0 when the stage's results match its inputs, else clear
 #             them and exit 1
 #   stamp     record the inputs of a finished stage
