@@ -46,7 +46,7 @@ results() { echo "build/$1/results/asap7/$1/$(variant "$1")"; }
 
 # make targets that write a level's final results and its abstract
 declare -A PREFIX=([ssp_bank]=bank [ssp_ring_stop]=ring [ssp_top]=top)
-declare -A STAGE=([base]=final [vt]=vt [eco]=eco [swap]=swap [fix]=fix)
+declare -A STAGE=([base]=final [vt]=vt [eco]=eco [swap]=swap [fix]=fix [wire]=wire [reset]=reset [reset_swap]=reset-swap [grid]=grid)
 final_target() { echo "make ${PREFIX[$1]}-${STAGE[$(variant "$1")]}"; }
 views_target() { echo "make ${PREFIX[$1]}-abstract"; }
 
