@@ -50,16 +50,16 @@ ssp_top,bench_full_start_ns,1130.62
 ssp_top,bench_idle_end_ns,33206.9
 ssp_top,bench_idle_start_ns,32456.9
 ssp_top,bench_req_per_cycle,0.9993
-ssp_top,cell_area_um2,6981.2
+ssp_top,cell_area_um2,6979.01
 ssp_top,core_area_um2,90106.7
 ssp_top,die_area_um2,91448.1
-ssp_top,excepted_endpoints,90
+ssp_top,excepted_endpoints,80
 ssp_top,exceptions,9
 ssp_top,hold_slack_ns,0.011127
 ssp_top,max_delays_ns,1.25
 ssp_top,period_ns,1.25
-ssp_top,power_mw,176.71
-ssp_top,setup_slack_ns,0.000804
+ssp_top,power_mw,176.659
+ssp_top,setup_slack_ns,0.000793
 ssp_top,synth_cells,28873
-ssp_top,timed_endpoints,32376
-ssp_top,wire_length_um,1.36865e+06
+ssp_top,timed_endpoints,32361
+ssp_top,wire_length_um,1.36862e+06
