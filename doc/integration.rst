@@ -67,9 +67,11 @@ which is handed over with it. ``make handoff-bad`` damages a collected hand-off 
 ring stop's LEF cut to two fifths, the GDS without the bank's cell) and requires the
 read-back to reject each copy.
 
-The views are collected from the top's final variant of run r020 and the partitions'
-final variants of run r016, before the views took the form above in run r021. The top is not signed off, and its setup, slew and die
-area items stay open. The collected views are therefore not a release.
+The views are collected from the final variants of run r027 (bank wire, ring stop vt,
+top grid). Every file reads back, but the top's slow Liberty view gives a latest clock
+insertion below those of its typical and fast views, which the read-back rejects. The
+top is not signed off, and its slew and die area items stay open. The collected views
+are therefore not a release.
 
 3 Physical
 ==========
@@ -81,7 +83,7 @@ The die is a rectangle, long side east to west, derived by the top floorplan scr
 from the partitions' outlines, the columns beside the ring stop, the sensor rule and the
 corridor above the sensor (Stork-LLC Specification, section 10.2). At 1.635:1 it is
 longer than 3:2, because the columns set the width and the corridor sets the height. The
-figures of the present top floorplan (runs r017 and r018, final layout of run r020) are
+figures of the present top floorplan (runs r017 and r018, final layout of run r027) are
 given in the following table.
 
 ================================= ==================== ===========================
@@ -113,7 +115,7 @@ u_tsensor       (146.664, 74.790)    R0
 
 The 77,579 um2 die of run r016 had 9 um columns and no corridor, and its global route
 overflowed. On the present floorplan the global route of run r018 ends with an overflow
-of 7. The top's final layout (run r020) ends with no detailed-router violation and
+of 7. The top's final layout (run r027) ends with no detailed-router violation and
 passes the sign-off routing and LVS checks. The die exceeds the outline goal, which
 stays open (Stork-LLC Specification, section 14).
 
@@ -171,7 +173,8 @@ bump centres     x = 26.64 + 50 i um (i = 0 to 7), y = 26.52 + 50 j um (j = 0 to
 nets             VDD where i + j is even (the south-west bump), VSS elsewhere
 pad              16 um, on the M9 straps of its net
 M8, M9 straps    2.0 um wide, one of each net every 6 um
-M7               0.544 um straps on a 5.4 um pitch
+M7               0.544 um straps on a 5.4 um pitch, and a third 0.544 um strap
+                 (VSS) in each gap over the south banks
 M6               0.288 um straps on a 10.8 um pitch, and on a 2.7 um pitch over
                  the banks
 M5               0.12 um straps on a 4.32 um pitch
@@ -386,17 +389,17 @@ Share                                 Limit    At 0.7 V Measured                
 ===================================== ======== ======== ================================= =====
 inside the bank                       0.75%    5.3 mV   0.58% VDD, 0.56% VSS              r013
 inside the ring stop                  0.75%    5.3 mV   0.175% (1.2 mV)                   r010
-top, bumps to partition pins, cells   1.75%    12.3 mV  1.49% (10.4 mV), worst rail       r020
+top, bumps to partition pins, cells   1.75%    12.3 mV  1.58% (11.0 mV), worst rail       r027
 total per rail                        2.5%     17.5 mV  not measured across levels
-sensor supply pins, bumps to pins     1%       7.0 mV   0.41% VDD, 0.43% VSS              r020
+sensor supply pins, bumps to pins     1%       7.0 mV   0.41% VDD, 0.42% VSS              r027
 ===================================== ======== ======== ================================= =====
 
 The partition figures take ideal supplies at their pins. The top figure is the worst
-rail of the sign-off IR check on the routed top of run r020, on the present die
+rail (VSS, at bank 2) of the sign-off IR check on the routed top of run r027, on the present die
 (386.64 x 236.52 um with its 8 x 5 bumps). The grid is fed on the M9 straps under the
 bumps, and the analysis includes the supply nodes of the partitions, each drawing the
 full-load power of its sign-off run. The sensor figures come from a separate check on the same
-layout (``make ir-sensor``, 2.900 mV VDD and 2.975 mV VSS). The drop is computed at the
+layout (``make ir-sensor``, 2.873 mV VDD and 2.925 mV VSS). The drop is computed at the
 power of the sustained workload, with the figures of the Stork-LLC Specification
 (section 11): 1.5 mW for each fakeregfile_64x64, 2 mW for each fakeram7_256x34 and 1 mW
 for the sensor.
@@ -407,26 +410,26 @@ for the sensor.
 Full load is the standard-cell power of the sustained workload's steady-state window,
 and idle is that of the window after it has drained, with the ring clocked and empty.
 Both come from the workload run on the final routed netlist of each level with the
-extracted parasitics of the flow, at the typical corner (``make power-idle``, run r020).
+extracted parasitics of the flow, at the typical corner (``make power-idle``, run r027).
 The figures are given in the following table.
 
 =============== ============ =========== =========== ==========
 Level           Instance     Full (mW)   Idle (mW)   Idle/full
 =============== ============ =========== =========== ==========
-ssp_top         top cells    25.335      5.661       22.3%
-ssp_ring_stop   u_ring_stop  17.943      5.303       29.6%
-ssp_bank        u_bank0      11.470      0.066       0.6%
-ssp_bank        u_bank1      11.663      0.066       0.6%
-ssp_bank        u_bank2      11.540      0.066       0.6%
-ssp_bank        u_bank3      11.522      0.066       0.6%
-slice           all          89.473      11.227      12.5%
+ssp_top         top cells    27.618      5.902       21.4%
+ssp_ring_stop   u_ring_stop  17.894      5.303       29.6%
+ssp_bank        u_bank0      11.663      0.070       0.6%
+ssp_bank        u_bank1      11.830      0.070       0.6%
+ssp_bank        u_bank2      11.708      0.070       0.6%
+ssp_bank        u_bank3      11.693      0.070       0.6%
+slice           all          92.406      11.484      12.4%
 =============== ============ =========== =========== ==========
 
-Idle is 12.5% of full load against the 15% limit. The SRAMs and the sensor are not
+Idle is 12.4% of full load against the 15% limit. The SRAMs and the sensor are not
 included. At the specification's figures they add 40 mW (24 macros) and 1 mW, so the
-slice draws about 130 mW at full load, an estimate. The partitions' netlists are those
-of their final variants of run r016, and the top's is that of its final variant of run
-r020.
+slice draws about 133 mW at full load, an estimate. The netlists are those of the
+partitions' final variants (bank wire, ring stop vt) and of the top's final variant
+(grid) of run r027.
 
 9 Estimates
 ===========

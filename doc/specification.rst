@@ -1076,7 +1076,9 @@ through the M6 straps that cross them. Each bank therefore carries a separate M6
 of one 0.288 um strap of each net every 2.7 um, under M7 straps every 5.4 um. These
 straps cost the top no routing, because only about 70 nets of the top cross a bank on
 M6 (run r017). M6 stays 0.288 um wide, because the deck wants a V5 cut as tall as the
-M6 strap above it. The pitches are given in the Stork-LLC Integration Notes, section 3.4.
+M6 strap above it. Over the south banks the top routes almost nothing on M7, and a
+ground strap is added there in the middle of each gap between the M7 pairs, since the
+drop on VSS at these banks was 1.81% with each bank at 33.07 mW (run r027). The pitches are given in the Stork-LLC Integration Notes, section 3.4.
 
 The bumps form the largest 50 um array whose pads stay 2 um inside the die (8 x 5 on
 the present die, from (26.64, 26.52) um). The array is shifted so that the sensor's
@@ -1256,39 +1258,25 @@ die area                                  10.2       outline goal of 78,000 um2 
 ready paths of the data streams           12.2       the read data and LLC request arbiters are
                                                      fenced below the ring stop (run r019); run r023
                                                      moved the budgets of a bank's wake and of its
-                                                     rst_n to dat_in_ready arc into the bank and
-                                                     gave each partition its own reset register; the
-                                                     top laid out on the present RTL and final views
-                                                     meets setup in its sign-off slack group (+0.8
-                                                     ps at SS, run r026)
+                                                     rst_n to dat_in_ready arc into the bank; the
+                                                     top on the present RTL meets setup in its
+                                                     sign-off slack group (+0.8 ps at SS, run r027)
 sensor code hold                          9          judged at the fast corner only; the slow and
                                                      typical views keep the latest time; met in the
-                                                     top's sign-off slack group of run r026 (hold
+                                                     top's sign-off slack group of run r027 (hold
                                                      +11.1 ps worst over all endpoints at FF)
-core reset synchronizer                   6.2        the first stage feeds the six copies of the
-                                                     second stage (run r023), so a metastable first
-                                                     stage can release the copies a cycle apart;
-                                                     found by the top's crossings check in run r026;
-                                                     a third stage moves the first slot after reset
-                                                     one clk edge later than the interface gives, so
-                                                     the mend needs a review and a new layout of the
-                                                     top
 routing and sign-off                      13         ring stop and bank signed off on the present
-                                                     RTL (run r026), the bank after a
-                                                     metal-only ECO routed its last marker's net
-                                                     over its line buffer SRAMs; the top on the
-                                                     present RTL and final views (run r026: repair
-                                                     round, threshold swaps in place, no marker
-                                                     left) has 0 router violations; its whole
-                                                     sign-off run leaves open 17 slew pins, one port
-                                                     register 73.4 ps from the mean arrival at SS,
-                                                     1.81% static drop on VSS against 1.75%, the
-                                                     die area goal and the reset synchronizer
-                                                     above
-flat timing                               13         setup -0.6 ps and hold -6.8 ps across both
-                                                     levels on the top of run r026 (top alone +0.8
-                                                     and +11.1 ps); the hold misses are the top's
-                                                     llc_rd_data inputs, which cross no partition
-                                                     pin, launched in the flat session at that
-                                                     session's mean port register arrival
+                                                     RTL (run r027), the bank after a metal-only ECO
+                                                     routed its last marker's net over its line
+                                                     buffer SRAMs (run r026); the top on the present
+                                                     RTL (run r027: the reset synchronizer's copies
+                                                     merged on the routed top, threshold swaps in
+                                                     place, ground straps added on M7 over the south
+                                                     banks) has 0 router violations; its whole
+                                                     sign-off run leaves open 17 slew pins at the far
+                                                     end of wires across a bank and the die area goal
+flat timing                               13         setup -0.6 ps across both levels on the top of
+                                                     run r027 (top alone +0.8 ps), on a path from
+                                                     bank 2 through the LLC port into bank 0's
+                                                     llc_req_ready; hold met (+2.2 ps)
 ========================================= ========== ===============================================

@@ -59,6 +59,10 @@ In r026 the bank's and the ring stop's rows are their whole sign-off runs (SIGNO
 the top's repair round row the round's own report after its reroute, the top's sign-off
 row its whole sign-off run on the final variant (swaps and marker route after the round;
 the overflow is that of r025's global route), and the flat row the own flat check on it.
+In r027 the partitions' rows are their whole sign-off runs on the mended RTL (SIGNOFF
+PASS), the top's merge row the stage's own extraction, and the top's sign-off row its
+whole sign-off run on the final variant (grid), with the flat row the own flat check on
+it (hold with the top's reference registers).
 Area is standard-cell area without macros.
 
 ===== ================= ============= ========= ========== ========= ========== ===== ============
@@ -133,6 +137,11 @@ r026  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          
 r026  ssp_top           repair round  -23.6     -0.13      +10.8     8          0     see record
 r026  ssp_top           sign-off      +0.8      0          +11.1     8          0     6981.2
 r026  all               flat, routed  -0.6      -0.00      -6.8      n/a        n/a   see record
+r027  ssp_bank          sign-off      +12.9     0          +2.2      0          0     5603.2
+r027  ssp_ring_stop     sign-off      +25.9     0          +7.4      0          0     5988.3
+r027  ssp_top           reset merge   -1.4      n/a        +10.8     8          0     see record
+r027  ssp_top           sign-off      +0.8      0          +11.1     8          0     6979.0
+r027  all               flat, routed  -0.6      -0.00      +2.2      n/a        n/a   see record
 ===== ================= ============= ========= ========== ========= ========== ===== ============
 
 2 Records
@@ -167,3 +176,4 @@ before and after.
 - r024 Held LLC Requests, Bank Routed Again, Top Trial on Early Views
 - r025 Rates While the Tables Fit, Bank Marker Routed Again, Top on Final Views
 - r026 Bank Signed Off on Its Present RTL, Top Through Its Repair Round
+- r027 Core Reset Synchronizer Mended, Ground Straps over the South Banks

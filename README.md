@@ -8,22 +8,21 @@ integrated thermal sensor. The design has three levels: a ring stop partition, a
 partition placed four times, and the top with dispatch, acknowledge merge, LLC port,
 AXI4-Lite registers, clocking and the sensor interface. The slice holds 24 SRAM macros.
 
-![Top, routed with the partitions in place (run r026, final variant)](runs/ssp_top_routed.png)
+![Top, routed with the partitions in place (run r027, final variant)](runs/ssp_top_routed.png)
 
 **The design is not signed off.** The ring stop and the bank are signed off on the
-present RTL: each ends its whole sign-off run with SIGNOFF PASS (run r026, the ring stop
-again since its bench runs RTL that r024 changed). In r026 the bank's last router marker
-was cleared by a metal-only ECO that routes the net over its line buffer SRAMs (`make
-bank-wire`, found by `make bank-track-search`). The top went through its repair round,
-threshold swaps and marker route on the present RTL and final views. Its whole sign-off
-run meets setup (+0.8 ps) and hold (+11.1 ps) in every mode and corner, clock slew (31.5
-ps), routing, DRC and LVS. Open at the top: 17 pins over the slew limit, one port
-register 73.4 ps from the mean arrival (limit 62.5 ps), the static drop on VSS (1.81%
-against 1.75%), the die area goal, flat timing (-0.6 ps setup, -6.8 ps hold on the
-top's LLC read data inputs), and a fault that its whole run found in the RTL of r023:
-the core reset synchronizer's first stage feeds six second-stage copies.
+present RTL: each ends its whole sign-off run with SIGNOFF PASS (run r027). The top's
+whole sign-off run on the present RTL (run r027) passes 27 checks, among them setup
+(+0.8 ps) and hold (+11.1 ps) in every mode and corner, crossings, clocks, the static
+drop (VSS 1.58% against 1.75%), routing, DRC, LVS and levels, and ends SIGNOFF OPEN on
+two items: 17 pins over the slew limit at the far end of wires across a bank, and the
+die area goal. Run r027 mended the core reset synchronizer (one second stage for the top
+and every partition) and made the mend on the routed top by a scripted ECO, and added
+ground straps on M7 over the south banks. Flat timing across both levels misses setup
+by 0.6 ps on one path through bank 0's `llc_req_ready`.
 
-Every miss is listed in `signoff/pending` and in the specification, section 14. The
+Every sign-off miss is listed in `signoff/pending` and in the specification, section 14,
+and the own checks' misses under Open below. The
 SRAM macros have typical timing only, so every timing figure that rests on them is an
 estimate.
 
@@ -33,7 +32,9 @@ reason from a report, a review or a failing test, named in its commit. Run r023
 changed it for four failing tests (commits e17a677, 1aba89e, 1d3c49e, 2043fc3) and for
 two setup misses of r022 (commit 3d40a56, the core reset's second stage per partition).
 Run r024 changed the LLC port and the acknowledge merge for the failing rate check
-`make workload-windows` (commit 4b826d9, design review rows P5 to P12).
+`make workload-windows` (commit 4b826d9, design review rows P5 to P12). Run r027
+returned the core reset synchronizer to one second stage, for the crossing fault that
+the top's sign-off run of r026 found (commit af97c91).
 
 ## Targets and results
 
@@ -45,30 +46,62 @@ and the fast corner (hold) with 5% OCV.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps in its whole sign-off run (SIGNOFF PASS, r026; the figure of r016, r021 and r023); bank +12.9 ps in its whole sign-off run on its present RTL (SIGNOFF PASS, r026); top +0.8 ps in func mode and +4.605 ns in shift mode in its whole sign-off run on the present RTL and final views (r026; the top is not signed off) | ring stop r026; bank r026; top r026 | this record |
-| Hold at FF | >= 0 | ring stop +7.4 ps (r023, r026); bank +2.2 ps in its whole sign-off run (SIGNOFF PASS, r026); top +11.1 ps in func and shift mode (+22.2 ps at TT, +36.8 ps at SS), the sensor code capture included (r026) | ring stop r026; bank r026; top r026 | this record |
-| Flat timing across both levels | WNS >= 0 | setup -0.6 ps and hold -6.8 ps (open) with every level routed on the present RTL (r026; the top alone +0.8 and +11.1 ps); the hold misses are the top's `llc_rd_data` inputs, which cross no partition pin | r026 | this record |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | ring stop +25.9 ps and bank +12.9 ps in their whole sign-off runs on the present RTL (SIGNOFF PASS, r027); top +0.8 ps in func mode and +4.605 ns in shift mode in its whole sign-off run on the present RTL (r027; the top is not signed off) | r027 | this record |
+| Hold at FF | >= 0 | ring stop +7.4 ps, bank +2.2 ps in their whole sign-off runs (SIGNOFF PASS, r027); top +11.1 ps in func and shift mode (+22.2 ps at TT, +36.8 ps at SS), the sensor code capture included (r027) | r027 | this record |
+| Flat timing across both levels | WNS >= 0 | setup -0.6 ps (open) and hold +2.2 ps with every level routed on the present RTL (r027; the top alone +0.8 and +11.1 ps); the setup miss runs from bank 2 through the LLC port into bank 0's `llc_req_ready`; hold counts the top's port budgets from the top's own reference registers since r027 | r027 | this record |
 | Ring port budgets | 550 ps in and out | constrained at every level; met in the ring stop's sign-off run | r016 | 64b6a5d |
 | LLC and AXI4-Lite budgets | 560/500 ps, 1.1 ns | constrained at every level; met at the top's clock tree stage | r008 | 74b41f0 |
-| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 13.9 ps (r026), ring stop 17.8 ps (r016) in their sign-off clocks checks; top 73.4 ps at SS and 63.2 ps at TT at one of 1,189 port registers, the top's own copy of the core reset synchronizer's second stage (open); top clock slew 31.5 ps (met; 146.9 ps at one pin in r022) | r026; r016 | this record; 64b6a5d |
+| Port registers within 62.5 ps of the mean arrival | every level and corner | bank 13.9 ps (r026), ring stop 17.8 ps (r016) in their sign-off clocks checks; top 37.5 ps at SS (r027; 73.4 ps in r026 at the reset synchronizer copy that r027 removed); top clock slew 31.5 ps | r027; r026; r016 | this record; 64b6a5d |
 | Acknowledge bound | <= 8 cycles | 8 in every run: the bench's seed, make workload-windows at read latencies 6 and 10 with seeds 0 to 7 (r024), and the three 60-window runs of make workload-long (r025) | r024, r025 | 3accddb, this record |
 | Requests a cycle | >= 0.99 in every 3,000-cycle window while the outstanding lines fit in the pending tables | 0.9993 in the lowest of eight windows at the bench's seed; make workload-windows at read latencies 6 and 10, seeds 0 to 7: 0 of 128 windows under 0.99, lowest 0.9973 (any figure, every window judged; r024); make workload-long, 60 windows at three seeds: the 42 windows without a retry for a full table at 0.9973 or more (any figure); measured over all 180 windows, 6 under 0.99 (lowest 0.9867), each with over 1,100 requests retried for a full table (r025) | r024, r025 | 3accddb, this record |
 | Flits in, out a cycle | >= 0.99 in every window while the outstanding lines fit in the pending tables | 0.9990 and 0.9973 in the lowest window at the bench's seed; make workload-windows: lowest 0.9983 and 0.9973 (r024); make workload-long: within the row above (r025) | r024, r025 | 3accddb, this record |
 | Coverage, lines and branches | 90% each | top 100/98.7%, bank 100/100%, ring stop 100/96.3% | r016 | 64b6a5d |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 28 of 30, 18 of 20; ring stop 27 of 30, 16 of 20 | r016 | 96ec8d7 |
 | Utilization at start | banks 53%, ring stop 50% | 51.2% and 51.4% at floorplan (cells over rows); the ring stop keeps its outline with the two streams | r016 | 64b6a5d |
-| SLVT share | <= 25% | 6.0% of 249,256 cells with every level routed on the present RTL (top 7.0%) | r026 | this record |
+| SLVT share | <= 25% | 6.0% of 249,244 cells with every level routed on the present RTL (top 7.0%) | r027 | this record |
 | Die shape and area | about 3:2, area goal 78,000 um2 | 386.6 x 236.5 um, 1.635:1, 91,448 um2 (goal open): the 77,579 um2 die overflows at global route even with the corrected column fences (17,425 after five rounds, r017) | r017; r018 | eadd3b6; 06e7bae |
 | Plain channels | <= 12 um | 11.07 um between banks | r016 | 64b6a5d |
-| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations and the routing check passed in both (the bank after a metal-only ECO that routes one net over its line buffer SRAMs, r026); top on M2 to M7: 0 router violations and the routing check passed on the final variant (r026) | r016; r026 | 64b6a5d; this record |
+| Routing layers | banks M5, ring stop M6, top M7 | bank and ring stop routed on M2 to M5: 0 router violations and the routing check passed in both (the bank after a metal-only ECO that routes one net over its line buffer SRAMs, r026); top on M2 to M7: 0 router violations and the routing check passed on the final variant, and M7 ground straps over the south banks (r027) | r016; r027 | 64b6a5d; this record |
 | Top global route | no overflow | 8 on the 91,448 um2 die on the final views before the repairs that follow global route, and 8 congestion markers after them (r025; 9 in r022, 7 in r018) | r025; r022; r018 | this record; 8591230; 06e7bae |
-| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.70% (4.9 mV, r026), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: VSS 1.81% (12.7 mV) at bank 3 against the top's 1.75% (open), VDD passed, partitions' supply nodes included (r026; 1.49% in r020); sensor pins 0.43% (3.0 mV) in the own check (r020) | r026; r016; r020 | this record; 64b6a5d; b3e7bd7 |
-| Idle power | <= 15% of full load | 11.23 of 89.47 mW, 12.5% with every level routed | r020 | b3e7bd7 |
-| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (38,131 flops, 852 lockup latches, 1,813 shift cycles), 0 mismatches on the final variant | r016; r022 | d83887a; 8591230 |
-| Four-state reset | no unknown control output | 33 outputs known at 721 samples, in the CI dry run on a clean clone | r016, CI | cba7970 |
-| Placed cells | about 115,000, corrected to about 217,000 | 249,256 with every level routed on the present RTL: top 49,525, each bank 39,273, ring stop 42,639 (r026); 217,370 on the RTL of r014 | r026; r014 | this record; 15e7aaf |
+| Static IR drop | 2.5% a rail, 1% at the sensor | bank 0.70% (4.9 mV, r026), ring stop 0.15% (1.1 mV) in their sign-off ir checks, with ideal supplies at their pins; routed top in its sign-off ir check: VSS 1.58% (11.0 mV) at bank 2, VDD 1.43% (10.0 mV), partitions' supply nodes included (r027; 1.81% before the ground straps over the south banks); sensor pins 0.42% (2.9 mV) in the own check (r027) | r027; r026; r016 | this record; 64b6a5d |
+| Idle power | <= 15% of full load | 11.48 of 92.41 mW, 12.4% with every level routed | r027 | this record |
+| Scan shift through every chain | all chains | bank 4 of 4 chains (6,225 flops) and ring stop 8 of 8 (8,000 flops) on their signed-off and final netlists, 0 mismatches (r016); top with both partitions 28 of 28 chains (40,642 flops, 937 lockup latches, 1,952 shift cycles), 0 mismatches on the final variant | r016; r027 | d83887a; this record |
+| Four-state reset | no unknown control output | 33 outputs known at 721 samples, 16 of 16 requests acknowledged (r027), and in every CI run | r027, CI | this record |
+| Placed cells | about 115,000, corrected to about 217,000 | 249,244 with every level routed on the present RTL: top 49,513, each bank 39,273, ring stop 42,639 (r027); 217,370 on the RTL of r014 | r027; r014 | this record; 15e7aaf |
 
 ## Closed and open
+
+Done in run r027 (`runs/r027_reset_mend_ground_straps.rst`):
+
+- The core reset synchronizer has one first and one second stage again, whose output
+  serves the top's own logic and every partition (commit af97c91), so every part of the
+  slice leaves reset at one clk edge. The bench cannot tell the two structures apart (no
+  flop resolves late in simulation); the top's crossings check failed before and passes
+  now. Both partitions' benches run the slice's RTL, so both were signed off again
+  (SIGNOFF PASS).
+- The mend was made on the routed top by scripted stages: `make top-reset` merges the six
+  second-stage copies into the copy on the branch of least slack and drives the other
+  branches through one buffer (8 nets routed again, 0 router violations), and `make
+  top-reset-swap` swaps three cells' thresholds for the 12.5 ps that the merge cost bank
+  1's branch. The copy that failed the port register skew in r026 is gone (37.5 ps now).
+- The static drop on VSS at the south banks (1.81%) was traced with the power grid
+  solver to M9 and M7 among the top's layers. `make top-grid`, a metal-only stage, adds
+  38 ground straps on M7 over banks 2 and 3, where the top routes almost nothing on M7:
+  VSS 1.58% in the sign-off run.
+- The top's whole sign-off run on the final variant (grid): SIGNOFF OPEN, 27 checks
+  passed; open on their rows only the 17 slew pins and the die area goal.
+- Flat timing counts the top's port budgets from the register that the top alone
+  chose: the hold misses of r026 came from the flat session's own mean over every level's
+  registers, which launched the LLC inputs 25 ps early. Hold passes flat (+2.2 ps); setup
+  misses by 0.6 ps on one path into bank 0.
+- Own checks on the layout of r027: SLVT 6.0%, utilization, scan shift of the top (28 of
+  28 chains), four-state, idle power (12.4%) and the sensor's drop (0.42%) pass; flat
+  timing fails on setup.
+- The top's own timing views were written and the hand-off collected from the layout of
+  r027: 34 files read back, one check fails (the top's slow view's clock insertion,
+  section Release).
+- CI: a dry run on a clean clone with an empty HOME passed 14 of 14 checks in 26 min 50 s
+  on six CPUs (commit 9e08f1a).
 
 Done in run r026 (`runs/r026_bank_signed_off_top_repair_round.rst`):
 
@@ -242,40 +275,30 @@ Done in run r016:
 
 Open:
 
-- The core reset synchronizer (specification, section 6.2): its first stage feeds the six
-  copies of its second stage that commit 3d40a56 (r023) made, one for the top and one for
-  each partition, so a metastable first stage can release the copies a cycle apart. The
-  top's crossings check found it in r026, its first whole run on the RTL of r023. A third
-  stage behind one second stage would move the first slot after reset one clk edge later
-  than interface section 7, rule 8 gives, and six whole synchronizers keep the same risk,
-  so the mend needs a review and a new layout of the top.
-- The top's layout of r026 was placed on the bank's wire views of r025, which differ from
-  those of r026 by at most 0.13 ps; sign-off times it with those of r026. The top's copies
-  of the bank's views were not replaced, so the next `make top-*` copies them and its stage
-  stamps then remove the top's placement.
+- The top's layout was placed on the bank's wire views of r025, which differ from those
+  of r026 by at most 0.13 ps; sign-off times it with the present ones. The top's copies
+  of the bank's views were not replaced, so the next `make top-*` copies them and its
+  stage stamps then remove the top's placement.
 - `make workload-long` judges only the windows without retries for a full table, so it
   is weak: the RTL of r023, whose eight-window check failed in 12 of 128 windows, passes
   it too (its tables fill in the first windows and only 2 to 5 are judged). The
   eight-window checks catch such a loss.
 - 17 pins over the slew limit at SS (worst 0.407 ns against 0.32 ns at `place18118/A`), 15
-  at TT and 14 at FF, at the far end of long wires from a repair buffer; the worst two are
-  driven by BUFx16f buffers that the threshold swaps of r026 already took to SLVT, so a
-  buffer inside the wire is needed (39 in r022).
-- One port register 73.4 ps from the mean arrival at SS and 63.2 ps at TT (limit 62.5
-  ps): the top's own copy of the core reset synchronizer's second stage, on a branch of
-  its own (r026). Clock slew is met (31.5 ps; 146.9 ps at one pin in r022).
-- Flat timing: setup -0.6 ps and hold -6.8 ps (TNS -635.6 ps) across both levels (r026;
-  the top alone +0.8 and +11.1 ps). The hold misses are the top's `llc_rd_data` inputs
-  into the LLC port's read FIFO, which cross no partition pin; the flat session launches
-  them at its own mean port register arrival (288.3 ps), and how the top-alone figure
-  differs was not looked into.
-- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only (met in the top's sign-off of r026).
+  at TT and 14 at FF. Each is the one load of a net that crosses a whole bank from a
+  BUFx16f in the column beside the ring stop, routed with some 50 um on M2 and M3 in that
+  column (91% full). The channels between the banks have no placement rows, so no
+  repeater can stand inside these wires; a mend needs rows there or these nets routed on
+  M6 and M7 from their drivers (r027).
+- Flat timing: setup -0.6 ps across both levels (r027; the top alone +0.8 ps), from bank
+  2's `request_write` through the LLC port into bank 0's `llc_req_ready`, whose path in
+  bank 0 is 1.4 ps slower than the bank's timing view gives. The path's top cells are
+  SLVT already.
+- The sensor's slow and typical views keep CODE's latest time (1.8 ns), since the timer takes one delay an arc, so the SENSOR_CODE capture's hold is judged at the fast corner only (met in the top's sign-off of r027).
 - The top's tree stage added 5,286 hold buffers on the layout of r025 and r026 (5,052 in
   r024's trial, 2,797 of them on scan inputs; 1,964 in r022); not looked into.
-- The static drop on VSS at the top: 1.81% (12.7 mV) at bank 3 against 1.75% in the top's
-  whole sign-off run of r026 (1.49% in r020), with each bank at its own run's 33.07 mW.
-- The hand-off views were not collected from the layout of r026, and the top's own timing
-  views not written from it. The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
+- The top's own timing views of r027 fail one read-back check of `make handoff`: the slow
+  view's latest clock insertion (rise, 215.5 ps) is below the typical (472.5 ps) and fast
+  (389.9 ps) views' (cause not looked into). The top's own Liberty views give the AXI4-Lite ports no timing arcs: `write_timing_model` writes none for the registers of aclk, a clock generated at a clock gate inside the top, so integration has that interface's timing from its budgets and the top's SDC only.
 - The die area goal of 78,000 um2: the die that routes is 91,448 um2. The goal die overflows at global route (17,425 after five rounds in r017, with the column fences corrected).
 - About 1,160 hold buffers a bank sit behind input ports and 1,570 in front of SRAM inputs: the budgets' minimum input delay of 0 ps and the SRAM clock's late arrival, not yet changed. The top's tree stage added 4,600 hold buffers under r019's 20 ps hold margin.
 - A constraint edit is detected by a partition's flow at its tree stage, which keeps the placement made on the old constraints; a clean rebuild places on the new ones. r023's partitions were started from an empty build folder after each budget change.
@@ -284,16 +307,20 @@ Open:
 ## Release
 
 Release 1.0 has not been made. The ring stop and the bank are signed off on the present
-RTL; the top is not: its whole sign-off run of r026 leaves slew, one port register's skew,
-the static drop on VSS and the die area goal open, and found the core reset synchronizer
-fault, whose mend needs a review and a new layout of the top. A release needs `make
+RTL; the top is not: its whole sign-off run of r027 ends SIGNOFF OPEN on 17 slew pins
+and the die area goal, and flat timing misses setup by 0.6 ps. A release needs `make
 signoff` from a clean checkout, which fails unless every level ends SIGNOFF PASS. On
 this machine a partition takes about 4 h from an empty folder to the end of its sign-off
 run at four threads (r023, r024); the top took about 4 h 6 min from synthesis to its
-final stage at ten threads (r025) and about 3 h more for its repair round, swaps and
-marker route (r026), so the partitions and the top together are longer than one working
-session. The hand-off views were last collected by `make handoff` from the final variant
-of r020, on the faulty partition views; they are not a release.
+final stage at ten threads (r025), about 3 h more for its repair round, swaps and
+marker route (r026) and about 1 h 40 min for the stages of r027, so the partitions and
+the top together are longer than one working session.
+
+The hand-off views were collected from the final variants of r027 (`make handoff`, 34
+files) after the top's own timing views were written from its final variant. Every
+file reads back but one check fails: the top's slow Liberty view gives a latest clock
+insertion (rise) of 215.5 ps, below its typical (472.5 ps) and fast (389.9 ps) views,
+whose cause was not looked into. They are not a release.
 
 ## Using the repository
 
@@ -310,7 +337,7 @@ installs from Debian's packages when it is missing.
 | `make handoff` | the hand-off views in `build/handoff`: assembled GDS, LEF, Liberty, netlists, SPEF, SDC, integration notes and the measured figures, each read back by a tool that consumes it; it fails while the top has no final database (`make handoff-bad`: its bad cases) |
 | `make bench`, `make model`, `make lint` | the bench runs through `signoff`, the protocol models (rumur, outside CI), Verilator lint |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-vt`, `bank-fix`, `bank-wire`, `bank-track-search`, `bank-eco`, `bank-abstract`, `bank-signoff` | the bank partition stage by stage (`ring-*` for the ring stop); `bank-vt` is the threshold swap round for the last hold misses, the partitions' final variant (`flow/variants.mk`, run r015); `bank-fix` routes again the nets at the router's last markers on it, again after each DRT-1231 (runs r024, r025; the flow does not take it); `bank-wire` is the metal-only ECO of `flow/ssp_bank/wire_edit.def` on it, the bank's final variant (runs r025, r026); `bank-track-search` prints again the new routing of that file from a free-track search on the swap variant's shapes (`flow/scripts/track_shapes.tcl`, `flow/scripts/track_search.py`, run r026); `bank-eco` is the post-route repair round with reroute, written as a variant of its own that the flow does not take (run r014) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020) and the route of the nets at the round's last router markers (variant fix, the top's final variant, run r022), each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-swap`, `top-fix`, `top-reset`, `top-reset-swap`, `top-grid`, `top-routed-report`, `top-ir-estimate`, `top-signoff`, `top-abstract` | the top stage by stage, from the partitions' views; its post-route repair round (variant eco, which routes every net again), the threshold swaps in place after it (variant swap, run r020), the route of the nets at the round's last router markers (variant fix, run r022), the merge of the core reset synchronizer's second-stage copies with a reroute of the changed nets (variant reset), threshold swaps after it (variant reset_swap) and the ground straps on M7 over the south banks (variant grid, the top's final variant), all of run r027, each redone only when the content of its inputs changed; its routed figures and picture, the static drop estimate of the placed top, and the top's own timing views and abstract from the final variant |
 | `make bank-early-views`, `ring-early-views`, `cell-counts` | a partition's LEF and timing views from its clock tree database, for a trial of the top before the partitions are routed; each level's cells by class from synthesis to routing |
 | `make bank-port-tests`, `workload-windows` | directed write data tests at the bank's own ports; the sustained rates and the acknowledge bound in each of eight 3,000-cycle windows at read latencies 6 and 10 and seeds 0 to 3 (both in CI) |
 | `make workload-long` | the sustained rates and the acknowledge bound in 60 windows, past the point where the pending tables fill, for seeds 4 and 7 at read latency 10 and seed 5 at read latency 6; a window in which a bank retried a request for a full table is measured and not held to 0.99, since the rates are required while the outstanding lines fit in the tables (passes, 42 of 180 windows judged, run r025; outside CI) |
